@@ -1,0 +1,85 @@
+Design review
+=============
+
+The design plan was reviewed against the requirements before design work started, by reviewers who had no part in it and who worked concrete cases through it. Every fault they could show is listed below with the change it led to. The first twelve rows come from the review of the plan, and the last five from a second review made after those fixes.
+
+Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 33 28
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A reset of one side of the lane FIFO alone, in mid-traffic, clears only that side's pointer, which changes several bits at once. The other side then sees more words than the 64-word depth and reads stale entries. The TS FIFO fails the same way.
+     - high
+     - Each two-clock FIFO is reset as a unit. Credit, ``ts_ready`` and the tx reads stay low until both sides are out of reset.
+     - bench runs ``reset_core``, ``reset_tx`` and ``reset_rx``, each in mid-traffic and with an access in the first cycle after the reset
+   * - A core reset also reset the AXI domain, so a write whose B response was still waiting lost it and the master hung. A divider without a reset stays unknown in four-state simulation.
+     - high
+     - The AXI slave and the registers reset only from ``s_axi_aresetn``, and the core tables answer SLVERR while the core is in reset. The divider is cleared while both resets are asserted (see the ``axi_clk`` phase case below).
+     - bench runs ``reset_core`` with a write response pending and ``reset_axi``, four-state run ``tests/xprop/run.sh``
+   * - Eight lane FIFOs with their own pointers can start one tx cycle apart (64 UI at 64 GT/s, 8 ns at 8 GT/s), so the common jitter sample lands on different words.
+     - high
+     - One FIFO control serves all eight macros, with one pointer pair, one synchronizer pair and one empty and threshold decision, registered out to each lane with equal delay.
+     - bench runs ``rate64`` and ``rate32``, which check each lane in every slot from the start, and ``reset_core`` and ``reset_tx``, which check the lanes again after the FIFO restarts. A restart after an underrun has no run of its own yet.
+   * - In capture, with the AXI and rx domains on ``scan_clk``, paths are timed at 8000 ps against 941 ps clocks, or crossings are left unbounded, or registers unclocked.
+     - high
+     - In capture the AXI mux passes the divided clock after the core OCC, held by its gate, and ``rx_clk`` stays defined and held by its gate. The ``core_clk`` to ``tx_clk`` crossings keep their func bounds, with the reason that the OCCs never pulse together.
+     - sign-off timing in capture mode (constrained, slack, exceptions)
+   * - A jitter sample can name up to 1023 UI, more than a lane holds.
+     - medium
+     - The sequencer saturates the whole-UI part at SLIP_WINDOW and sets ``STATUS.JITTER_SATURATED``.
+     - bench runs ``slip64`` and ``slip8`` with an out-of-range profile entry
+   * - At 64 GT/s one UI is two bits (PAM4), so an offset step of one bit splits each later symbol.
+     - high
+     - The window is SLIP_WINDOW UI at every rate. A lane holds 2 x SLIP_WINDOW + 64 bits, and the offset moves in pairs of bits at 64 GT/s.
+     - bench runs ``slip64`` and ``slip8`` against the reference model
+   * - In 128b/130b mode 99 beats back to back make 100.5 words per lane, but the FIFO takes one word a cycle and nothing after the source may stall.
+     - medium
+     - The source leaves one idle cycle after every 64 beats in 128b/130b mode, in which the gearbox writes its extra word.
+     - bench run ``rate32``, from empty FIFOs with the source at full rate
+   * - ``axi_phase`` as a single-cycle output cannot cross the die to the master within 941 ps.
+     - medium
+     - The first fix, a two-cycle path, failed in the second review (see the ``axi_phase`` case below). The chip now carries ``axi_phase`` through its own ``core_clk`` registers.
+     - as for the ``axi_phase`` case below
+   * - ``scan_clk`` entered on the east and crossed the die twice in shift mode, for 370 to 445 ps of insertion against 350 ps.
+     - medium
+     - ``scan_clk`` enters on the west beside ``core_clk``, with an M7 trunk to the tx OCC.
+     - clock-tree script (planned), shift mode, at each corner
+   * - A divider balanced as an ordinary core sink gives ``axi_clk`` 455 to 570 ps of insertion against 420 ps.
+     - medium
+     - The divider is clocked from the core OCC output ahead of the core tree, and the AXI branch below it is held to 200 ps.
+     - clock-tree script (planned), ``axi_clk`` insertion
+   * - A stage budget of 911 ps left out the 5% OCV, and the FEC of the last beat over the CRC bytes in the CRC stage took about 1,065 ps.
+     - low
+     - Stages are budgeted at 850 ps, and the CRC is registered before the FEC of the last beat.
+     - placed timing at SS with OCV in ``runs/``, encoder paths
+   * - The block took the whole 3% IR-drop limit, while the chip grid above it drops 1.3 to 2.7% by itself at this power density.
+     - low
+     - The block's own grid is designed for at most 1% from its M7 pins.
+     - sign-off IR figure against 1%, recorded in ``runs/``
+   * - ``axi_phase`` as a two-cycle path gives the master the opposite phase at fast corners, where the value arrives within one cycle and is sampled a cycle early.
+     - high
+     - ``axi_phase`` is an ordinary single-cycle ``core_clk`` output with the default 40% budget, and the chip carries it through its own ``core_clk`` registers. No multicycle exception is used.
+     - the bench assertion that ``axi_phase`` repeats every two cycles (in every run), sign-off timing of the output
+   * - A core reset alone shifted the phase of ``axi_clk`` under live AXI traffic.
+     - high
+     - The divider is cleared only while both the core and AXI resets are asserted.
+     - bench run ``reset_core``, at both divider parities
+   * - A short reset on one side of a two-clock FIFO let stale words through.
+     - high
+     - Each side's reset is held until the other side shows that it is in reset, and neither side passes words until both are out of reset. This reset handshake serves the lane FIFO and the TS FIFO.
+     - bench run ``short_resets``
+   * - The directions of the whole-UI offset and of the PHY phase were not tied to each other.
+     - medium
+     - Fixed in the Interface specification. A larger sample is a later signal, offset k selects bits k UI older, and a larger phase delays the word further.
+     - bench run ``slip64``, combined-delay check across each whole-UI step
+   * - No path put the selected preset into the TS1 ordered sets that are sent.
+     - high
+     - The flit source replaces symbols 6 to 9 (with parity) of each TS1 from the script table and, in loopback, sets symbol 5 bit 2.
+     - bench run ``training``, which checks the fields at the PHY port
+
+No result of this coverage is recorded yet. The bench runs and the four-state run are in the repository. The clock-tree script is planned and will be written with the clock tree. The placed timing, the sign-off timing by mode and the IR figure will come from the first placed and routed runs and will be recorded in ``runs/``.
