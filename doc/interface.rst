@@ -182,7 +182,7 @@ Byte i of a beat goes to lane i mod 8. Lane l's 64-bit word for a beat holds bea
 Scrambler
 ~~~~~~~~~
 
-Each lane has a 23-bit Galois LFSR with polynomial x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1. For each bit, in transmission order, the scrambler takes the output bit o = s[22], sends data XOR o, and steps the state: s[0] becomes o, s[i] becomes s[i-1] XOR o for i = 2, 5, 8, 16 and 21, and s[i] becomes s[i-1] for every other i. The state of lane l starts at its seed after reset and after each restart of the stream:
+Each lane has a 23-bit Galois LFSR with polynomial x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1. For each bit, in transmission order, the scrambler takes the output bit o = s[22], sends data XOR o, and steps the state: s[0] becomes o, s[i] becomes s[i-1] XOR o for i = 2, 5, 8, 16 and 21, and s[i] becomes s[i-1] for every other i. The state of lane l starts at its seed after each reset of the lane FIFO:
 
 .. list-table::
    :header-rows: 1
@@ -206,12 +206,12 @@ Each lane has a 23-bit Galois LFSR with polynomial x^23 + x^21 + x^16 + x^8 + x^
      - 0x0277CE
      - 0x1BB807
 
-Beats from the script table are sent unscrambled, and the LFSR does not step during them. A stream restarts when streaming starts after ``STREAM_ENABLE`` was clear, and after the lane FIFO is reset.
+Beats from the script table are sent unscrambled, and the LFSR does not step during them. The scramblers and the 128b/130b framing restart only when the lane FIFO is reset (by a core or tx reset). When ``STREAM_ENABLE`` is cleared and set again, the flit source starts again at ``FIRST``, while the scramblers and framing carry on from where they stopped.
 
 128b/130b framing
 ~~~~~~~~~~~~~~~~~
 
-At 64 GT/s (``RATE`` = 0) every lane word goes to the FIFO as it is. At the other rates each pair of beats (beats 0 and 1, and 2 and 3, of a flit, or a script row pair) makes one 128-bit block per lane, the earlier beat's lane word first, preceded by a 2-bit sync header that is not scrambled: the bits 0 then 1 for a flit-buffer block, and 1 then 0 for a script-table block. The gearbox packs the 130-bit blocks into 64-bit words, the first bit in bit 0. 32 blocks make exactly 65 words. The stream restarts at a word boundary with the first block after each restart of the stream.
+At 64 GT/s (``RATE`` = 0) every lane word goes to the FIFO as it is. At the other rates each pair of beats (beats 0 and 1, and 2 and 3, of a flit, or a script row pair) makes one 128-bit block per lane, the earlier beat's lane word first, preceded by a 2-bit sync header that is not scrambled: the bits 0 then 1 for a flit-buffer block, and 1 then 0 for a script-table block. The gearbox packs the 130-bit blocks into 64-bit words, the first bit in bit 0. 32 blocks make exactly 65 words. The framing restarts at a word boundary with the first block after each reset of the lane FIFO.
 
 Flow control
 ~~~~~~~~~~~~
@@ -228,7 +228,7 @@ Slip and jitter
 
 The jitter profile holds 256 entries of 64 bits. Each entry holds four 16-bit samples, sample 0 in bits 15:0. A sample is a delay in 1/64 UI: bits 15:6 are whole UI and bits 5:0 go to ``phy_tx_phase``. A larger sample means a later signal. With a whole-UI delay k, the word sent in slot n holds the lane's stream bits 64n − kb to 64n − kb + 63, where kb = 2k at 64 GT/s and kb = k below it, and n counts the words read from the FIFO since reset. Stream bits before the first word read are 0. A larger ``phy_tx_phase`` delays the word further by that many 64ths of a UI. Going from 0 UI + 63/64 to 1 UI + 0/64 therefore delays the signal by 1/64 UI more, and repeats one UI of the stream.
 
-The largest whole-UI delay is SLIP_WINDOW (128 UI in this design). A sample whose whole-UI part (bits 15:6) is above it is sent as exactly SLIP_WINDOW UI with phase 0, and sets ``STATUS.JITTER_SATURATED``. A sample of SLIP_WINDOW UI and a fraction keeps its phase.
+The largest whole-UI delay is SLIP_WINDOW (128 UI in this design). A sample whose whole-UI part (bits 15:6) is above it is sent as exactly SLIP_WINDOW UI with phase 0, and sets ``STATUS.JITTER_SATURATED`` when it is applied to a word. A sample of SLIP_WINDOW UI and a fraction keeps its phase.
 
 The sequencer steps through the profile while ``CONTROL.SLIP_ENABLE`` is set: sample 0 of entry 0, then samples 1, 2 and 3, then entry 1, up to entry ``JITTER_CONFIG.LAST_ENTRY``, and then entry 0 again. Each sample lasts ``JITTER_CONFIG.SAMPLE_SLOTS`` words sent (0 counts as 1), so word n gets sample number n / SAMPLE_SLOTS modulo 4 × (LAST_ENTRY + 1), rounded down. Slots without a word do not advance it. A tx-side reset restarts the sequencer at entry 0, restarts the count n and clears the stream history, so the bits before the first word are 0 again. Every lane applies the same sample to the same slot. With ``SLIP_ENABLE`` clear, every lane has delay 0 and phase 0. Set the profile and ``JITTER_CONFIG`` before you set ``SLIP_ENABLE`` and ``STREAM_ENABLE``.
 

@@ -1,0 +1,29 @@
+// Simulation model of the 64x64 register file macro
+
+module fakeregfile_64x64 (
+    input  wire        rclk,
+    input  wire        ren_in,
+    input  wire [5:0]  raddr_in,
+    output reg  [63:0] rdata_out,
+    input  wire        wclk,
+    input  wire        wen_in,
+    input  wire [5:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in
+);
+
+    reg [63:0] memory [0:63];
+
+    // write the masked bits
+    always @(posedge wclk) begin
+        if (wen_in)
+            memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+
+    // register the read word, hold it otherwise
+    always @(posedge rclk) begin
+        if (ren_in)
+            rdata_out <= memory[raddr_in];
+    end
+
+endmodule
