@@ -92,7 +92,7 @@ Every port is active high unless its name ends in ``_n``.
      - in
      - static
      - Number of capture pulses, 1 to 3. 0 gives no pulse.
-   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
      - 
      - ``scan_clk``
      - Scan chains, stitched by the flow. In the RTL ``scan_out`` is tied low.

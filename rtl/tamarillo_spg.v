@@ -2,7 +2,7 @@
 
 module tamarillo_spg #(
     parameter SLIP_WINDOW = 128,
-    parameter SCAN_CHAINS = 24
+    parameter SCAN_CHAINS = 32
 ) (
     // core clock, reset and scan clock
     input  wire                   core_clk,
