@@ -1,0 +1,28 @@
+// 256x128 SRAM wrapper
+
+module sram_256x128 (
+    input  wire         clock,
+    input  wire         enable,
+    input  wire         write_enable,
+    input  wire [7:0]   address,
+    input  wire [127:0] write_data,
+    output reg  [127:0] read_data
+);
+
+    wire [127:0] macro_data;
+
+    fakeram_256x128 u_macro (
+        .rd_out  (macro_data),
+        .addr_in (address),
+        .we_in   (write_enable),
+        .wd_in   (write_data),
+        .clk     (clock),
+        .ce_in   (enable)
+    );
+
+    // register the macro output beside the macro
+    always @(posedge clock) begin
+        read_data <= macro_data;
+    end
+
+endmodule
