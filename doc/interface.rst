@@ -154,7 +154,7 @@ In capture, after ``scan_en`` falls, the selected OCC waits for two cycles of it
 Resets
 ------
 
-Each reset port passes a two-flop synchronizer into its domain, and every flip-flop resets synchronously. ``s_axi_aresetn`` is synchronized on ``core_clk`` and held for four more ``core_clk`` cycles after it is released, so the AXI domain sees it on at least two ``axi_clk`` edges even when the divider has just started. What each reset alone does to the rest of the block is given under Resets of one domain.
+Each reset port passes a two-flop synchronizer into its domain, and every flip-flop resets synchronously. A reset therefore takes effect some cycles after its port asserts: at most 8 cycles of the domain's own clock for ``ts_ready``, ``phy_tx_valid`` and the AXI ready and valid outputs (``core_clk`` cycles for the AXI ports), counted from power-up too, since the rx clock gate and the synchronizers start unknown. After that and until the reset ends, these outputs stay low. ``s_axi_aresetn`` is synchronized on ``core_clk`` and held for four more ``core_clk`` cycles after it is released, so the AXI domain sees it on at least two ``axi_clk`` edges even when the divider has just started. What each reset alone does to the rest of the block is given under Resets of one domain.
 
 Data path
 ---------
