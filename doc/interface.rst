@@ -228,7 +228,7 @@ Slip and jitter
 
 The jitter profile holds 256 entries of 64 bits. Each entry holds four 16-bit samples, sample 0 in bits 15:0. A sample is a delay in 1/64 UI: bits 15:6 are whole UI and bits 5:0 go to ``phy_tx_phase``. A larger sample means a later signal. With a whole-UI delay k, the word sent in slot n holds the lane's stream bits 64n − kb to 64n − kb + 63, where kb = 2k at 64 GT/s and kb = k below it, and n counts the words read from the FIFO since reset. Stream bits before the first word read are 0. A larger ``phy_tx_phase`` delays the word further by that many 64ths of a UI. Going from 0 UI + 63/64 to 1 UI + 0/64 therefore delays the signal by 1/64 UI more, and repeats one UI of the stream.
 
-The largest whole-UI delay is SLIP_WINDOW (128 UI in this design). A sample whose whole-UI part (bits 15:6) is above it is sent as exactly SLIP_WINDOW UI with phase 0, and sets ``STATUS.JITTER_SATURATED`` when it is applied to a word. A sample of SLIP_WINDOW UI and a fraction keeps its phase.
+The largest whole-UI delay is SLIP_WINDOW (64 UI in this design). A sample whose whole-UI part (bits 15:6) is above it is sent as exactly SLIP_WINDOW UI with phase 0, and sets ``STATUS.JITTER_SATURATED`` when it is applied to a word. A sample of SLIP_WINDOW UI and a fraction keeps its phase.
 
 The sequencer steps through the profile while ``CONTROL.SLIP_ENABLE`` is set: sample 0 of entry 0, then samples 1, 2 and 3, then entry 1, up to entry ``JITTER_CONFIG.LAST_ENTRY``, and then entry 0 again. Each sample lasts ``JITTER_CONFIG.SAMPLE_SLOTS`` words sent (0 counts as 1), so word n gets sample number n / SAMPLE_SLOTS modulo 4 × (LAST_ENTRY + 1), rounded down. Slots without a word do not advance it. A tx-side reset restarts the sequencer at entry 0, restarts the count n and clears the stream history, so the bits before the first word are 0 again. Every lane applies the same sample to the same slot. With ``SLIP_ENABLE`` clear, every lane has delay 0 and phase 0. Set the profile and ``JITTER_CONFIG`` before you set ``SLIP_ENABLE`` and ``STREAM_ENABLE``.
 

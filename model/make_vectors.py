@@ -30,8 +30,8 @@ def sample(whole, phase):
 PROFILE_SAMPLES = [
     sample(0, 0), sample(0, 63), sample(1, 0), sample(1, 18),
     sample(3, 7), sample(8, 0), sample(20, 33), sample(40, 48),
-    sample(64, 0), sample(96, 12), sample(128, 10), sample(1023, 5),
-    sample(124, 62), sample(96, 5), sample(48, 42), sample(16, 16),
+    sample(52, 0), sample(60, 12), sample(64, 10), sample(1023, 5),
+    sample(62, 62), sample(48, 5), sample(24, 42), sample(16, 16),
     sample(4, 0), sample(1, 0), sample(0, 63), sample(0, 1),
     sample(0, 0), sample(2, 1), sample(4, 35), sample(1, 38),
     sample(6, 20), sample(11, 63), sample(8, 0), sample(5, 0),

@@ -268,12 +268,13 @@ def check_fifo_order():
 
 # jitter sequencer and slip
 
+W = model.SLIP_WINDOW
 SAMPLE_DECODES = [
     ((0 << 6) | 63, (0, 63, False)),
-    ((128 << 6) | 10, (128, 10, False)),
-    ((128 << 6) | 63, (128, 63, False)),
-    ((129 << 6) | 0, (128, 0, True)),
-    ((1023 << 6) | 5, (128, 0, True)),
+    ((W << 6) | 10, (W, 10, False)),
+    ((W << 6) | 63, (W, 63, False)),
+    (((W + 1) << 6) | 0, (W, 0, True)),
+    ((1023 << 6) | 5, (W, 0, True)),
 ]
 
 
@@ -331,11 +332,13 @@ def check_slip_small_case():
 
 @check
 def check_slip_window_edge():
-    words = SLIP_WORDS + [0, 0]
-    result = slip_run(0, [model.SLIP_WINDOW] * 6, words)
-    expect(result == [0, 0, 0, 0, SLIP_WORDS[0], SLIP_WORDS[1]], "64 GT/s window edge")
-    result = slip_run(3, [model.SLIP_WINDOW] * 4)
-    expect(result == [0, 0, SLIP_WORDS[0], SLIP_WORDS[1]], "8 GT/s window edge")
+    back = 2 * model.SLIP_WINDOW // 64
+    words = SLIP_WORDS + [0] * (back + 2 - len(SLIP_WORDS))
+    result = slip_run(0, [model.SLIP_WINDOW] * (back + 2), words)
+    expect(result == [0] * back + [SLIP_WORDS[0], SLIP_WORDS[1]], "64 GT/s window edge")
+    back = model.SLIP_WINDOW // 64
+    result = slip_run(3, [model.SLIP_WINDOW] * (back + 2), words)
+    expect(result == [0] * back + [SLIP_WORDS[0], SLIP_WORDS[1]], "8 GT/s window edge")
 
 
 # whole path

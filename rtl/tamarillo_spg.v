@@ -1,7 +1,7 @@
 // tamarillo-spg top level
 
 module tamarillo_spg #(
-    parameter SLIP_WINDOW = 128,
+    parameter SLIP_WINDOW = 64,
     parameter SCAN_CHAINS = 32
 ) (
     // core clock, reset and scan clock

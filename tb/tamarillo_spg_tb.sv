@@ -18,7 +18,7 @@ module tamarillo_spg_tb;
     localparam real DRIVE_DELAY = 0.1;
 
     // design constants
-    localparam int SLIP_WINDOW = 128;
+    localparam int SLIP_WINDOW = 64;
     localparam logic [31:0] BLOCK_ID = 32'h53504701;
     localparam logic [22:0] LFSR_TAPS = 23'h210124;
     localparam logic [7:0] TS1_SYMBOL = 8'h1E;
@@ -2008,6 +2008,17 @@ module tamarillo_spg_tb;
         wait_words(64, 2000.0, "script stream");
         start_training();
         wait_stage(0, 2000.0, "first preset");
+
+        // a mismatch restarts the count, a TS2 does not
+        ts_send(matching_ts1(0, 1'b0));
+        ts_send(matching_ts1(0, 1'b0));
+        ts_send(matching_ts1(0, 1'b1));
+        ts_send(matching_ts1(0, 1'b0));
+        repeat (160) @(posedge core_clk);
+        check_training_state(2, 0, "after a mismatch between matches");
+        if (track_stage != 0) begin
+            fail("training moved on although a mismatching TS1 broke the run of matches");
+        end
 
         // TS FIFO, rx side: two matches counted, then words in flight at the pulse
         ts_send(matching_ts1(0, 1'b1));
