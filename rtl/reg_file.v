@@ -172,7 +172,14 @@ module reg_file (
     wire [31:0] script_range_value = {10'd0, script_last, 10'd0, script_first};
     wire [31:0] jitter_config_value = {sample_slots, 8'd0, last_entry};
     wire [31:0] train_config_value = {train_timeout, 4'd0, match_count, 2'd0, preset_last, 2'd0, preset_first};
-    wire [31:0] status_value = {10'd0, train_preset, 4'd0, train_state, train_failed, train_done, lane_fifo_ready, rx_in_reset, tx_in_reset, core_reset, underrun, saturated};
+    // Register the core reset, so that no core_clk path ends in this domain
+    // after only one core cycle.
+    reg core_in_reset;
+    always @(posedge clock) begin
+        core_in_reset <= core_reset;
+    end
+
+    wire [31:0] status_value = {10'd0, train_preset, 4'd0, train_state, train_failed, train_done, lane_fifo_ready, rx_in_reset, tx_in_reset, core_in_reset, underrun, saturated};
     wire [31:0] irq_enable_value = {24'd0, irq_enable[3], irq_enable[2], 4'd0, irq_enable[1], irq_enable[0]};
 
     reg  [31:0] register_value;
@@ -216,7 +223,7 @@ module reg_file (
     wire        jitter_busy = jitter_ack | ~guard_done;
     wire        register_write = start & register_hit & access_write & ~rate_error;
     wire        config_write = register_write & tx_change & ~tx_in_reset;
-    wire        table_blocked = (core_table_hit & core_reset) | (jitter_hit & tx_in_reset);
+    wire        table_blocked = (core_table_hit & core_in_reset) | (jitter_hit & tx_in_reset);
     wire        table_access = start & table_hit & ~table_blocked;
     wire        staging_only = access_write & ~preset_hit & ~row_last_word;
     wire        core_start = table_access & core_table_hit & ~staging_only & ~core_busy;
@@ -261,7 +268,7 @@ module reg_file (
                     state <= IDLE;
                 end
                 CORE_REQUEST: begin
-                    if (core_reset) begin
+                    if (core_in_reset) begin
                         table_request <= 1'b0;
                         access_done <= 1'b1;
                         access_error <= 1'b1;
@@ -272,7 +279,7 @@ module reg_file (
                     end
                 end
                 CORE_RELEASE: begin
-                    if (~core_ack | core_reset) begin
+                    if (~core_ack | core_in_reset) begin
                         access_done <= 1'b1;
                         access_error <= 1'b0;
                         state <= FINISH;
@@ -313,7 +320,7 @@ module reg_file (
     always @(posedge clock) begin
         if (reset)
             guard_count <= 4'd15;
-        else if ((state == CORE_REQUEST) & core_reset)
+        else if ((state == CORE_REQUEST) & core_in_reset)
             guard_count <= 4'd15;
         else if (((state == JITTER_REQUEST) | (state == JITTER_RELEASE)) & tx_in_reset)
             guard_count <= 4'd15;
