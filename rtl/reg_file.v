@@ -172,11 +172,15 @@ module reg_file (
     wire [31:0] script_range_value = {10'd0, script_last, 10'd0, script_first};
     wire [31:0] jitter_config_value = {sample_slots, 8'd0, last_entry};
     wire [31:0] train_config_value = {train_timeout, 4'd0, match_count, 2'd0, preset_last, 2'd0, preset_first};
-    // Register the core reset, so that no core_clk path ends in this domain
-    // after only one core cycle.
+    // Register the core reset and the core acknowledges, so that no core_clk
+    // path ends deep in this domain after only one core cycle.
     reg core_in_reset;
+    reg source_ack_seen;
+    reg preset_ack_seen;
     always @(posedge clock) begin
         core_in_reset <= core_reset;
+        source_ack_seen <= source_table_ack;
+        preset_ack_seen <= preset_table_ack;
     end
 
     wire [31:0] status_value = {10'd0, train_preset, 4'd0, train_state, train_failed, train_done, lane_fifo_ready, rx_in_reset, tx_in_reset, core_in_reset, underrun, saturated};
@@ -219,7 +223,7 @@ module reg_file (
     // qualify the access in the idle state
     wire        start = (state == IDLE) & access_valid;
     wire        guard_done = (guard_count == 4'd0);
-    wire        core_busy = source_table_ack | preset_table_ack | ~guard_done;
+    wire        core_busy = source_ack_seen | preset_ack_seen | ~guard_done;
     wire        jitter_busy = jitter_ack | ~guard_done;
     wire        register_write = start & register_hit & access_write & ~rate_error;
     wire        config_write = register_write & tx_change & ~tx_in_reset;
@@ -234,7 +238,7 @@ module reg_file (
 
     // pick the word of a core table row
     wire [31:0] source_word = source_table_rdata[32 * address[5:2] +: 32];
-    wire        core_ack = (table_select == SELECT_PRESET) ? preset_table_ack : source_table_ack;
+    wire        core_ack = (table_select == SELECT_PRESET) ? preset_ack_seen : source_ack_seen;
     wire        tx_reset_falls = tx_in_reset_previous & ~tx_in_reset;
     wire        send_idle = (send_state == SEND_IDLE);
 

@@ -1,0 +1,57 @@
+First placements
+================
+
+The flow was run through global placement (``make ci-flow``) three times on the same floorplan scripts, with scan flops and chains in, and each mode's SDC read on the placed database at the slow corner with 5% OCV and ideal clocks (flow/check_placed.tcl). Global placement comes before timing repair, so long nets are still unbuffered in these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Cells
+     - Utilization
+     - func WNS / TNS (ps)
+     - shift WNS (ps)
+     - capture WNS (ps)
+     - hold, ideal (ps)
+   * - placement-w128
+     - SLIP_WINDOW 128
+     - 79,668
+     - 52.4%
+     - -326.2 / -4,532
+     - +229.5
+     - -326.2
+     - +32.6
+   * - placement-w64
+     - SLIP_WINDOW 64
+     - 71,574
+     - 52.5%
+     - -297.3 / -6,889
+     - +245.0
+     - -297.3
+     - +31.6
+   * - placement-w64-regfix
+     - SLIP_WINDOW 64, registered core reset in the register file
+     - see the runs table
+     - see the runs table
+     - see the runs table
+     - see the runs table
+     - see the runs table
+     - see the runs table
+
+The worst paths of placement-w64, from check_placed_func.log::
+
+    max_delay/setup group axi_clk
+    u_reg_file.staging[223]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1800.66 2097.97 -297.31 (VIOLATED)
+    max_delay/setup group core_clk
+    u_flit_source.beat_data[487]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  875.55  959.66  -84.11 (VIOLATED)
+    max_delay/setup group tx_clk
+    g_lane[2].u_slip.out_data[47]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  947.27  850.67   96.60 (MET)
+
+The axi_clk path starts at the core reset synchronizer (core_clk) and ends on the staging register's enables (axi_clk), a one-core-cycle path: 120 ps of clock-to-output into 13 loads and an unbuffered fanout of about 300 enables gave 1,193 ps against 941 ps. The register file now registers the core reset in its own domain, which leaves a single flop-to-flop path across the clocks. The core_clk miss is the flit source's beat select, which drives 512 multiplexers without buffers at this stage. In placement-w128 the tx_clk miss (-144 ps) was the jitter sequencer's configuration synchronizer output, unbuffered into 73 fF (892 ps slew). Neither has been judged after timing repair yet.
+
+Capture mode has the same worst paths as func, because the OCCs select the same clocks and the core to tx crossings keep their func bounds. Shift mode passes with margin.
+
+``signoff run --early`` on the placement-w128 database passed lock, placement (taps), exceptions (3 of 3), constrained (26 of 26) and sdc (32 of 32), with 81,321 timed endpoints and 38 exceptions.
+
+Not run yet: timing repair after placement, clock trees, global routing (so no overflow figure), detailed routing and DRC.
