@@ -1,0 +1,157 @@
+# tamarillo-spg build
+
+.NOTPARALLEL:
+SHELL := /bin/bash
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR := build/flow
+STAMP_DIR := $(FLOW_DIR)/stamps
+RESULTS := $(FLOW_DIR)/results/asap7/tamarillo_spg/base
+LOGS := $(FLOW_DIR)/logs/asap7/tamarillo_spg/base
+
+# Flow settings that the platform would overwrite from the design's config
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# Inputs of each stage
+# A stage runs again when the content of its inputs, or of the stage before it, changes.
+RTL_FILES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.v)))
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.mk
+FLOORPLAN_INPUTS = $(wildcard constraints/*) flow/flow.sdc flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+	flow/post_floorplan.tcl $(wildcard flow/scan_replace.tcl)
+GLOBAL_PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl $(wildcard flow/scan_stitch.tcl)
+PLACE_INPUTS = $(wildcard flow/place_*.tcl)
+CTS_INPUTS = $(wildcard flow/cts*.tcl)
+ROUTE_INPUTS = $(wildcard flow/route*.tcl)
+FINAL_INPUTS = $(wildcard flow/final*.tcl)
+FLOW_SETTINGS = $(DONT_USE_CELLS) $(VERILOG_FILES) $(NUM_CORES)
+
+# Run ORFS targets for a stage unless its input hash matches the stamp
+# $(1) stage, $(2) previous stage, $(3) inputs, $(4) ORFS targets, $(5) commands before them
+define run_stage
+	@mkdir -p $(STAMP_DIR)
+	@hash=$$( { cat $(STAMP_DIR)/$(2).hash 2>/dev/null; sha256sum $(3) /dev/null; echo '$(FLOW_SETTINGS)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(STAMP_DIR)/$(1).hash ] && [ "$$hash" = "$$(cat $(STAMP_DIR)/$(1).hash)" ]; then \
+	  echo "$(1): inputs unchanged, kept"; \
+	else \
+	  rm -f $(STAMP_DIR)/$(1).hash; \
+	  echo "$(1): running"; \
+	  $(if $(5),$(5) || exit 1;) \
+	  $(ORFS) $(4) || exit 1; \
+	  echo $$hash > $(STAMP_DIR)/$(1).hash; \
+	fi
+endef
+
+.PHONY: synth floorplan global_place place cts route final
+synth:
+	$(call run_stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
+
+# The constraints enter at the floorplan, so that a change to them needs no new synthesis.
+floorplan: synth
+	cp flow/flow.sdc $(RESULTS)/1_synth.sdc
+	$(call run_stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan)
+
+# The pins are placed with the floorplan, so the two steps that would place them are copies.
+global_place: floorplan
+	$(call run_stage,global_place,floorplan,$(GLOBAL_PLACE_INPUTS),do-3_3_place_gp,$(PIN_STEP_COPIES))
+
+PIN_STEP_COPIES = cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_1_place_gp_skip_io.odb && \
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_2_place_iop.odb
+
+place: global_place
+	$(call run_stage,place,global_place,$(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: place
+	$(call run_stage,cts,place,$(CTS_INPUTS),do-cts)
+
+route: cts
+	$(call run_stage,route,cts,$(ROUTE_INPUTS),do-route)
+
+final: route
+	$(call run_stage,final,route,$(FINAL_INPUTS),do-finish)
+
+# Checks of the placed design
+PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
+
+.PHONY: check-placed check-grid check-floorplan ci-flow
+CHECK = $(ORFS) NUM_CORES=3 run PLACED_ODB=$(abspath $(PLACED_ODB)) GRID_ODB=$(abspath $(RESULTS)/2_floorplan.odb)
+
+# Constraints, slow-corner slack, macros and supply pins of the placed design, in each mode
+check-placed: global_place
+	failed=0; \
+	for mode in func shift capture; do \
+	  $(CHECK) RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode TIMING_MODE=$$mode || failed=1; \
+	done; \
+	exit $$failed
+
+# Supply pins and grid connectivity on the floorplan
+check-grid: floorplan
+	$(CHECK) RUN_SCRIPT=$(CURDIR)/flow/check_grid.tcl RUN_LOG_NAME_STEM=check_grid
+
+check-floorplan: global_place
+	$(CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Through global placement, then fail on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or an unconnected supply
+# The five checks run side by side, three threads each, and their logs are printed in turn.
+ci-flow: global_place
+	@mkdir -p $(FLOW_DIR)/checks
+	@pids=""; \
+	for mode in func shift capture; do \
+	  $(CHECK) RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode TIMING_MODE=$$mode \
+	    > $(FLOW_DIR)/checks/placed_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	$(CHECK) RUN_SCRIPT=$(CURDIR)/flow/check_grid.tcl RUN_LOG_NAME_STEM=check_grid \
+	  > $(FLOW_DIR)/checks/grid.log 2>&1 & pids="$$pids $$!"; \
+	$(CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  > $(FLOW_DIR)/checks/floorplan.log 2>&1 & pids="$$pids $$!"; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for log in placed_func placed_shift placed_capture grid floorplan; do \
+	  grep -E '^(check|grid|floorplan):|^worst|^tns|^Warning|^ERROR|^Error|^\[ERROR' $(FLOW_DIR)/checks/$$log.log; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "ci-flow: FAILED, logs in $(FLOW_DIR)/checks"; exit 1; fi; \
+	echo "ci-flow: passed"
+
+# Constraints and taps of the placed design, by the sign-off command
+.PHONY: early ci
+early: global_place
+	signoff run signoff/tamarillo_spg.toml --early $(PLACED_ODB)
+
+# Continuous integration
+ci:
+	signoff run signoff/tamarillo_spg.toml --only lock,design,bench
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory early
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# Function checks
+SIGNOFF_CONFIG = signoff/tamarillo_spg.toml
+
+.PHONY: model bench xprop early ci
+model:
+	python3 model/test_model.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
+
+xprop:
+	bash tests/xprop/run.sh
+
+# Constraints and taps of the placed database in every mode
+early: global_place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+# Continuous integration
+ci:
+	$(MAKE) --no-print-directory model
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(MAKE) --no-print-directory xprop
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory early

@@ -1,0 +1,20 @@
+# Scan shift mode
+
+set constraint_mode shift
+source constraints/clocks.tcl
+
+# Hold test_mode high, the test mode of every clock mux and OCC
+set_case_analysis 1 [get_ports test_mode]
+# Hold scan_en high, so every clock mux passes scan_clk and every scan flop shifts
+set_case_analysis 1 [get_ports scan_en]
+
+# Disable the fast clock input of every clock mux
+# The select is held by case analysis, but the timer's clock network ignores constants
+# and would see both clocks on every register behind the mux.
+set clock_muxes [get_cells {u_clock_reset.u_core_occ.u_mux.u_cell u_clock_reset.u_tx_occ.u_mux.u_cell
+                            u_clock_reset.u_axi_mux.u_cell u_clock_reset.u_rx_mux.u_cell}]
+# In shift the muxes pass scan_clk on B1, so the unselected A1 input carries no clock.
+set_disable_timing -from A1 -to Y $clock_muxes
+
+source constraints/electrical.tcl
+source constraints/interfaces.tcl

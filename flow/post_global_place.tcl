@@ -1,0 +1,12 @@
+# Scan chain stitching
+
+# Stitch the chains by location once the cells have their global places
+set scan_script [file join [file dirname [info script]] scan_stitch.tcl]
+if {[file exists $scan_script]} {
+  source $scan_script
+} else {
+  puts "scan: [file tail $scan_script] is not there yet, so the chains stay unstitched"
+}
+
+# Connect the supplies of the buffers that placement and stitching added
+global_connect
