@@ -1,7 +1,7 @@
 First synthesis and the slip window
 ===================================
 
-The first synthesis of the full RTL (flow/config.mk, Yosys with ABC at the slow corner, LVT, RVT and SLVT cells) was made with ``SLIP_WINDOW`` at 128 UI, on the RTL of commit "Add the flit source and encoder" with the scan ports at 24.
+The first synthesis of the full RTL (flow/config.mk, Yosys with ABC at the slow corner, LVT, RVT and SLVT cells) was made with ``SLIP_WINDOW`` at 128 UI, on the RTL of commit 2b1fda7 ("Add the flit source and encoder"), in run placement-w128.
 
 The synthesis report (``reports/.../synth_stat.txt``) gave::
 
@@ -41,4 +41,4 @@ Of the 27,051 um2, 17,011 um2 are the 20 macros, so the standard cells take abou
      - 2,416
      - 2,000
 
-The window is the only sizing parameter, and every other unit already has the width that the data path needs, so ``SLIP_WINDOW`` is set to 64 UI, the nearest the plan allows to 50,000 cells. The design stays above the planned size even so. The gearboxes and the slip units are built mostly of 2:1 selects, which cost about 1.5 cells each in this library, and the flit source carries 1,536 macro output registers and a 512-bit read-back register. The count is below the specification's ceiling of 100,000 cells, and nothing was padded or cut to move it. The count at 64 UI is recorded in the runs table from run 2026-12-22-placement-w64.
+The window is the only sizing parameter, and every other unit already has the width that the data path needs, so ``SLIP_WINDOW`` is set to 64 UI, the nearest the plan allows to 50,000 cells. The design stays above the planned size even so. The gearboxes and the slip units are built mostly of 2:1 selects, which cost about 1.5 cells each in this library, and the flit source carries 1,536 macro output registers and a 512-bit read-back register. The count is below the specification's ceiling of 100,000 cells, and nothing was padded or cut to move it. The count at 64 UI, 71,574 cells (70,594 after the register file changes), is in the runs table.

@@ -31,13 +31,13 @@ The flow was run through global placement (``make ci-flow``) three times on the 
      - -297.3
      - +31.6
    * - placement-w64-regfix
-     - SLIP_WINDOW 64, registered core reset in the register file
-     - see the runs table
-     - see the runs table
-     - see the runs table
-     - see the runs table
-     - see the runs table
-     - see the runs table
+     - SLIP_WINDOW 64, core reset and core acknowledges registered in the register file
+     - 70,594
+     - 52.5%
+     - -31.9 / -173
+     - +232.8
+     - -31.9
+     - +31.1
 
 The worst paths of placement-w64, from check_placed_func.log::
 
@@ -48,10 +48,15 @@ The worst paths of placement-w64, from check_placed_func.log::
     max_delay/setup group tx_clk
     g_lane[2].u_slip.out_data[47]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  947.27  850.67   96.60 (MET)
 
-The axi_clk path starts at the core reset synchronizer (core_clk) and ends on the staging register's enables (axi_clk), a one-core-cycle path: 120 ps of clock-to-output into 13 loads and an unbuffered fanout of about 300 enables gave 1,193 ps against 941 ps. The register file now registers the core reset in its own domain, which leaves a single flop-to-flop path across the clocks. The core_clk miss is the flit source's beat select, which drives 512 multiplexers without buffers at this stage. In placement-w128 the tx_clk miss (-144 ps) was the jitter sequencer's configuration synchronizer output, unbuffered into 73 fF (892 ps slew). Neither has been judged after timing repair yet.
+The axi_clk path starts at the core reset synchronizer (core_clk) and ends on the staging register's enables (axi_clk), a one-core-cycle path: 120 ps of clock-to-output into 13 loads and an unbuffered fanout of about 300 enables gave 1,193 ps against 941 ps. The register file now registers the core reset in its own domain. The next run showed the same kind of path from the preset table acknowledge, so the core acknowledges are registered there too, which leaves single flop-to-flop paths across the two clocks. After both changes the axi_clk paths meet with +42.6 ps. The core_clk miss is the flit source's beat select, which drives 512 multiplexers without buffers at this stage. In placement-w128 the tx_clk miss (-144 ps) was the jitter sequencer's configuration synchronizer output, unbuffered into 73 fF (892 ps slew). Neither has been judged after timing repair yet.
 
 Capture mode has the same worst paths as func, because the OCCs select the same clocks and the core to tx crossings keep their func bounds. Shift mode passes with margin.
 
 ``signoff run --early`` on the placement-w128 database passed lock, placement (taps), exceptions (3 of 3), constrained (26 of 26) and sdc (32 of 32), with 81,321 timed endpoints and 38 exceptions.
+
+After those changes the worst func path is in the training sequencer's preset index (core_clk, -31.9 ps, within 5% of the period), and tx_clk meets with +120.8 ps::
+
+    u_training_sequencer.preset_index[1]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)  888.08  919.95  -31.87 (VIOLATED)
+    g_lane[7].u_slip.window[99]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)  941.42  820.63  120.78 (MET)
 
 Not run yet: timing repair after placement, clock trees, global routing (so no overflow figure), detailed routing and DRC.

@@ -1,0 +1,52 @@
+Runs
+====
+
+Every flow run that decided something, in order. Timing is at the SS corner with 5% OCV and the specification's uncertainty, read on the database of the stage reached, with ideal clocks before the clock tree. Area is the synthesized standard-cell and macro area. Overflow and DRC need global and detailed routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL (commit)
+     - Stage reached
+     - WNS func (ps)
+     - TNS func (ps)
+     - Hold func (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - placement-w128
+     - SLIP_WINDOW 128 (2b1fda7)
+     - global placement
+     - -326.2
+     - -4,532
+     - +32.6
+     - not run
+     - not run
+     - 79,668
+     - 27,051
+     - 2026-12-22-first-synthesis, 2026-12-22-placement
+   * - placement-w64
+     - SLIP_WINDOW 64 (129e38d)
+     - global placement
+     - -297.3
+     - -6,889
+     - +31.6
+     - not run
+     - not run
+     - 71,574
+     - 26,112
+     - 2026-12-22-placement
+   * - placement-w64-regfix
+     - 3ade5bf
+     - global placement
+     - -31.9
+     - -173
+     - +31.1
+     - not run
+     - not run
+     - 70,594
+     - 26,043
+     - 2026-12-22-placement
