@@ -116,17 +116,6 @@ ci-flow: global_place
 	if [ $$failed -ne 0 ]; then echo "ci-flow: FAILED, logs in $(FLOW_DIR)/checks"; exit 1; fi; \
 	echo "ci-flow: passed"
 
-# Constraints and taps of the placed design, by the sign-off command
-.PHONY: early ci
-early: global_place
-	signoff run signoff/tamarillo_spg.toml --early $(PLACED_ODB)
-
-# Continuous integration
-ci:
-	signoff run signoff/tamarillo_spg.toml --only lock,design,bench
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory early
-
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -149,9 +138,10 @@ early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 # Continuous integration
+CI_FUNCTION_CHECKS = lock,design,bench
 ci:
 	$(MAKE) --no-print-directory model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function
 	$(MAKE) --no-print-directory xprop
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early

@@ -30,7 +30,7 @@ The design is **not signed off**. The RTL, testbench, constraints and the flow t
 
 Run names refer to the records in runs/. The placement figures come from the RTL of commit 3ade5bf ("Register the core table acknowledges in the AXI domain") and the flow of commit 24766a2; the bench figures come from the same RTL.
 
-What is open, and why, is listed in signoff/pending and in runs/.
+What is open, and why, is listed in signoff/pending and in runs/. Mutants are not yet part of CI, because the first mutant run had not finished when this version landed, and the signoff bench build takes about 17 minutes (the testbench's inlined tasks compile slowly), so CI runs for about 45 minutes against an aim of 20. No full sign-off run (`signoff run signoff/tamarillo_spg.toml` without `--only`) has been made.
 
 ## Layout of the repository
 
@@ -58,7 +58,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-test, `signoff run --only lock,design,bench,mutants`, the four-state run, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, floorplan and scan targets), and `signoff run --early` on the placed database. Other targets:
+It runs the model's self-test, `signoff run --only lock,design,bench`, the four-state run, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, floorplan and scan targets), and `signoff run --early` on the placed database. Other targets:
 
 | Target | Does |
 |---|---|
