@@ -82,4 +82,4 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
      - The flit source replaces symbols 6 to 9 (with parity) of each TS1 from the script table and, in loopback, sets symbol 5 bit 2.
      - bench run ``training``, which checks the fields at the PHY port
 
-No result of this coverage is recorded yet. The bench runs and the four-state run are in the repository. The clock-tree script is planned and will be written with the clock tree. The placed timing, the sign-off timing by mode and the IR figure will come from the first placed and routed runs and will be recorded in ``runs/``.
+All twelve bench runs pass on the RTL (the signoff bench check passed 18 of 18 items), and the four-state run passes 12 of 12 control outputs. The early sign-off run on the placed database passed the sdc, constrained and exceptions checks in all three modes, which is the constraint side of the capture-mode case, and placed timing at SS with OCV is in ``runs/`` (run placement-w64-regfix: func and capture WNS -31.9 ps, within the 5% aimed at). The capture-mode slack at sign-off, the clock-tree script for the scan_clk and axi_clk insertion cases, and the IR figure for the 1% grid budget need the clock tree and the routed design, which have not been built, so those rows are still uncovered. The restart of the lanes together after an underrun has no run of its own.
