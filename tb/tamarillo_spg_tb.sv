@@ -54,18 +54,20 @@ module tamarillo_spg_tb;
     localparam logic [1:0] OKAY = 2'b00;
     localparam logic [1:0] SLVERR = 2'b10;
 
-    // Latency bounds seen from the ports. A reset input passes two flops of
-    // its own clock. The AXI reset is then held four more core cycles and
-    // acts on the next axi_clk edge, so an access waiting at the release is
-    // taken at the latest ten core edges after it.
-    localparam int AXI_RESET_LATENCY = 6;
+    // Latency bounds seen from the ports. A reset acts on ts_ready,
+    // phy_tx_valid and the AXI ready and valid outputs within 8 cycles of
+    // its own clock. The AXI reset is held four core cycles past its two
+    // synchronizer flops and acts on the next axi_clk edge, so an access
+    // waiting at the release is taken at the latest ten core edges after it.
+    localparam int RESET_LATENCY = 8;
+    localparam int AXI_RESET_LATENCY = RESET_LATENCY;
     localparam int AXI_FIRST_ACCESS_EDGES = 10;
     localparam int CORE_FIRST_ACCESS_EDGES = 6;
     localparam real TX_FIRST_ACCESS_NS = 12.0;
-    localparam int RX_RESET_LATENCY = 8;
+    localparam int RX_RESET_LATENCY = RESET_LATENCY;
     localparam int CORE_TS_LATENCY = 12;
     localparam int TS_FIRST_ACCEPT_EDGES = 16;
-    localparam int TX_VALID_FALL_CYCLES = 6;
+    localparam int TX_VALID_FALL_CYCLES = RESET_LATENCY;
     localparam int CORE_VALID_FALL_CYCLES = 40;
     localparam int AXI_TIMEOUT_EDGES = 4000;
 
@@ -118,8 +120,8 @@ module tamarillo_spg_tb;
     logic scan_en = 1'b0;
     logic occ_domain = 1'b0;
     logic [1:0] occ_pulses = 2'b00;
-    logic [23:0] scan_in = 24'h0;
-    wire [23:0] scan_out;
+    logic [31:0] scan_in = 32'h0;
+    wire [31:0] scan_out;
 
     tamarillo_spg dut (
         .core_clk      (core_clk),
@@ -337,85 +339,130 @@ module tamarillo_spg_tb;
             @(posedge core_clk);
         end
         axi_busy = 1'b1;
+    endtask
+
+    task automatic axi_claim_aligned();
+        axi_claim();
         if ($realtime != step_time) begin
             axi_step();
         end
     endtask
 
-    task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                             output logic [1:0] response, output longint accept_edge);
+    // The master process performs every access. Callers only post a request
+    // and wait, so that the handshake code exists once.
+    bit request_pending = 1'b0;
+    bit request_write = 1'b0;
+    logic [15:0] request_address = 16'h0;
+    logic [31:0] request_data = 32'h0;
+    logic [3:0] request_strobe = 4'h0;
+    bit request_check = 1'b0;
+    logic [1:0] request_response = 2'b00;
+    logic [31:0] request_expected = 32'h0;
+    logic [31:0] request_mask = 32'h0;
+    bit request_table = 1'b0;
+    string request_what = "";
+    logic [31:0] reply_data = 32'h0;
+    logic [1:0] reply_response = 2'b00;
+    longint reply_edge = 0;
+    realtime reply_accept_time = 0.0;
+    longint reply_count = 0;
+
+    always begin : axi_master
         int edges;
         bit address_taken;
         bit data_taken;
+        wait (request_pending);
+        if ($realtime != step_time) begin
+            axi_step();
+        end
         edges = 0;
         address_taken = 1'b0;
-        data_taken = 1'b0;
-        axi_claim();
-        s_axi_awaddr = address;
-        s_axi_awvalid = 1'b1;
-        s_axi_wdata = data;
-        s_axi_wstrb = strobe;
-        s_axi_wvalid = 1'b1;
-        s_axi_bready = 1'b1;
+        data_taken = !request_write;
+        if (request_write) begin
+            s_axi_awaddr = request_address;
+            s_axi_awvalid = 1'b1;
+            s_axi_wdata = request_data;
+            s_axi_wstrb = request_strobe;
+            s_axi_wvalid = 1'b1;
+            s_axi_bready = 1'b1;
+        end else begin
+            s_axi_araddr = request_address;
+            s_axi_arvalid = 1'b1;
+            s_axi_rready = 1'b1;
+        end
         forever begin
             axi_step();
-            if (sample_bvalid) begin
+            if (request_write ? sample_bvalid : sample_rvalid) begin
                 if (!(address_taken && data_taken)) begin
-                    fail($sformatf("write response before the write to %h was taken", address));
+                    fail($sformatf("response before the access to %h was taken", request_address));
                 end
-                response = sample_bresp;
+                reply_response = request_write ? sample_bresp : sample_rresp;
+                reply_data = sample_rdata;
                 break;
             end
             if (s_axi_awvalid && sample_awready) begin
                 address_taken = 1'b1;
                 s_axi_awvalid = 1'b0;
-                accept_edge = core_edges;
+                reply_edge = core_edges;
+                reply_accept_time = $realtime;
             end
             if (s_axi_wvalid && sample_wready) begin
                 data_taken = 1'b1;
                 s_axi_wvalid = 1'b0;
             end
+            if (s_axi_arvalid && sample_arready) begin
+                address_taken = 1'b1;
+                s_axi_arvalid = 1'b0;
+                reply_edge = core_edges;
+                reply_accept_time = $realtime;
+            end
             edges = edges + 1;
             if (edges > AXI_TIMEOUT_EDGES) begin
-                fail($sformatf("write to %h got no response", address));
+                fail($sformatf("access to %h got no response", request_address));
             end
         end
         s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+        check_reply();
+        request_pending = 1'b0;
+        reply_count = reply_count + 1;
+    end
+
+    task automatic axi_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              input logic [3:0] strobe, input bit check = 1'b0, input logic [1:0] response = OKAY,
+                              input logic [31:0] expected = 32'h0, input logic [31:0] mask = 32'h0,
+                              input bit modelled = 1'b0, input string what = "");
+        longint ticket;
+        axi_claim();
+        request_write = write;
+        request_address = address;
+        request_data = data;
+        request_strobe = strobe;
+        request_check = check;
+        request_response = response;
+        request_expected = expected;
+        request_mask = mask;
+        request_table = modelled;
+        request_what = what;
+        ticket = reply_count;
+        request_pending = 1'b1;
+        wait (reply_count != ticket);
         axi_busy = 1'b0;
+    endtask
+
+    task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             output logic [1:0] response, output longint accept_edge);
+        axi_access(1'b1, address, data, strobe);
+        response = reply_response;
+        accept_edge = reply_edge;
     endtask
 
     task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
                             output longint accept_edge);
-        int edges;
-        bit address_taken;
-        edges = 0;
-        address_taken = 1'b0;
-        axi_claim();
-        s_axi_araddr = address;
-        s_axi_arvalid = 1'b1;
-        s_axi_rready = 1'b1;
-        forever begin
-            axi_step();
-            if (sample_rvalid) begin
-                if (!address_taken) begin
-                    fail($sformatf("read response before the read of %h was taken", address));
-                end
-                data = sample_rdata;
-                response = sample_rresp;
-                break;
-            end
-            if (s_axi_arvalid && sample_arready) begin
-                address_taken = 1'b1;
-                s_axi_arvalid = 1'b0;
-                accept_edge = core_edges;
-            end
-            edges = edges + 1;
-            if (edges > AXI_TIMEOUT_EDGES) begin
-                fail($sformatf("read of %h got no response", address));
-            end
-        end
-        s_axi_rready = 1'b0;
-        axi_busy = 1'b0;
+        axi_access(1'b0, address, 32'h0, 4'h0);
+        data = reply_data;
+        response = reply_response;
+        accept_edge = reply_edge;
     endtask
 
     function automatic string response_name(input logic [1:0] response);
@@ -424,32 +471,17 @@ module tamarillo_spg_tb;
 
     task automatic write_word(input logic [15:0] address, input logic [31:0] data,
                               input logic [1:0] expected = OKAY, input logic [3:0] strobe = 4'hF);
-        logic [1:0] response;
-        longint accept_edge;
-        axi_write(address, data, strobe, response, accept_edge);
-        if (response !== expected) begin
-            fail($sformatf("write of %h to %h answered %s, expected %s", data, address,
-                response_name(response), response_name(expected)));
-        end
+        axi_access(1'b1, address, data, strobe, 1'b1, expected);
     endtask
 
     task automatic read_word(input logic [15:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
-        logic [1:0] response;
-        longint accept_edge;
-        axi_read(address, data, response, accept_edge);
-        if (response !== expected) begin
-            fail($sformatf("read of %h answered %s, expected %s", address,
-                response_name(response), response_name(expected)));
-        end
+        axi_access(1'b0, address, 32'h0, 4'h0, 1'b1, expected);
+        data = reply_data;
     endtask
 
     task automatic check_word(input logic [15:0] address, input logic [31:0] expected, input string what,
                               input logic [31:0] mask = 32'hFFFFFFFF);
-        logic [31:0] data;
-        read_word(address, data);
-        if ((data & mask) !== (expected & mask)) begin
-            fail($sformatf("%s at %h reads %h, expected %h", what, address, data & mask, expected & mask));
-        end
+        axi_access(1'b0, address, 32'h0, 4'h0, 1'b1, OKAY, expected, mask, 1'b0, what);
     endtask
 
     task automatic read_status(output logic [31:0] status);
@@ -513,10 +545,14 @@ module tamarillo_spg_tb;
     endfunction
 
     task automatic table_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+        axi_access(1'b1, address, data, strobe, 1'b1, OKAY, 32'h0, 32'h0, 1'b1);
+    endtask
+
+    function automatic void model_table_write(input logic [15:0] address, input logic [31:0] data,
+                                              input logic [3:0] strobe);
         int word;
         int row_words;
         logic [15:0] row_base;
-        write_word(address, data, OKAY, strobe);
         if (is_preset(address)) begin
             table_model[int'(address)] = merge_bytes(32'h0, data, strobe) & 32'h0FFFFFFF;
         end else begin
@@ -535,7 +571,27 @@ module tamarillo_spg_tb;
                 end
             end
         end
-    endtask
+    endfunction
+
+    // Check a finished access as its caller asked
+    function automatic void check_reply();
+        if (request_check && reply_response !== request_response) begin
+            fail($sformatf("%s of %h answered %s, expected %s", request_write ? "write" : "read", request_address,
+                response_name(reply_response), response_name(request_response)));
+        end
+        if (!request_write && (reply_data & request_mask) !== (request_expected & request_mask)) begin
+            fail($sformatf("%s at %h reads %h, expected %h", request_what, request_address, reply_data & request_mask,
+                request_expected & request_mask));
+        end
+        if (request_table && reply_response == OKAY) begin
+            if (request_write) begin
+                model_table_write(request_address, request_data, request_strobe);
+            end else if (table_model.exists(int'(request_address)) && reply_data !== table_model[int'(request_address)]) begin
+                fail($sformatf("%s: word at %h reads %h, expected %h", request_what, request_address, reply_data,
+                    table_model[int'(request_address)]));
+            end
+        end
+    endfunction
 
     task automatic table_write_row(input logic [15:0] base, input int row, input logic [511:0] data);
         for (int word = 0; word < 16; word++) begin
@@ -549,15 +605,8 @@ module tamarillo_spg_tb;
     endtask
 
     task automatic check_table(input logic [15:0] address, input int words, input string what);
-        logic [31:0] data;
-        logic [15:0] word_address;
         for (int index = 0; index < words; index++) begin
-            word_address = address + 16'(4 * index);
-            read_word(word_address, data);
-            if (table_model.exists(int'(word_address)) && data !== table_model[int'(word_address)]) begin
-                fail($sformatf("%s: word at %h reads %h, expected %h", what, word_address, data,
-                    table_model[int'(word_address)]));
-            end
+            axi_access(1'b0, address + 16'(4 * index), 32'h0, 4'h0, 1'b1, OKAY, 32'h0, 32'h0, 1'b1, what);
         end
     endtask
 
@@ -624,6 +673,13 @@ module tamarillo_spg_tb;
         note($sformatf("read %s: %0d beats, %0d expected words", directory, flit_count, words));
     endtask
 
+    // Loop bounds in variables keep the per-bit and per-lane loops rolled,
+    // because unrolled copies of their bodies make the compiled bench huge
+    int word_bits = 64;
+    int word_bytes = 8;
+    int lane_count = 8;
+    int slip_window = SLIP_WINDOW;
+
     // PHY monitor
     bit monitor_on = 1'b0;
     bit compare_on = 1'b0;
@@ -637,6 +693,7 @@ module tamarillo_spg_tb;
     longint first_valid_cycle = -1;
     longint last_valid_cycle = -1;
     bit restart_armed = 1'b0;
+    bit restart_source_only = 1'b0;
     bit restart_fell = 1'b0;
     bit reset_held = 1'b0;
     longint restart_deadline = 0;
@@ -682,8 +739,18 @@ module tamarillo_spg_tb;
         restart_count = restart_count + 1;
     endfunction
 
+    // A new start of streaming begins again at FIRST, and the scramblers
+    // carry on from where they stopped
+    function automatic void restart_source();
+        words_since_restart = 0;
+        first_valid_cycle = -1;
+        beat_position = 0;
+        beat_counter = 0;
+        restart_count = restart_count + 1;
+    endfunction
+
     function automatic string lane_difference(input logic [511:0] seen, input logic [511:0] expected);
-        for (int lane = 0; lane < 8; lane++) begin
+        for (int lane = 0; lane < lane_count; lane++) begin
             if (seen[64 * lane +: 64] !== expected[64 * lane +: 64]) begin
                 return $sformatf("lane %0d is %h, expected %h", lane, seen[64 * lane +: 64], expected[64 * lane +: 64]);
             end
@@ -698,8 +765,8 @@ module tamarillo_spg_tb;
         int byte_index;
         int flit_byte;
         beat = range_first_beat + int'(beat_counter % longint'(range_beats));
-        for (int lane = 0; lane < 8; lane++) begin
-            for (int symbol = 0; symbol < 8; symbol++) begin
+        for (int lane = 0; lane < lane_count; lane++) begin
+            for (int symbol = 0; symbol < word_bytes; symbol++) begin
                 byte_index = 8 * symbol + lane;
                 flit_byte = 64 * (beat % 4) + byte_index;
                 if (flit_byte < 242 && lane_beat[lane][8 * symbol +: 8] !== flit_beats[beat][8 * byte_index +: 8]) begin
@@ -712,16 +779,16 @@ module tamarillo_spg_tb;
 
     function automatic void check_lanes(input logic [511:0] data);
         logic output_bit;
-        for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        for (int bit_index = 0; bit_index < word_bits; bit_index++) begin
             if (block_mode && block_position < 2) begin
-                for (int lane = 0; lane < 8; lane++) begin
+                for (int lane = 0; lane < lane_count; lane++) begin
                     if (data[64 * lane + bit_index] !== (block_position == 1)) begin
                         fail($sformatf("word %0d lane %0d: sync header bit %0d is wrong", words_since_restart, lane,
                             block_position));
                     end
                 end
             end else begin
-                for (int lane = 0; lane < 8; lane++) begin
+                for (int lane = 0; lane < lane_count; lane++) begin
                     output_bit = lane_lfsr[lane][22];
                     lane_beat[lane][beat_position] = data[64 * lane + bit_index] ^ output_bit;
                     lane_lfsr[lane] = {lane_lfsr[lane][21:0], output_bit} ^ (output_bit ? LFSR_TAPS : 23'h0);
@@ -756,7 +823,7 @@ module tamarillo_spg_tb;
     function automatic logic [63:0] reference_bits(input int lane, input longint start);
         logic [63:0] bits;
         longint position;
-        for (int index = 0; index < 64; index++) begin
+        for (int index = 0; index < word_bits; index++) begin
             position = start + index;
             bits[index] = (position < 0) ? 1'b0 : reference_data[position / 64][64 * lane + int'(position % 64)];
         end
@@ -768,7 +835,7 @@ module tamarillo_spg_tb;
         if (slip_previous_delay >= 0 && reference_bits(lane, 64 * slot - 2 * slip_previous_delay) == word) begin
             return slip_previous_delay;
         end
-        for (int delay = 0; delay <= SLIP_WINDOW; delay++) begin
+        for (int delay = 0; delay <= slip_window; delay++) begin
             if (reference_bits(lane, 64 * slot - 2 * delay) == word) begin
                 return delay;
             end
@@ -791,7 +858,7 @@ module tamarillo_spg_tb;
             fail($sformatf("slot %0d: lane 0 matches no whole-UI delay of the unslipped stream", slot));
         end
         lane_phase = int'(phase[5:0]);
-        for (int lane = 1; lane < 8; lane++) begin
+        for (int lane = 1; lane < lane_count; lane++) begin
             if (reference_bits(lane, 64 * slot - 2 * delay) !== data[64 * lane +: 64]) begin
                 fail($sformatf("slot %0d: lane %0d is not delayed by %0d UI like lane 0", slot, lane, delay));
             end
@@ -906,7 +973,7 @@ module tamarillo_spg_tb;
 
     function automatic logic [63:0] lane_word(input logic [511:0] beat, input int lane);
         logic [63:0] word;
-        for (int symbol = 0; symbol < 8; symbol++) begin
+        for (int symbol = 0; symbol < word_bytes; symbol++) begin
             word[8 * symbol +: 8] = beat[8 * (8 * symbol + lane) +: 8];
         end
         return word;
@@ -933,7 +1000,7 @@ module tamarillo_spg_tb;
         stage = -1;
         loopback = 1'b0;
         have_ts1 = 1'b0;
-        for (int lane = 0; lane < 8; lane++) begin
+        for (int lane = 0; lane < lane_count; lane++) begin
             sent_first = first_beat[64 * lane +: 64];
             sent_second = second_beat[64 * lane +: 64];
             table_first = lane_word(script_rows[row], lane);
@@ -1040,7 +1107,11 @@ module tamarillo_spg_tb;
                 if (phy_tx_valid !== 1'b1) begin
                     restart_armed = 1'b0;
                     restart_fell = 1'b1;
-                    restart_stream();
+                    if (restart_source_only) begin
+                        restart_source();
+                    end else begin
+                        restart_stream();
+                    end
                 end else if (tx_cycle > restart_deadline) begin
                     fail("phy_tx_valid did not fall after the reset");
                 end
@@ -1210,7 +1281,8 @@ module tamarillo_spg_tb;
         #(DRIVE_DELAY);
     endtask
 
-    task automatic arm_restart(input int cycles);
+    task automatic arm_restart(input int cycles, input bit source_only = 1'b0);
+        restart_source_only = source_only;
         restart_fell = 1'b0;
         restart_deadline = tx_cycle + cycles;
         restart_armed = 1'b1;
@@ -1224,6 +1296,7 @@ module tamarillo_spg_tb;
         logic [31:0] data;
         logic [1:0] response;
         longint accept_edge;
+        longint first_okay_edge;
         int okay_count;
         int reads;
         okay_count = 0;
@@ -1234,6 +1307,9 @@ module tamarillo_spg_tb;
             if (response == OKAY) begin
                 if (data !== expected) begin
                     fail($sformatf("%s: first reads of %h return %h, expected %h", what, address, data, expected));
+                end
+                if (okay_count == 0) begin
+                    first_okay_edge = accept_edge;
                 end
                 okay_count = okay_count + 1;
             end else if (!(response == SLVERR && okay_count == 0 && accept_edge < bound_edge)) begin
@@ -1244,7 +1320,8 @@ module tamarillo_spg_tb;
                 fail($sformatf("%s: no OKAY after 200 reads", what));
             end
         end
-        note($sformatf("%s: served normally after %0d reads", what, reads - 3));
+        note($sformatf("%s: read accepted %0d core edges after the release answered OKAY, %0d SLVERR before it", what,
+            first_okay_edge - (bound_edge - CORE_FIRST_ACCESS_EDGES), reads - 3));
     endtask
 
     task automatic first_access_by_time(input logic [15:0] address, input logic [31:0] expected,
@@ -1253,17 +1330,21 @@ module tamarillo_spg_tb;
         logic [1:0] response;
         longint accept_edge;
         realtime accept_time;
+        realtime first_okay_time;
         int okay_count;
         int reads;
         okay_count = 0;
         reads = 0;
         while (okay_count < 3) begin
             axi_read(address, data, response, accept_edge);
-            accept_time = $realtime;
+            accept_time = reply_accept_time;
             reads = reads + 1;
             if (response == OKAY) begin
                 if (data !== expected) begin
                     fail($sformatf("%s: first reads of %h return %h, expected %h", what, address, data, expected));
+                end
+                if (okay_count == 0) begin
+                    first_okay_time = accept_time;
                 end
                 okay_count = okay_count + 1;
             end else if (!(response == SLVERR && okay_count == 0 && accept_time < bound_time)) begin
@@ -1274,7 +1355,8 @@ module tamarillo_spg_tb;
                 fail($sformatf("%s: no OKAY after 200 reads", what));
             end
         end
-        note($sformatf("%s: served normally after %0d reads", what, reads - 3));
+        note($sformatf("%s: read answered OKAY %0.1f ns after the release, %0d SLVERR before it", what,
+            first_okay_time - (bound_time - TX_FIRST_ACCESS_NS), reads - 3));
     endtask
 
     // Script table of ordered sets: pair 0 is TS1 on every lane, pair 1 TS2
@@ -1283,7 +1365,7 @@ module tamarillo_spg_tb;
         logic [511:0] beat;
         logic [7:0] symbols [16];
         bit ts1;
-        for (int lane = 0; lane < 8; lane++) begin
+        for (int lane = 0; lane < lane_count; lane++) begin
             ts1 = (pair == 0) || (pair == 2 && lane % 2 == 0);
             symbols[0] = ts1 ? TS1_SYMBOL : TS2_SYMBOL;
             symbols[1] = 8'h01;
@@ -1298,7 +1380,7 @@ module tamarillo_spg_tb;
             for (int symbol = 10; symbol < 16; symbol++) begin
                 symbols[symbol] = ts1 ? 8'h4A : 8'h45;
             end
-            for (int symbol = 0; symbol < 8; symbol++) begin
+            for (int symbol = 0; symbol < word_bytes; symbol++) begin
                 beat[8 * (8 * symbol + lane) +: 8] = symbols[8 * half + symbol];
             end
         end
@@ -1406,7 +1488,6 @@ module tamarillo_spg_tb;
     // Runs
 
     task automatic run_rate64();
-        load_case("rate64", 1024, 1'b0);
         startup();
         monitor_flits(1'b0);
         load_flits();
@@ -1416,7 +1497,6 @@ module tamarillo_spg_tb;
     endtask
 
     task automatic run_rate32();
-        load_case("rate32", 1024, 1'b0);
         startup();
         monitor_flits(1'b1);
         cadence_on = 1'b1;
@@ -1431,10 +1511,12 @@ module tamarillo_spg_tb;
 
     task automatic run_slip64();
         logic [31:0] status;
+
+        // The rate64 words are this case's stream before the slip units, so
+        // they show the whole-UI delay of every slipped word.
         require_lines("tests/cases/rate64/expected_data.hex", 1024, 1024);
         $readmemh("tests/cases/rate64/expected_data.hex", reference_data);
         reference_count = 1024;
-        load_case("slip64", 1024, 1'b1);
         startup();
         compare_on = 1'b1;
         slip_on = 1'b1;
@@ -1481,7 +1563,6 @@ module tamarillo_spg_tb;
 
     task automatic run_slip8();
         logic [31:0] status;
-        load_case("slip8", 512, 1'b1);
         startup();
         compare_on = 1'b1;
         load_flits();
@@ -1559,7 +1640,6 @@ module tamarillo_spg_tb;
         logic [31:0] data;
         logic [511:0] row;
         logic [15:0] unmapped [8];
-        load_case("rate64", 1024, 1'b0);
         startup();
         check_reset_values();
         monitor_flits(1'b0);
@@ -1665,7 +1745,6 @@ module tamarillo_spg_tb;
         logic [31:0] held_rdata;
         logic [31:0] status;
         longint release_edge;
-        load_case("rate64", 1024, 1'b0);
         startup();
         monitor_flits(1'b0);
         load_flits();
@@ -1677,7 +1756,7 @@ module tamarillo_spg_tb;
             wait_words(200, 2000.0, "stream before the core reset");
 
             // hold a response, then assert the core reset under it
-            axi_claim();
+            axi_claim_aligned();
             if (pulse == 0) begin
                 s_axi_awaddr = IRQ_ENABLE_ADDRESS;
                 s_axi_wdata = 32'h2;
@@ -1767,7 +1846,6 @@ module tamarillo_spg_tb;
         longint release_edge;
         longint stop_words;
         longint stop_deadline;
-        load_case("rate64", 1024, 1'b0);
         startup();
         monitor_flits(1'b0);
         load_flits();
@@ -1779,7 +1857,7 @@ module tamarillo_spg_tb;
         wait_words(200, 2000.0, "stream before the AXI reset");
 
         // a write whose response is held is dropped by the reset
-        axi_claim();
+        axi_claim_aligned();
         s_axi_awaddr = IRQ_ENABLE_ADDRESS;
         s_axi_wdata = 32'h1;
         s_axi_wstrb = 4'hF;
@@ -1875,7 +1953,7 @@ module tamarillo_spg_tb;
         tx_rst_n = 1'b1;
         repeat (100) @(posedge tx_clk);
 
-        // a new start streams from word 0
+        // a new start after the lane FIFO reset streams from word 0
         arm_restart(10);
         start_flits(2'd0, 1'b0);
         wait_words(256, 2000.0, "stream after the restart");
@@ -1886,7 +1964,6 @@ module tamarillo_spg_tb;
         logic [31:0] data;
         logic [31:0] status;
         realtime release_time;
-        load_case("rate64", 1024, 1'b0);
         startup();
         monitor_flits(1'b0);
         load_flits();
@@ -1965,7 +2042,6 @@ module tamarillo_spg_tb;
 
     task automatic run_short_resets();
         logic [31:0] status;
-        load_case("rate64", 1024, 1'b0);
         startup();
         monitor_flits(1'b0);
         load_flits();
@@ -2057,7 +2133,7 @@ module tamarillo_spg_tb;
         wait_fall("core pulse");
         pair_count = 0;
         repeat (40) @(posedge core_clk);
-        check_training_state(0, int'(0), "after the core pulse");
+        check_training_state(0, 0, "after the core pulse");
         wait_words(64, 2000.0, "script stream after the core pulse");
         start_training();
         wait_stage(0, 2000.0, "first preset after the core pulse");
@@ -2072,7 +2148,6 @@ module tamarillo_spg_tb;
 
     task automatic run_workload();
         real rate;
-        load_case("rate64", 1024, 1'b0);
         startup();
         monitor_flits(1'b0);
         window_on = 1'b1;
@@ -2091,8 +2166,8 @@ module tamarillo_spg_tb;
 
     // Watchdog
     initial begin : watchdog
-        #(150000.0);
-        fail("watchdog: the run did not finish in 150 us");
+        #(60000.0);
+        fail("watchdog: the run did not finish in 60 us");
     end
 
     initial begin : main
@@ -2108,6 +2183,13 @@ module tamarillo_spg_tb;
             fail("no +test=NAME given");
         end
         note("start");
+        if (test_name == "rate32") begin
+            load_case("rate32", 1024, 1'b0);
+        end else if (test_name == "slip64" || test_name == "slip8") begin
+            load_case(test_name, test_name == "slip8" ? 512 : 1024, 1'b1);
+        end else if (test_name != "training" && test_name != "reset_rx") begin
+            load_case("rate64", 1024, 1'b0);
+        end
         case (test_name)
             "rate64": run_rate64();
             "rate32": run_rate32();

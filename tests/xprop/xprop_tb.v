@@ -36,7 +36,7 @@ module xprop_tb;
     wire [47:0] phy_tx_phase;
     wire phy_tx_valid;
     wire ts_ready;
-    wire [23:0] scan_out;
+    wire [31:0] scan_out;
 
     tamarillo_spg dut (
         .core_clk      (core_clk),
@@ -78,7 +78,7 @@ module xprop_tb;
         .scan_en       (1'b0),
         .occ_domain    (1'b0),
         .occ_pulses    (2'b00),
-        .scan_in       (24'h0),
+        .scan_in       (32'h0),
         .scan_out      (scan_out)
     );
 
@@ -119,7 +119,7 @@ module xprop_tb;
             if (!known(s_axi_rvalid, 1)) unknown_seen[8] = 1'b1;
             if (!known(phy_tx_valid, 1)) unknown_seen[9] = 1'b1;
             if (!known(ts_ready, 1)) unknown_seen[10] = 1'b1;
-            if (!known(scan_out, 24)) unknown_seen[11] = 1'b1;
+            if (!known(scan_out, 32)) unknown_seen[11] = 1'b1;
         end
     end
 
