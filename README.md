@@ -15,7 +15,7 @@ The design is **not signed off**. The RTL, testbench, constraints and the flow t
 | Cells | about 50,000 (ceiling 100,000) | 70,594 (79,668 at SLIP_WINDOW 128) | placement-w64-regfix, first-synthesis |
 | SLIP_WINDOW | 64 to 256 UI, nearest 50,000 cells | 64 UI | first-synthesis |
 | Throughput | tx_rate_pct 100 | 100.00 | bench run workload |
-| Bench | every run passes | 12 of 12 (signoff bench: 18 of 18 items) | bench |
+| Bench | every run passes | 12 of 12 (signoff bench: 18 of 18 items, 70 s) | bench |
 | Four-state: control outputs known after reset | all | 12 of 12 outputs | tests/xprop/run.sh |
 | Placed WNS / TNS, func, SS, 5% OCV, ideal clocks | within about 5% of the period (47 ps for core_clk) | -31.9 ps / -173 ps (core_clk); axi_clk +42.6 ps, tx_clk +120.8 ps, rx_clk +157.8 ps | placement-w64-regfix |
 | Placed WNS, shift | within about 5% | +232.8 ps | placement-w64-regfix |
@@ -30,7 +30,7 @@ The design is **not signed off**. The RTL, testbench, constraints and the flow t
 
 Run names refer to the records in runs/. The placement figures come from the RTL of commit 3ade5bf ("Register the core table acknowledges in the AXI domain") and the flow of commit 24766a2; the bench figures come from the same RTL.
 
-What is open, and why, is listed in signoff/pending and in runs/. Mutants are not yet part of CI, because the first mutant run had not finished when this version landed, and the signoff bench build takes about 17 minutes (the testbench's inlined tasks compile slowly), so CI runs for about 45 minutes against an aim of 20. No full sign-off run (`signoff run signoff/tamarillo_spg.toml` without `--only`) has been made.
+What is open, and why, is listed in signoff/pending and in runs/. Mutants are not yet part of CI, because the first mutant run had not finished when this version landed: the mutated design, as Yosys writes it, takes over 20 minutes to compile in Verilator. A run of .ci/run in a fresh clone with an empty HOME passed in about 40 minutes, before the testbench was restructured to build in about a minute instead of 17, so CI now takes about 25 minutes against an aim of 20. No full sign-off run (`signoff run signoff/tamarillo_spg.toml` without `--only`) has been made.
 
 ## Layout of the repository
 
