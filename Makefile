@@ -7,7 +7,6 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR := build/flow
 STAMP_DIR := $(FLOW_DIR)/stamps
 RESULTS := $(FLOW_DIR)/results/asap7/tamarillo_spg/base
-LOGS := $(FLOW_DIR)/logs/asap7/tamarillo_spg/base
 
 # Flow settings that the platform would overwrite from the design's config
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -77,7 +76,7 @@ final: route
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: check-placed check-grid check-floorplan ci-flow
-CHECK = $(ORFS) NUM_CORES=3 run PLACED_ODB=$(abspath $(PLACED_ODB)) GRID_ODB=$(abspath $(RESULTS)/2_floorplan.odb)
+CHECK = $(ORFS) run PLACED_ODB=$(abspath $(PLACED_ODB)) GRID_ODB=$(abspath $(RESULTS)/2_floorplan.odb)
 
 # Constraints, slow-corner slack, macros and supply pins of the placed design, in each mode
 check-placed: global_place
@@ -96,17 +95,17 @@ check-floorplan: global_place
 
 # Through global placement, then fail on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply
-# The five checks run side by side, three threads each, and their logs are printed in turn.
+# The five checks run side by side on eight threads in all, and their logs are printed in turn.
 ci-flow: global_place
 	@mkdir -p $(FLOW_DIR)/checks
 	@pids=""; \
 	for mode in func shift capture; do \
-	  $(CHECK) RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode TIMING_MODE=$$mode \
+	  $(CHECK) NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode TIMING_MODE=$$mode \
 	    > $(FLOW_DIR)/checks/placed_$$mode.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	$(CHECK) RUN_SCRIPT=$(CURDIR)/flow/check_grid.tcl RUN_LOG_NAME_STEM=check_grid \
+	$(CHECK) NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/check_grid.tcl RUN_LOG_NAME_STEM=check_grid \
 	  > $(FLOW_DIR)/checks/grid.log 2>&1 & pids="$$pids $$!"; \
-	$(CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	$(CHECK) NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  > $(FLOW_DIR)/checks/floorplan.log 2>&1 & pids="$$pids $$!"; \
 	failed=0; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \

@@ -30,9 +30,9 @@ if {[llength $unmatched]} {
 # registers with several clocks, loops, ports without delays and broken generated clocks
 source $::env(SET_RC_TCL)
 estimate_parasitics -placement
-with_output_to_variable setup_messages {
-  check_setup -verbose
-}
+sta::redirect_string_begin
+check_setup -verbose
+set setup_messages [sta::redirect_string_end]
 puts -nonewline $setup_messages
 if {[string trim $setup_messages] ne ""} {
   lappend failures "check_setup is not clean"
@@ -46,7 +46,7 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 3 -format end
-report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -sort_by_slack -fields {slew cap fanout} -digits 1
 
 # Check macros and supply pins once, in the functional mode
 if {$mode eq "func"} {

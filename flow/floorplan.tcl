@@ -24,6 +24,8 @@ set utilization 0.54
 set core_area [expr {($macro_area + $cell_growth * $cell_area) / $utilization}]
 set row_height 0.270
 set site_width 0.054
+
+# Round the height to an even number of rows, so that the rails pair up at the 0.54 um pitch
 set core_height [format %.3f [expr {2 * $row_height * round(sqrt($core_area / 2.0) / (2 * $row_height))}]]
 set core_width [format %.3f [expr {$site_width * round(2.0 * $core_height / $site_width)}]]
 
