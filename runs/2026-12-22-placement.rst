@@ -59,4 +59,6 @@ After those changes the worst func path is in the training sequencer's preset in
     u_training_sequencer.preset_index[1]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)  888.08  919.95  -31.87 (VIOLATED)
     g_lane[7].u_slip.window[99]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)  941.42  820.63  120.78 (MET)
 
+Run placement-grid repeated ci-flow and the early sign-off run in a fresh clone of commit 94e52c5, on the same RTL with the power straps at half the platform's pitch. The changed grid moved the placement, and every mode met at global placement: func and capture WNS +23.0 ps (tx_clk, the lane 0 slip shifter into its output register), core_clk +37.2 ps (script macro address pins), shift +234.4 ps, TNS 0, hold +31.4 ps (shift +0.3 ps, before any hold repair). The early run passed placement, constrained (26 of 26), exceptions (3 of 3) and sdc (32 of 32).
+
 Not run yet: timing repair after placement, clock trees, global routing (so no overflow figure), detailed routing and DRC.

@@ -50,3 +50,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 70,594
      - 26,043
      - 2026-12-22-placement
+   * - placement-grid
+     - 94e52c5 (flow with the halved strap pitch)
+     - global placement
+     - +23.0
+     - 0
+     - +31.4
+     - not run
+     - not run
+     - 70,594
+     - 26,043
+     - 2026-12-22-placement

@@ -4,7 +4,7 @@ tamarillo-spg is the x8 PCIe stressed-pattern generator of a protocol-aware BERT
 
 ![Placed floorplan](runs/placed.png)
 
-The picture shows the globally placed design of run placement-w64-regfix (standard cells in blue, macros in green): the flit buffer's four mirrored macro pairs and the script pair along the north edge, the lane FIFO macros in PHY lane order along the south edge, with the jitter profile macro between lanes 3 and 4, and the preset macro in the west strip.
+The picture shows the globally placed design of run placement-grid (standard cells in blue, macros in green): the flit buffer's four mirrored macro pairs and the script pair along the north edge, the lane FIFO macros in PHY lane order along the south edge, with the jitter profile macro between lanes 3 and 4, and the preset macro in the west strip.
 
 ## Status
 
@@ -12,23 +12,23 @@ The design is **not signed off**. The RTL, testbench, constraints and the flow t
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 50,000 (ceiling 100,000) | 70,594 (79,668 at SLIP_WINDOW 128) | placement-w64-regfix, first-synthesis |
+| Cells | about 50,000 (ceiling 100,000) | 70,594 (79,668 at SLIP_WINDOW 128) | placement-grid, first-synthesis |
 | SLIP_WINDOW | 64 to 256 UI, nearest 50,000 cells | 64 UI | first-synthesis |
 | Throughput | tx_rate_pct 100 | 100.00 | bench run workload |
 | Bench | every run passes | 12 of 12 (signoff bench: 18 of 18 items, 70 s) | bench |
 | Four-state: control outputs known after reset | all | 12 of 12 outputs | tests/xprop/run.sh |
-| Placed WNS / TNS, func, SS, 5% OCV, ideal clocks | within about 5% of the period (47 ps for core_clk) | -31.9 ps / -173 ps (core_clk); axi_clk +42.6 ps, tx_clk +120.8 ps, rx_clk +157.8 ps | placement-w64-regfix |
-| Placed WNS, shift | within about 5% | +232.8 ps | placement-w64-regfix |
-| Placed WNS, capture | within about 5% | -31.9 ps (as func) | placement-w64-regfix |
-| Placed hold, ideal clocks | no violation | +31.1 ps func, +5.7 ps shift | placement-w64-regfix |
-| Utilization | 54%, 2:1 rectangle | 52.5% (macros, cells and taps over the core) | placement-w64-regfix |
-| Scan chains | at most 600 flops, one domain each | 32 chains, longest 355 | placement-w64-regfix |
+| Placed WNS / TNS, func, SS, 5% OCV, ideal clocks | within about 5% of each period | +23.0 ps / 0 (tx_clk); core_clk +37.2 ps, axi_clk +157.6 ps, rx_clk +140.3 ps | placement-grid |
+| Placed WNS, shift | within about 5% | +234.4 ps | placement-grid |
+| Placed WNS, capture | within about 5% | +23.0 ps (as func) | placement-grid |
+| Placed hold, ideal clocks | no violation | +31.4 ps func, +0.3 ps shift | placement-grid |
+| Utilization | 54%, 2:1 rectangle | 52.5% (macros, cells and taps over the core), core 324.0 x 162.0 um | placement-grid |
+| Scan chains | at most 600 flops, one domain each | 32 chains, longest 355 | placement-grid |
 | Clock skew / insertion | 80 ps / 350 ps (420 ps axi_clk) | not measured: no clock tree yet | |
 | SLVT share | at most 25% of cells | not measured: no repaired netlist yet | |
 | Static IR drop | 3% per rail (the block's own grid: 1%) | not measured: no routed design yet | |
 | Setup and hold, SS and FF, three modes | no violation | not measured: no routed design yet | |
 
-Run names refer to the records in runs/. The placement figures come from the RTL of commit 3ade5bf ("Register the core table acknowledges in the AXI domain") and the flow of commit 24766a2; the bench figures come from the same RTL.
+Run names refer to the records in runs/. The placement figures come from `make ci-flow` and `make early` in a fresh clone of commit 94e52c5 ("Halve the power strap pitch"), whose RTL and flow this commit carries unchanged; the bench figures come from the same RTL.
 
 What is open, and why, is listed in signoff/pending and in runs/. Mutants are not yet part of CI, because the first mutant run had not finished when this version landed: the mutated design, as Yosys writes it, takes over 20 minutes to compile in Verilator. A run of .ci/run in a fresh clone with an empty HOME passed in about 40 minutes, before the testbench was restructured to build in about a minute instead of 17, so CI now takes about 25 minutes against an aim of 20. No full sign-off run (`signoff run signoff/tamarillo_spg.toml` without `--only`) has been made.
 
