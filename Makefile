@@ -21,9 +21,9 @@ RTL_FILES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.v)))
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS = $(wildcard constraints/*) flow/flow.sdc flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/post_floorplan.tcl $(wildcard flow/scan_replace.tcl)
-GLOBAL_PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl $(wildcard flow/scan_stitch.tcl)
+GLOBAL_PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl flow/clock_cells.tcl $(wildcard flow/scan_stitch.tcl)
 PLACE_INPUTS = $(wildcard flow/place_*.tcl)
-CTS_INPUTS = $(wildcard flow/cts*.tcl)
+CTS_INPUTS = flow/cts.mk flow/cts.sdc $(wildcard flow/cts_*.tcl)
 ROUTE_INPUTS = $(wildcard flow/route*.tcl)
 FINAL_INPUTS = $(wildcard flow/final*.tcl)
 FLOW_SETTINGS = $(DONT_USE_CELLS) $(VERILOG_FILES) $(NUM_CORES)
@@ -70,7 +70,7 @@ route: cts
 	$(call run_stage,route,cts,$(ROUTE_INPUTS),do-route)
 
 final: route
-	$(call run_stage,final,route,$(FINAL_INPUTS),do-finish)
+	$(call run_stage,final,route,$(FINAL_INPUTS),do-finish do-gds)
 
 # Checks of the placed design
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
@@ -131,6 +131,16 @@ bench:
 
 xprop:
 	bash tests/xprop/run.sh
+
+# OCC pulses and scan shift on the RTL and the netlists
+NETLIST ?= $(RESULTS)/1_2_yosys.v
+.PHONY: occ-sim scan-shift
+occ-sim:
+	scripts/occ_pulse_sim --work build/occ_pulse_sim/rtl
+	scripts/occ_pulse_sim --netlist $(NETLIST) --work build/occ_pulse_sim/netlist
+
+scan-shift:
+	scripts/scan_shift_sim --results $(RESULTS)
 
 # Constraints and taps of the placed database in every mode
 early: global_place

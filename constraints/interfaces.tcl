@@ -57,19 +57,19 @@ if {$constraint_mode eq "shift"} {
 # Resets
 # Each reset is asynchronous and enters its domain through a reset synchronizer. Its input
 # delay is the budget of its clock, and its path to the first stage is bounded by that
-# clock's period instead of being timed against the capturing edge.
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports core_rst_n]
-set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
-set outside [at_mean_arrival axi_clk]
-set_input_delay {*}$outside -max 1000 [get_ports s_axi_aresetn]
-set_input_delay {*}$outside -min 0 [get_ports s_axi_aresetn]
-set outside [at_mean_arrival tx_clk]
-set_input_delay {*}$outside -max [expr {0.4 * $tx_period}] [get_ports tx_rst_n]
-set_input_delay {*}$outside -min 0 [get_ports tx_rst_n]
-set outside [at_mean_arrival rx_clk]
-set_input_delay {*}$outside -max [expr {0.4 * $rx_period}] [get_ports rx_rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rx_rst_n]
+# clock's period instead of being timed against the capturing edge. The delay is given
+# against the clock's edge at its source, because the bound ignores clock latency and a
+# reference pin would add the tree's latency to it.
+set_input_delay -clock core_clk -max [expr {0.4 * $core_period}] [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+# s_axi_aresetn is given on core_clk, which clocks its synchronizer, because the source
+# latency of the generated axi_clk would count against its bound.
+set_input_delay -clock core_clk -max 1000 [get_ports s_axi_aresetn]
+set_input_delay -clock core_clk -min 0 [get_ports s_axi_aresetn]
+set_input_delay -clock tx_clk -max [expr {0.4 * $tx_period}] [get_ports tx_rst_n]
+set_input_delay -clock tx_clk -min 0 [get_ports tx_rst_n]
+set_input_delay -clock rx_clk -max [expr {0.4 * $rx_period}] [get_ports rx_rst_n]
+set_input_delay -clock rx_clk -min 0 [get_ports rx_rst_n]
 # core_rst_n is asynchronous, so its path to the synchronizer is bounded, not timed.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 # s_axi_aresetn is asynchronous and synchronized on the core clock.
@@ -85,9 +85,8 @@ set_false_path -hold -from $reset_inputs
 # occ_domain and occ_pulses are set before scan_en falls and held until the last capture
 # pulse has passed, so no clock samples them while they change. They carry the budget of
 # core_clk, and their paths to the OCC registers of both fast clocks are bounded by its period.
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max [expr {0.4 * $core_period}] $occ_inputs
-set_input_delay {*}$outside -min 0 $occ_inputs
+set_input_delay -clock core_clk -max [expr {0.4 * $core_period}] $occ_inputs
+set_input_delay -clock core_clk -min 0 $occ_inputs
 # Static during capture, so their paths are bounded rather than timed to either fast clock.
 set_max_delay -ignore_clock_latency -from $occ_inputs $core_period
 # The OCC registers never sample them while they change, so they have no hold requirement.

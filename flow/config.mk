@@ -46,3 +46,4 @@ export SKIP_REPORT_METRICS ?= 1
 include $(PROJECT_DIR)/flow/synth.mk
 include $(PROJECT_DIR)/flow/floorplan.mk
 include $(PROJECT_DIR)/flow/place.mk
+include $(PROJECT_DIR)/flow/cts.mk

@@ -1,4 +1,8 @@
-# Scan chain stitching
+# Clock cells and scan chains
+
+# Move the clock gates and muxes next to their clock pins
+source [file join [file dirname [info script]] clock_cells.tcl]
+
 
 # Stitch the chains by location once the cells have their global places
 set scan_script [file join [file dirname [info script]] scan_stitch.tcl]

@@ -1,0 +1,107 @@
+# After the clock tree: macros back on the tree, constraints read again, then repair
+#
+# ORFS sources this file inside a procedure, so shared state is named with '::'.
+
+# Nets of one clock tree that drive registers, found from its root net through the
+# buffers that the tree builder placed
+proc ::spg_register_leaves {root} {
+  set leaves {}
+  set todo [list $root]
+  set seen [dict create]
+  while {[llength $todo] > 0} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUFx* $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend todo [$out getNet]
+          }
+        }
+      } elseif {[string match {*DFF*} $master] || [string match {SDF*} $master]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Location of a net's driver
+proc ::spg_driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  return {}
+}
+
+# Hang each macro clock pin on the nearest register leaf of the tree it was taken from
+set block [ord::get_db_block]
+set hung 0
+foreach entry $::spg_macro_clock_pins {
+  lassign $entry inst_name pin net_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin]
+  set root [$block findNet $net_name]
+  if {$root eq "NULL"} {
+    error "cts_post: clock net $net_name of $inst_name/$pin is gone"
+  }
+  lassign [lrange [$iterm getAvgXY] 1 2] px py
+  set best ""
+  set best_distance 0
+  foreach leaf [::spg_register_leaves $root] {
+    set xy [::spg_driver_xy $leaf]
+    if {$xy eq ""} {
+      continue
+    }
+    set distance [expr {abs([lindex $xy 0] - $px) + abs([lindex $xy 1] - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    # No register shares this clock: the macro goes back on its own net.
+    set best $root
+    set best_distance -1
+  }
+  $iterm connect $best
+  incr hung
+  puts [format "cts_post: %-55s %-4s on %-40s %7.1f um from its driver" \
+    $inst_name $pin [$best getName] [expr {$best_distance / 1000.0}]]
+}
+if {$hung != [llength $::spg_macro_clock_pins] || $hung == 0} {
+  error "cts_post: $hung of [llength $::spg_macro_clock_pins] macro clock pins connected"
+}
+
+# Clock the AXI divider from the root of the core tree, at the core OCC's mux
+set root [[[ord::get_db_block] findInst u_clock_reset.u_core_occ.u_mux.u_cell] findITerm Y]
+$::spg_divider_clock connect [$root getNet]
+puts "cts_post: [[$::spg_divider_clock getInst] getName]/CLK on [[$root getNet] getName]"
+
+# Constraints with the tree built: port budgets count from the registers' mean arrival.
+set ::clock_tree_built 1
+source $::env(SPG_CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup and hold repair at both corners, then legal placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,424 @@
+`timescale 1ps/1fs
+
+// OCC pulse bench
+
+`include "occ_paths.vh"
+
+module occ_pulse_tb;
+
+    localparam real CORE_PERIOD = 941.176;
+    localparam real AXI_PERIOD = 2.0 * 941.176;
+    localparam real TX_PERIOD = 1000.0;
+    localparam real RX_PERIOD = 999.7;
+    localparam real SCAN_PERIOD = 8000.0;
+    localparam real TX_START = 123.0;
+    localparam real RX_START = 357.0;
+    localparam real TOLERANCE = 1.0;
+    localparam integer SHIFT_CYCLES = 4;
+    localparam integer CAPTURE_CYCLES = 5;
+    localparam integer LATENCY_LIMIT = 8;
+    localparam integer SCAN_CHAINS = 32;
+
+    reg core_clk = 1'b0;
+    reg tx_clk = 1'b0;
+    reg rx_clk = 1'b0;
+    reg scan_clk = 1'b0;
+    reg core_rst_n = 1'b0;
+    reg s_axi_aresetn = 1'b0;
+    reg tx_rst_n = 1'b0;
+    reg rx_rst_n = 1'b0;
+    reg test_mode = 1'b0;
+    reg scan_en = 1'b0;
+    reg occ_domain = 1'b0;
+    reg [1:0] occ_pulses = 2'd0;
+    reg check = 1'b0;
+
+    wire s_axi_awready;
+    wire s_axi_wready;
+    wire [1:0] s_axi_bresp;
+    wire s_axi_bvalid;
+    wire s_axi_arready;
+    wire [31:0] s_axi_rdata;
+    wire [1:0] s_axi_rresp;
+    wire s_axi_rvalid;
+    wire axi_phase;
+    wire irq;
+    wire [511:0] phy_tx_data;
+    wire [47:0] phy_tx_phase;
+    wire phy_tx_valid;
+    wire ts_ready;
+    wire [SCAN_CHAINS-1:0] scan_out;
+
+    integer passed = 0;
+    integer failed = 0;
+    integer domain;
+    integer count;
+    real scan_en_fall;
+    real shortest_phase;
+
+    // run the port clocks
+    always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+    always #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+
+    initial begin
+        #(TX_START);
+        forever #(TX_PERIOD / 2.0) tx_clk = ~tx_clk;
+    end
+
+    initial begin
+        #(RX_START);
+        forever #(RX_PERIOD / 2.0) rx_clk = ~rx_clk;
+    end
+
+    tamarillo_spg dut (
+        .core_clk      (core_clk),
+        .core_rst_n    (core_rst_n),
+        .scan_clk      (scan_clk),
+        .s_axi_aresetn (s_axi_aresetn),
+        .s_axi_awaddr  (16'h0),
+        .s_axi_awprot  (3'b000),
+        .s_axi_awvalid (1'b0),
+        .s_axi_awready (s_axi_awready),
+        .s_axi_wdata   (32'h0),
+        .s_axi_wstrb   (4'h0),
+        .s_axi_wvalid  (1'b0),
+        .s_axi_wready  (s_axi_wready),
+        .s_axi_bresp   (s_axi_bresp),
+        .s_axi_bvalid  (s_axi_bvalid),
+        .s_axi_bready  (1'b0),
+        .s_axi_araddr  (16'h0),
+        .s_axi_arprot  (3'b000),
+        .s_axi_arvalid (1'b0),
+        .s_axi_arready (s_axi_arready),
+        .s_axi_rdata   (s_axi_rdata),
+        .s_axi_rresp   (s_axi_rresp),
+        .s_axi_rvalid  (s_axi_rvalid),
+        .s_axi_rready  (1'b0),
+        .axi_phase     (axi_phase),
+        .irq           (irq),
+        .tx_clk        (tx_clk),
+        .tx_rst_n      (tx_rst_n),
+        .phy_tx_data   (phy_tx_data),
+        .phy_tx_phase  (phy_tx_phase),
+        .phy_tx_valid  (phy_tx_valid),
+        .rx_clk        (rx_clk),
+        .rx_rst_n      (rx_rst_n),
+        .ts_data       (64'h0),
+        .ts_valid      (1'b0),
+        .ts_ready      (ts_ready),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
+        .occ_domain    (occ_domain),
+        .occ_pulses    (occ_pulses),
+        .scan_in       ({SCAN_CHAINS{1'b0}}),
+        .scan_out      (scan_out)
+    );
+
+    // watch the port clocks
+    occ_clock_monitor #(.NAME("core_clk port"), .SHORTEST(CORE_PERIOD / 2.0), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(CORE_PERIOD / 2.0))
+        core_port (.clock(core_clk), .enable(check));
+    occ_clock_monitor #(.NAME("tx_clk port"), .SHORTEST(TX_PERIOD / 2.0), .FAST_HIGH(TX_PERIOD / 2.0), .SLOW_HIGH(TX_PERIOD / 2.0))
+        tx_port (.clock(tx_clk), .enable(check));
+    occ_clock_monitor #(.NAME("rx_clk port"), .SHORTEST(RX_PERIOD / 2.0), .FAST_HIGH(RX_PERIOD / 2.0), .SLOW_HIGH(RX_PERIOD / 2.0))
+        rx_port (.clock(rx_clk), .enable(check));
+    occ_clock_monitor #(.NAME("scan_clk port"), .SHORTEST(SCAN_PERIOD / 2.0), .FAST_HIGH(SCAN_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+        scan_port (.clock(scan_clk), .enable(check));
+
+    // watch the clock gate outputs
+    occ_clock_monitor #(.NAME("core OCC gate"), .SHORTEST(CORE_PERIOD / 2.0), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(CORE_PERIOD / 2.0))
+        core_gate (.clock(`CORE_GATE), .enable(check));
+    occ_clock_monitor #(.NAME("tx OCC gate"), .SHORTEST(TX_PERIOD / 2.0), .FAST_HIGH(TX_PERIOD / 2.0), .SLOW_HIGH(TX_PERIOD / 2.0))
+        tx_gate (.clock(`TX_GATE), .enable(check));
+    occ_clock_monitor #(.NAME("axi gate"), .SHORTEST(AXI_PERIOD / 2.0), .FAST_HIGH(AXI_PERIOD / 2.0), .SLOW_HIGH(AXI_PERIOD / 2.0))
+        axi_gate (.clock(`AXI_GATE), .enable(check));
+    occ_clock_monitor #(.NAME("rx gate"), .SHORTEST(RX_PERIOD / 2.0), .FAST_HIGH(RX_PERIOD / 2.0), .SLOW_HIGH(RX_PERIOD / 2.0))
+        rx_gate (.clock(`RX_GATE), .enable(check));
+
+    // watch the clock mux outputs
+    occ_clock_monitor #(.NAME("core OCC mux"), .SHORTEST(CORE_PERIOD / 2.0), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+        core_mux (.clock(`CORE_MUX), .enable(check));
+    occ_clock_monitor #(.NAME("tx OCC mux"), .SHORTEST(TX_PERIOD / 2.0), .FAST_HIGH(TX_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+        tx_mux (.clock(`TX_MUX), .enable(check));
+    occ_clock_monitor #(.NAME("axi mux"), .SHORTEST(AXI_PERIOD / 2.0), .FAST_HIGH(AXI_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+        axi_mux (.clock(`AXI_MUX), .enable(check));
+    occ_clock_monitor #(.NAME("rx mux"), .SHORTEST(RX_PERIOD / 2.0), .FAST_HIGH(RX_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+        rx_mux (.clock(`RX_MUX), .enable(check));
+
+    // watch one register clock pin in each domain
+    occ_clock_monitor #(.NAME("core register"), .SHORTEST(CORE_PERIOD / 2.0), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+        core_leaf (.clock(`CORE_LEAF), .enable(check));
+    occ_clock_monitor #(.NAME("tx register"), .SHORTEST(TX_PERIOD / 2.0), .FAST_HIGH(TX_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+        tx_leaf (.clock(`TX_LEAF), .enable(check));
+    occ_clock_monitor #(.NAME("axi register"), .SHORTEST(AXI_PERIOD / 2.0), .FAST_HIGH(AXI_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+        axi_leaf (.clock(`AXI_LEAF), .enable(check));
+    occ_clock_monitor #(.NAME("rx register"), .SHORTEST(RX_PERIOD / 2.0), .FAST_HIGH(RX_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+        rx_leaf (.clock(`RX_LEAF), .enable(check));
+
+    task check_pulses;
+        input [8*40-1:0] what;
+        input integer seen;
+        input integer wanted;
+        begin
+            if (seen == wanted) begin
+                passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+                $display("occ: FAIL %0s: %0d pulses, expected %0d", what, seen, wanted);
+            end
+        end
+    endtask
+
+    task start_windows;
+        begin
+            core_port.start_window;
+            tx_port.start_window;
+            rx_port.start_window;
+            scan_port.start_window;
+            core_gate.start_window;
+            tx_gate.start_window;
+            axi_gate.start_window;
+            rx_gate.start_window;
+            core_mux.start_window;
+            tx_mux.start_window;
+            axi_mux.start_window;
+            rx_mux.start_window;
+            core_leaf.start_window;
+            tx_leaf.start_window;
+            axi_leaf.start_window;
+            rx_leaf.start_window;
+        end
+    endtask
+
+    // wait an eighth of a period into the low phase of scan_clk
+    task scan_low;
+        begin
+            @(negedge scan_clk);
+            #(SCAN_PERIOD / 8.0);
+        end
+    endtask
+
+    // count a func window, with every domain on its own clock
+    task func_window;
+        begin
+            scan_low;
+            start_windows;
+            repeat (2) @(posedge scan_clk);
+            scan_low;
+            check_pulses("func core OCC gate", core_gate.pulses, core_port.pulses);
+            check_pulses("func core OCC mux", core_mux.pulses, core_port.pulses);
+            check_pulses("func core register", core_leaf.pulses, core_port.pulses);
+            check_pulses("func tx OCC gate", tx_gate.pulses, tx_port.pulses);
+            check_pulses("func tx OCC mux", tx_mux.pulses, tx_port.pulses);
+            check_pulses("func tx register", tx_leaf.pulses, tx_port.pulses);
+            check_pulses("func rx gate", rx_gate.pulses, rx_port.pulses);
+            check_pulses("func rx mux", rx_mux.pulses, rx_port.pulses);
+            check_pulses("func rx register", rx_leaf.pulses, rx_port.pulses);
+            check_pulses("func axi gate", axi_gate.pulses, axi_mux.pulses);
+            check_pulses("func axi register", axi_leaf.pulses, axi_mux.pulses);
+            if (axi_mux.pulses >= core_port.pulses / 2 && axi_mux.pulses <= core_port.pulses / 2 + 1)
+                passed = passed + 1;
+            else begin
+                failed = failed + 1;
+                $display("occ: FAIL func axi mux: %0d pulses against %0d of core_clk", axi_mux.pulses, core_port.pulses);
+            end
+            $display("occ: func window: core %0d, tx %0d, rx %0d, axi %0d pulses",
+                core_mux.pulses, tx_mux.pulses, rx_mux.pulses, axi_mux.pulses);
+        end
+    endtask
+
+    // count a shift window, with every domain on scan_clk and every gate closed
+    task shift_window;
+        input integer cycles;
+        begin
+            start_windows;
+            repeat (cycles) @(posedge scan_clk);
+            scan_low;
+            check_pulses("shift scan_clk port", scan_port.pulses, cycles);
+            check_pulses("shift core OCC mux", core_mux.pulses, scan_port.pulses);
+            check_pulses("shift tx OCC mux", tx_mux.pulses, scan_port.pulses);
+            check_pulses("shift axi mux", axi_mux.pulses, scan_port.pulses);
+            check_pulses("shift rx mux", rx_mux.pulses, scan_port.pulses);
+            check_pulses("shift core register", core_leaf.pulses, scan_port.pulses);
+            check_pulses("shift tx register", tx_leaf.pulses, scan_port.pulses);
+            check_pulses("shift axi register", axi_leaf.pulses, scan_port.pulses);
+            check_pulses("shift rx register", rx_leaf.pulses, scan_port.pulses);
+            check_pulses("shift core OCC gate", core_gate.pulses, 0);
+            check_pulses("shift tx OCC gate", tx_gate.pulses, 0);
+            check_pulses("shift axi gate", axi_gate.pulses, 0);
+            check_pulses("shift rx gate", rx_gate.pulses, 0);
+        end
+    endtask
+
+    // check that a burst is back to back and starts in time
+    task check_burst;
+        input [8*40-1:0] what;
+        input real first_rise;
+        input real last_rise;
+        input integer pulses;
+        input real period;
+        real spread;
+        real latency;
+        begin
+            spread = last_rise - first_rise - (pulses - 1) * period;
+            latency = (first_rise - scan_en_fall) / period;
+            if (spread < -TOLERANCE || spread > TOLERANCE) begin
+                failed = failed + 1;
+                $display("occ: FAIL %0s: %0d pulses over %0.3f ps, not back to back", what, pulses, last_rise - first_rise);
+            end else begin
+                passed = passed + 1;
+            end
+            if (latency > LATENCY_LIMIT) begin
+                failed = failed + 1;
+                $display("occ: FAIL %0s: first pulse %0.2f cycles after scan_en fell", what, latency);
+            end else begin
+                passed = passed + 1;
+            end
+            $display("occ: %0s: first pulse %0.2f fast cycles after scan_en fell", what, latency);
+        end
+    endtask
+
+    // count a capture window, in which only the selected OCC pulses
+    task capture_window;
+        input integer selected;
+        input integer wanted;
+        integer core_wanted;
+        integer tx_wanted;
+        begin
+            core_wanted = (selected == 0) ? wanted : 0;
+            tx_wanted = (selected == 1) ? wanted : 0;
+            start_windows;
+            scan_en = 1'b0;
+            scan_en_fall = $realtime;
+            repeat (CAPTURE_CYCLES) @(negedge scan_clk);
+            #(SCAN_PERIOD / 8.0);
+            check_pulses("capture core OCC mux", core_mux.pulses, core_wanted);
+            check_pulses("capture core OCC gate", core_gate.pulses, core_wanted);
+            check_pulses("capture core register", core_leaf.pulses, core_wanted);
+            check_pulses("capture tx OCC mux", tx_mux.pulses, tx_wanted);
+            check_pulses("capture tx OCC gate", tx_gate.pulses, tx_wanted);
+            check_pulses("capture tx register", tx_leaf.pulses, tx_wanted);
+            check_pulses("capture axi mux", axi_mux.pulses, 0);
+            check_pulses("capture axi gate", axi_gate.pulses, 0);
+            check_pulses("capture axi register", axi_leaf.pulses, 0);
+            check_pulses("capture rx mux", rx_mux.pulses, 0);
+            check_pulses("capture rx gate", rx_gate.pulses, 0);
+            check_pulses("capture rx register", rx_leaf.pulses, 0);
+            $display("occ: capture %0s, occ_pulses %0d: core %0d, tx %0d, axi %0d, rx %0d pulses",
+                selected ? "tx" : "core", wanted, core_mux.pulses, tx_mux.pulses, axi_mux.pulses, rx_mux.pulses);
+            if (core_wanted > 0 && core_mux.pulses == core_wanted)
+                check_burst("capture core OCC mux", core_mux.first_rise, core_mux.last_rise, core_wanted, CORE_PERIOD);
+            if (tx_wanted > 0 && tx_mux.pulses == tx_wanted)
+                check_burst("capture tx OCC mux", tx_mux.first_rise, tx_mux.last_rise, tx_wanted, TX_PERIOD);
+        end
+    endtask
+
+    // report what a monitor saw over the whole run
+    task summary;
+        input [8*40-1:0] what;
+        input integer total;
+        input real high;
+        input real low;
+        input real limit;
+        input integer faults;
+        begin
+            $display("occ: %0s: %0d pulses, shortest high %0.3f ps, shortest low %0.3f ps, limit %0.3f ps, %0d faults",
+                what, total, high, low, limit, faults);
+            if (faults == 0) begin
+                passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+            end
+            if (high < shortest_phase)
+                shortest_phase = high;
+            if (low < shortest_phase)
+                shortest_phase = low;
+        end
+    endtask
+
+    initial begin
+        $display("occ: source %0s", `OCC_SOURCE);
+
+        // hold every domain in reset
+        $display("occ: func mode, resets asserted");
+        repeat (16) @(posedge core_clk);
+        core_rst_n = 1'b1;
+        s_axi_aresetn = 1'b1;
+        tx_rst_n = 1'b1;
+        rx_rst_n = 1'b1;
+        repeat (64) @(posedge core_clk);
+        $display("occ: resets released, clock checks on");
+        check = 1'b1;
+        func_window;
+
+        // enter test mode with scan_en low, then shift
+        scan_low;
+        test_mode = 1'b1;
+        $display("occ: test_mode raised");
+        repeat (3) @(posedge scan_clk);
+        scan_low;
+        scan_en = 1'b1;
+        $display("occ: shift");
+        shift_window(SHIFT_CYCLES);
+
+        // try every programmable count on each OCC
+        for (domain = 0; domain < 2; domain = domain + 1) begin
+            for (count = 0; count < 4; count = count + 1) begin
+                occ_domain = domain;
+                occ_pulses = count;
+                shift_window(SHIFT_CYCLES);
+                capture_window(domain, count);
+                scan_en = 1'b1;
+            end
+        end
+
+        // leave test mode through a capture without pulses
+        occ_pulses = 2'd0;
+        shift_window(SHIFT_CYCLES);
+        capture_window(1, 0);
+        test_mode = 1'b0;
+        $display("occ: back to func mode");
+
+        // Reset every domain before func use. A stitched netlist has shifted
+        // unknown values into the divider, which only the reset clears.
+        core_rst_n = 1'b0;
+        s_axi_aresetn = 1'b0;
+        tx_rst_n = 1'b0;
+        rx_rst_n = 1'b0;
+        repeat (16) @(posedge core_clk);
+        core_rst_n = 1'b1;
+        s_axi_aresetn = 1'b1;
+        tx_rst_n = 1'b1;
+        rx_rst_n = 1'b1;
+        $display("occ: resets released");
+        repeat (4) @(posedge scan_clk);
+        func_window;
+
+        // report every monitor over the whole run
+        shortest_phase = 1.0e12;
+        summary("core OCC gate", core_gate.total_pulses, core_gate.shortest_high, core_gate.shortest_low, CORE_PERIOD / 2.0, core_gate.faults);
+        summary("core OCC mux", core_mux.total_pulses, core_mux.shortest_high, core_mux.shortest_low, CORE_PERIOD / 2.0, core_mux.faults);
+        summary("core register", core_leaf.total_pulses, core_leaf.shortest_high, core_leaf.shortest_low, CORE_PERIOD / 2.0, core_leaf.faults);
+        summary("tx OCC gate", tx_gate.total_pulses, tx_gate.shortest_high, tx_gate.shortest_low, TX_PERIOD / 2.0, tx_gate.faults);
+        summary("tx OCC mux", tx_mux.total_pulses, tx_mux.shortest_high, tx_mux.shortest_low, TX_PERIOD / 2.0, tx_mux.faults);
+        summary("tx register", tx_leaf.total_pulses, tx_leaf.shortest_high, tx_leaf.shortest_low, TX_PERIOD / 2.0, tx_leaf.faults);
+        summary("axi gate", axi_gate.total_pulses, axi_gate.shortest_high, axi_gate.shortest_low, AXI_PERIOD / 2.0, axi_gate.faults);
+        summary("axi mux", axi_mux.total_pulses, axi_mux.shortest_high, axi_mux.shortest_low, AXI_PERIOD / 2.0, axi_mux.faults);
+        summary("axi register", axi_leaf.total_pulses, axi_leaf.shortest_high, axi_leaf.shortest_low, AXI_PERIOD / 2.0, axi_leaf.faults);
+        summary("rx gate", rx_gate.total_pulses, rx_gate.shortest_high, rx_gate.shortest_low, RX_PERIOD / 2.0, rx_gate.faults);
+        summary("rx mux", rx_mux.total_pulses, rx_mux.shortest_high, rx_mux.shortest_low, RX_PERIOD / 2.0, rx_mux.faults);
+        summary("rx register", rx_leaf.total_pulses, rx_leaf.shortest_high, rx_leaf.shortest_low, RX_PERIOD / 2.0, rx_leaf.faults);
+        $display("occ: shortest phase of any domain clock %0.3f ps", shortest_phase);
+
+        $display("occ: %0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+    // stop a hung run
+    initial begin
+        #(2000 * SCAN_PERIOD);
+        $display("occ: FAIL watchdog expired");
+        $display("occ: %0d passed, %0d failed", passed, failed + 1);
+        $finish;
+    end
+
+endmodule
