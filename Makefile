@@ -115,6 +115,25 @@ ci-flow: global_place
 	if [ $$failed -ne 0 ]; then echo "ci-flow: FAILED, logs in $(FLOW_DIR)/checks"; exit 1; fi; \
 	echo "ci-flow: passed"
 
+# The project's own checks of the final database: clock trees, SLVT share, chains, floorplan
+PHYSICAL_ODB ?= $(RESULTS)/6_final.odb
+.PHONY: check-physical check-physical-bad
+check-physical:
+	scripts/check_physical --odb $(PHYSICAL_ODB)
+
+# Each check above must fail on the database that its generator spoils
+BAD_CASES = $(notdir $(wildcard tests/cases/bad_*))
+check-physical-bad:
+	@mkdir -p build/bad_cases; failed=0; \
+	for case in $(BAD_CASES); do \
+	  read -r check pattern < tests/cases/$$case/expect; \
+	  INPUT_ODB=$(abspath $(PHYSICAL_ODB)) OUTPUT_ODB=$(CURDIR)/build/bad_cases/$$case.odb \
+	    openroad -exit -no_init -no_splash -threads 1 tests/cases/$$case/make.tcl || exit 1; \
+	  scripts/check_physical --odb build/bad_cases/$$case.odb --work build/bad_cases/$$case --only $$check > build/bad_cases/$$case.log 2>&1; \
+	  if grep -q "$$pattern" build/bad_cases/$$case.log; then echo "$$case: failed as expected"; \
+	  else echo "$$case: FAIL, no '$$pattern' in build/bad_cases/$$case.log"; failed=1; fi; \
+	done; exit $$failed
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -145,6 +164,17 @@ scan-shift:
 # Constraints and taps of the placed database in every mode
 early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+# Sign-off: the level from the sources to GDS, the sign-off command, then the project's own checks
+# Every step runs even when one before it fails, and the target fails if any did.
+.PHONY: signoff
+signoff: final
+	failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tamarillo_spg || failed=1; \
+	$(MAKE) --no-print-directory check-physical || failed=1; \
+	$(MAKE) --no-print-directory occ-sim NETLIST=$(RESULTS)/6_final.v || failed=1; \
+	$(MAKE) --no-print-directory scan-shift || failed=1; \
+	exit $$failed
 
 # Continuous integration
 CI_FUNCTION_CHECKS = lock,design,bench
