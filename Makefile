@@ -21,7 +21,7 @@ RTL_FILES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.v)))
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS = $(wildcard constraints/*) flow/flow.sdc flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/post_floorplan.tcl $(wildcard flow/scan_replace.tcl)
-GLOBAL_PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl flow/clock_cells.tcl $(wildcard flow/scan_stitch.tcl)
+GLOBAL_PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl flow/clock_cells.tcl flow/axi_clock_source.tcl $(wildcard flow/scan_stitch.tcl)
 PLACE_INPUTS = $(wildcard flow/place_*.tcl)
 CTS_INPUTS = flow/cts.mk flow/cts.sdc $(wildcard flow/cts_*.tcl)
 ROUTE_INPUTS = $(wildcard flow/route*.tcl)
@@ -177,10 +177,18 @@ signoff: final
 	exit $$failed
 
 # Continuous integration
-CI_FUNCTION_CHECKS = lock,design,bench
+# The function checks run on four cores beside the flow on eight.
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 ci:
 	$(MAKE) --no-print-directory model
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function
-	$(MAKE) --no-print-directory xprop
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory early
+	@mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function \
+	  > build/signoff/ci-function.log 2>&1 & function_pid=$$!; \
+	failed=0; \
+	$(MAKE) --no-print-directory xprop || failed=1; \
+	$(MAKE) --no-print-directory ci-flow || failed=1; \
+	$(MAKE) --no-print-directory occ-sim NETLIST=$(RESULTS)/1_2_yosys.v || failed=1; \
+	$(MAKE) --no-print-directory early || failed=1; \
+	wait $$function_pid || failed=1; \
+	cat build/signoff/ci-function.log; \
+	exit $$failed

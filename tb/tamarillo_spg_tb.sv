@@ -214,12 +214,18 @@ module tamarillo_spg_tb;
         end
     end
 
+    // The tester holds scan_clk low through a capture, so that scan_en can
+    // rise and fall with no shift edge reaching the scan chains.
+    bit scan_clock_held = 1'b0;
+
     initial begin : scan_clock_source
         real edge_time;
         edge_time = SCAN_START;
         forever begin
             #(edge_time - $realtime);
-            scan_clk = ~scan_clk;
+            if (!(scan_clock_held && scan_clk == 1'b0)) begin
+                scan_clk = ~scan_clk;
+            end
             edge_time = edge_time + SCAN_PERIOD / 2.0;
         end
     end
@@ -247,6 +253,8 @@ module tamarillo_spg_tb;
 
     // Port checks that hold in every run
     bit startup_done = 1'b0;
+    bit phase_check_on = 1'b1;
+    longint phase_changes = 0;
     logic previous_phase = 1'b0;
     logic previous_bvalid = 1'b0;
     logic previous_bready = 1'b0;
@@ -257,8 +265,11 @@ module tamarillo_spg_tb;
     logic [31:0] previous_rdata = 32'h0;
 
     always @(negedge core_clk) begin
-        if (startup_done && axi_phase === previous_phase) begin
+        if (startup_done && phase_check_on && axi_phase === previous_phase) begin
             fail($sformatf("axi_phase stayed %b for two core cycles", axi_phase));
+        end
+        if (axi_phase !== previous_phase) begin
+            phase_changes = phase_changes + 1;
         end
         previous_phase = axi_phase;
 
@@ -716,14 +727,16 @@ module tamarillo_spg_tb;
     int range_first_beat = 0;
     int range_beats = 64;
 
-    // slip measurement state
-    localparam int SLIP_SETTLE_WORDS = 8;
+    // slip check state
     int slip_sample_slots = 1;
     int slip_last_entry = 0;
     int slip_previous_delay = -1;
-    int slip_previous_phase = 0;
     int slip_crossings = 0;
-    int slip_expected_crossings = 0;
+
+    // Through a capture the port clocks run on while the block's own clocks
+    // stop, so the monitor then takes a word only when the data changes
+    bit change_only = 1'b0;
+    logic [511:0] last_taken_data = 512'h0;
 
     function automatic void restart_stream();
         next_expected = 0;
@@ -832,9 +845,6 @@ module tamarillo_spg_tb;
 
     // Whole-UI delay that places this word in the unslipped stream, or -1
     function automatic int measure_delay(input int lane, input logic [63:0] word, input longint slot);
-        if (slip_previous_delay >= 0 && reference_bits(lane, 64 * slot - 2 * slip_previous_delay) == word) begin
-            return slip_previous_delay;
-        end
         for (int delay = 0; delay <= slip_window; delay++) begin
             if (reference_bits(lane, 64 * slot - 2 * delay) == word) begin
                 return delay;
@@ -843,44 +853,32 @@ module tamarillo_spg_tb;
         return -1;
     endfunction
 
+    // The delay of a word follows from its slot number alone, so every lane
+    // is compared with the unslipped stream at the profile's delay
     function automatic void check_slip(input logic [511:0] data, input logic [47:0] phase);
         longint slot;
+        int sample;
         int delay;
-        int lane_phase;
-        int measured;
-        int expected;
         slot = words_since_restart;
-        if (slot < SLIP_SETTLE_WORDS || slot >= reference_count) begin
+        if (slot >= reference_count) begin
             return;
         end
-        delay = measure_delay(0, data[63:0], slot);
-        if (delay < 0) begin
-            fail($sformatf("slot %0d: lane 0 matches no whole-UI delay of the unslipped stream", slot));
-        end
-        lane_phase = int'(phase[5:0]);
-        for (int lane = 1; lane < lane_count; lane++) begin
+        sample = profile_delay(slot);
+        delay = sample / 64;
+        for (int lane = 0; lane < lane_count; lane++) begin
             if (reference_bits(lane, 64 * slot - 2 * delay) !== data[64 * lane +: 64]) begin
-                fail($sformatf("slot %0d: lane %0d is not delayed by %0d UI like lane 0", slot, lane, delay));
+                fail($sformatf("slot %0d: lane %0d is delayed by %0d UI, the profile gives %0d UI + %0d/64", slot, lane,
+                    measure_delay(lane, data[64 * lane +: 64], slot), delay, sample % 64));
             end
-            if (int'(phase[6 * lane +: 6]) != lane_phase) begin
-                fail($sformatf("slot %0d: lane %0d phase %0d differs from lane 0 phase %0d", slot, lane,
-                    phase[6 * lane +: 6], lane_phase));
+            if (int'(phase[6 * lane +: 6]) != sample % 64) begin
+                fail($sformatf("slot %0d: lane %0d phase is %0d/64, the profile gives %0d UI + %0d/64", slot, lane,
+                    phase[6 * lane +: 6], delay, sample % 64));
             end
-        end
-        if (slip_previous_delay >= 0 && profile_delay(slot) / 64 != profile_delay(slot - 1) / 64) begin
-            slip_expected_crossings = slip_expected_crossings + 1;
         end
         if (slip_previous_delay >= 0 && delay != slip_previous_delay) begin
-            measured = 64 * (delay - slip_previous_delay) + (lane_phase - slip_previous_phase);
-            expected = profile_delay(slot) - profile_delay(slot - 1);
-            if (measured != expected) begin
-                fail($sformatf("slot %0d: delay went from %0d UI + %0d/64 to %0d UI + %0d/64, a step of %0d/64, but the profile steps by %0d/64",
-                    slot, slip_previous_delay, slip_previous_phase, delay, lane_phase, measured, expected));
-            end
             slip_crossings = slip_crossings + 1;
         end
         slip_previous_delay = delay;
-        slip_previous_phase = lane_phase;
     endfunction
 
     // Script rows and presets written by the training runs
@@ -905,6 +903,7 @@ module tamarillo_spg_tb;
 
     // Error detector echo
     bit echo_on = 1'b0;
+    bit echo_without_loopback = 1'b0;
     real echo_delay = 60.0;
     int echo_ts1_count = 0;
     logic [63:0] ts_queue [$];
@@ -1060,6 +1059,9 @@ module tamarillo_spg_tb;
                 if (echo_ts1_count % 2 == 0) begin
                     echo[47] = ~echo[47];
                 end
+                if (echo_without_loopback) begin
+                    echo[10] = 1'b0;
+                end
             end
             ts_queue.push_back(echo);
             ts_due.push_back($realtime + echo_delay);
@@ -1072,6 +1074,7 @@ module tamarillo_spg_tb;
             first_valid_cycle = tx_cycle;
         end
         last_valid_cycle = tx_cycle;
+        last_taken_data = data;
         if (compare_on && next_expected < expected_count) begin
             if (data !== expected_data[next_expected]) begin
                 fail($sformatf("word %0d: %s", next_expected, lane_difference(data, expected_data[next_expected])));
@@ -1125,7 +1128,9 @@ module tamarillo_spg_tb;
                 if (reset_held && restart_fell) begin
                     fail("phy_tx_valid high while a reset holds the lane FIFO");
                 end
-                take_word(phy_tx_data, phy_tx_phase);
+                if (!change_only || phy_tx_data !== last_taken_data) begin
+                    take_word(phy_tx_data, phy_tx_phase);
+                end
             end
             if (window_on && first_valid_cycle >= 0) begin
                 window_slots = window_slots + 1;
@@ -1231,6 +1236,10 @@ module tamarillo_spg_tb;
         end
     endtask
 
+    function automatic logic [31:0] rate_field(input logic [1:0] rate);
+        return {28'h0, rate, 2'b00};
+    endfunction
+
     task automatic start_flits(input logic [1:0] rate, input bit slip);
         logic [31:0] control;
         control = {26'h0, 1'b0, slip, rate, 2'b00};
@@ -1261,6 +1270,149 @@ module tamarillo_spg_tb;
         if ((status & UNDERRUN) != 0) begin
             fail("STATUS.UNDERRUN is set");
         end
+    endtask
+
+    task automatic wait_stream_stop(input string what);
+        longint deadline;
+        deadline = tx_cycle + 1000;
+        while (tx_cycle - last_valid_cycle < 100) begin
+            @(negedge tx_clk);
+            if (tx_cycle > deadline) begin
+                fail($sformatf("%s: phy_tx_valid still high 1000 cycles later", what));
+            end
+        end
+    endtask
+
+    task automatic pulse_tx_reset();
+        @(posedge tx_clk);
+        #(DRIVE_DELAY);
+        tx_rst_n = 1'b0;
+        repeat (4) @(posedge tx_clk);
+        #(DRIVE_DELAY);
+        tx_rst_n = 1'b1;
+        wait_status(LANE_FIFO_READY | TX_IN_RESET, LANE_FIFO_READY, 500.0, "lane FIFO ready after the tx reset");
+    endtask
+
+    // Capture with one OCC. The port clocks run on, and after scan_en falls
+    // the selected domain must see exactly the programmed pulses (each core
+    // pulse turns axi_phase over, each tx pulse sends the next word) and the
+    // other domain none.
+    task automatic capture(input bit tx_domain, input int pulses);
+        longint phase_before;
+        longint words_before;
+        longint core_pulses;
+        longint tx_pulses;
+        occ_domain = tx_domain;
+        occ_pulses = 2'(pulses);
+        change_only = 1'b1;
+        phase_check_on = 1'b0;
+        @(posedge core_clk);
+        #(DRIVE_DELAY);
+        test_mode = 1'b1;
+        repeat (10) @(posedge core_clk);
+        phase_before = phase_changes;
+        words_before = total_words;
+
+        // raise and drop scan_en with scan_clk held low
+        wait (scan_clk == 1'b0);
+        scan_clock_held = 1'b1;
+        #(DRIVE_DELAY);
+        scan_en = 1'b1;
+        repeat (10) @(posedge core_clk);
+        if (phase_changes != phase_before || total_words != words_before) begin
+            fail("a clock ran in test mode before scan_en fell");
+        end
+        scan_en = 1'b0;
+        repeat (24) @(posedge core_clk);
+        core_pulses = phase_changes - phase_before;
+        tx_pulses = total_words - words_before;
+        if (core_pulses != (tx_domain ? 0 : pulses) || tx_pulses != (tx_domain ? pulses : 0)) begin
+            fail($sformatf("capture with the %0s OCC and occ_pulses %0d gave %0d core and %0d tx pulses",
+                tx_domain ? "tx" : "core", pulses, core_pulses, tx_pulses));
+        end
+        note($sformatf("capture with the %0s OCC: %0d pulses", tx_domain ? "tx" : "core", pulses));
+
+        // return to func mode
+        scan_clock_held = 1'b0;
+        test_mode = 1'b0;
+        repeat (16) @(posedge core_clk);
+        @(negedge tx_clk);
+        #(DRIVE_DELAY);
+        change_only = 1'b0;
+        phase_check_on = 1'b1;
+    endtask
+
+    // In shift every domain runs on scan_clk. A netlist shifts its chains
+    // then, so the check is only that core and tx flops are clocked.
+    task automatic shift_clocks();
+        longint phase_before;
+        logic [511:0] data_before;
+        bit tx_moved;
+        int cycles;
+        monitor_on = 1'b0;
+        phase_check_on = 1'b0;
+        @(posedge core_clk);
+        #(DRIVE_DELAY);
+        test_mode = 1'b1;
+        repeat (10) @(posedge core_clk);
+        @(negedge scan_clk);
+        #(DRIVE_DELAY);
+        scan_en = 1'b1;
+        phase_before = phase_changes;
+        data_before = phy_tx_data;
+        tx_moved = 1'b0;
+        cycles = 0;
+        while (!tx_moved || phase_changes - phase_before < 2) begin
+            @(negedge scan_clk);
+            #(DRIVE_DELAY);
+            scan_in = {32{cycles[0]}};
+            tx_moved = tx_moved || phy_tx_data !== data_before;
+            cycles = cycles + 1;
+            if (cycles > 700) begin
+                fail("core or tx flops not clocked in shift mode");
+            end
+        end
+        scan_en = 1'b0;
+        note($sformatf("shift: core and tx flops clocked by scan_clk within %0d cycles", cycles));
+    endtask
+
+    // Stop and restart the stream at several points, so that the lane FIFO
+    // drains from different write positions. Each stop must end on a flit
+    // boundary with the last word written, and set UNDERRUN.
+    task automatic stop_and_restart(input int stops);
+        logic [31:0] status;
+        compare_on = 1'b0;
+        write_word(IRQ_ENABLE_ADDRESS, UNDERRUN);
+        for (int stop = 0; stop < stops; stop++) begin
+            wait_words(words_since_restart + 40 + 9 * stop, 2000.0, "stream before a stop");
+            write_word(CONTROL_ADDRESS, 32'h0);
+            wait_stream_stop("stream stop");
+            if (words_since_restart % 4 != 0) begin
+                fail($sformatf("stream stopped after %0d words, not at a flit boundary", words_since_restart));
+            end
+            read_status(status);
+            if ((status & UNDERRUN) == 0) begin
+                fail("STATUS.UNDERRUN is not set after the lane FIFO ran empty");
+            end
+            repeat (4) @(posedge core_clk);
+            if (irq !== 1'b1) begin
+                fail("irq low with UNDERRUN set and enabled");
+            end
+            write_word(STATUS_ADDRESS, UNDERRUN);
+            read_status(status);
+            if ((status & UNDERRUN) != 0) begin
+                fail("writing 1 did not clear STATUS.UNDERRUN");
+            end
+            repeat (4) @(posedge core_clk);
+            if (irq !== 1'b0) begin
+                fail("irq high after UNDERRUN was cleared");
+            end
+            note($sformatf("stream stopped after %0d words and restarted", words_since_restart));
+            restart_source();
+            write_word(CONTROL_ADDRESS, STREAM_ENABLE);
+        end
+        wait_words(256, 2000.0, "stream after the last restart");
+        write_word(IRQ_ENABLE_ADDRESS, 32'h0);
     endtask
 
     task automatic load_jitter_profile(input logic [31:0] config_word);
@@ -1322,6 +1474,46 @@ module tamarillo_spg_tb;
         end
         note($sformatf("%s: read accepted %0d core edges after the release answered OKAY, %0d SLVERR before it", what,
             first_okay_edge - (bound_edge - CORE_FIRST_ACCESS_EDGES), reads - 3));
+    endtask
+
+    // Assert a reset just after the slave has taken a table read. The read
+    // must still be answered while the reset is held, with OKAY and the
+    // table's word if the table served it in time, or else with SLVERR.
+    task automatic read_across_reset(input logic [15:0] address, input logic [31:0] expected, input bit tx_side,
+                                     input string what);
+        longint assert_edge;
+        axi_claim_aligned();
+        s_axi_araddr = address;
+        s_axi_arvalid = 1'b1;
+        do begin
+            axi_step();
+        end while (!sample_arready);
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b1;
+        if (tx_side) begin
+            @(posedge tx_clk);
+            #(DRIVE_DELAY);
+            tx_rst_n = 1'b0;
+        end else begin
+            core_rst_n = 1'b0;
+        end
+        reset_held = 1'b1;
+        arm_restart(tx_side ? TX_VALID_FALL_CYCLES : CORE_VALID_FALL_CYCLES);
+        assert_edge = core_edges;
+        do begin
+            axi_step();
+            if (core_edges > assert_edge + 64) begin
+                fail($sformatf("%s: no response 64 core cycles after the reset asserted", what));
+            end
+        end while (!sample_rvalid);
+        s_axi_rready = 1'b0;
+        axi_busy = 1'b0;
+        if (!(sample_rresp == SLVERR || (sample_rresp == OKAY && sample_rdata === expected))) begin
+            fail($sformatf("%s: answered %s with %h across the reset, expected SLVERR or OKAY with %h", what,
+                response_name(sample_rresp), sample_rdata, expected));
+        end
+        note($sformatf("%s under way at the reset answered %s after %0d core cycles", what, response_name(sample_rresp),
+            core_edges - assert_edge));
     endtask
 
     task automatic first_access_by_time(input logic [15:0] address, input logic [31:0] expected,
@@ -1492,8 +1684,15 @@ module tamarillo_spg_tb;
         monitor_flits(1'b0);
         load_flits();
         start_flits(2'd0, 1'b0);
+        wait_words(300, 2000.0, "stream before the captures");
+        for (int pulses = 0; pulses < 4; pulses++) begin
+            capture(1'b0, pulses);
+            capture(1'b1, pulses);
+        end
         wait_vectors(4000.0);
         check_no_underrun();
+        stop_and_restart(6);
+        shift_clocks();
     endtask
 
     task automatic run_rate32();
@@ -1507,6 +1706,41 @@ module tamarillo_spg_tb;
         wait_vectors(6000.0);
         check_no_underrun();
         note("phy_tx_valid came every second cycle without a gap");
+
+        // 16 GT/s from a tx reset, checked against the flit buffer
+        write_word(CONTROL_ADDRESS, rate_field(2'd1));
+        wait_stream_stop("stop at 32 GT/s");
+        write_word(CONTROL_ADDRESS, rate_field(2'd2));
+        pulse_tx_reset();
+        compare_on = 1'b0;
+        restart_stream();
+        cadence_period = 4;
+        cadence_words = 256;
+        write_word(CONTROL_ADDRESS, rate_field(2'd2) | STREAM_ENABLE);
+        wait_words(256, 3000.0, "stream at 16 GT/s");
+        check_no_underrun();
+        note("256 words at 16 GT/s, phy_tx_valid every fourth cycle");
+
+        // At 8 GT/s the source waits for credit in the middle of a flit, so
+        // a stop followed at once by a change to 64 GT/s finds a flit under
+        // way. That flit and every word still in the FIFO keep their framing.
+        // The stops are spread over the 32 ns of one flit.
+        write_word(CONTROL_ADDRESS, rate_field(2'd2));
+        wait_stream_stop("stop at 16 GT/s");
+        cadence_period = 8;
+        cadence_words = 32;
+        for (int stop = 0; stop < 4; stop++) begin
+            write_word(CONTROL_ADDRESS, rate_field(2'd3));
+            pulse_tx_reset();
+            restart_stream();
+            write_word(CONTROL_ADDRESS, rate_field(2'd3) | STREAM_ENABLE);
+            wait_words(48, 3000.0, "stream at 8 GT/s");
+            repeat (9 * stop) @(posedge core_clk);
+            write_word(CONTROL_ADDRESS, rate_field(2'd3));
+            write_word(CONTROL_ADDRESS, rate_field(2'd0));
+            wait_stream_stop("stop at 8 GT/s");
+            note($sformatf("%0d framed words in order across a stop and the change to 64 GT/s", words_since_restart));
+        end
     endtask
 
     task automatic run_slip64();
@@ -1524,13 +1758,10 @@ module tamarillo_spg_tb;
         load_jitter_profile(32'h00030007);
         start_flits(2'd0, 1'b1);
         wait_vectors(4000.0);
-        if (slip_expected_crossings == 0) begin
-            fail("the profile has no whole-UI step in the compared words, so the delay steps cannot be checked");
+        if (slip_crossings == 0) begin
+            fail("the compared words have no whole-UI step");
         end
-        if (slip_crossings != slip_expected_crossings) begin
-            fail($sformatf("%0d whole-UI steps measured, the profile has %0d", slip_crossings, slip_expected_crossings));
-        end
-        note($sformatf("%0d whole-UI steps, each by the profile's step", slip_crossings));
+        note($sformatf("every word at the profile's delay and phase, %0d whole-UI steps", slip_crossings));
 
         // saturation flag and its clear
         write_word(IRQ_ENABLE_ADDRESS, 32'h1);
@@ -1559,6 +1790,31 @@ module tamarillo_spg_tb;
             fail("irq high after JITTER_SATURATED was cleared");
         end
         note("JITTER_SATURATED set, kept by a 0 and cleared by a 1");
+
+        // Fill all 256 entries with random samples up to 71 UI and give each
+        // sample one word, so every entry address is used
+        write_word(CONTROL_ADDRESS, 32'h0);
+        wait_stream_stop("stop before the full profile");
+        note("writing a profile of 256 entries");
+        for (int entry = 0; entry < 256; entry++) begin
+            for (int index = 0; index < 4; index++) begin
+                jitter_entries[entry][16 * index +: 16] = {10'(next_random() % 72), 6'(next_random())};
+            end
+            table_write_jitter(entry, jitter_entries[entry]);
+        end
+        check_table(JITTER_BASE + 16'h7F8, 2, "jitter entry 255");
+        write_word(JITTER_CONFIG_ADDRESS, 32'h000100FF);
+        slip_last_entry = 255;
+        slip_sample_slots = 1;
+
+        // restart the count and the stream history with a tx reset
+        pulse_tx_reset();
+        compare_on = 1'b0;
+        restart_stream();
+        slip_crossings = 0;
+        start_flits(2'd0, 1'b1);
+        wait_words(1024, 4000.0, "stream with the full profile");
+        note($sformatf("1024 words at the delay and phase of samples 0 to 1023, %0d whole-UI steps", slip_crossings));
     endtask
 
     task automatic run_slip8();
@@ -1634,6 +1890,23 @@ module tamarillo_spg_tb;
             fail("irq low with TRAIN_FAILED set and enabled");
         end
         note($sformatf("with no echo, TRAIN_FAILED after %0d core cycles", failed_edge - start_edge));
+
+        // the partner never confirms loopback, so the loopback step times out
+        repeat (200) @(posedge core_clk);
+        write_word(TRAIN_CONFIG_ADDRESS, 32'h01010303);
+        preset_first = 3;
+        preset_last = 3;
+        echo_without_loopback = 1'b1;
+        echo_on = 1'b1;
+        start_training();
+        wait_training_end(4000.0, status);
+        if ((status & TRAIN_FAILED) == 0 || status[11:8] != 4'd5) begin
+            fail($sformatf("training ended with STATUS %h, expected failed", status));
+        end
+        if (!track_loopback) begin
+            fail("training failed before the TS1s requested loopback");
+        end
+        note("with loopback never confirmed, TRAIN_FAILED in the loopback step");
     endtask
 
     task automatic run_tables();
@@ -1839,9 +2112,61 @@ module tamarillo_spg_tb;
             note("stream restarted from word 0");
         end
         wait_vectors(3000.0);
+
+        // a flit buffer read under way at a long core reset
+        read_across_reset(FLIT_BASE + 16'h8, flit_beats[0][95:64], 1'b0, "flit buffer read");
+        repeat (100) @(posedge core_clk);
+        wait_fall("core reset under a read");
+        align_core(1'b0);
+        core_rst_n = 1'b1;
+        reset_held = 1'b0;
+        wait_words(256, 2000.0, "stream after the core reset under a read");
+        note("stream restarted from word 0");
+    endtask
+
+    task automatic withdrawn_access(input bit write);
+        axi_claim_aligned();
+        if (write) begin
+            s_axi_awaddr = FLIT_BASE + 16'(64 * 63 + 60);
+            s_axi_wdata = 32'hDEADBEEF;
+            s_axi_wstrb = 4'hF;
+            s_axi_awvalid = 1'b1;
+            s_axi_wvalid = 1'b1;
+        end else begin
+            s_axi_araddr = ID_ADDRESS;
+            s_axi_arvalid = 1'b1;
+        end
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+        axi_step();
+        s_axi_aresetn = 1'b0;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        if (sample_awready || sample_wready || sample_arready) begin
+            fail("the slave took the access in its first cycle, so it cannot be withdrawn");
+        end
+        repeat (12) begin
+            axi_step();
+            if (sample_bvalid || sample_rvalid) begin
+                fail($sformatf("a withdrawn %0s was answered", write ? "write" : "read"));
+            end
+        end
+        s_axi_aresetn = 1'b1;
+        repeat (8) begin
+            axi_step();
+            if (sample_bvalid || sample_rvalid) begin
+                fail($sformatf("a withdrawn %0s was answered after the reset", write ? "write" : "read"));
+            end
+        end
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+        axi_busy = 1'b0;
+        note($sformatf("%0s withdrawn by a master in reset was not taken", write ? "write" : "read"));
     endtask
 
     task automatic run_reset_axi();
+        logic [31:0] irq_enable_bits [4] = '{32'h01, 32'h02, 32'h40, 32'h80};
         logic [31:0] data;
         longint release_edge;
         longint stop_words;
@@ -1958,12 +2283,43 @@ module tamarillo_spg_tb;
         start_flits(2'd0, 1'b0);
         wait_words(256, 2000.0, "stream after the restart");
         note("stream restarted from word 0");
+
+        // A master in reset drops its valid outputs at once, here in the
+        // cycle after the slave raised its ready. Neither access may be
+        // taken.
+        withdrawn_access(1'b1);
+        withdrawn_access(1'b0);
+        check_table(FLIT_BASE + 16'(64 * 63), 16, "flit beat 63 after a withdrawn write to its last word");
+
+        // the first access at several distances from the end of the reset
+        for (int variant = 0; variant < 8; variant++) begin
+            logic [31:0] enables;
+            enables = irq_enable_bits[variant % 4];
+            axi_claim_aligned();
+            s_axi_aresetn = 1'b0;
+            repeat (12) begin
+                axi_step();
+            end
+            s_axi_aresetn = 1'b1;
+            repeat (variant % 4) begin
+                axi_step();
+            end
+            axi_busy = 1'b0;
+            if (variant < 4) begin
+                write_word(IRQ_ENABLE_ADDRESS, enables);
+                check_word(IRQ_ENABLE_ADDRESS, enables, "IRQ_ENABLE written first after an AXI reset");
+            end else begin
+                check_word(ID_ADDRESS, BLOCK_ID, "ID read first after an AXI reset");
+            end
+        end
+        note("first accesses 0 to 3 axi_clk cycles after the AXI reset served");
     endtask
 
     task automatic run_reset_tx();
         logic [31:0] data;
         logic [31:0] status;
         realtime release_time;
+        realtime assert_time;
         startup();
         monitor_flits(1'b0);
         load_flits();
@@ -1998,6 +2354,55 @@ module tamarillo_spg_tb;
         end
         wait_words(300, 2000.0, "stream after the tx reset");
         note("stream restarted from word 0 with lanes aligned");
+
+        // a jitter profile read under way at a tx reset
+        read_across_reset(JITTER_BASE + 16'h28, 32'h89ABCDEF, 1'b1, "jitter profile read");
+        wait_fall("tx reset under a read");
+        repeat (30) @(posedge tx_clk);
+        #(DRIVE_DELAY);
+        tx_rst_n = 1'b1;
+        reset_held = 1'b0;
+        wait_status(LANE_FIFO_READY | TX_IN_RESET, LANE_FIFO_READY, 500.0, "lane FIFO ready after the tx reset");
+        wait_words(200, 2000.0, "stream after the tx reset under a read");
+
+        // a JITTER_CONFIG write under way at a tx reset still completes
+        axi_claim_aligned();
+        s_axi_awaddr = JITTER_CONFIG_ADDRESS;
+        s_axi_wdata = 32'h00050003;
+        s_axi_wstrb = 4'hF;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+        do begin
+            axi_step();
+            if (sample_awready) s_axi_awvalid = 1'b0;
+            if (sample_wready) s_axi_wvalid = 1'b0;
+        end while (s_axi_awvalid || s_axi_wvalid);
+        s_axi_bready = 1'b1;
+        @(posedge tx_clk);
+        #(DRIVE_DELAY);
+        tx_rst_n = 1'b0;
+        reset_held = 1'b1;
+        arm_restart(TX_VALID_FALL_CYCLES);
+        assert_time = $realtime;
+        do begin
+            axi_step();
+            if ($realtime > assert_time + 100.0) begin
+                fail("JITTER_CONFIG write under way at the tx reset got no response in 100 ns");
+            end
+        end while (!sample_bvalid);
+        if (sample_bresp !== OKAY) begin
+            fail("JITTER_CONFIG write under way at the tx reset answered SLVERR");
+        end
+        s_axi_bready = 1'b0;
+        axi_busy = 1'b0;
+        check_word(JITTER_CONFIG_ADDRESS, 32'h00050003, "JITTER_CONFIG written across the tx reset");
+        wait_fall("tx reset under a write");
+        repeat (30) @(posedge tx_clk);
+        #(DRIVE_DELAY);
+        tx_rst_n = 1'b1;
+        reset_held = 1'b0;
+        wait_words(200, 2000.0, "stream after the tx reset under a write");
+        note("JITTER_CONFIG write across the tx reset answered OKAY");
     endtask
 
     task automatic run_reset_rx();
