@@ -21,7 +21,7 @@ RTL_FILES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.v)))
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS = $(wildcard constraints/*) flow/flow.sdc flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/post_floorplan.tcl $(wildcard flow/scan_replace.tcl)
-GLOBAL_PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl flow/clock_cells.tcl flow/axi_clock_source.tcl $(wildcard flow/scan_stitch.tcl)
+GLOBAL_PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl flow/clock_cells.tcl $(wildcard flow/scan_stitch.tcl)
 PLACE_INPUTS = $(wildcard flow/place_*.tcl)
 CTS_INPUTS = flow/cts.mk flow/cts.sdc $(wildcard flow/cts_*.tcl)
 ROUTE_INPUTS = $(wildcard flow/route*.tcl)

@@ -4,17 +4,19 @@
 set core_period 941.176
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
-# AXI clock, core_clk divided by two after the core OCC
-# The divider register output clocks the AXI clock gate. The clock is defined where it enters
-# the gate, so that the gate's enable check is timed against it.
+# AXI clock, every second core_clk pulse after the core OCC
+# The AXI clock gate passes one core_clk pulse in two, so axi_clk is high for the first half
+# of every second core_clk period. It is defined on the gate's output.
 set axi_period [expr {2 * $core_period}]
 if {[info exists flow_axi_clock] && $flow_axi_clock eq "ideal"} {
-  # In the flow only, axi_clk is a clock of its own at the gate, in phase with core_clk,
-  # because the resizer stops on an assertion in its required times with the generated clock.
-  create_clock -name axi_clk -period $axi_period [get_pins u_clock_reset.u_axi_gate.u_cell/CLK]
+  # In the flow only, before the clock tree, axi_clk is a clock of its own at the gate,
+  # in phase with core_clk, because the resizer stops on an assertion in its required
+  # times with the generated clock.
+  create_clock -name axi_clk -period $axi_period -waveform [list 0 [expr {$core_period / 2}]] \
+    [get_pins u_clock_reset.u_axi_gate.u_cell/GCLK]
 } else {
-  create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 \
-    [get_pins u_clock_reset.u_axi_gate.u_cell/CLK]
+  create_generated_clock -name axi_clk -source [get_ports core_clk] -edges {1 2 5} \
+    [get_pins u_clock_reset.u_axi_gate.u_cell/GCLK]
 }
 
 # PHY clock

@@ -51,7 +51,7 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
      - clock-tree script (planned), shift mode, at each corner
    * - A divider balanced as an ordinary core sink gives ``axi_clk`` 455 to 570 ps of insertion against 420 ps.
      - medium
-     - The divider is clocked from the core OCC output ahead of the core tree, and the AXI branch below it is held to 200 ps.
+     - The AXI clock gate is clocked from the core OCC output ahead of the core tree and passes every second core pulse, enabled by a divider on the core tree. Its own tree is built below the AXI mux.
      - clock-tree script (planned), ``axi_clk`` insertion
    * - A stage budget of 911 ps left out the 5% OCV, and the FEC of the last beat over the CRC bytes in the CRC stage took about 1,065 ps.
      - low

@@ -110,7 +110,7 @@ Clocks
      - port ``core_clk`` through the core OCC
      - 941.176 ps
    * - ``axi_clk``
-     - ``core_clk`` divided by two in the block, after the core OCC
+     - every second ``core_clk`` pulse, gated in the block after the core OCC
      - 1882.353 ps
    * - ``tx_clk``
      - port ``tx_clk`` through the tx OCC
@@ -122,7 +122,7 @@ Clocks
      - port ``scan_clk``
      - 8000 ps
 
-``axi_clk`` rises on every second rising edge of ``core_clk``, and ``axi_phase`` marks the ``core_clk`` cycle that ends on that edge. An AXI master on ``core_clk`` uses ``axi_phase`` to drive and sample the AXI ports only on ``axi_clk`` edges. ``axi_phase`` is an ordinary ``core_clk`` output, so the chip carries it to the master through its own ``core_clk`` registers and delays the master's view of the phase by that known number of cycles.
+``axi_clk`` rises on every second rising edge of ``core_clk`` and is high for that ``core_clk`` pulse only, 470.6 ps of its 1882.4 ps period. ``axi_phase`` marks the ``core_clk`` cycle that ends on that edge. An AXI master on ``core_clk`` uses ``axi_phase`` to drive and sample the AXI ports only on ``axi_clk`` edges. ``axi_phase`` is an ordinary ``core_clk`` output, so the chip carries it to the master through its own ``core_clk`` registers and delays the master's view of the phase by that known number of cycles.
 
 The divider is cleared only while both ``core_rst_n`` and ``s_axi_aresetn`` are asserted. While both are asserted, ``axi_clk`` stays low and ``axi_phase`` stays high. A reset of either domain alone leaves ``axi_clk`` and ``axi_phase`` running undisturbed.
 
@@ -149,7 +149,18 @@ Modes
      - 0
      - the OCC selected by ``occ_domain`` gives ``occ_pulses`` pulses at full rate, all other domains are held
 
-In capture, after ``scan_en`` falls, the selected OCC waits for two cycles of its fast clock and then passes exactly ``occ_pulses`` full-width pulses of it. The AXI domain sees the divided core clock after the core OCC, gated off, and the rx domain sees ``rx_clk`` gated off. ``scan_en`` must change only while ``scan_clk`` is low and at least 20 ns after the last capture pulse. The OCC output changes between ``scan_clk`` and the fast clock only while both are low, so neither gives a short pulse.
+In capture, the selected OCC passes exactly ``occ_pulses`` full-width pulses of its fast clock. Counting the first rising edge of the fast clock after ``scan_en`` falls as edge 1, the pulses are edges 6 to 5 + ``occ_pulses``. The first pulse therefore comes on the sixth rising edge, and the burst ends within nine fast cycles. Each OCC takes ``scan_en`` through a two-flop synchronizer, so an edge that comes too soon after the fall to sample it may not count, and the burst then comes one cycle later. The other OCC gives no pulse. The AXI domain sees the divided core clock after the core OCC, gated off, and the rx domain sees ``rx_clk`` gated off. No register takes ``scan_clk`` in capture, so ``scan_clk`` can keep running.
+
+Each OCC output changes between ``scan_clk`` and the fast clock only while both are low, so neither gives a short pulse. This holds as long as the tester keeps to these rules:
+
+- ``test_mode`` changes only while ``scan_en`` is low.
+- ``scan_en`` rises only once every clock gate has closed, at least 20 ns after ``test_mode`` changes, with ``core_clk``, ``tx_clk`` and ``rx_clk`` running.
+- ``scan_en`` changes only while ``scan_clk`` is low.
+- A capture, from the fall of ``scan_en`` to its rise, lasts at least 40 ns.
+
+``test_mode`` can rise and fall while the block streams, and captures can be taken meanwhile, as long as ``scan_clk`` is held low for as long as ``scan_en`` is high, so that the chains do not shift. While ``test_mode`` is high, the core and tx domains move only on capture pulses, and a tx pulse acts as an ordinary ``tx_clk`` cycle. The outputs hold their values between pulses. When ``test_mode`` falls, streaming carries on where it stopped, and no word is lost or repeated. Note that ``phy_tx_valid`` holds its value too, so the PHY must not take words while ``test_mode`` is high.
+
+A scan shift leaves the ``axi_clk`` divider and every register in an arbitrary state. After a shift, reset the block before normal use. Assert ``core_rst_n`` and ``s_axi_aresetn`` together for at least four ``core_clk`` cycles, which clears the divider, and assert ``tx_rst_n`` and ``rx_rst_n``.
 
 Resets
 ------
@@ -221,7 +232,7 @@ Nothing after the flit source stalls. The lane FIFO holds 64 words per lane, and
 PHY slots
 ~~~~~~~~~
 
-A word slot comes every ``tx_clk`` cycle at 64 GT/s, every 2 cycles at 32 GT/s, every 4 at 16 GT/s and every 8 at 8 GT/s. The tx side starts to read the FIFO when it first holds 32 words, and then reads one word per slot. ``phy_tx_valid`` is high in each slot in which every lane sends a word. If the FIFO is empty at a slot, ``phy_tx_valid`` stays low in that slot, ``STATUS.UNDERRUN`` is set, and reading starts again once the FIFO holds 32 words. At 64 GT/s one UI is two bits (PAM4). Below 64 GT/s one UI is one bit.
+A word slot comes every ``tx_clk`` cycle at 64 GT/s, every 2 cycles at 32 GT/s, every 4 at 16 GT/s and every 8 at 8 GT/s. The tx side starts to read the FIFO when it first holds 32 words, and then reads one word per slot. ``phy_tx_valid`` is high in each slot in which every lane sends a word. If the FIFO is empty at a slot, ``phy_tx_valid`` stays low in that slot, ``STATUS.UNDERRUN`` is set, and reading starts again once the FIFO holds 32 words. A stop of the stream that empties the FIFO sets UNDERRUN as well. At 64 GT/s one UI is two bits (PAM4). Below 64 GT/s one UI is one bit.
 
 Slip and jitter
 ~~~~~~~~~~~~~~~
@@ -287,7 +298,7 @@ Registers are 32 bits wide and lie at byte addresses 0x0000 to 0x001C. Bits not 
      - 0
      - [0], [1], [6] and [7] enable the ``STATUS`` bits of the same number onto ``irq``
 
-A write to ``CONTROL`` that changes RATE while STREAM_ENABLE is set, before or after the write, answers SLVERR and changes nothing. ``JITTER_CONFIG``, ``CONTROL.RATE``, ``CONTROL.SLIP_ENABLE`` and the W1C bits of ``STATUS`` act in the tx domain: the write response comes once the tx side has taken the new value. While the tx side is in reset the write completes at once, and the tx side takes the register values when it leaves reset.
+A write to ``CONTROL`` that changes RATE while STREAM_ENABLE is set, before or after the write, answers SLVERR and changes nothing. You can change RATE in the next write after the one that clears STREAM_ENABLE. The flit that the source is still issuing then keeps the old framing, as do the words already in the lane FIFO, and they are all sent in order. Words that the tx side reads after it has taken the new RATE go out in the slots of the new rate. ``JITTER_CONFIG``, ``CONTROL.RATE``, ``CONTROL.SLIP_ENABLE`` and the W1C bits of ``STATUS`` act in the tx domain: the write response comes once the tx side has taken the new value. While the tx side is in reset the write completes at once, and the tx side takes the register values when it leaves reset. A write that is already waiting for the tx side when a tx reset asserts also completes with OKAY, and ``JITTER_CONFIG`` and ``CONTROL`` read back the written value.
 
 ``irq`` is high while any of ``STATUS`` bits 0, 1, 6 and 7 is set together with its ``IRQ_ENABLE`` bit.
 
@@ -329,7 +340,7 @@ No table macro has a byte mask, so writes go through one staging register of 16 
 
 An AXI access to a table takes the table's port ahead of the unit that reads it. The flit source and jitter sequencer read ahead of their use, so such an access never changes what is sent. A write takes effect for reads of the table that follow its response.
 
-While the core domain is in reset, accesses to the preset, script and flit tables answer SLVERR and have no effect. While the tx domain is in reset, accesses to the jitter profile do the same. The write of the last word of a row is then lost, and the staging register keeps its words.
+While the core domain is in reset, accesses to the preset, script and flit tables answer SLVERR and have no effect. While the tx domain is in reset, accesses to the jitter profile do the same. The write of the last word of a row is then lost, and the staging register keeps its words. A read of a table that is under way when the table's domain enters reset does not wait for the reset to end. It is answered within 16 ``core_clk`` cycles after the reset port asserts, with OKAY and the word if the table had already returned it, and with SLVERR otherwise.
 
 Training sequencer
 ------------------
@@ -365,7 +376,7 @@ Writing 1 to ``CONTROL.TRAIN_START`` starts training at preset FIRST_PRESET, and
 AXI4-Lite
 ---------
 
-The slave serves one access at a time. It takes a write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, raising ``awready`` and ``wready`` together. When a write and a read are both waiting while the slave is idle, the write goes first. Responses are OKAY or SLVERR (``resp`` = 2). ``bvalid`` and ``rvalid`` stay high until taken. In the cycles in which the AXI domain is in reset, every ready and valid output is low.
+The slave serves one access at a time. It takes a write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, raising ``awready`` and ``wready`` together. When a write and a read are both waiting while the slave is idle, the write goes first. Responses are OKAY or SLVERR (``resp`` = 2). ``bvalid`` and ``rvalid`` stay high until taken. An access whose valid falls before its handshake, because the master has entered reset, is not taken and has no effect. In the cycles in which the AXI domain is in reset, every ready and valid output is low.
 
 Resets of one domain
 --------------------

@@ -221,7 +221,7 @@ The PHY outputs are the tight case. Of their 570 ps the tx tree with its OCC is 
 Clocks
 ------
 
-``core_clk`` enters on the west and passes the core OCC. The ``axi_clk`` divider is clocked from the OCC output ahead of the core tree, and its output passes the AXI clock mux and a clock gate. ``tx_clk`` enters between lanes 3 and 4 and passes the tx OCC beside its pin. ``rx_clk`` enters beside it and passes a clock mux and gate. ``scan_clk`` enters on the west beside ``core_clk`` and reaches the core OCC, the AXI mux and the ``rx_clk`` mux there, and the tx OCC through an M7 trunk of about 160 um, and crosses the die only once.
+``core_clk`` enters on the west and passes the core OCC. The AXI clock gate is clocked from the OCC output ahead of the core tree. A divider register on the core tree enables it in every second cycle, so it passes every second ``core_clk`` pulse to the AXI clock mux. Because the gate closes on its own clock, ``axi_clk`` is low whenever the core clock stops. ``tx_clk`` enters between lanes 3 and 4 and passes the tx OCC beside its pin. ``rx_clk`` enters beside it and passes a clock mux and gate. ``scan_clk`` enters on the west beside ``core_clk`` and reaches the core OCC, the AXI mux and the ``rx_clk`` mux there, and the tx OCC through an M7 trunk of about 160 um, and crosses the die only once.
 
 The domains see these clocks in each mode:
 
@@ -276,7 +276,7 @@ Each tree is built and measured as follows:
      - 350
      - func, capture
    * - ``axi_clk``
-     - divider on the core OCC output, ahead of the core tree and left out of its balancing, then the AXI mux and gate
+     - AXI gate and mux on the core OCC output, ahead of the core tree, then a tree of its own
      - 80
      - 420
      - func, capture
@@ -296,7 +296,7 @@ Each tree is built and measured as follows:
      - 350
      - shift
 
-The ``axi_clk`` branch below the divider is held to 200 ps, which leaves 220 ps of the 420 ps for the pin, the OCC, the divider and the mux. Skew and insertion are measured by the project's clock-tree script at each corner. That script is written with the clock tree, and its figures will be filled in from the first clock-tree run.
+The ``axi_clk`` tree below its mux is held to 250 ps, which leaves 170 ps of the 420 ps for the pin, the OCC and the gate and mux of each clock. Skew and insertion are measured by the project's clock-tree script at each corner. That script is written with the clock tree, and its figures will be filled in from the first clock-tree run.
 
 Crossings and resets
 --------------------

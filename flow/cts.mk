@@ -8,6 +8,8 @@ export POST_CTS_TCL            = $(PROJECT_DIR)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export SPG_CTS_SDC_FILE        = $(PROJECT_DIR)/flow/cts.sdc
 
-# One buffer size for the tree, no non-default rule (the resizer after the tree stops
-# on rule-bearing clock nets in this flow version)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
+# One buffer size for the tree, and no non-default rule, since the resizer after the tree
+# can stop on rule-bearing clock nets. Leaf clusters of 30 registers within 50 um keep the
+# core tree shallower than the clustering by buffer load did (seven levels in the first tree).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+	-repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none

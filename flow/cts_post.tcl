@@ -52,6 +52,7 @@ proc ::spg_driver_xy {net} {
 # Hang each macro clock pin on the nearest register leaf of the tree it was taken from
 set block [ord::get_db_block]
 set hung 0
+set ::spg_macro_buffers 0
 foreach entry $::spg_macro_clock_pins {
   lassign $entry inst_name pin net_name
   set inst [$block findInst $inst_name]
@@ -79,19 +80,41 @@ foreach entry $::spg_macro_clock_pins {
     set best $root
     set best_distance -1
   }
+  if {$best_distance > 20000} {
+    # A far leaf would give the macro a long wire of its own. It gets a leaf buffer beside
+    # its pin instead, driven from the same net as the nearest leaf buffer.
+    set leaf_driver ""
+    foreach other [$best getITerms] {
+      if {[$other isOutputSignal]} {
+        set leaf_driver [$other getInst]
+      }
+    }
+    set parent [[$leaf_driver findITerm A] getNet]
+    incr ::spg_macro_buffers
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_macro_$::spg_macro_buffers]
+    set net [odb::dbNet_create $block clknet_macro_$::spg_macro_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($px) - 3000}] [expr {int($py)}]
+    $buffer setPlacementStatus PLACED
+    set best $net
+  }
   $iterm connect $best
   incr hung
-  puts [format "cts_post: %-55s %-4s on %-40s %7.1f um from its driver" \
+  puts [format "cts_post: %-55s %-4s on %-40s %7.1f um from the nearest leaf" \
     $inst_name $pin [$best getName] [expr {$best_distance / 1000.0}]]
 }
+global_connect
 if {$hung != [llength $::spg_macro_clock_pins] || $hung == 0} {
   error "cts_post: $hung of [llength $::spg_macro_clock_pins] macro clock pins connected"
 }
 
-# Clock the AXI divider from the root of the core tree, at the core OCC's mux
-set root [[[ord::get_db_block] findInst u_clock_reset.u_core_occ.u_mux.u_cell] findITerm Y]
-$::spg_divider_clock connect [$root getNet]
-puts "cts_post: [[$::spg_divider_clock getInst] getName]/CLK on [[$root getNet] getName]"
+# Put the root clock gates back on their nets, ahead of the trees
+foreach entry $::spg_root_gates {
+  lassign $entry clock_pin net_name
+  $clock_pin connect [[ord::get_db_block] findNet $net_name]
+}
 
 # Constraints with the tree built: port budgets count from the registers' mean arrival.
 set ::clock_tree_built 1

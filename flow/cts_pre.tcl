@@ -9,7 +9,7 @@ set_wire_rc -clock -layer M5
 set held 0
 foreach inst [[ord::get_db_block] getInsts] {
   foreach pattern {u_clock_reset.u_*_occ.u_gate.* u_clock_reset.u_*_occ.u_mux.* u_clock_reset.u_*_gate.*
-                   u_clock_reset.u_*_mux.* u_clock_reset.divider_q*} {
+                   u_clock_reset.u_*_mux.*} {
     if {[string match $pattern [$inst getName]]} {
       $inst setPlacementStatus FIRM
       incr held
@@ -45,18 +45,14 @@ if {[llength $::spg_macro_clock_pins] != 28} {
   error "cts_pre: expected 28 macro clock pins (12 single-clock macros, 8 register files with two)"
 }
 
-# The AXI clock is the core clock divided by two. Its divider is taken off the core tree
-# and clocked from the tree's root after it is built, so that the AXI tree starts about
-# where the core tree does rather than one core tree later.
-set divider {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match {u_clock_reset.divider_q*} [$inst getName]]} {
-    lappend divider $inst
-  }
+# The clock gates at the roots are likewise taken off their nets and go back on them after
+# the tree is built. The port nets would otherwise be buffered for the few OCC control
+# registers on them, and the AXI gate would be clocked from a core leaf, one core tree late.
+set ::spg_root_gates {}
+foreach name {u_clock_reset.u_core_occ.u_gate.u_cell u_clock_reset.u_tx_occ.u_gate.u_cell u_clock_reset.u_rx_gate.u_cell
+              u_clock_reset.u_axi_gate.u_cell} {
+  set clock_pin [[[ord::get_db_block] findInst $name] findITerm CLK]
+  lappend ::spg_root_gates [list $clock_pin [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
 }
-if {[llength $divider] != 1} {
-  error "cts_pre: expected one divider register, found [llength $divider]"
-}
-set ::spg_divider_clock [$divider findITerm CLK]
-$::spg_divider_clock disconnect
-puts "cts_pre: [$divider getName]/CLK taken off its net"
+puts "cts_pre: [llength $::spg_root_gates] root clock gates taken off their nets"

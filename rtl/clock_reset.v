@@ -33,6 +33,7 @@ module clock_reset (
     reg        axi_phase_q;
     wire       axi_mode_sync;
     reg        occ_axi_enable;
+    wire       axi_enable;
     wire       axi_gated;
     wire       rx_mode_sync;
     reg        occ_rx_enable;
@@ -139,10 +140,15 @@ module clock_reset (
         occ_axi_enable <= axi_mode_sync;
     end
 
-    // gate and select the AXI clock
+    // Pass every second core_clock pulse as the AXI clock
+    // The gate is clocked by core_clock itself and enabled in the cycles that end on an
+    // AXI edge, so that it closes while its clock is low whenever test mode stops the
+    // core clock, and the AXI clock never stays high.
+    assign axi_enable = occ_axi_enable & ~divider_q & ~divider_clear;
+
     clock_gate u_axi_gate (
-        .clock       (divider_q),
-        .enable      (occ_axi_enable),
+        .clock       (core_clock),
+        .enable      (axi_enable),
         .gated_clock (axi_gated)
     );
 

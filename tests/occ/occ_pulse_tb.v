@@ -129,7 +129,7 @@ module occ_pulse_tb;
         core_gate (.clock(`CORE_GATE), .enable(check));
     occ_clock_monitor #(.NAME("tx OCC gate"), .SHORTEST(TX_PERIOD / 2.0), .FAST_HIGH(TX_PERIOD / 2.0), .SLOW_HIGH(TX_PERIOD / 2.0))
         tx_gate (.clock(`TX_GATE), .enable(check));
-    occ_clock_monitor #(.NAME("axi gate"), .SHORTEST(AXI_PERIOD / 2.0), .FAST_HIGH(AXI_PERIOD / 2.0), .SLOW_HIGH(AXI_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("axi gate"), .SHORTEST(CORE_PERIOD / 2.0), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(CORE_PERIOD / 2.0))
         axi_gate (.clock(`AXI_GATE), .enable(check));
     occ_clock_monitor #(.NAME("rx gate"), .SHORTEST(RX_PERIOD / 2.0), .FAST_HIGH(RX_PERIOD / 2.0), .SLOW_HIGH(RX_PERIOD / 2.0))
         rx_gate (.clock(`RX_GATE), .enable(check));
@@ -139,7 +139,7 @@ module occ_pulse_tb;
         core_mux (.clock(`CORE_MUX), .enable(check));
     occ_clock_monitor #(.NAME("tx OCC mux"), .SHORTEST(TX_PERIOD / 2.0), .FAST_HIGH(TX_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
         tx_mux (.clock(`TX_MUX), .enable(check));
-    occ_clock_monitor #(.NAME("axi mux"), .SHORTEST(AXI_PERIOD / 2.0), .FAST_HIGH(AXI_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("axi mux"), .SHORTEST(CORE_PERIOD / 2.0), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
         axi_mux (.clock(`AXI_MUX), .enable(check));
     occ_clock_monitor #(.NAME("rx mux"), .SHORTEST(RX_PERIOD / 2.0), .FAST_HIGH(RX_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
         rx_mux (.clock(`RX_MUX), .enable(check));
@@ -149,7 +149,7 @@ module occ_pulse_tb;
         core_leaf (.clock(`CORE_LEAF), .enable(check));
     occ_clock_monitor #(.NAME("tx register"), .SHORTEST(TX_PERIOD / 2.0), .FAST_HIGH(TX_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
         tx_leaf (.clock(`TX_LEAF), .enable(check));
-    occ_clock_monitor #(.NAME("axi register"), .SHORTEST(AXI_PERIOD / 2.0), .FAST_HIGH(AXI_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("axi register"), .SHORTEST(CORE_PERIOD / 2.0), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
         axi_leaf (.clock(`AXI_LEAF), .enable(check));
     occ_clock_monitor #(.NAME("rx register"), .SHORTEST(RX_PERIOD / 2.0), .FAST_HIGH(RX_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
         rx_leaf (.clock(`RX_LEAF), .enable(check));
