@@ -7,7 +7,6 @@
 module occ_pulse_tb;
 
     localparam real CORE_PERIOD = 941.176;
-    localparam real AXI_PERIOD = 2.0 * 941.176;
     localparam real TX_PERIOD = 1000.0;
     localparam real RX_PERIOD = 999.7;
     localparam real SCAN_PERIOD = 8000.0;
@@ -18,6 +17,8 @@ module occ_pulse_tb;
     localparam integer CAPTURE_CYCLES = 5;
     localparam integer LATENCY_LIMIT = 8;
     localparam integer SCAN_CHAINS = 32;
+    localparam real TEST_MODE_SETTLE = 20000.0;
+    localparam integer PHASE_SETTINGS = 8;
 
     reg core_clk = 1'b0;
     reg tx_clk = 1'b0;
@@ -53,6 +54,7 @@ module occ_pulse_tb;
     integer failed = 0;
     integer domain;
     integer count;
+    integer setting;
     real scan_en_fall;
     real shortest_phase;
 
@@ -277,38 +279,146 @@ module occ_pulse_tb;
         end
     endtask
 
-    // count a capture window, in which only the selected OCC pulses
-    task capture_window;
+    // count the pulses of a capture, from the fall of scan_en
+    task capture_checks;
+        input [8*40-1:0] mode;
         input integer selected;
         input integer wanted;
         integer core_wanted;
         integer tx_wanted;
+        reg [8*40-1:0] what;
         begin
             core_wanted = (selected == 0) ? wanted : 0;
             tx_wanted = (selected == 1) ? wanted : 0;
+            repeat (CAPTURE_CYCLES) @(negedge scan_clk);
+            #(SCAN_PERIOD / 8.0);
+            $sformat(what, "%0s core OCC mux", mode);
+            check_pulses(what, core_mux.pulses, core_wanted);
+            $sformat(what, "%0s core OCC gate", mode);
+            check_pulses(what, core_gate.pulses, core_wanted);
+            $sformat(what, "%0s core register", mode);
+            check_pulses(what, core_leaf.pulses, core_wanted);
+            $sformat(what, "%0s tx OCC mux", mode);
+            check_pulses(what, tx_mux.pulses, tx_wanted);
+            $sformat(what, "%0s tx OCC gate", mode);
+            check_pulses(what, tx_gate.pulses, tx_wanted);
+            $sformat(what, "%0s tx register", mode);
+            check_pulses(what, tx_leaf.pulses, tx_wanted);
+            $sformat(what, "%0s axi mux", mode);
+            check_pulses(what, axi_mux.pulses, 0);
+            $sformat(what, "%0s axi gate", mode);
+            check_pulses(what, axi_gate.pulses, 0);
+            $sformat(what, "%0s axi register", mode);
+            check_pulses(what, axi_leaf.pulses, 0);
+            $sformat(what, "%0s rx mux", mode);
+            check_pulses(what, rx_mux.pulses, 0);
+            $sformat(what, "%0s rx gate", mode);
+            check_pulses(what, rx_gate.pulses, 0);
+            $sformat(what, "%0s rx register", mode);
+            check_pulses(what, rx_leaf.pulses, 0);
+            $display("occ: %0s %0s, occ_pulses %0d: core %0d, tx %0d, axi %0d, rx %0d pulses",
+                mode, selected ? "tx" : "core", wanted, core_mux.pulses, tx_mux.pulses, axi_mux.pulses, rx_mux.pulses);
+            $sformat(what, "%0s core OCC mux", mode);
+            if (core_wanted > 0 && core_mux.pulses == core_wanted)
+                check_burst(what, core_mux.first_rise, core_mux.last_rise, core_wanted, CORE_PERIOD);
+            $sformat(what, "%0s tx OCC mux", mode);
+            if (tx_wanted > 0 && tx_mux.pulses == tx_wanted)
+                check_burst(what, tx_mux.first_rise, tx_mux.last_rise, tx_wanted, TX_PERIOD);
+        end
+    endtask
+
+    // count a capture window, in which only the selected OCC pulses
+    task capture_window;
+        input integer selected;
+        input integer wanted;
+        begin
             start_windows;
             scan_en = 1'b0;
             scan_en_fall = $realtime;
-            repeat (CAPTURE_CYCLES) @(negedge scan_clk);
-            #(SCAN_PERIOD / 8.0);
-            check_pulses("capture core OCC mux", core_mux.pulses, core_wanted);
-            check_pulses("capture core OCC gate", core_gate.pulses, core_wanted);
-            check_pulses("capture core register", core_leaf.pulses, core_wanted);
-            check_pulses("capture tx OCC mux", tx_mux.pulses, tx_wanted);
-            check_pulses("capture tx OCC gate", tx_gate.pulses, tx_wanted);
-            check_pulses("capture tx register", tx_leaf.pulses, tx_wanted);
-            check_pulses("capture axi mux", axi_mux.pulses, 0);
-            check_pulses("capture axi gate", axi_gate.pulses, 0);
-            check_pulses("capture axi register", axi_leaf.pulses, 0);
-            check_pulses("capture rx mux", rx_mux.pulses, 0);
-            check_pulses("capture rx gate", rx_gate.pulses, 0);
-            check_pulses("capture rx register", rx_leaf.pulses, 0);
-            $display("occ: capture %0s, occ_pulses %0d: core %0d, tx %0d, axi %0d, rx %0d pulses",
-                selected ? "tx" : "core", wanted, core_mux.pulses, tx_mux.pulses, axi_mux.pulses, rx_mux.pulses);
-            if (core_wanted > 0 && core_mux.pulses == core_wanted)
-                check_burst("capture core OCC mux", core_mux.first_rise, core_mux.last_rise, core_wanted, CORE_PERIOD);
-            if (tx_wanted > 0 && tx_mux.pulses == tx_wanted)
-                check_burst("capture tx OCC mux", tx_mux.first_rise, tx_mux.last_rise, tx_wanted, TX_PERIOD);
+            capture_checks("capture", selected, wanted);
+        end
+    endtask
+
+    task check_low;
+        input [8*40-1:0] moment;
+        input [8*40-1:0] what;
+        input level;
+        begin
+            if (level === 1'b0) begin
+                passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+                $display("occ: FAIL %0s, %0s: level %b while its gate is closed", moment, what, level);
+            end
+        end
+    endtask
+
+    // check that every gated clock is low
+    task check_clocks_low;
+        input [8*40-1:0] moment;
+        begin
+            check_low(moment, "core OCC gate", `CORE_GATE);
+            check_low(moment, "core OCC mux", `CORE_MUX);
+            check_low(moment, "core register", `CORE_LEAF);
+            check_low(moment, "tx OCC gate", `TX_GATE);
+            check_low(moment, "tx OCC mux", `TX_MUX);
+            check_low(moment, "tx register", `TX_LEAF);
+            check_low(moment, "axi gate", `AXI_GATE);
+            check_low(moment, "axi mux", `AXI_MUX);
+            check_low(moment, "axi register", `AXI_LEAF);
+            check_low(moment, "rx gate", `RX_GATE);
+            check_low(moment, "rx mux", `RX_MUX);
+            check_low(moment, "rx register", `RX_LEAF);
+        end
+    endtask
+
+    // Enter test mode at one phase of core_clk and the divider, then capture
+    // after a shift of zero cycles. Setting N raises test_mode N + 0.5 core_clk
+    // half periods after an axi_clk rising edge.
+    task no_shift_capture;
+        input integer selected;
+        input integer setting;
+        reg axi_high;
+        begin
+            occ_domain = selected;
+            occ_pulses = 2'd1;
+
+            // find a core_clk edge that is also an axi_clk edge
+            @(negedge core_clk);
+            while (axi_phase !== 1'b1)
+                @(negedge core_clk);
+            @(posedge core_clk);
+
+            // raise test_mode at the set phase
+            #((setting + 0.5) * CORE_PERIOD / 2.0);
+            axi_high = (setting % 4 == 0);
+            test_mode = 1'b1;
+            $display("occ: test_mode raised with core_clk %0s in core cycle %0d of the axi_clk period",
+                (setting % 2 == 0) ? "high" : "low", (setting / 2) % 2 + 1);
+            if (`AXI_MUX === axi_high) begin
+                passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+                $display("occ: FAIL no-shift capture setting %0d: axi mux %b when test_mode rose, expected %b",
+                    setting, `AXI_MUX, axi_high);
+            end
+
+            // Raise and drop scan_en within one low phase of scan_clk, so the
+            // chains take no shift edge and the OCCs still see a shift end.
+            #(TEST_MODE_SETTLE);
+            scan_low;
+            start_windows;
+            check_clocks_low("before scan_en rises");
+            scan_en = 1'b1;
+            #(SCAN_PERIOD / 4.0);
+            scan_en = 1'b0;
+            scan_en_fall = $realtime;
+            capture_checks("no-shift capture", selected, 1);
+            check_clocks_low("after the capture");
+
+            // leave test mode and let the gates reopen
+            test_mode = 1'b0;
+            repeat (8) @(posedge core_clk);
         end
     endtask
 
@@ -393,6 +503,16 @@ module occ_pulse_tb;
         repeat (4) @(posedge scan_clk);
         func_window;
 
+        // capture without a shift from every phase of core_clk and the divider
+        for (setting = 0; setting < PHASE_SETTINGS; setting = setting + 1) begin
+            for (domain = 0; domain < 2; domain = domain + 1) begin
+                no_shift_capture(domain, setting);
+            end
+        end
+        $display("occ: back to func mode");
+        repeat (2) @(posedge scan_clk);
+        func_window;
+
         // report every monitor over the whole run
         shortest_phase = 1.0e12;
         summary("core OCC gate", core_gate.total_pulses, core_gate.shortest_high, core_gate.shortest_low, CORE_PERIOD / 2.0, core_gate.faults);
@@ -401,9 +521,9 @@ module occ_pulse_tb;
         summary("tx OCC gate", tx_gate.total_pulses, tx_gate.shortest_high, tx_gate.shortest_low, TX_PERIOD / 2.0, tx_gate.faults);
         summary("tx OCC mux", tx_mux.total_pulses, tx_mux.shortest_high, tx_mux.shortest_low, TX_PERIOD / 2.0, tx_mux.faults);
         summary("tx register", tx_leaf.total_pulses, tx_leaf.shortest_high, tx_leaf.shortest_low, TX_PERIOD / 2.0, tx_leaf.faults);
-        summary("axi gate", axi_gate.total_pulses, axi_gate.shortest_high, axi_gate.shortest_low, AXI_PERIOD / 2.0, axi_gate.faults);
-        summary("axi mux", axi_mux.total_pulses, axi_mux.shortest_high, axi_mux.shortest_low, AXI_PERIOD / 2.0, axi_mux.faults);
-        summary("axi register", axi_leaf.total_pulses, axi_leaf.shortest_high, axi_leaf.shortest_low, AXI_PERIOD / 2.0, axi_leaf.faults);
+        summary("axi gate", axi_gate.total_pulses, axi_gate.shortest_high, axi_gate.shortest_low, CORE_PERIOD / 2.0, axi_gate.faults);
+        summary("axi mux", axi_mux.total_pulses, axi_mux.shortest_high, axi_mux.shortest_low, CORE_PERIOD / 2.0, axi_mux.faults);
+        summary("axi register", axi_leaf.total_pulses, axi_leaf.shortest_high, axi_leaf.shortest_low, CORE_PERIOD / 2.0, axi_leaf.faults);
         summary("rx gate", rx_gate.total_pulses, rx_gate.shortest_high, rx_gate.shortest_low, RX_PERIOD / 2.0, rx_gate.faults);
         summary("rx mux", rx_mux.total_pulses, rx_mux.shortest_high, rx_mux.shortest_low, RX_PERIOD / 2.0, rx_mux.faults);
         summary("rx register", rx_leaf.total_pulses, rx_leaf.shortest_high, rx_leaf.shortest_low, RX_PERIOD / 2.0, rx_leaf.faults);
