@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design plan was reviewed against the requirements before design work started, by reviewers who had no part in it and who worked concrete cases through it. Every fault they could show is listed below with the change it led to. The first twelve rows come from the review of the plan, and the last five from a second review made after those fixes.
+The design plan was reviewed against the requirements before design work started, by reviewers who had no part in it and who worked concrete cases through it. Every fault they could show is listed below with the change it led to. The first twelve rows come from the review of the plan, the next five from a second review made after those fixes, and the last two from simulation and the first clock tree.
 
 Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
 
@@ -81,5 +81,13 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
      - high
      - The flit source replaces symbols 6 to 9 (with parity) of each TS1 from the script table and, in loopback, sets symbol 5 bit 2.
      - bench run ``training``, which checks the fields at the PHY port
+   * - When test mode stopped the core clock with the divider high, the AXI clock gate, clocked by the divider, closed with ``axi_clk`` high. A capture without a shift then gave the AXI domain one rising edge. Found by a simulation of ``clock_reset`` and ``occ`` after the plan's fixes.
+     - medium
+     - The AXI gate is clocked by the core OCC output and enabled in every second cycle, so it closes on its own clock and leaves ``axi_clk`` low.
+     - OCC pulse simulation (``scripts/occ_pulse_sim``), capture without shift at eight clock phases, on the RTL and the synthesized netlist; it fails on the former gate
+   * - The first clock tree clocked the AXI divider from a core leaf, so ``axi_clk`` reached its registers about 800 ps after ``core_clk`` and core to AXI paths missed hold by up to 725 ps.
+     - high
+     - The AXI gate and the OCC gates are clocked from their tree roots, and the clock gates and muxes are held beside their pins (``flow/clock_cells.tcl``, ``flow/cts_pre.tcl``, ``flow/cts_post.tcl``).
+     - run clock-tree-1 against clock-tree-2 (``runs/``), and ``scripts/check_physical`` at each corner
 
 All twelve bench runs pass on the RTL (the signoff bench check passed 18 of 18 items), and the four-state run passes 12 of 12 control outputs. The early sign-off run on the placed database passed the sdc, constrained and exceptions checks in all three modes, which is the constraint side of the capture-mode case, and placed timing at SS with OCV is in ``runs/`` (run placement-w64-regfix: func and capture WNS -31.9 ps, within the 5% aimed at). The capture-mode slack at sign-off, the clock-tree script for the scan_clk and axi_clk insertion cases, and the IR figure for the 1% grid budget need the clock tree and the routed design, which have not been built, so those rows are still uncovered. The restart of the lanes together after an underrun has no run of its own.

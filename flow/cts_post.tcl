@@ -113,7 +113,14 @@ if {$hung != [llength $::spg_macro_clock_pins] || $hung == 0} {
 # Put the root clock gates back on their nets, ahead of the trees
 foreach entry $::spg_root_gates {
   lassign $entry clock_pin net_name
-  $clock_pin connect [[ord::get_db_block] findNet $net_name]
+  set root [[ord::get_db_block] findNet $net_name]
+  if {$root eq "NULL"} {
+    error "cts_post: root net $net_name of [[$clock_pin getInst] getName] is gone"
+  }
+  set leaf [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $root
+  puts "cts_post: [[$clock_pin getInst] getName]/CLK moved from [$leaf getName] to $net_name"
 }
 
 # Constraints with the tree built: port budgets count from the registers' mean arrival.

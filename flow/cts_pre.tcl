@@ -45,14 +45,13 @@ if {[llength $::spg_macro_clock_pins] != 28} {
   error "cts_pre: expected 28 macro clock pins (12 single-clock macros, 8 register files with two)"
 }
 
-# The clock gates at the roots are likewise taken off their nets and go back on them after
-# the tree is built. The port nets would otherwise be buffered for the few OCC control
-# registers on them, and the AXI gate would be clocked from a core leaf, one core tree late.
+# The clock gates at the roots go back on their original nets after the tree is built.
+# The tree builder traces each clock through its gate, so they stay connected for it, but it
+# would clock them from a leaf of the port net's small tree, or, for the AXI gate, from a
+# core leaf one core tree late.
 set ::spg_root_gates {}
 foreach name {u_clock_reset.u_core_occ.u_gate.u_cell u_clock_reset.u_tx_occ.u_gate.u_cell u_clock_reset.u_rx_gate.u_cell
               u_clock_reset.u_axi_gate.u_cell} {
   set clock_pin [[[ord::get_db_block] findInst $name] findITerm CLK]
   lappend ::spg_root_gates [list $clock_pin [[$clock_pin getNet] getName]]
-  $clock_pin disconnect
 }
-puts "cts_pre: [llength $::spg_root_gates] root clock gates taken off their nets"
