@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every flow run that decided something, in order. Timing is at the SS corner with 5% OCV and the specification's uncertainty, read on the database of the stage reached, with ideal clocks before the clock tree. Area is the synthesized standard-cell and macro area. Overflow and DRC need global and detailed routing, which no run has reached yet.
+Every flow run that decided something, in order. Timing is at the SS corner with 5% OCV and the specification's uncertainty, read on the database of the stage reached, with ideal clocks before the clock tree and propagated clocks after it. Hold is at FF once the tree is built. Area is the synthesized standard-cell and macro area; cells are those of the stage reached. Overflow and DRC need global and detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -61,3 +61,25 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 70,594
      - 26,043
      - 2026-12-22-placement
+   * - clock-tree-1
+     - 14fabe1
+     - clock tree, after repair
+     - -350.0
+     - not read
+     - -630.8
+     - not run
+     - not run
+     - not read
+     - not read
+     - 2026-12-23-clock-tree
+   * - clock-tree-2
+     - 3a86903 (RTL 35e15de)
+     - clock tree, after repair
+     - -5.7
+     - not read
+     - +15.0
+     - not run
+     - not run
+     - 78,641
+     - not read
+     - 2026-12-23-clock-tree

@@ -1,0 +1,91 @@
+Clock trees
+===========
+
+Two runs of the clock-tree stage (``make cts``) decided how the trees are built. Both start from the placement of the same flow scripts, read the functional constraints again once the tree is built (``flow/cts.sdc``), and repair setup and hold at the SS and FF corners together. Latencies are from ``scripts/check_physical`` on the stage's database, with parasitics estimated from placement, at each corner one session at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Setup WNS after repair (ps)
+     - Hold WNS after repair (ps)
+     - Hold buffers
+     - ``core_clk`` latency at SS (ps)
+     - ``axi_clk`` latency at SS (ps)
+   * - clock-tree-1
+     - 14fabe1
+     - -350.0
+     - -630.8
+     - 5,977
+     - 607 to 729
+     - 1,267 to 1,374
+   * - clock-tree-2
+     - 3a86903 (RTL 35e15de)
+     - -5.7
+     - +15.0 (the repair margin)
+     - 6,104
+     - 437 to 584
+     - 481 to 595
+
+Cause
+-----
+
+In clock-tree-1 the AXI divider was a leaf of the core tree and clocked the AXI clock gate, so ``axi_clk`` started one core tree late. The tree builder also moved every clock mux to the middle of its sinks, which left the gate ahead of it driving a 160 um wire through five repair buffers, and hold repair put four buffers on the divider's output, which was both data and clock. The worst setup path ran from an AXI register (clock arrival 1,372 ps) to a script macro (core arrival 608 ps)::
+
+    u_reg_file.script_last[1]$_SDFFE_PP1P_/CLK   1371.5  (axi_clk)
+    u_flit_source.g_script_mem[1].u_script_mem.u_macro/addr_in[1]   -438.1 slack (VIOLATED)
+
+The worst hold paths were the same pairs the other way round (-725 ps from the training sequencer to the register file's state).
+
+Fix
+---
+
+- The AXI clock gate is clocked by the core OCC output and enabled in every second cycle (RTL change in ``clock_reset``, which also mends a stuck-high ``axi_clk`` in test mode, see the design review).
+- The OCC, tx, rx and AXI clock gates stay on their nets while the tree is built and then move to the root nets, ahead of the trees.
+- The clock gates and muxes are placed beside their pins after global placement and held there through the tree (``flow/clock_cells.tcl``).
+- Leaf clusters of 30 registers within 50 um took the core tree from 6 to 7 levels down to 5 to 6.
+- Macro clock pins are taken off for the tree builder and hung on the nearest register leaf, or on a leaf buffer of their own when that leaf is more than 20 um away.
+
+An attempt in between disconnected the root gates for the tree builder, which then saw no core, tx or rx tree at all and stopped, so they now stay connected.
+
+What is still missed
+--------------------
+
+The latencies at SS in clock-tree-2, against the specification's targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Latency (ps)
+     - Skew (ps)
+     - Registers alone, skew (ps)
+     - Target insertion / skew (ps)
+   * - ``core_clk``
+     - 437 to 584
+     - 147
+     - 77
+     - 350 / 80
+   * - ``axi_clk``
+     - 481 to 595
+     - 115
+     - 115
+     - 420 / 80
+   * - ``tx_clk``
+     - 317 to 388
+     - 70
+     - 66
+     - 350 / 80
+   * - ``rx_clk``
+     - 185 to 191
+     - 6
+     - 6
+     - 350 / 80
+   * - ``scan_clk`` (shift)
+     - 359 to 760
+     - 401
+     - 331
+     - 350 / 80
+
+At FF the core registers lie between 266 and 332 ps and the tx tree meets both targets. The core and AXI insertion at SS include about 160 ps from the west pin to the middle of the die. The skew of ``core_clk`` comes from the flit macros, whose own leaf buffers hang on nets up to 90 um away. ``scan_clk`` in shift reaches each domain through that domain's tree, so its skew is the spread between the trees; every scan chain stays within one domain. These misses are listed as open items.
