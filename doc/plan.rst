@@ -296,7 +296,7 @@ Each tree is built and measured as follows:
      - 350
      - shift
 
-The ``axi_clk`` tree below its mux is held to 250 ps, which leaves 170 ps of the 420 ps for the pin, the OCC and the gate and mux of each clock. Skew and insertion are measured by the project's clock-tree script at each corner. That script is written with the clock tree, and its figures will be filled in from the first clock-tree run.
+The ``axi_clk`` tree below its mux is held to 250 ps, which leaves 170 ps of the 420 ps for the pin, the OCC and the gate and mux of each clock. Skew and insertion are measured by the project's clock-tree script (``scripts/check_physical``) at each corner. In run clock-tree-2 the trees meet these figures at FF except for the core macros, and miss them at SS for ``core_clk`` (437 to 584 ps), ``axi_clk`` (481 to 595 ps) and ``tx_clk`` (up to 388 ps), mostly for the 160 um from the west pin to the middle of the die. The run record gives every figure.
 
 Crossings and resets
 --------------------
