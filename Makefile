@@ -24,12 +24,13 @@ FLOORPLAN_INPUTS = $(wildcard constraints/*) flow/flow.sdc flow/floorplan.mk flo
 GLOBAL_PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl flow/clock_cells.tcl $(wildcard flow/scan_stitch.tcl)
 PLACE_INPUTS = $(wildcard flow/place_*.tcl)
 CTS_INPUTS = flow/cts.mk flow/cts.sdc $(wildcard flow/cts_*.tcl)
-ROUTE_INPUTS = $(wildcard flow/route*.tcl)
+ROUTE_INPUTS = flow/route.mk $(wildcard flow/route*.tcl)
 FINAL_INPUTS = $(wildcard flow/final*.tcl)
 FLOW_SETTINGS = $(DONT_USE_CELLS) $(VERILOG_FILES) $(NUM_CORES)
 
 # Run ORFS targets for a stage unless its input hash matches the stamp
-# $(1) stage, $(2) previous stage, $(3) inputs, $(4) ORFS targets, $(5) commands before them
+# $(1) stage, $(2) previous stage, $(3) inputs, $(4) ORFS targets, $(5) commands before them,
+# $(6) the ORFS command if not the default
 define run_stage
 	@mkdir -p $(STAMP_DIR)
 	@hash=$$( { cat $(STAMP_DIR)/$(2).hash 2>/dev/null; sha256sum $(3) /dev/null; echo '$(FLOW_SETTINGS)'; } | sha256sum | cut -c1-64 ); \
@@ -39,7 +40,7 @@ define run_stage
 	  rm -f $(STAMP_DIR)/$(1).hash; \
 	  echo "$(1): running"; \
 	  $(if $(5),$(5) || exit 1;) \
-	  $(ORFS) $(4) || exit 1; \
+	  $(if $(6),$(6),$(ORFS)) $(4) || exit 1; \
 	  echo $$hash > $(STAMP_DIR)/$(1).hash; \
 	fi
 endef
@@ -66,11 +67,14 @@ place: global_place
 cts: place
 	$(call run_stage,cts,place,$(CTS_INPUTS),do-cts)
 
+# The route and final stages read flow/route.mk, which includes flow/config.mk.
+ROUTE_ORFS = $(subst flow/config.mk,flow/route.mk,$(ORFS))
+
 route: cts
-	$(call run_stage,route,cts,$(ROUTE_INPUTS),do-route)
+	$(call run_stage,route,cts,$(ROUTE_INPUTS),do-route,,$(ROUTE_ORFS))
 
 final: route
-	$(call run_stage,final,route,$(FINAL_INPUTS),do-finish do-gds)
+	$(call run_stage,final,route,$(FINAL_INPUTS),do-finish do-gds,,$(ROUTE_ORFS))
 
 # Checks of the placed design
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
