@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design plan was reviewed against the requirements before design work started, by reviewers who had no part in it and who worked concrete cases through it. Every fault they could show is listed below with the change it led to. The first twelve rows come from the review of the plan, the next five from a second review made after those fixes, and the last two from simulation and the first clock tree.
+The design plan was reviewed against the requirements before design work started, by reviewers who had no part in it and who worked concrete cases through it. Every fault they could show is listed below with the change it led to. The first twelve rows come from the review of the plan, the next five from a second review made after those fixes, and the last three from simulation, the first clock tree and the first gate-level simulation.
 
 Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
 
@@ -89,5 +89,9 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
      - high
      - The AXI gate and the OCC gates are clocked from their tree roots, and the clock gates and muxes are held beside their pins (``flow/clock_cells.tcl``, ``flow/cts_pre.tcl``, ``flow/cts_post.tcl``).
      - run clock-tree-1 against clock-tree-2 (``runs/``), and ``scripts/check_physical`` at each corner
+   * - With the divider cleared while both resets were asserted, ``axi_clk`` stopped before the AXI registers had seen their synchronous reset, so from a random power-up state the AXI ready and valid outputs stayed high through the reset. Found by the sign-off gate-level simulation from random starts.
+     - high
+     - While the divider is cleared, the AXI gate passes every core pulse, so the AXI registers reset with the core ones. The reset registers reach the AXI registers on one-core-cycle paths, which the constraints time anyway. Paths between AXI registers are not timed at the core rate, but while both domains are in reset each AXI register loads its reset value whatever those paths carry.
+     - sign-off gatesim on the synthesized netlist from three random starts and from all ones (the routed netlist of this change has not been built)
 
 All twelve bench runs pass on the RTL (the signoff bench check passed 18 of 18 items), and the four-state run passes 12 of 12 control outputs. The early sign-off run on the placed database passed the sdc, constrained and exceptions checks in all three modes, which is the constraint side of the capture-mode case, and placed timing at SS with OCV is in ``runs/`` (run placement-w64-regfix: func and capture WNS -31.9 ps, within the 5% aimed at). The capture-mode slack at sign-off, the clock-tree script for the scan_clk and axi_clk insertion cases, and the IR figure for the 1% grid budget need the clock tree and the routed design, which have not been built, so those rows are still uncovered. The restart of the lanes together after an underrun has no run of its own.

@@ -50,7 +50,7 @@ The AXI master sits across the die on ``core_clk``, while the block's AXI ports 
 
 ``axi_phase`` is an ordinary ``core_clk`` output. Register it through as many ``core_clk`` stages as the distance needs, k stages in all, so that the master's copy is k cycles late. Because the value repeats every two cycles, the copy equals ``axi_phase`` when k is even and is its inverse when k is odd. In a cycle in which the corrected copy is high, the closing ``core_clk`` edge is a rising edge of ``axi_clk``. On that edge the master updates its AXI outputs and samples the block's AXI outputs.
 
-The AXI ports have 1000 ps each way outside the block, counted from the mean arrival of ``axi_clk`` at the block's port registers. ``axi_phase`` has the default 40% of a ``core_clk`` period. A reset of the core or the AXI domain alone leaves ``axi_clk`` and ``axi_phase`` running. While both resets are asserted ``axi_phase`` stays high. After ``s_axi_aresetn`` rises, the master must therefore wait k ``core_clk`` cycles, until its copy has followed the restarted divider, before it asserts a valid.
+The AXI ports have 1000 ps each way outside the block, counted from the mean arrival of ``axi_clk`` at the block's port registers. ``axi_phase`` has the default 40% of a ``core_clk`` period. A reset of the core or the AXI domain alone leaves ``axi_clk`` and ``axi_phase`` running. While both resets are asserted ``axi_phase`` stays high and ``axi_clk`` runs at the ``core_clk`` rate. After ``s_axi_aresetn`` rises, the master must therefore wait k ``core_clk`` cycles, until its copy has followed the restarted divider, before it asserts a valid.
 
 Whether the Liberty view carries the divided clock will be stated here once the views are built. Until then, time the AXI ports with the block's netlist, SPEF and func SDC, in which ``axi_clk`` is a clock generated from ``core_clk``.
 

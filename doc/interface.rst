@@ -124,7 +124,7 @@ Clocks
 
 ``axi_clk`` rises on every second rising edge of ``core_clk`` and is high for that ``core_clk`` pulse only, 470.6 ps of its 1882.4 ps period. ``axi_phase`` marks the ``core_clk`` cycle that ends on that edge. An AXI master on ``core_clk`` uses ``axi_phase`` to drive and sample the AXI ports only on ``axi_clk`` edges. ``axi_phase`` is an ordinary ``core_clk`` output, so the chip carries it to the master through its own ``core_clk`` registers and delays the master's view of the phase by that known number of cycles.
 
-The divider is cleared only while both ``core_rst_n`` and ``s_axi_aresetn`` are asserted. While both are asserted, ``axi_clk`` stays low and ``axi_phase`` stays high. A reset of either domain alone leaves ``axi_clk`` and ``axi_phase`` running undisturbed.
+The divider is cleared only while both ``core_rst_n`` and ``s_axi_aresetn`` are asserted. While the divider is cleared, ``axi_clk`` passes every ``core_clk`` pulse, so every ``core_clk`` cycle ends on an ``axi_clk`` edge and ``axi_phase`` stays high. The AXI registers take their synchronous reset on those edges. A reset of either domain alone leaves ``axi_clk`` and ``axi_phase`` running undisturbed.
 
 Modes
 -----

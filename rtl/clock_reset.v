@@ -143,8 +143,10 @@ module clock_reset (
     // Pass every second core_clock pulse as the AXI clock
     // The gate is clocked by core_clock itself and enabled in the cycles that end on an
     // AXI edge, so that it closes while its clock is low whenever test mode stops the
-    // core clock, and the AXI clock never stays high.
-    assign axi_enable = occ_axi_enable & ~divider_q & ~divider_clear;
+    // core clock, and the AXI clock never stays high. While the divider is cleared, every
+    // pulse passes, so the AXI registers take their synchronous reset while both domains
+    // are in reset.
+    assign axi_enable = occ_axi_enable & ~divider_q;
 
     clock_gate u_axi_gate (
         .clock       (core_clock),
