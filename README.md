@@ -8,29 +8,30 @@ The picture shows the globally placed design of run placement-grid (standard cel
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow through global placement exist and run; clock trees, routing, GDS and a full sign-off run have not been made yet. The figures below come from the runs named in the last column, all on the commit that carries this README.
+The design is **not signed off**. The RTL, testbench, constraints and the flow through the clock tree exist and run; routing, GDS and the full sign-off run are under way in the flow's route and final stages and are recorded in runs/ as they land. The figures below come from the runs named in the last column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 50,000 (ceiling 100,000) | 70,594 (79,668 at SLIP_WINDOW 128) | placement-grid, first-synthesis |
+| Cells | about 50,000 (ceiling 100,000; sign-off size bar 75,000) | 70,574 synthesized, 78,641 after the clock tree and repair | first-synthesis, clock-tree-2, sign-off size check |
 | SLIP_WINDOW | 64 to 256 UI, nearest 50,000 cells | 64 UI | first-synthesis |
 | Throughput | tx_rate_pct 100 | 100.00 | bench run workload |
-| Bench | every run passes | 12 of 12 (signoff bench: 18 of 18 items, 70 s) | bench |
+| Bench | every run passes | 12 of 12 (signoff bench: 18 of 18 items) | bench |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | signoff mutants, in CI |
+| Coverage | 90% of lines and branches | 99.8% and 99.8% | signoff coverage, in CI |
+| Gate-level simulation | every run, from random starts | 12 of 12 on the synthesized netlist of aaadb48 | signoff gatesim |
 | Four-state: control outputs known after reset | all | 12 of 12 outputs | tests/xprop/run.sh |
-| Placed WNS / TNS, func, SS, 5% OCV, ideal clocks | within about 5% of each period | +23.0 ps / 0 (tx_clk); core_clk +37.2 ps, axi_clk +157.6 ps, rx_clk +140.3 ps | placement-grid |
-| Placed WNS, shift | within about 5% | +234.4 ps | placement-grid |
-| Placed WNS, capture | within about 5% | +23.0 ps (as func) | placement-grid |
-| Placed hold, ideal clocks | no violation | +31.4 ps func, +0.3 ps shift | placement-grid |
-| Utilization | 54%, 2:1 rectangle | 52.5% (macros, cells and taps over the core), core 324.0 x 162.0 um | placement-grid |
-| Scan chains | at most 600 flops, one domain each | 32 chains, longest 355 | placement-grid |
-| Clock skew / insertion | 80 ps / 350 ps (420 ps axi_clk) | not measured: no clock tree yet | |
-| SLVT share | at most 25% of cells | not measured: no repaired netlist yet | |
+| OCC pulses, no runt | exact pulse counts | 922 checks pass on the RTL and the synthesized netlist | scripts/occ_pulse_sim |
+| Setup / hold after the clock tree, SS and FF | no violation | -5.7 ps / +15.0 ps (the repair margin) | clock-tree-2 |
+| Clock insertion at SS (core, axi, tx, rx) | 350 ps (420 ps axi_clk) | 584, 595, 388, 191 ps | clock-tree-2 |
+| Clock skew at SS (core, axi, tx, rx) | 80 ps | 147 (77 among registers), 115, 70, 6 ps | clock-tree-2 |
+| scan_clk in shift at SS | 350 ps / 80 ps | 760 ps / 401 ps | clock-tree-2 |
+| SLVT share | at most 25% of cells | 11.4% | clock-tree-2 |
+| Utilization | 54%, 2:1 rectangle | 53.7% after the clock tree, core 324.0 x 162.0 um | clock-tree-2 |
+| Scan chains | at most 600 flops, one domain each | 32 chains, longest 355, every scan flop on one chain | clock-tree-2 |
 | Static IR drop | 3% per rail (the block's own grid: 1%) | not measured: no routed design yet | |
-| Setup and hold, SS and FF, three modes | no violation | not measured: no routed design yet | |
+| Setup and hold after routing, SS and FF, three modes | no violation | not measured: no routed design yet | |
 
-Run names refer to the records in runs/. The placement figures come from `make ci-flow` and `make early` in a fresh clone of commit 94e52c5 ("Halve the power strap pitch"), whose RTL and flow this commit carries unchanged; the bench figures come from the same RTL.
-
-What is open, and why, is listed in signoff/pending and in runs/. Mutants are not yet part of CI, because the first mutant run had not finished when this version landed: the mutated design, as Yosys writes it, takes over 20 minutes to compile in Verilator. A run of .ci/run in a fresh clone with an empty HOME passed in about 40 minutes, before the testbench was restructured to build in about a minute instead of 17, so CI now takes about 25 minutes against an aim of 20. No full sign-off run (`signoff run signoff/tamarillo_spg.toml` without `--only`) has been made.
+Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. Three mutants survive: a flit bank read enable stuck on (equivalent), a reset guard on the core busy flag, and the TS FIFO's full check, which no input reaches because the reader is faster than the writer.
 
 ## Layout of the repository
 
@@ -40,10 +41,10 @@ What is open, and why, is listed in signoff/pending and in runs/. Mutants are no
 | macros/ | simulation models of the five SRAM macro types |
 | tb/ | the self-checking top-level testbench (twelve runs) |
 | model/ | the Python reference model of the data path and the generator of the test vectors |
-| tests/ | the model's vectors (tests/cases/) and the four-state run (tests/xprop/) |
+| tests/ | the model's vectors and the bad databases' generators (tests/cases/), the four-state run (tests/xprop/) and the OCC pulse bench (tests/occ/) |
 | constraints/ | SDC for the func, shift and capture modes, by clock and interface |
-| flow/ | flow settings and Tcl scripts by stage: synthesis, floorplan, pins, macros, power grid, scan |
-| scripts/ | the project's own checks: floorplan and scan targets, scan shift simulation |
+| flow/ | flow settings and Tcl scripts by stage: synthesis, floorplan, pins, macros, power grid, scan, clock cells, clock tree, routing |
+| scripts/ | the project's own checks: floorplan and scan targets, clock trees, SLVT share and chains (`check_physical`), scan shift and OCC pulse simulations |
 | signoff/ | the sign-off configuration and the specification's limits |
 | doc/ | interface specification, design plan, design review, integration notes, pin order |
 | runs/ | the runs table, run records and the layout picture |
@@ -58,15 +59,15 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-test, `signoff run --only lock,design,bench`, the four-state run, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, floorplan and scan targets), and `signoff run --early` on the placed database. Other targets:
+It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` on four cores beside the rest, the four-state run, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, floorplan and scan targets), the OCC pulse simulation on the RTL and the synthesized netlist, and `signoff run --early` on the placed database. Other targets:
 
 | Target | Does |
 |---|---|
-| `make synth`, `make floorplan`, `make global_place` | the flow's stages into build/flow/, each redone only when the content of its inputs changed |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `final` | the flow's stages into build/flow/, each redone only when the content of its inputs changed; `final` writes the GDS |
+| `make signoff` | the level from the sources to GDS, then `signoff run signoff/tamarillo_spg.toml` and the project's own checks on the final database and netlist |
+| `make check-physical`, `make check-physical-bad` | clock trees, SLVT share, chains and floorplan on a database (`PHYSICAL_ODB=`), and the same checks on the spoiled databases, which must fail |
+| `make occ-sim`, `make scan-shift` | the OCC pulse simulation (`NETLIST=`) and the scan shift simulation |
 | `make check-placed`, `make check-floorplan` | the checks of the placed design |
-| `make bench` | `signoff run --only design,bench` |
-| `make model` | the model's self-test |
-
-`make signoff`, the clock tree, routing and the hand-off views follow with the first routed run.
+| `make bench`, `make model`, `make xprop` | the bench, the model's self-test and the four-state run |
 
 The build folder is build/. Point it at a disk with room, for example `ln -s /var/cache/tamarillo-spg/build build`.
