@@ -89,3 +89,8 @@ The latencies at SS in clock-tree-2, against the specification's targets:
      - 350 / 80
 
 At FF the core registers lie between 266 and 332 ps and the tx tree meets both targets. The core and AXI insertion at SS include about 160 ps from the west pin to the middle of the die. The skew of ``core_clk`` comes from the flit macros, whose own leaf buffers hang on nets up to 90 um away. ``scan_clk`` in shift reaches each domain through that domain's tree, so its skew is the spread between the trees; every scan chain stays within one domain. These misses are listed as open items.
+
+clock-tree-3
+------------
+
+The same flow on RTL aaadb48, in which the AXI clock runs at the core rate while the divider is cleared (a separate build folder, ``make cts FLOW_DIR=build/flow2``), gave setup WNS -10.3 ps and hold +15.0 ps after repair, 54.0% utilization and 20.5% SLVT cells. Its latencies at SS are within a few picoseconds of clock-tree-2: ``core_clk`` 434 to 575 ps (registers alone 434 to 514, skew 81), ``axi_clk`` 501 to 626 ps, ``tx_clk`` 317 to 391 ps, ``rx_clk`` 188 to 196 ps, and ``scan_clk`` in shift 361 to 750 ps. At FF ``axi_clk`` reaches 405 ps and ``core_clk`` 386 ps (the flit macros).

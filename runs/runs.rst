@@ -83,3 +83,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 78,641
      - not read
      - 2026-12-23-clock-tree
+   * - clock-tree-3
+     - aaadb48 (build/flow2)
+     - clock tree, after repair
+     - -10.3
+     - not read
+     - +15.0
+     - not run
+     - not run
+     - 79,513
+     - not read
+     - 2026-12-23-clock-tree

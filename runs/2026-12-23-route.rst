@@ -1,0 +1,20 @@
+First routing
+=============
+
+Two runs of the route stage started from the database of run clock-tree-2 (commit 3a86903, RTL 35e15de) on eight threads.
+
+route-1 (commit 3a86903) ran the stock global route, 30 rounds of congestion repair, and stopped after 57 minutes with 37 gcells over capacity, by at most four tracks, scattered over the middle of the die (``congestion-25.rpt`` lists 17 of them, each one track over):
+
+.. code-block:: none
+
+    Total          5692526       1606491           28.22%             4 /  1 / 37
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The net ``scan_en`` still had its 10,940 loads on one net, because placement repaired the design with ``scan_en`` held low by case analysis. The constraints read after the clock tree leave it free, so repair would only have buffered it after global routing.
+
+route-2 (commit e7e3bc2) runs ``repair_design`` before global routing (``flow/route_pre.tcl``), which put 1,183 buffers on 29 nets, ``scan_en`` among them, in 12 minutes, and leaves the last overflow to the detailed router (``flow/route.mk``). Global routing took 20 rounds in 27 minutes and ended with 39 gcells over capacity (3 horizontal, none vertical at most), 28% of the routing resources used and 1,091,206 um of wire.
+
+.. code-block:: none
+
+    Total          5692526       1596600           28.05%             3 /  0 / 39
+    [INFO GRT-0018] Total wirelength: 1091206 um
