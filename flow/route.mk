@@ -7,5 +7,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_pre.tcl
 
 # Leave the last overflow to the detailed router
 # The first global route still had 37 gcells over capacity by one to four tracks after
-# 30 rounds (57 minutes), scattered in the middle of the die.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+# 30 rounds (57 minutes), and 39 after 20 rounds, scattered in the middle of the die.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Repair after the clock tree only
+# Repair on global-route parasitics took 38 minutes for slew and fanout alone, and each
+# incremental global route after it ran the congestion rounds again.
+export SKIP_INCREMENTAL_REPAIR = 1

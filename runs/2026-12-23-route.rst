@@ -18,3 +18,7 @@ route-2 (commit e7e3bc2) runs ``repair_design`` before global routing (``flow/ro
 
     Total          5692526       1596600           28.05%             3 /  0 / 39
     [INFO GRT-0018] Total wirelength: 1091206 um
+
+route-2 was then stopped. Its repair on global-route parasitics fixed slew and fanout on 467 nets and took 38 minutes, and the incremental global route after it had run its congestion rounds for another 20 minutes with timing repair and a second incremental route still ahead. Setup and hold had been repaired after the clock tree (-5.7 ps and +15.0 ps), so the repair after global routing was left out (``SKIP_INCREMENTAL_REPAIR``), and the congestion rounds were cut to 10.
+
+route-3 (commit of this record) runs these settings on the database of run clock-tree-3, which carries RTL aaadb48, in the build folder ``build/flow2``.
