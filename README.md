@@ -33,6 +33,10 @@ The design is **not signed off**. The RTL, testbench, constraints and the flow t
 
 Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. Three mutants survive: a flit bank read enable stuck on (equivalent), a reset guard on the core busy flag, and the TS FIFO's full check, which no input reaches because the reader is faster than the writer.
 
+## RTL freeze
+
+The RTL is frozen at commit aaadb48 ("Let the AXI clock run at the core rate while the divider is cleared"). The clock-tree and gate-level runs called for its last two changes, both in `clock_reset`: the AXI clock gate is clocked by the core OCC output (a stuck-high `axi_clk` in test mode, and an AXI tree one core tree late), and it passes every core pulse while the divider is cleared (AXI registers that missed their reset). A later RTL change needs a reason from a report, a review or a failing test, named in its commit message. Coverage (90% of lines and branches) and mutants run in CI from this commit on.
+
 ## Layout of the repository
 
 | Folder | Contents |
