@@ -31,7 +31,7 @@ The design is **not signed off**. The RTL, testbench, constraints and the flow t
 | Static IR drop | 3% per rail (the block's own grid: 1%) | not measured: no routed design yet | |
 | Setup and hold after routing, SS and FF, three modes | no violation | not measured: no routed design yet | |
 
-Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. Three mutants survive: a flit bank read enable stuck on (equivalent), a reset guard on the core busy flag, and the TS FIFO's full check, which no input reaches because the reader is faster than the writer.
+Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. `.ci/run` passed in a fresh clone of commit da3123a with an empty HOME in 17 minutes (model, function checks with coverage and mutants, four-state run, flow through global placement with its checks, OCC pulse simulation on the RTL and the synthesized netlist, early sign-off). Three mutants survive: a flit bank read enable stuck on (equivalent), a reset guard on the core busy flag, and the TS FIFO's full check, which no input reaches because the reader is faster than the writer.
 
 ## RTL freeze
 
