@@ -21,4 +21,11 @@ route-2 (commit e7e3bc2) runs ``repair_design`` before global routing (``flow/ro
 
 route-2 was then stopped. Its repair on global-route parasitics fixed slew and fanout on 467 nets and took 38 minutes, and the incremental global route after it had run its congestion rounds for another 20 minutes with timing repair and a second incremental route still ahead. Setup and hold had been repaired after the clock tree (-5.7 ps and +15.0 ps), so the repair after global routing was left out (``SKIP_INCREMENTAL_REPAIR``), and the congestion rounds were cut to 10.
 
-route-3 (commit of this record) runs these settings on the database of run clock-tree-3, which carries RTL aaadb48, in the build folder ``build/flow2``.
+route-3 (commit da3123a) ran these settings on the database of run clock-tree-3, which carries RTL aaadb48, in the build folder ``build/flow2``. Repair before global routing took 14 minutes and global routing 11 minutes, ending with 79 gcells over capacity by at most three tracks (28.6% of the resources used, 1,104,035 um of wire). The flow's incremental global route after power recovery then stopped on that overflow (GRT-0116), because the flow calls ``global_route -end_incremental`` without the first call's arguments, so without ``-allow_congestion`` and with 50 congestion rounds.
+
+.. code-block:: none
+
+    Total          5692514       1626208           28.57%             7 /  4 / 79
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+route-4 wraps ``global_route`` in ``flow/route_pre.tcl`` so that each incremental call allows the overflow and runs 5 rounds, and starts again from the database of clock-tree-3.
