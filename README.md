@@ -8,7 +8,7 @@ The picture shows the globally placed design of run placement-grid (standard cel
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow through the clock tree exist and run; routing, GDS and the full sign-off run are under way in the flow's route and final stages and are recorded in runs/ as they land. The figures below come from the runs named in the last column.
+The design is **not signed off**. The RTL, testbench, constraints and the flow through the clock tree exist and run, and the RTL is frozen. No run has reached detailed routing yet: the first three global routes (runs route-1 to route-3) stopped on congestion or on the flow's incremental routes, and run route-4 was still routing when this version landed, so there is no GDS and no full sign-off run yet. The figures below come from the runs named in the last column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,6 +28,7 @@ The design is **not signed off**. The RTL, testbench, constraints and the flow t
 | SLVT share | at most 25% of cells | 11.4% | clock-tree-2 |
 | Utilization | 54%, 2:1 rectangle | 53.7% after the clock tree, core 324.0 x 162.0 um | clock-tree-2 |
 | Scan chains | at most 600 flops, one domain each | 32 chains, longest 355, every scan flop on one chain | clock-tree-2 |
+| Global route overflow | none | 79 gcells over by at most three tracks after 10 rounds, left to the detailed router | route-3 |
 | Static IR drop | 3% per rail (the block's own grid: 1%) | not measured: no routed design yet | |
 | Setup and hold after routing, SS and FF, three modes | no violation | not measured: no routed design yet | |
 
