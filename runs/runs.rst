@@ -94,3 +94,36 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 79,513
      - not read
      - 2026-12-23-clock-tree
+   * - route-1
+     - 3a86903 (RTL 35e15de)
+     - global route, stopped on 37 gcells of overflow
+     - not read
+     - not read
+     - not read
+     - see record
+     - not run
+     - not read
+     - not read
+     - 2026-12-23-route
+   * - route-2
+     - e7e3bc2 (RTL 35e15de)
+     - global route with 39 gcells of overflow, stopped in the repair after it
+     - not read
+     - not read
+     - not read
+     - see record
+     - not run
+     - not read
+     - not read
+     - 2026-12-23-route
+   * - route-3
+     - da3123a (RTL aaadb48)
+     - global route with 79 gcells of overflow, stopped in an incremental route
+     - not read
+     - not read
+     - not read
+     - see record
+     - not run
+     - not read
+     - not read
+     - 2026-12-23-route

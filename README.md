@@ -2,9 +2,9 @@
 
 tamarillo-spg is the x8 PCIe stressed-pattern generator of a protocol-aware BERT ASIC. It streams 256-byte flits from a flit buffer, or ordered sets from a script table, adds CRC and interleaved FEC, stripes the bytes over eight lanes, scrambles each lane and frames it in 128b/130b blocks below 64 GT/s. A two-clock FIFO carries the lanes into the PHY clock, where a slip unit delays each lane by whole UI along a jitter profile and hands the sub-UI rest to the PHY interpolator. A training sequencer plays link partner over a TS link, walking the device under test through equalization presets into loopback. Control is AXI4-Lite. It is one flat ASAP7 block at 1.0625 GHz with 20 SRAM macros, closed in three modes (func, shift, capture).
 
-![Placed floorplan](runs/placed.png)
+![Layout after the clock tree](runs/clock-tree.png)
 
-The picture shows the globally placed design of run placement-grid (standard cells in blue, macros in green): the flit buffer's four mirrored macro pairs and the script pair along the north edge, the lane FIFO macros in PHY lane order along the south edge, with the jitter profile macro between lanes 3 and 4, and the preset macro in the west strip.
+The picture shows the database of run clock-tree-3 after the clock tree and repair (standard cells in blue, macros in green, clock cells in orange): the flit buffer's four mirrored macro pairs and the script pair along the north edge, the lane FIFO macros in PHY lane order along the south edge, with the jitter profile macro between lanes 3 and 4, and the preset macro in the west strip. The placed picture of run placement-grid is runs/placed.png.
 
 ## Status
 
