@@ -34,6 +34,15 @@ The design is **not signed off**. The RTL, testbench, constraints and the flow t
 
 Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. `.ci/run` passed in a fresh clone of commit da3123a with an empty HOME in 17 minutes (model, function checks with coverage and mutants, four-state run, flow through global placement with its checks, OCC pulse simulation on the RTL and the synthesized netlist, early sign-off). Three mutants survive: a flit bank read enable stuck on (equivalent), a reset guard on the core busy flag, and the TS FIFO's full check, which no input reaches because the reader is faster than the writer.
 
+## Known weaknesses
+
+- The clock insertion and skew targets are missed at SS (see the table), and `scan_clk` in shift reaches each domain through that domain's own tree, so its skew is the spread between the trees. Every scan chain stays within one domain.
+- The flow repairs hold with both corners in one session, where the generated `axi_clk` takes the slow corner's latency up to its gate at the fast corner too. Core to AXI paths are therefore over-repaired (6,104 hold buffers in run clock-tree-2); sign-off times one corner a session.
+- While both resets are asserted, `axi_clk` runs at the core rate. Paths between AXI registers are not timed at that rate, and every AXI register then loads its reset value whatever they carry.
+- The OCC pulse simulation has no delays, so a runt from unequal path delays through a clock mux would not show.
+- The spoiled database for the clock-tree check (`tests/cases/bad_clock_leaf`) shows the figures moving (skew 123 to 770 ps), not a pass turning into a fail, because the check already fails on the good database.
+- Three mutants survive (see Status), and the restart of the lanes together after an underrun has no bench run of its own.
+
 ## RTL freeze
 
 The RTL is frozen at commit aaadb48 ("Let the AXI clock run at the core rate while the divider is cleared"). The clock-tree and gate-level runs called for its last two changes, both in `clock_reset`: the AXI clock gate is clocked by the core OCC output (a stuck-high `axi_clk` in test mode, and an AXI tree one core tree late), and it passes every core pulse while the divider is cleared (AXI registers that missed their reset). A later RTL change needs a reason from a report, a review or a failing test, named in its commit message. Coverage (90% of lines and branches) and mutants run in CI from this commit on.
