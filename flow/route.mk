@@ -14,3 +14,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # Repair on global-route parasitics took 38 minutes for slew and fanout alone, and each
 # incremental global route after it ran the congestion rounds again.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# No antenna repair
+# The kit has no antenna rules or diode cells, and the flow's repair after global routing
+# leaves no global route behind for the parasitics that follow it (EST-0005).
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

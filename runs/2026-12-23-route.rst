@@ -29,3 +29,10 @@ route-3 (commit da3123a) ran these settings on the database of run clock-tree-3,
     [ERROR GRT-0116] Global routing finished with congestion.
 
 route-4 wraps ``global_route`` in ``flow/route_pre.tcl`` so that each incremental call allows the overflow and runs 5 rounds, and starts again from the database of clock-tree-3.
+
+route-4 (commit a68b48d, RTL aaadb48) got through both incremental routes, with the overflow allowed, and then stopped after the flow's antenna repair, which found nothing to repair and left no global route for the parasitics after it (EST-0005). The kit has no antenna rules, so route-5 skips antenna repair.
+
+.. code-block:: none
+
+    [INFO ANT-0002] Found 0 net violations.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.

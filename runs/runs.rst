@@ -127,3 +127,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - not read
      - not read
      - 2026-12-23-route
+   * - route-4
+     - a68b48d (RTL aaadb48)
+     - global route, stopped after the antenna repair
+     - not read
+     - not read
+     - not read
+     - see record
+     - not run
+     - not read
+     - not read
+     - 2026-12-23-route
