@@ -36,3 +36,12 @@ route-4 (commit a68b48d, RTL aaadb48) got through both incremental routes, with 
 
     [INFO ANT-0002] Found 0 net violations.
     [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+route-5 (commit 7d82b2e, RTL aaadb48) completed global routing (79 gcells over, as in route-3) and the incremental routes, and reached detailed routing, which stopped after 13 minutes on pins of the second script macro: the maze router found no path to its clock, address and data pins on its west edge, at x = 287.3 um, in the channel between the two script macros in the north-east corner.
+
+.. code-block:: none
+
+    Failed to find a path between pin u_flit_source.g_script_mem\[1\].u_script_mem.u_macro/addr_in[5] and source aps:
+    [ERROR DRT-0255] Maze Route cannot find path of net clknet_macro_10 in worker of routeBox ( 287280 159600 ) ( 291270 163590 ).
+
+The next step is to give that macro's pin edge a channel the router can use (turn it to face the core, or widen the channel in ``flow/macros.tcl``), judged at global routing, then route again. No routed database, GDS or full sign-off run exists yet.

@@ -138,3 +138,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - not read
      - not read
      - 2026-12-23-route
+   * - route-5
+     - 7d82b2e (RTL aaadb48)
+     - detailed routing, stopped on unreachable pins of the second script macro
+     - not read
+     - not read
+     - not read
+     - 79 gcells
+     - not reached
+     - not read
+     - not read
+     - 2026-12-23-route

@@ -8,7 +8,7 @@ The picture shows the database of run clock-tree-3 after the clock tree and repa
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow through the clock tree exist and run, and the RTL is frozen. No run has reached detailed routing yet: the first four global routes (runs route-1 to route-4) stopped on congestion, on the flow's incremental routes or after its antenna repair, and run route-5 was routing when this version landed, so there is no GDS and no full sign-off run yet. The figures below come from the runs named in the last column.
+The design is **not signed off**. The RTL, testbench, constraints and the flow through the clock tree exist and run, and the RTL is frozen. No run has reached detailed routing yet: runs route-1 to route-4 stopped in global routing (congestion, the flow's incremental routes, its antenna repair), and route-5 reached detailed routing and stopped on unreachable pins of the second script macro in the north-east corner, so there is no GDS and no full sign-off run yet. The figures below come from the runs named in the last column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
