@@ -45,7 +45,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place cts route final
+.PHONY: synth floorplan global_place place cts route final eco
 synth:
 	$(call run_stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
 
@@ -75,6 +75,12 @@ route: cts
 
 final: route
 	$(call run_stage,final,route,$(FINAL_INPUTS),do-finish do-gds,,$(ROUTE_ORFS))
+
+# ECO on the routed database: repair on extracted parasitics and route the changes
+# (flow/eco.tcl), then the flow's final report and GDS again from its 6_1_fill.odb.
+ECO_ORFS = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
+eco: final
+	$(call run_stage,eco,final,flow/eco.mk flow/eco.tcl,do-6_report do-gds,$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco,$(ECO_ORFS))
 
 # Checks of the placed design
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
@@ -183,6 +189,7 @@ signoff: final
 # Continuous integration
 # The function checks run on four cores beside the flow on eight.
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+ci: export NUM_CORES := 8
 ci:
 	$(MAKE) --no-print-directory model
 	@mkdir -p build/signoff

@@ -155,14 +155,15 @@ Floorplan
 
 The long south edge faces the PHY. The bands follow the data flow from north to south.
 
-- North band, about 85 um deep (84 um macros and their halo). The flit buffer stands as four mirrored pairs of 256x128 macros, pins on the long edges facing a shared routing channel in each pair. The four pairs take 4 x 33.4 = 134 um of width, and the channels and halos about 45 um more. The two script-table macros are a mirrored pair at the east end, 66.5 um wide. The flit source's first read register stands at the mouth of each channel.
+- North band, about 85 um deep (84 um macros and their halo). The flit buffer stands as four mirrored pairs of 256x128 macros, pins on the long edges facing a shared routing channel in each pair. The four pairs take 4 x 33.4 = 134 um of width, and the channels and halos about 45 um more. The flit source's first read register stands at the mouth of each channel.
+- East edge, upper 104 um. The two script-table macros stand one above the other against the east edge, their pin edges facing west into the placement area, so that each macro's 520 pins at the M4 pitch leave on M4. Run route-5 had them as a mirrored pair at the east end of the north band, facing one 17 um channel; its 1,040 pins needed more vertical tracks than the channel has on M3, M5 and M7, and detailed routing found no path to some of them.
 - Middle band, about 25 um deep. It holds the flit source's bank and table select, the encoder and the lane striper, fed from the channel mouths above. At about 60% local density it is the densest region of the block.
 - South band, about 45 um deep (the 42 um jitter macro sets it). Eight lane slices stand in PHY lane order, each with its scrambler, gearbox, FIFO macro, slip unit and output register next to its pins. The TS link receiver, the jitter profile macro, the tx OCC and the ``rx_clk`` mux and gate sit in the gap between lanes 3 and 4.
 - West strip, about 30 um wide, from the south band to the north edge. It holds the AXI slave, the register file, the training sequencer, the preset macro, and the core OCC and divider at the ``core_clk`` pin.
 
 Macros are placed in R0 or MY, or MX and R180 where a pair needs it, and are not turned by 90 degrees, which keeps their M4 pins on the layer's preferred direction. Every macro has a halo, and soft blockages keep logic out of the channel mouths.
 
-The south edge carries 631 pins: 70 per lane (64 data and 6 phase bits) and 71 in the middle group (the TS link, ``rx_clk``, ``rx_rst_n``, ``tx_clk``, ``tx_rst_n`` and ``phy_tx_valid``). On 310 um that is 0.49 um a pin, about ten M5 tracks, and nine groups of about 70 pins give each lane slice about 34 um of edge, wide enough for its 8.36 um FIFO macro and its output registers. The west edge carries 126 pins (the clocks and resets, AXI4-Lite, ``axi_phase`` and ``irq``) and the east edge the 53 test pins. The south order is the PHY's and is given on the pin order page (``doc/pin_order.rst``), which the pin script writes.
+The south edge carries 631 pins: 70 per lane (64 data and 6 phase bits) and 71 in the middle group (the TS link, ``rx_clk``, ``rx_rst_n``, ``tx_clk``, ``tx_rst_n`` and ``phy_tx_valid``). On 310 um that is 0.49 um a pin, about ten M5 tracks, and nine groups of about 70 pins give each lane slice about 34 um of edge, wide enough for its 8.36 um FIFO macro and its output registers. The west edge carries 126 pins (the clocks and resets, AXI4-Lite, ``axi_phase`` and ``irq``) and the east edge the 53 test pins, below the script-table macros. The south order is the PHY's and is given on the pin order page (``doc/pin_order.rst``), which the pin script writes.
 
 Timing budgets
 --------------

@@ -19,8 +19,9 @@ export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/
 export GDS_ALLOW_EMPTY = fake.*
 
 # Threads
-# Fixed so that two runs of the same inputs give the same database.
-export NUM_CORES ?= 8
+# Fixed so that two runs of the same inputs give the same database. The full flow runs on
+# twelve of the machine's fifteen cores; CI runs it on eight beside its function checks.
+export NUM_CORES ?= 12
 
 # Cell libraries
 # LVT comes first, so flops and clock buffers are LVT.

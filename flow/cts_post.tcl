@@ -96,7 +96,10 @@ foreach entry $::spg_macro_clock_pins {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {int($px) - 3000}] [expr {int($py)}]
+    # 3 um out from the pin edge, on the side away from the macro's middle
+    set box [$inst getBBox]
+    set outward [expr {$px < ([$box xMin] + [$box xMax]) / 2 ? -3000 : 3000}]
+    $buffer setLocation [expr {int($px) + $outward}] [expr {int($py)}]
     $buffer setPlacementStatus PLACED
     set best $net
   }

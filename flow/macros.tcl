@@ -92,14 +92,16 @@ for {set pair 0} {$pair < 4} {incr pair} {
                 [expr {$pair_left + $flit_width + $channel - $halo_x}] [expr {$flit_y + $flit_height}]
 }
 
-# Script table: one mirrored pair against the east edge of the north band
+# Script table: two macros stacked against the east edge, pins facing west to the core
+# Each macro has 520 pins at the M4 pitch on its pin edge. As a mirrored pair facing one
+# 17 um channel, the 1,040 pins needed more vertical tracks than the channel has on M3,
+# M5 and M7, and detailed routing found no path to some of them (run route-5). Turned
+# to the west, each macro's pins leave on M4 into the placement area beside it.
 lassign [macro_size [lindex $script_macros 0]] script_width script_height
-set script_y [expr {$core_top - $halo_y - $script_height}]
-set script_left [expr {$core_right - $halo_x - 2 * $script_width - $channel}]
-put_macro [lindex $script_macros 0] $script_left $script_y MY
-put_macro [lindex $script_macros 1] [expr {$script_left + $script_width + $channel}] $script_y R0
-block_channel [expr {$script_left + $script_width + $halo_x}] $script_y \
-              [expr {$script_left + $script_width + $channel - $halo_x}] [expr {$script_y + $script_height}]
+set script_left [expr {$core_right - $halo_x - $script_width}]
+set script_top_y [expr {$core_top - $halo_y - $script_height}]
+put_macro [lindex $script_macros 1] $script_left $script_top_y R0
+put_macro [lindex $script_macros 0] $script_left [expr {$script_top_y - 2 * $halo_y - $script_height}] R0
 
 # Lane FIFOs: one per lane slice in PHY lane order, pins facing the slice's logic to the west
 # The slip unit and output register sit below the macro, next to the lane's pins.

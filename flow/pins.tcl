@@ -101,7 +101,9 @@ set east_names {}
 foreach name {test_mode scan_en occ_domain occ_pulses scan_in scan_out} {
   lappend east_names {*}[port_bits $block $name]
 }
-place_row $east_names east [expr {$core_bottom + 4.0}] [expr {$core_top - 4.0}] $die_width
+# They stay below the two script-table macros, which stand against the upper east edge.
+set east_macro_band $::env(EAST_MACRO_BAND_UM)
+place_row $east_names east [expr {$core_bottom + 4.0}] [expr {$core_top - $east_macro_band}] $die_width
 
 # Check that every port has a place
 set unplaced {}

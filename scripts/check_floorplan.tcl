@@ -80,7 +80,7 @@ foreach blockage [$block getBlockages] {
     incr soft
   }
 }
-result [expr {$soft >= 5}] "$soft soft blockages in the macro channels (5 pairs)"
+result [expr {$soft >= 4}] "$soft soft blockages in the macro channels (4 flit buffer pairs)"
 
 # Pin sides
 set west_pattern {^(core_clk|core_rst_n|scan_clk|s_axi_.*|axi_phase|irq)$}
