@@ -5,11 +5,12 @@ read_db $::env(INPUT_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Pick the core_clk leaf buffer with the most loads
+# Pick the rx_clk leaf buffer with the most loads
+# rx_clk is the tree that meets its skew target, so the spoiled leaf turns a pass into a fail.
 set leaf ""
 set most 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_*_core_clock [$inst getName]]} continue
+  if {![string match clkbuf_leaf_*_rx_clock [$inst getName]]} continue
   set loads [llength [[[$inst findITerm Y] getNet] getITerms]]
   if {$loads > $most} {
     set leaf $inst
@@ -17,7 +18,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$leaf eq ""} {
-  error "bad_clock_leaf: no core_clk leaf buffer in $::env(INPUT_ODB)"
+  error "bad_clock_leaf: no rx_clk leaf buffer in $::env(INPUT_ODB)"
 }
 
 # Swap it for the weakest hold buffer, which delays every register on the leaf

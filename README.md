@@ -40,7 +40,6 @@ Run names refer to the records in runs/. What is open, and why, is listed in sig
 - The flow repairs hold with both corners in one session, where the generated `axi_clk` takes the slow corner's latency up to its gate at the fast corner too. Core to AXI paths are therefore over-repaired (6,104 hold buffers in run clock-tree-2); sign-off times one corner a session.
 - While both resets are asserted, `axi_clk` runs at the core rate. Paths between AXI registers are not timed at that rate, and every AXI register then loads its reset value whatever they carry.
 - The OCC pulse simulation has no delays, so a runt from unequal path delays through a clock mux would not show.
-- The spoiled database for the clock-tree check (`tests/cases/bad_clock_leaf`) shows the figures moving (skew 123 to 770 ps), not a pass turning into a fail, because the check already fails on the good database.
 - Three mutants survive (see Status), and the restart of the lanes together after an underrun has no bench run of its own.
 
 ## RTL freeze
