@@ -156,7 +156,8 @@ Floorplan
 The long south edge faces the PHY. The bands follow the data flow from north to south.
 
 - North band, about 85 um deep (84 um macros and their halo). The flit buffer stands as four mirrored pairs of 256x128 macros, pins on the long edges facing a shared routing channel in each pair. The four pairs take 4 x 33.4 = 134 um of width, and the channels and halos about 45 um more. The flit source's first read register stands at the mouth of each channel.
-- East edge, upper 104 um. The two script-table macros stand one above the other against the east edge, their pin edges facing west into the placement area, so that each macro's 520 pins at the M4 pitch leave on M4. Run route-5 had them as a mirrored pair at the east end of the north band, facing one 17 um channel; its 1,040 pins needed more vertical tracks than the channel has on M3, M5 and M7, and detailed routing found no path to some of them.
+- East edge, upper 104 um. The two script-table macros stand one above the other against the east edge, their pin edges facing west into the placement area, so that each macro's 520 pins at the M4 pitch leave on M4. Run route-5 had them as a mirrored pair at the east end of the north band, facing one 17 um channel, whose 1,040 pins would need more vertical tracks than the channel has on M3, M5 and M7.
+- Every macro's origin lies on a multiple of 2.16 um in y, where the 0.27 um rows and the 48 nm M4 tracks meet, so that each M4 pin lies on a track. Off that grid every pin was half a track away, and detailed routing found no path to pins of five macros (run route-6).
 - Middle band, about 25 um deep. It holds the flit source's bank and table select, the encoder and the lane striper, fed from the channel mouths above. At about 60% local density it is the densest region of the block.
 - South band, about 45 um deep (the 42 um jitter macro sets it). Eight lane slices stand in PHY lane order, each with its scrambler, gearbox, FIFO macro, slip unit and output register next to its pins. The TS link receiver, the jitter profile macro, the tx OCC and the ``rx_clk`` mux and gate sit in the gap between lanes 3 and 4.
 - West strip, about 30 um wide, from the south band to the north edge. It holds the AXI slave, the register file, the training sequencer, the preset macro, and the core OCC and divider at the ``core_clk`` pin.

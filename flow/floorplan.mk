@@ -16,6 +16,6 @@ export MACRO_ROWS_HALO_Y    = 2.16
 # The flit buffer is 84 um tall, and the lane FIFOs stand clear of the slip logic below them.
 export NORTH_BAND_UM  = 88
 # The two script-table macros stacked against the east edge, 46.8 um tall, with halos
-export EAST_MACRO_BAND_UM = 104
+export EAST_MACRO_BAND_UM = 108
 export LANE_GAP_UM    = 28
 export FIFO_LIFT_UM   = 12

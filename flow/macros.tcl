@@ -35,24 +35,30 @@ proc macro_size {inst} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# Place one macro on the site grid relative to the core corner, fixed, with its halo
+# Place one macro on the site grid and the M4 track grid, fixed, with its halo
+# The macros' pins lie on M4 at 48 nm steps from 60 nm above the macro's origin, and the
+# M4 tracks at 48 nm steps from 12 nm above the die's. A macro whose origin is off that
+# grid has every pin half a track away, and detailed routing found no path to many of
+# them (runs route-5 and route-6). The row height of 0.27 um and the track pitch meet
+# every 2.16 um, and the rows start at 1.08 um, so the origin's y is a multiple of 2.16 um.
 # Snapping rounds down, which moves the macros at the east and north edges inward.
+# Returns the snapped origin.
 proc put_macro {inst x y orientation} {
   set block [$inst getBlock]
   set dbu [$block getDbUnitsPerMicron]
   set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-  set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
   set site_width 0.054
-  set row_height 0.270
+  set y_grid 2.16
   lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
   set x [expr {$core_left + $site_width * floor(($x - $core_left) / $site_width + 1e-6)}]
-  set y [expr {$core_bottom + $row_height * floor(($y - $core_bottom) / $row_height + 1e-6)}]
+  set y [expr {$y_grid * floor($y / $y_grid + 1e-6)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   set halo_dbu_x [expr {round($halo_x * $dbu)}]
   set halo_dbu_y [expr {round($halo_y * $dbu)}]
   odb::dbBox_create $inst $halo_dbu_x $halo_dbu_y $halo_dbu_x $halo_dbu_y
   puts [format "macros: %-50s %-6s at %8.3f %8.3f" [$inst getName] $orientation $x $y]
+  return [list $x $y]
 }
 
 # Keep logic out of a channel so that its wires can leave the macros' pins
@@ -86,7 +92,7 @@ set channel [expr {($flit_span - 8 * $flit_width - 3 * $back_gap) / 4.0}]
 set flit_y [expr {$core_top - $halo_y - $flit_height}]
 for {set pair 0} {$pair < 4} {incr pair} {
   set pair_left [expr {$core_left + $halo_x + $pair * (2 * $flit_width + $channel + $back_gap)}]
-  put_macro [lindex $flit_macros $pair] $pair_left $flit_y MY
+  set flit_y [lindex [put_macro [lindex $flit_macros $pair] $pair_left $flit_y MY] 1]
   put_macro [lindex $flit_macros [expr {$pair + 4}]] [expr {$pair_left + $flit_width + $channel}] $flit_y R0
   block_channel [expr {$pair_left + $flit_width + $halo_x}] $flit_y \
                 [expr {$pair_left + $flit_width + $channel - $halo_x}] [expr {$flit_y + $flit_height}]
@@ -94,13 +100,13 @@ for {set pair 0} {$pair < 4} {incr pair} {
 
 # Script table: two macros stacked against the east edge, pins facing west to the core
 # Each macro has 520 pins at the M4 pitch on its pin edge. As a mirrored pair facing one
-# 17 um channel, the 1,040 pins needed more vertical tracks than the channel has on M3,
-# M5 and M7, and detailed routing found no path to some of them (run route-5). Turned
-# to the west, each macro's pins leave on M4 into the placement area beside it.
+# 17 um channel (run route-5), the 1,040 pins would need more vertical tracks than the
+# channel has on M3, M5 and M7. Turned to the west, each macro's pins leave on M4 into
+# the placement area beside it.
 lassign [macro_size [lindex $script_macros 0]] script_width script_height
 set script_left [expr {$core_right - $halo_x - $script_width}]
 set script_top_y [expr {$core_top - $halo_y - $script_height}]
-put_macro [lindex $script_macros 1] $script_left $script_top_y R0
+set script_top_y [lindex [put_macro [lindex $script_macros 1] $script_left $script_top_y R0] 1]
 put_macro [lindex $script_macros 0] $script_left [expr {$script_top_y - 2 * $halo_y - $script_height}] R0
 
 # Lane FIFOs: one per lane slice in PHY lane order, pins facing the slice's logic to the west

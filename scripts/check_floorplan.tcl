@@ -73,6 +73,35 @@ result [expr {![llength $turned]}] "macro orientations R0, MY, MX or R180 [join 
 result [expr {![llength $without_halo]}] "every macro has a halo of at least 2 um [join $without_halo {, }]"
 result [expr {![llength $row_overlaps]}] "no row inside a macro halo [lrange $row_overlaps 0 3]"
 
+# Macro pins on tracks: every M4 signal pin of a macro centred on an M4 track
+set m4 [$tech findLayer M4]
+set m4_tracks [dict create]
+foreach y [[$block findTrackGrid $m4] getGridY] {
+  dict set m4_tracks $y 1
+}
+set pins_checked 0
+set off_track {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+    if {[lsort -unique $layers] ne "M4"} continue
+    incr pins_checked
+    set pin_box [$iterm getBBox]
+    set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {![dict exists $m4_tracks $centre]} {
+      lappend off_track "[$inst getName]/[[$iterm getMTerm] getName] y [expr {$centre / double($dbu)}]"
+    }
+  }
+}
+result [expr {$pins_checked > 0 && ![llength $off_track]}] \
+  "$pins_checked macro M4 pins centred on M4 tracks, [llength $off_track] off [lrange $off_track 0 2]"
+
 # Channels: a soft blockage between the macros of each mirrored pair
 set soft 0
 foreach blockage [$block getBlockages] {
