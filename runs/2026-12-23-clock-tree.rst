@@ -94,3 +94,61 @@ clock-tree-3
 ------------
 
 The same flow on RTL aaadb48, in which the AXI clock runs at the core rate while the divider is cleared (a separate build folder, ``make cts FLOW_DIR=build/flow2``), gave setup WNS -10.3 ps and hold +15.0 ps after repair, 54.0% utilization and 20.5% SLVT cells. Its latencies at SS are within a few picoseconds of clock-tree-2: ``core_clk`` 434 to 575 ps (registers alone 434 to 514, skew 81), ``axi_clk`` 501 to 626 ps, ``tx_clk`` 317 to 391 ps, ``rx_clk`` 188 to 196 ps, and ``scan_clk`` in shift 361 to 750 ps. At FF ``axi_clk`` reaches 405 ps and ``core_clk`` 386 ps (the flit macros).
+
+clock-tree-4
+------------
+
+Commit 1a4a54a (RTL aaadb48), twelve threads, with the two script-table macros stacked against the east edge, pins facing west. After repair, setup WNS was -19.7 ps and hold +15.0 ps, with 6,609 hold buffers, 78,968 cells and 20.7% SLVT (``scripts/check_physical`` on the clock-tree database). At SS, ``core_clk`` reached its registers and macros at 440.6 to 551.4 ps (registers alone 440.6 to 510.9, skew 70.3), ``axi_clk`` 488.2 to 641.9 ps, ``tx_clk`` 314.6 to 384.5 ps, ``rx_clk`` 186.6 to 193.0 ps, and ``scan_clk`` in shift 359.0 to 726.4 ps. Its macro origins were still off the M4 track grid (see run route-6).
+
+clock-tree-5
+------------
+
+Commit ea09f07 (RTL aaadb48), twelve threads, with every macro origin on a multiple of 2.16 um, so that each macro's M4 pins lie on M4 tracks. After repair, setup WNS was +0.8 ps and hold +15.0 ps, with 7,013 hold buffers, 79,296 cells, 53.8% utilization and 20.6% SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS latency (ps)
+     - SS skew (ps)
+     - SS registers alone, skew (ps)
+     - FF latency (ps)
+     - FF skew (ps)
+     - Target insertion / skew (ps)
+   * - ``core_clk``
+     - 432.9 to 594.6
+     - 161.7
+     - 89.5
+     - 264.1 to 403.2
+     - 139.1
+     - 350 / 80
+   * - ``axi_clk``
+     - 458.9 to 626.9
+     - 168.0
+     - 168.0
+     - 271.5 to 410.6
+     - 139.0
+     - 420 / 80
+   * - ``tx_clk``
+     - 311.4 to 399.7
+     - 88.3
+     - 88.3
+     - 179.0 to 262.9
+     - 83.9
+     - 350 / 80
+   * - ``rx_clk``
+     - 185.2 to 190.0
+     - 4.8
+     - 4.8
+     - 98.0 to 103.3
+     - 5.2
+     - 350 / 80
+   * - ``scan_clk`` (shift)
+     - 357.9 to 769.6
+     - 411.7
+     - 344.7
+     - 227.9 to 534.2
+     - 306.3
+     - 350 / 80
+
+The latest ``core_clk`` sink is a flit macro, whose clock buffer hangs 60 to 95 um from the nearest register leaf. The targets stay open.

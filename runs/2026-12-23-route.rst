@@ -45,3 +45,17 @@ route-5 (commit 7d82b2e, RTL aaadb48) completed global routing (79 gcells over, 
     [ERROR DRT-0255] Maze Route cannot find path of net clknet_macro_10 in worker of routeBox ( 287280 159600 ) ( 291270 163590 ).
 
 The next step is to give that macro's pin edge a channel the router can use (turn it to face the core, or widen the channel in ``flow/macros.tcl``), judged at global routing, then route again. No routed database, GDS or full sign-off run exists yet.
+
+route-6 (commit 1a4a54a, RTL aaadb48) ran from the floorplan with the script macros stacked against the east edge (run clock-tree-4). Global routing ended with 119 gcells over capacity (at most six horizontal tracks, one vertical), 70 of 71 listed ones horizontal, in the middle of the die between x = 140 and 220 um and y = 20 and 80 um, around the jitter macro and the gap between lanes 3 and 4, with 1,070,909 um of wire.
+
+.. code-block:: none
+
+    Total          5693983       1574804           27.66%             6 /  1 / 119
+
+Detailed routing then reported DRT-0255 (no path) on 44 pins of five macros in its first pass, the flit buffer's ``g_bank[0].g_flit_mem[0]``, ``[0][2]``, ``[0][3]`` and ``[1][3]`` and the upper script macro, and was stopped:
+
+.. code-block:: none
+
+    [ERROR DRT-0255] Maze Route cannot find path of net u_flit_source.g_bank\[1\].g_flit_mem\[3\].u_flit_mem.macro_data\[44\] in worker of routeBox ( 199500 87780 ) ( 203490 91770 ).
+
+The macros' M4 pins lie at 48 nm steps from 60 nm above the macro's origin, and the M4 tracks at 48 nm steps from 12 nm above the die's origin. ``flow/macros.tcl`` snapped the origins to the row grid only (y = 76.68 um for the flit buffer, 113.94 and 62.91 um for the script table), which puts every pin of those macros half a track off; the lane FIFO and jitter macros at 12.96 um, a multiple of 48 nm, reported nothing. This also explains, at least in part, the failure of route-5 on the script macro at y = 113.94 um. From commit ea09f07 every macro origin lies on a multiple of 2.16 um, where the rows and the M4 tracks meet, and the floorplan check counts macro pins off their tracks (3,243 of 5,046 on the database of route-6, none on the new floorplan).

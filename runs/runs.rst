@@ -149,3 +149,36 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - not read
      - not read
      - 2026-12-23-route
+   * - clock-tree-4
+     - 1a4a54a (RTL aaadb48)
+     - clock tree and repair
+     - -19.7
+     - not read
+     - +15.0
+     - not run
+     - not run
+     - 78,968
+     - 26,402
+     - 2026-12-23-clock-tree
+   * - route-6
+     - 1a4a54a (RTL aaadb48)
+     - detailed routing, stopped on pins of five macros off the M4 track grid
+     - not read
+     - not read
+     - not read
+     - 119 gcells
+     - not reached
+     - not read
+     - not read
+     - 2026-12-23-route
+   * - clock-tree-5
+     - ea09f07 (RTL aaadb48)
+     - clock tree and repair
+     - +0.8
+     - not read
+     - +15.0
+     - not run
+     - not run
+     - 79,296
+     - 26,402
+     - 2026-12-23-clock-tree
