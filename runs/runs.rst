@@ -182,3 +182,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 79,296
      - 26,402
      - 2026-12-23-clock-tree
+   * - route-7
+     - ea09f07 (RTL aaadb48)
+     - GDS and full sign-off run
+     - -287.1
+     - -20,920
+     - -116.7 (FF)
+     - 72 gcells
+     - 0
+     - 80,477
+     - 26,402
+     - 2026-12-23-signoff
