@@ -36,7 +36,7 @@ The design is **not signed off**. Run route-7 (commit ea09f07, RTL aaadb48) went
 | Power on the bench workload | | 158.3 mW (126.4 mW of it the macros' Liberty figures) | route-7, signoff power |
 | Static IR drop | 3% per rail (the block's own grid: 1%) | 0.93% (6.5 mV), fed at the block's M7 pins | route-7, signoff ir |
 
-Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. `.ci/run` passed in a fresh clone of commit da3123a with an empty HOME in 17 minutes (model, function checks with coverage and mutants, four-state run, flow through global placement with its checks, OCC pulse simulation on the RTL and the synthesized netlist, early sign-off). Three mutants survive: a flit bank read enable stuck on (equivalent), a reset guard on the core busy flag, and the TS FIFO's full check, which no input reaches because the reader is faster than the writer.
+Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. `.ci/run` passed in a fresh clone of commit 314a8d9 with an empty HOME in about 23 minutes, over the 20 minutes aimed at (17 minutes at da3123a, with the flow on eight threads as now) (model, function checks with coverage and mutants, four-state run, flow through global placement with its checks, OCC pulse simulation on the RTL and the synthesized netlist, early sign-off). Three mutants survive: a flit bank read enable stuck on (equivalent), a reset guard on the core busy flag, and the TS FIFO's full check, which no input reaches because the reader is faster than the writer.
 
 ## Known weaknesses
 
