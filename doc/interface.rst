@@ -160,7 +160,7 @@ Each OCC output changes between ``scan_clk`` and the fast clock only while both 
 
 ``test_mode`` can rise and fall while the block streams, and captures can be taken meanwhile, as long as ``scan_clk`` is held low for as long as ``scan_en`` is high, so that the chains do not shift. While ``test_mode`` is high, the core and tx domains move only on capture pulses, and a tx pulse acts as an ordinary ``tx_clk`` cycle. The outputs hold their values between pulses. When ``test_mode`` falls, streaming carries on where it stopped, and no word is lost or repeated. Note that ``phy_tx_valid`` holds its value too, so the PHY must not take words while ``test_mode`` is high.
 
-A scan shift leaves the ``axi_clk`` divider and every register in an arbitrary state. After a shift, reset the block before normal use. Assert ``core_rst_n`` and ``s_axi_aresetn`` together for at least four ``core_clk`` cycles, which clears the divider, and assert ``tx_rst_n`` and ``rx_rst_n``.
+A scan shift leaves the ``axi_clk`` divider and every register in an arbitrary state. After a shift, reset the block before normal use. Assert ``core_rst_n`` and ``s_axi_aresetn`` together for at least four ``core_clk`` cycles, which clears the divider, and assert ``tx_rst_n`` and ``rx_rst_n``. Until the reset has cleared the divider, ``axi_clk`` gives whole pulses only, in a pattern that the scanned-in state sets, and two of them can come in consecutive ``core_clk`` cycles, as they do anyway while the reset holds the divider cleared.
 
 Resets
 ------
@@ -340,7 +340,7 @@ No table macro has a byte mask, so writes go through one staging register of 16 
 
 An AXI access to a table takes the table's port ahead of the unit that reads it. The flit source and jitter sequencer read ahead of their use, so such an access never changes what is sent. A write takes effect for reads of the table that follow its response.
 
-While the core domain is in reset, accesses to the preset, script and flit tables answer SLVERR and have no effect. While the tx domain is in reset, accesses to the jitter profile do the same. The write of the last word of a row is then lost, and the staging register keeps its words. A read of a table that is under way when the table's domain enters reset does not wait for the reset to end. It is answered within 16 ``core_clk`` cycles after the reset port asserts, with OKAY and the word if the table had already returned it, and with SLVERR otherwise.
+While the core domain is in reset, accesses to the preset, script and flit tables answer SLVERR and have no effect. While the tx domain is in reset, accesses to the jitter profile do the same. The write of the last word of a row is then lost, and the staging register keeps its words. A write of the last word that is under way when the core domain enters reset answers SLVERR, and its row may or may not be written. A read of a table that is under way when the table's domain enters reset does not wait for the reset to end. It is answered within 16 ``core_clk`` cycles after the reset port asserts, with OKAY and the word if the table had already returned it, and with SLVERR otherwise.
 
 Training sequencer
 ------------------
@@ -381,7 +381,7 @@ The slave serves one access at a time. It takes a write when both ``s_axi_awvali
 Resets of one domain
 --------------------
 
-Each two-clock FIFO (the lane FIFO and the TS FIFO) is reset as a unit. A reset on either side is held on that side until the other side has shown that it is in reset too, so a reset pulse of any length reaches both sides, and neither side takes or gives a word until both sides are out of reset. The reset of a FIFO side needs the other side's clock to run.
+Each two-clock FIFO (the lane FIFO and the TS FIFO) is reset as a unit. A reset on either side is held on that side until the other side has shown that it is in reset too, so a reset pulse of any length reaches both sides, and neither side takes or gives a word until both sides are out of reset. The reset of a FIFO side needs the other side's clock to run. While that clock is stopped, the side in reset stays in reset, so ``ts_ready`` stays low until ``core_clk`` runs again, and the lane FIFO gives no word until ``tx_clk`` runs.
 
 .. list-table::
    :header-rows: 1

@@ -180,7 +180,10 @@ module tamarillo_spg_tb;
     endfunction
 
     // Schedule each edge from its ideal time, so that rounding to the 1 ps
-    // resolution never accumulates into a period error.
+    // resolution never accumulates into a period error. A hold stops
+    // core_clk low and keeps its phase, so no pulse is cut short.
+    bit core_clock_held = 1'b0;
+
     initial begin : core_clock_source
         real edge_time;
         if (!$value$plusargs("period_ns=%f", core_period)) begin
@@ -190,7 +193,9 @@ module tamarillo_spg_tb;
         forever begin
             edge_time = edge_time + core_period / 2.0;
             #(edge_time - $realtime);
-            core_clk = ~core_clk;
+            if (!(core_clock_held && core_clk == 1'b0)) begin
+                core_clk = ~core_clk;
+            end
         end
     end
 
@@ -2443,6 +2448,53 @@ module tamarillo_spg_tb;
             fail("STATUS.RX_IN_RESET still set after the rx reset");
         end
         note("training done after the rx reset");
+
+        // stop the stream and the echo
+        echo_on = 1'b0;
+        write_word(CONTROL_ADDRESS, 32'h0);
+        wait_stream_stop("stop before the rx reset with core_clk stopped");
+        ts_queue.delete();
+        ts_due.delete();
+
+        // Stop core_clk once the TS FIFO's core side is in reset. That side
+        // cannot leave its reset without its clock, so the rx side must not
+        // take a word, however long it waits after rx_rst_n is released.
+        @(posedge rx_clk);
+        #(DRIVE_DELAY);
+        rx_rst_n = 1'b0;
+        wait_status(RX_IN_RESET, RX_IN_RESET, 100.0, "rx reset shown in STATUS");
+        repeat (16) @(posedge core_clk);
+        core_clock_held = 1'b1;
+        repeat (4) @(posedge rx_clk);
+        note("core_clk stopped with the rx reset asserted");
+        #(DRIVE_DELAY);
+        rx_rst_n = 1'b1;
+        release_edge = rx_edges;
+        taken_before = ts_taken;
+        for (int index = 0; index < 12; index++) begin
+            ts_queue.push_back(plain_ts2(index));
+            ts_due.push_back($realtime);
+        end
+        while (rx_edges < release_edge + 64) begin
+            @(negedge rx_clk);
+            if (ts_ready !== 1'b0 || ts_taken != taken_before) begin
+                fail($sformatf("ts_ready high %0d rx edges after the rx reset, with core_clk stopped since before the release",
+                    rx_edges - release_edge));
+            end
+        end
+        note("ts_ready stayed low for 64 rx edges while core_clk was stopped");
+
+        // restart core_clk, and the held words must all be taken
+        core_clock_held = 1'b0;
+        release_edge = rx_edges;
+        while (ts_queue.size() > 0) begin
+            @(posedge rx_clk);
+            if (rx_edges > release_edge + 64) begin
+                fail($sformatf("TS link took %0d of 12 words in 64 rx edges after core_clk restarted", ts_taken - taken_before));
+            end
+        end
+        note($sformatf("TS link took 12 words within %0d rx edges after core_clk restarted", ts_taken_edge - release_edge));
+        check_training_state(4, preset_last, "after the rx reset with core_clk stopped");
     endtask
 
     task automatic run_short_resets();

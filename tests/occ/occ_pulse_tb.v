@@ -14,6 +14,7 @@ module occ_pulse_tb;
     localparam real RX_START = 357.0;
     localparam real TOLERANCE = 1.0;
     localparam integer SHIFT_CYCLES = 4;
+    localparam integer CHAIN_LIMIT = 600;
     localparam integer CAPTURE_CYCLES = 5;
     localparam integer LATENCY_LIMIT = 8;
     localparam integer SCAN_CHAINS = 32;
@@ -481,15 +482,21 @@ module occ_pulse_tb;
             end
         end
 
-        // leave test mode through a capture without pulses
+        // Load every chain in full before leaving test mode, as the last
+        // unload of a tester does. The short shifts above carry the unknown
+        // state of registers without reset (flit buffer read data) into the
+        // reset synchronizers and the divider. A chip holds 0 or 1 there, but
+        // the simulation would show an unknown axi_clk after the exit.
         occ_pulses = 2'd0;
-        shift_window(SHIFT_CYCLES);
+        $display("occ: full load of %0d shift cycles", CHAIN_LIMIT);
+        shift_window(CHAIN_LIMIT);
+
+        // leave test mode through a capture without pulses
         capture_window(1, 0);
         test_mode = 1'b0;
         $display("occ: back to func mode");
 
-        // Reset every domain before func use. A stitched netlist has shifted
-        // unknown values into the divider, which only the reset clears.
+        // reset every domain, since the load left the divider arbitrary
         core_rst_n = 1'b0;
         s_axi_aresetn = 1'b0;
         tx_rst_n = 1'b0;
