@@ -80,7 +80,7 @@ final: route
 # (flow/eco.tcl), then the flow's final report and GDS again from its 6_1_fill.odb.
 ECO_ORFS = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
 eco: final
-	$(call run_stage,eco,final,flow/eco.mk flow/eco.tcl,do-6_report do-gds,$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco,$(ECO_ORFS))
+	$(call run_stage,eco,final,flow/eco.mk $(wildcard flow/eco*.tcl),do-6_report do-gds,$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco,$(ECO_ORFS))
 
 # Checks of the placed design
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
@@ -175,10 +175,11 @@ scan-shift:
 early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-# Sign-off: the level from the sources to GDS, the sign-off command, then the project's own checks
+# Sign-off: the level from the sources to GDS and its ECO, the sign-off command, then the
+# project's own checks
 # Every step runs even when one before it fails, and the target fails if any did.
 .PHONY: signoff
-signoff: final
+signoff: eco
 	failed=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tamarillo_spg || failed=1; \
 	$(MAKE) --no-print-directory check-physical || failed=1; \
