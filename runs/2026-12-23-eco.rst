@@ -90,3 +90,59 @@ Global routing ended with 106 gcells over capacity, by at most eight horizontal 
 .. code-block:: none
 
     Total          5689783       1606660           28.24%             8 /  2 / 106
+
+Detailed routing ended with no violation after eight passes (35,042 in the first), with 933,324 um of wire. The ECO's own report on the new extraction read setup WNS -209.7 ps, TNS -32.1 ns and hold WNS -48.4 ps, with 52 register clock pins over 75 ps of slew at SS (114 before).
+
+Sign-off of eco-5
+-----------------
+
+The full sign-off run (``signoff run signoff/tamarillo_spg.toml -j 10 --record``, about 32 minutes) gave SIGNOFF FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-7
+     - eco-5
+   * - setup, func and capture, SS
+     - -287 ps, 536 endpoints
+     - -158 ps, 464 endpoints (flit source ``block_mode`` to the lane 3 gearbox)
+   * - output setup, SS
+     - -40 ps, 40 ports
+     - -65 ps, 94 ports (``phy_tx_phase``)
+   * - hold, func and capture, FF
+     - -117 ps, 1,716 endpoints
+     - -40 ps, 126 endpoints
+   * - setup, shift, SS
+     - -344 ps
+     - -219 ps (``occ_axi_enable`` to the AXI gate's enable)
+   * - hold, shift, SS
+     - -396 ps, 1,438 endpoints
+     - -153 ps, 93 endpoints (``scan_in`` ports into the first scan flops)
+   * - clock slew at TT
+     - 131.8 ps, 116 pins
+     - 114.4 ps, 47 pins
+   * - signal slew at SS
+     - 1,607 pins, worst 801 ps
+     - 921 pins, worst 707 ps
+   * - scan inputs without a buffer
+     - 15
+     - 0
+   * - DRC on the command's sample of 113 windows
+     - 0
+     - 36,975 markers in six rules (32,973 V1.M2.EN.2, 3,565 M3.S.6, 415 M2.S.6)
+   * - database wires missing from the GDS
+     - 0
+     - 15, on M2 near the south edge
+
+Equivalence, gate-level simulation on the synthesized and final netlists, the bench (with the new ``reset_rx`` check), coverage, mutants (29 of 30, 19 of 20 in control logic), crossings, constraints and IR drop pass. The project's own checks on the final database: SLVT 19.0%, utilization 55.0%, chains and floorplan pass, and the clock trees miss as in ``signoff/pending``. The scan shift simulation passes on all 32 chains, and the OCC pulse simulation on the final netlist passes 922 of 922 checks.
+
+Reading of the misses:
+
+- The worst slew and the shift setup miss are one net. The clock edit moved the AXI gate's enable logic to the west edge, 250 um from ``occ_axi_enable``, and the repair saw that net with the extraction of its old, short wire. The other changed nets have the same hazard. The extraction should be read without the nets that the edits change, so that they are estimated.
+- The setup misses in func have the shape of route-7's, with the wire that routing adds beyond the repair's view. They were -18 ps before the reroute.
+- The hold misses in shift come from the ``scan_in`` ports. Their input delays count from the mean ``scan_clk`` arrival, which the balancing moved from about 530 ps to about 700 ps, while the chains that they feed start in trees that reach their registers earlier than that mean.
+- The DRC markers and the missing wires are new with the ECO's route: route-7's GDS passed both. The markers sit in clusters (the first ones between x = 81 and 89 um, y = 70 and 76 um), and the router reported no violation. Neither has been traced yet. The ECO's detailed route runs in the ECO session on the database that the repair left, while the flow's own detailed route starts from a fresh session on the global-route database, so the difference between the two sessions is where to look first.
+- The divider register now sits on the root net of the core tree, so the project's clock-tree script counts it as a core sink at 143 ps, and the core skew that it reports (554 ps) is that register's.
+
+Not run: the ECO with the extraction read without the changed nets, and any check of the eco-5 GDS beyond the command's sample of windows.

@@ -193,3 +193,58 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 80,477
      - 26,402
      - 2026-12-23-signoff
+   * - eco-1
+     - working copy of flow/eco.tcl (RTL aaadb48)
+     - ECO detailed route of the changed nets, stopped at 3.7 million violations
+     - not read
+     - not read
+     - -150.3 (session's view)
+     - not read
+     - not reached
+     - not read
+     - not read
+     - 2026-12-23-eco
+   * - eco-2
+     - working copy (RTL aaadb48)
+     - ECO clock edits, stopped (EST-0104)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+     - 2026-12-23-eco
+   * - eco-3
+     - working copy (RTL aaadb48)
+     - ECO to GDS, delay cells as repeaters
+     - -1,026.6 (ECO report)
+     - -151,599
+     - -87.7
+     - not read
+     - 0 (router)
+     - not read
+     - not read
+     - 2026-12-23-eco
+   * - eco-4
+     - working copy (RTL aaadb48)
+     - ECO setup repair, stopped (GRT-0703)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+     - 2026-12-23-eco
+   * - eco-5
+     - 0088a55 (RTL aaadb48)
+     - ECO to GDS and full sign-off
+     - -158.4 (sign-off)
+     - -27,870
+     - -40.1 (sign-off, FF)
+     - 106 gcells
+     - 0 (router), 36,975 markers (deck, sample)
+     - 86,179
+     - not read
+     - 2026-12-23-eco
