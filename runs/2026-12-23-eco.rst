@@ -96,7 +96,11 @@ Detailed routing ended with no violation after eight passes (35,042 in the first
 Sign-off of eco-5
 -----------------
 
-The full sign-off run (``signoff run signoff/tamarillo_spg.toml -j 10 --record``, about 32 minutes) gave SIGNOFF FAIL.
+The full sign-off run (``signoff run signoff/tamarillo_spg.toml -j 10 --record``, about 46 minutes) gave SIGNOFF FAIL, and rewrote ``runs/signoff.csv``:
+
+.. code-block:: none
+
+    SIGNOFF FAIL tamarillo_spg (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, clocks, electrical
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +138,9 @@ The full sign-off run (``signoff run signoff/tamarillo_spg.toml -j 10 --record``
    * - database wires missing from the GDS
      - 0
      - 15, on M2 near the south edge
+   * - the command's routing check
+     - pass
+     - 12,227 corner-spacing violations on M2 to M6 and 3 end-of-line keep-outs on M3
 
 Equivalence, gate-level simulation on the synthesized and final netlists, the bench (with the new ``reset_rx`` check), coverage, mutants (29 of 30, 19 of 20 in control logic), crossings, constraints and IR drop pass. The project's own checks on the final database: SLVT 19.0%, utilization 55.0%, chains and floorplan pass, and the clock trees miss as in ``signoff/pending``. The scan shift simulation passes on all 32 chains, and the OCC pulse simulation on the final netlist passes 922 of 922 checks.
 
@@ -142,7 +149,7 @@ Reading of the misses:
 - The worst slew and the shift setup miss are one net. The clock edit moved the AXI gate's enable logic to the west edge, 250 um from ``occ_axi_enable``, and the repair saw that net with the extraction of its old, short wire. The other changed nets have the same hazard. The extraction should be read without the nets that the edits change, so that they are estimated.
 - The setup misses in func have the shape of route-7's, with the wire that routing adds beyond the repair's view. They were -18 ps before the reroute.
 - The hold misses in shift come from the ``scan_in`` ports. Their input delays count from the mean ``scan_clk`` arrival, which the balancing moved from about 530 ps to about 700 ps, while the chains that they feed start in trees that reach their registers earlier than that mean.
-- The DRC markers and the missing wires are new with the ECO's route: route-7's GDS passed both. The markers sit in clusters (the first ones between x = 81 and 89 um, y = 70 and 76 um), and the router reported no violation. Neither has been traced yet. The ECO's detailed route runs in the ECO session on the database that the repair left, while the flow's own detailed route starts from a fresh session on the global-route database, so the difference between the two sessions is where to look first.
+- The routing violations, the DRC markers and the missing wires are new with the ECO's route: route-7's passed all three checks. The markers sit in clusters (the first ones between x = 81 and 89 um, y = 70 and 76 um), and the router reported no violation. Neither has been traced yet. The ECO's detailed route runs in the ECO session on the database that the repair left, while the flow's own detailed route starts from a fresh session on the global-route database, so the difference between the two sessions is where to look first.
 - The divider register now sits on the root net of the core tree, so the project's clock-tree script counts it as a core sink at 143 ps, and the core skew that it reports (554 ps) is that register's.
 
 Not run: the ECO with the extraction read without the changed nets, and any check of the eco-5 GDS beyond the command's sample of windows.

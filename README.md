@@ -8,7 +8,7 @@ The picture shows the routed database of run eco-5 (standard cells in blue, macr
 
 ## Status
 
-The design is **not signed off**. The ECO stage (run eco-5, commit 0088a55, RTL aaadb48) reworked the clock network of the routed database of run route-7, repaired it on extracted parasitics and routed it again. Its full sign-off run gave SIGNOFF FAIL. Timing improved in every mode (setup at SS from -287 to -158 ps, hold at FF from -117 to -40 ps, hold in shift from -396 to -153 ps, and the scan inputs are buffered), but the GDS of eco-5 fails the kit's deck (about 37,000 markers in six rules in the command's sample of windows, mostly V1 enclosure by M2) and 15 of its database wires are missing from it. The GDS of route-7 before the ECO passed both checks. What stays open, and why, is in signoff/pending and in the run record runs/2026-12-23-eco.rst. The figures below come from the runs named in the last column.
+The design is **not signed off**. The ECO stage (run eco-5, commit 0088a55, RTL aaadb48) reworked the clock network of the routed database of run route-7, repaired it on extracted parasitics and routed it again. Its full sign-off run gave SIGNOFF FAIL (failed: routing, drc, lvs; open: slack, clocks, electrical; 22 checks passed). Timing improved in every mode (setup at SS from -287 to -158 ps, hold at FF from -117 to -40 ps, hold in shift from -396 to -153 ps, and the scan inputs are buffered), but the routing of eco-5 breaks corner-spacing rules on M2 to M6 in the command's own check (12,227 in all) where the ECO's router reported none, its GDS fails the kit's deck (about 37,000 markers in six rules in the command's sample of windows, mostly V1 enclosure by M2) and 15 of its database wires are missing from it. The route and GDS of route-7 before the ECO passed all three checks. What stays open, and why, is in signoff/pending and in the run record runs/2026-12-23-eco.rst. The figures below come from the runs named in the last column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -31,7 +31,7 @@ The design is **not signed off**. The ECO stage (run eco-5, commit 0088a55, RTL 
 | Utilization | 54%, 2:1 rectangle | 55.0%, core 324.0 x 162.0 um | eco-5, scripts/check_physical |
 | Scan chains | at most 600 flops, one domain each | 32 chains, longest 355, all 32 shift in simulation on the final netlist | eco-5, scripts/scan_shift_sim |
 | Global route overflow | none | 106 gcells over by at most eight tracks, left to the detailed router (route-7: 72) | eco-5 |
-| Detailed routing and DRC | no violation | 0 router violations; the kit's deck finds 36,975 markers in six rules on the command's sample of 113 of 561 windows (route-7: 0) | eco-5, signoff routing and drc |
+| Detailed routing and DRC | no violation | 0 router violations, but 12,230 in the command's routing check; the kit's deck finds 36,975 markers in six rules on the command's sample of 113 of 561 windows (route-7: 0) | eco-5, signoff routing and drc |
 | LVS, equivalence, gate-level simulation | pass | equivalence and gate-level simulation pass; LVS fails on 15 database wires missing from the GDS (LVS traces metal to pins: the kit has no LVS deck) | eco-5, signoff lvs, equiv, gatesim |
 | Power on the bench workload | | 158.3 mW (126.4 mW of it the macros' Liberty figures) | route-7, signoff power |
 | Static IR drop | 3% per rail (the block's own grid: 1%) | 0.93% (6.5 mV), fed at the block's M7 pins | route-7, signoff ir |
