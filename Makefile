@@ -76,11 +76,21 @@ route: cts
 final: route
 	$(call run_stage,final,route,$(FINAL_INPUTS),do-finish do-gds,,$(ROUTE_ORFS))
 
-# ECO on the routed database: repair on extracted parasitics and route the changes
-# (flow/eco.tcl), then the flow's final report and GDS again from its 6_1_fill.odb.
+# ECO on the routed database, in three steps that each write a database
+# eco_repair: clock edits and repair in the functional mode on extracted parasitics
+# (flow/eco.tcl); eco_shift: hold on the scan inputs in the shift mode (flow/eco_shift.tcl);
+# eco: every signal net routed again (flow/eco_route.tcl), then the flow's final report and
+# GDS from its 6_1_fill.odb.
 ECO_ORFS = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
-eco: final
-	$(call run_stage,eco,final,flow/eco.mk $(wildcard flow/eco*.tcl),do-6_report do-gds,$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco,$(ECO_ORFS))
+.PHONY: eco_repair eco_shift
+eco_repair: final
+	$(call run_stage,eco_repair,final,flow/eco.mk flow/eco.tcl flow/eco_clock.tcl flow/eco_spef.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco,,$(ECO_ORFS))
+
+eco_shift: eco_repair
+	$(call run_stage,eco_shift,eco_repair,flow/eco_shift.tcl $(wildcard constraints/*),run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift,,$(ECO_ORFS))
+
+eco: eco_shift
+	$(call run_stage,eco,eco_shift,flow/eco_route.tcl,do-6_report do-gds,$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route,$(ECO_ORFS))
 
 # Checks of the placed design
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb

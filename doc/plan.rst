@@ -300,7 +300,9 @@ Each tree is built and measured as follows:
 
 The ``axi_clk`` tree below its mux is held to 250 ps, which leaves 170 ps of the 420 ps for the pin, the OCC and the gate and mux of each clock. Skew and insertion are measured by the project's clock-tree script (``scripts/check_physical``) at each corner. In run clock-tree-2 the trees meet these figures at FF except for the core macros, and miss them at SS for ``core_clk`` (437 to 584 ps), ``axi_clk`` (481 to 595 ps) and ``tx_clk`` (up to 388 ps), mostly for the 160 um from the west pin to the middle of the die. The run record gives every figure.
 
-The routed database is finished by an ECO stage (``make eco``), which edits the clock network before it repairs the design on extracted parasitics. The tree builder balances the OCC and gate-enable registers on each free port clock against the domain's tree, with a chain of delay cells ahead of them, and the ECO takes those chains out, because the registers only drive the gates at the roots of the trees. It moves the divider register onto the core clock's root net, beside the AXI clock gate that it enables, and gives ``axi_clk`` a chain of buffers after its mux, so that the mean clock arrival of the AXI registers equals that of the core registers. In shift, ``scan_clk`` reaches each domain through that domain's own tree, and a chain ahead of each mux's scan input brings the domains' mean arrivals within about 30 ps of the core domain's. Leaves whose registers see more than 70 ps of clock slew at SS get a second buffer for those registers. The chains are sized at SS from the measured latencies, at 24.5 ps a stage.
+The routed database is finished by an ECO stage (``make eco``), which edits the clock network before it repairs the design on extracted parasitics. The tree builder balances the OCC and gate-enable registers on each free port clock against the domain's tree, with a chain of delay cells ahead of them, and the ECO takes those chains out, because the registers only drive the gates at the roots of the trees. It moves the divider register onto the core clock's root net, beside the AXI clock gate that it enables, and gives ``axi_clk`` a chain of buffers after its mux, so that the mean clock arrival of the AXI registers equals that of the core registers. In shift, ``scan_clk`` reaches each domain through that domain's own tree, and a chain ahead of each mux's scan input brings the domains' mean arrivals within about 30 ps of the core domain's. Leaves whose registers see more than 60 ps of clock slew at SS get a second buffer for those registers. The chains are sized at SS from the measured latencies, at 24.5 ps a stage.
+
+The ECO runs in three steps, each of which writes a database, so that a change to one step reruns it and those after it only. The first (``flow/eco.tcl``) makes the clock edits above and repairs electrical rules, setup and hold in the functional mode. It reads the extraction of the routed wires for every net that the edits leave alone, and estimates the nets that they change or whose cells they move from the placement. The second (``flow/eco_shift.tcl``) loads the shift mode's constraints and mends hold on the paths from the ``scan_in`` ports to the chain heads, which only the shift mode times: each head gets delay cells ahead of its scan input, one at a time, until its port's hold slack meets the margin. The last (``flow/eco_route.tcl``) takes out every signal wire, routes the design again with the flow's settings, places the fill and writes the database before any extraction, since an extraction before the write leaves violations in the written wires.
 
 Crossings and resets
 --------------------

@@ -1,10 +1,11 @@
-# ECO on the routed database: clock edits, repair on extracted parasitics, route again
+# ECO on the routed database, first step: clock edits and repair in the functional mode
 #
-# Reads 5_route.odb, extracts its parasitics with the kit's rules and reads them at both
-# corners, makes the clock edits of flow/eco_clock.tcl, buffers the scan inputs, repairs
-# electrical rules, setup and hold, legalizes the new, moved and resized cells only, routes
-# the design again from its global route and writes 6_1_fill.odb, from which the flow's
-# final report and GDS steps run as usual.
+# Reads 5_route.odb, extracts its parasitics with the kit's rules, makes the clock edits of
+# flow/eco_clock.tcl, buffers the scan inputs, and repairs electrical rules, setup and hold
+# with the routed nets on their extraction and the changed nets on the placement estimate.
+# It legalizes the new, moved and resized cells only and writes 6_0_eco.odb, with the
+# extraction of the nets that it left alone (eco_kept.spef). flow/eco_shift.tcl repairs the
+# scan inputs in the shift mode next, and flow/eco_route.tcl routes the design again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -16,26 +17,7 @@ set block [ord::get_db_block]
 # (HB1xp67) as repeaters on long nets, which then had slews of up to 2 ns.
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [file normalize [info script]]] eco_clock.tcl]
-
-# Parasitics of the routed wires, one extraction read at both corners
-proc ::spg_eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/eco_$name.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc ::spg_eco_report {title} {
-  puts "eco: $title"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  ::spg_clock_slew_report 75
-}
+source [file join [file dirname [file normalize [info script]]] eco_spef.tcl]
 
 ::spg_eco_extract before
 
@@ -54,28 +36,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Pins of each routed signal net, to find the nets that the ECO changes
-proc ::spg_net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
+# Pins of each net, to find the nets that the ECO changes
 set pins_before [::spg_net_pins $block]
 
 # Clock edits
 set moved {}
 ::spg_remove_delay_chains
 lappend moved {*}[::spg_divider_on_root]
-::spg_split_slow_clock_nets 70
+::spg_split_slow_clock_nets $::env(ECO_CLOCK_SLEW_SPLIT)
 ::spg_balance_trees
 
 # A buffer between each scan input and its first scan flop
@@ -106,16 +74,22 @@ foreach bterm [$block getBTerms] {
   puts "eco: [$bterm getName] buffered"
 }
 
-# Estimate the nets made so far, then read the extraction again over the estimate
+# Estimate every net from the placement, then read the extraction over the estimate for the
+# nets that the edits left alone
 # Without a source of estimates the resizer times a new net as a bare pin (EST-0027). The
 # repair then inserted 2 hold buffers for 2,040 failing endpoints, and chose repeaters for
 # wires that it did not see. Made before the edits above, the estimate stopped them on an
-# inconsistent parasitics state (EST-0104). Nets that the edits changed keep the
-# extraction of their old wires.
+# inconsistent parasitics state (EST-0104). A net that the edits changed, or whose cells they
+# moved, keeps the estimate: read with its old extraction, the enable of the AXI clock gate,
+# which the divider edit moved 250 um from its driver, was timed as its old short wire and
+# left with 707 ps of slew (run eco-5).
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
+set edited [::spg_changed_nets $block $pins_before $moved]
+set dropped [::spg_filter_spef $::env(RESULTS_DIR)/eco_before.spef $::env(RESULTS_DIR)/eco_edits.spef $edited]
+puts "eco: [dict size $edited] nets changed by the edits, $dropped left to the estimate"
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_edits.spef
 }
 
 # Electrical repair with test_mode free, so that the clock muxes' select net is repaired too
@@ -173,36 +147,11 @@ foreach name $locked {
 }
 check_placement
 
-# Route every signal net again
-# A detailed route of the changed nets among the kept wires ended its first pass with
-# 3.7 million violations, and the repair on placement estimates stopped in an incremental
-# global route (GRT-0703). The whole design is routed again with the flow's settings.
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {![dict exists $pins_before [$net getName]]} {
-    incr changed
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $changed new nets"
-pin_access
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-::spg_eco_extract after
-::spg_eco_report "after the ECO"
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# Write the repaired, legalized database with the constraints of the functional mode
+# Its old wires stay until flow/eco_route.tcl routes every net again.
+set changed [::spg_changed_nets $block $pins_before $moved]
+set dropped [::spg_filter_spef $::env(RESULTS_DIR)/eco_before.spef $::env(RESULTS_DIR)/eco_kept.spef $changed]
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [dict size $changed] nets changed, $dropped left out of eco_kept.spef"
+::spg_eco_report "after the repair, on the extraction and the placement estimate"
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_0_eco.sdc

@@ -1,0 +1,52 @@
+# ECO on the routed database, last step: route every signal net again
+#
+# Reads 6_0_eco_shift.odb, takes every signal wire out, routes the design with the flow's
+# global-route settings and detailed router, places the fill and writes 6_1_fill.odb, from
+# which the flow's final report and GDS steps run as usual. The ECO's own timing report
+# follows, on a fresh extraction, after the database is written.
+#
+# A detailed route of the changed nets among the kept wires ended its first pass with
+# 3.7 million violations (run eco-1), so the whole design is routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_shift.odb 6_0_eco.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [file normalize [info script]]] eco_clock.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_spef.tcl]
+
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed signal nets taken out"
+
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Write the database before any extraction
+# The extraction reorders each net's wire in the database. Written after it, as run eco-5
+# did, the database held corner-spacing, end-of-line and short violations that the router
+# had not made: the command's routing check found 12,227 of them, the kit's deck 36,975
+# markers in its sample, and 15 wires were missing from the GDS. The flow's own final report
+# writes its database before extracting, too.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_0_eco.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+::spg_eco_extract after
+::spg_eco_report "after the ECO"
