@@ -64,13 +64,20 @@ proc ::spg_filter_spef {in out excluded} {
   return $dropped
 }
 
-# Signal nets whose pins differ from a list made before, or that connect a moved cell
+# Signal nets whose pins differ from a list made before, that are gone, or that connect a
+# moved cell
 # pins_before is a dict from net name to its sorted pin names, as ::spg_net_pins gives.
 proc ::spg_changed_nets {block pins_before moved} {
   set changed [dict create]
   set now [::spg_net_pins $block]
   dict for {name pins} $now {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set changed [::spg_plain_name $name] 1
+    }
+  }
+  # Nets that are gone, so that no section of theirs is read
+  dict for {name pins} $pins_before {
+    if {![dict exists $now $name]} {
       dict set changed [::spg_plain_name $name] 1
     }
   }
