@@ -248,3 +248,36 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 86,179
      - not read
      - 2026-12-23-eco
+   * - route-8
+     - dae95d2 (RTL aaadb48)
+     - GDS, rebuilt in an empty build folder
+     - as route-7 (the same global route and 905,463 um of wire)
+     - as route-7
+     - as route-7
+     - 72 gcells
+     - 0 (router)
+     - 80,477 (as route-7)
+     - not read
+     - 2026-12-24-eco-steps
+   * - eco-6
+     - e0c38d7 (RTL aaadb48)
+     - ECO repair and shift steps, stopped before routing
+     - -15.6 (ECO view)
+     - not read
+     - +20.0 (ECO view)
+     - not run
+     - not run
+     - 13,989 added
+     - not read
+     - 2026-12-24-eco-steps
+   * - eco-7
+     - b508b9d (RTL aaadb48)
+     - ECO to GDS and full sign-off
+     - -131.1 (sign-off)
+     - -10,540
+     - -40.6 (sign-off, FF)
+     - 142 gcells
+     - 0 (router, routing check and the deck's sample)
+     - 88,198
+     - 11,794 (cells after the ECO)
+     - 2026-12-24-eco-steps
