@@ -95,7 +95,11 @@ The full sign-off run (``signoff run signoff/tamarillo_spg.toml -j 10 --record -
 
     SIGNOFF FAIL tamarillo_spg (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, clocks, electrical
 
-Routing, DRC and LVS failed only on their rows of ``signoff/pending``, under which nothing failed any more ("nothing fails under the pending row ...: remove the row"): the command's routing check found no violation, the kit's deck found nothing in the rules that it judges in its sample of 113 of 561 windows (115,311 markers lie in 14 rules that stock blocks break too), and every database wire is in the GDS. Writing the database before the extraction was the cause of eco-5's three failures. The rows are removed.
+Routing, DRC and LVS failed only on their rows of ``signoff/pending``, under which nothing failed any more ("nothing fails under the pending row ...: remove the row"): the command's routing check found no violation, the kit's deck found nothing in the rules that it judges in its sample of 113 of 561 windows (115,311 markers lie in 14 rules that stock blocks break too), and every database wire is in the GDS. Writing the database before the extraction was the cause of eco-5's three failures. The rows are removed, and a second full run on the same database with the new ``signoff/pending`` (``--out build/signoff/full-4``, 42 minutes on twelve jobs) gave the same figures and
+
+.. code-block:: none
+
+    SIGNOFF OPEN tamarillo_spg (not signed off): 25 passed; open: slack, clocks, electrical
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ The picture shows the routed database of run eco-7 (standard cells in blue, macr
 
 ## Status
 
-The design is **not signed off**. The ECO stage (run eco-7, commit b508b9d, RTL aaadb48) reworks the clock network of the routed database (run route-8, which rebuilt route-7 exactly from the committed files), repairs it on extracted parasitics in the functional mode, mends hold from the scan inputs in the shift mode, and routes it again. Its full sign-off run gave SIGNOFF FAIL (failed: routing, drc, lvs; open: slack, clocks, electrical; 22 checks passed), where routing, DRC and LVS failed only because their rows in signoff/pending had nothing left under them: the command's routing check, the kit's deck on the command's sample of windows and the GDS's wires all pass now. Those rows are removed, and the run with the new pending list is described below the table. eco-5's routing, DRC and LVS failures came from writing the database after the ECO's own extraction. Against eco-5, setup at SS went from -158 to -131 ps (314 endpoints), shift setup from -219 to -137 ps (one endpoint), and no hold miss in shift comes from a scan input any more; hold at FF stays at -41 ps, the PHY phase outputs at -64 ps, and shift hold misses at -116 ps on crossings. What stays open, and why, is in signoff/pending and in the run record runs/2026-12-24-eco-steps.rst. The figures below come from the runs named in the last column.
+The design is **not signed off**. The ECO stage (run eco-7, commit b508b9d, RTL aaadb48) reworks the clock network of the routed database (run route-8, which rebuilt route-7 exactly from the committed files), repairs it on extracted parasitics in the functional mode, mends hold from the scan inputs in the shift mode, and routes it again. Its full sign-off run gave SIGNOFF FAIL (failed: routing, drc, lvs; open: slack, clocks, electrical; 22 checks passed), where routing, DRC and LVS failed only because their rows in signoff/pending had nothing left under them: the command's routing check, the kit's deck on the command's sample of windows and the GDS's wires all pass now. With those rows removed, a second full sign-off run on the same database gave **SIGNOFF OPEN** (25 passed; open: slack, clocks, electrical), every failure on the pending list, with the same figures. eco-5's routing, DRC and LVS failures came from writing the database after the ECO's own extraction. Against eco-5, setup at SS went from -158 to -131 ps (314 endpoints), shift setup from -219 to -137 ps (one endpoint), and no hold miss in shift comes from a scan input any more; hold at FF stays at -41 ps, the PHY phase outputs at -64 ps, and shift hold misses at -116 ps on crossings. What stays open, and why, is in signoff/pending and in the run record runs/2026-12-24-eco-steps.rst. The figures below come from the runs named in the last column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
