@@ -19,7 +19,10 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage runs again when the content of its inputs, or of the stage before it, changes.
 RTL_FILES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.v)))
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.mk
-FLOORPLAN_INPUTS = $(wildcard constraints/*) flow/flow.sdc flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+# The flow times the functional mode (flow/flow.sdc), whose constraints are func.sdc and the
+# files that it sources; the shift and capture modes enter only at the ECO's shift step and
+# at sign-off.
+FLOORPLAN_INPUTS = constraints/func.sdc $(wildcard constraints/*.tcl) flow/flow.sdc flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/post_floorplan.tcl $(wildcard flow/scan_replace.tcl)
 GLOBAL_PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl flow/clock_cells.tcl $(wildcard flow/scan_stitch.tcl)
 PLACE_INPUTS = $(wildcard flow/place_*.tcl)
@@ -76,21 +79,31 @@ route: cts
 final: route
 	$(call run_stage,final,route,$(FINAL_INPUTS),do-finish do-gds,,$(ROUTE_ORFS))
 
-# ECO on the routed database, in three steps that each write a database
+# ECO on the routed database, in five steps that each write a database
 # eco_repair: clock edits and repair in the functional mode on extracted parasitics
 # (flow/eco.tcl); eco_shift: hold on the scan inputs in the shift mode (flow/eco_shift.tcl);
-# eco: every signal net routed again (flow/eco_route.tcl), then the flow's final report and
-# GDS from its 6_1_fill.odb.
+# eco_route: every signal net routed again (flow/eco_route.tcl); eco_post: edits and a second
+# repair on that route's extraction (flow/eco_post.tcl); eco: every signal net routed again,
+# then the flow's final report and GDS from its 6_1_fill.odb.
 ECO_ORFS = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
-.PHONY: eco_repair eco_shift
+ECO_POST_ORFS = $(subst flow/config.mk,flow/eco_post.mk,$(ORFS))
+ECO_ROUTE_FIRST = ECO_ROUTE_INPUT=6_0_eco_shift.odb ECO_ROUTE_OUTPUT=6_0_eco_routed.odb ECO_ROUTE_SPEF=routed
+ECO_ROUTE_LAST = ECO_ROUTE_INPUT=6_0_eco_post.odb ECO_ROUTE_OUTPUT=6_1_fill.odb ECO_ROUTE_SPEF=after
+.PHONY: eco_repair eco_shift eco_route eco_post
 eco_repair: final
 	$(call run_stage,eco_repair,final,flow/eco.mk flow/eco.tcl flow/eco_clock.tcl flow/eco_spef.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco,,$(ECO_ORFS))
 
 eco_shift: eco_repair
-	$(call run_stage,eco_shift,eco_repair,flow/eco_shift.tcl $(wildcard constraints/*),run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift,,$(ECO_ORFS))
+	$(call run_stage,eco_shift,eco_repair,flow/eco_shift.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift,,$(ECO_ORFS))
 
-eco: eco_shift
-	$(call run_stage,eco,eco_shift,flow/eco_route.tcl,do-6_report do-gds,$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route,$(ECO_ORFS))
+eco_route: eco_shift
+	$(call run_stage,eco_route,eco_shift,flow/eco_route.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route,,$(ECO_ROUTE_FIRST) $(ECO_ORFS))
+
+eco_post: eco_route
+	$(call run_stage,eco_post,eco_route,flow/eco_post.mk flow/eco_post.tcl flow/eco_edits.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_post.tcl RUN_LOG_NAME_STEM=6_0_eco_post,,$(ECO_POST_ORFS))
+
+eco: eco_post
+	$(call run_stage,eco,eco_post,flow/eco_route.tcl,do-6_report do-gds,$(ECO_ROUTE_LAST) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_last,$(ECO_ORFS))
 
 # Checks of the placed design
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb

@@ -1,15 +1,18 @@
-# ECO on the routed database, last step: route every signal net again
+# ECO on the routed database: route every signal net again
 #
-# Reads 6_0_eco_shift.odb, takes every signal wire out, routes the design with the flow's
-# global-route settings and detailed router, places the fill and writes 6_1_fill.odb, from
-# which the flow's final report and GDS steps run as usual. The ECO's own timing report
-# follows, on a fresh extraction, after the database is written.
+# Reads ECO_ROUTE_INPUT, takes every signal wire out, routes the design with the flow's
+# global-route settings and detailed router, places the fill and writes ECO_ROUTE_OUTPUT.
+# The ECO's own timing report follows, on a fresh extraction written to ECO_ROUTE_SPEF,
+# after the database is written. The ECO routes twice: 6_0_eco_shift.odb to
+# 6_0_eco_routed.odb, whose extraction the second repair (flow/eco_post.tcl) reads, and
+# 6_0_eco_post.odb to 6_1_fill.odb, from which the flow's final report and GDS steps run as
+# usual.
 #
 # A detailed route of the changed nets among the kept wires ended its first pass with
 # 3.7 million violations (run eco-1), so the whole design is routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_shift.odb 6_0_eco.sdc
+load_design $::env(ECO_ROUTE_INPUT) 6_0_eco.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -45,8 +48,8 @@ check_placement
 # had not made: the command's routing check found 12,227 of them, the kit's deck 36,975
 # markers in its sample, and 15 wires were missing from the GDS. The flow's own final report
 # writes its database before extracting, too.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_0_eco.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_OUTPUT)
+file copy -force $::env(RESULTS_DIR)/6_0_eco.sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_ROUTE_OUTPUT)].sdc
 
-::spg_eco_extract after
+::spg_eco_extract $::env(ECO_ROUTE_SPEF)
 ::spg_eco_report "after the ECO"

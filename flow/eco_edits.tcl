@@ -1,0 +1,293 @@
+# Edits of the second ECO repair, on the extraction of the routed design
+#
+# Procedures that flow/eco_post.tcl calls on the routed database of the first ECO route:
+#   - the registers that drive phy_tx_phase take the stronger scan flop of the kit and their
+#     clock from the net above their leaf of the tx tree;
+#   - each scan_out port gets a buffer of its own at the port;
+#   - clock leaves whose registers see too slow a slew are split into clusters, each with a
+#     copy of the leaf's buffer driven from the same net as the leaf's buffer;
+#   - macro inputs that still miss hold get a buffer of their own.
+# Each procedure reports what it changed. Procedures of flow/eco_clock.tcl are used here.
+
+# Sequential cell reached backwards from a net through buffers and inverters
+# Returns {iterm inversions}, or {} if a port or another kind of cell comes first.
+proc ::spg_register_behind {net} {
+  set inversions 0
+  while {1} {
+    set driver [::spg_driver_iterm $net]
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential]} {
+      return [list $driver $inversions]
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Registers that drive the phy_tx_phase ports: stronger cells, earlier clocks
+# Synthesis merged the eight lanes' equal phase registers into lane 3's, so each of six
+# registers drives eight ports across the south edge, and in run eco-7 missed the output
+# bound by 64 ps with its clock at 399 ps on a leaf of the tx tree. Each takes the strongest
+# scan flop of the kit (same function and pins) and the clock net above its leaf, which the
+# leaf buffers see about 50 ps earlier. Returns the names of the registers changed.
+proc ::spg_phase_registers_early {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![string match phy_tx_phase* [$bterm getName]]} {
+      continue
+    }
+    set found [::spg_register_behind [$bterm getNet]]
+    if {![llength $found]} {
+      error "eco: no register behind [$bterm getName]"
+    }
+    set inst [[lindex $found 0] getInst]
+    dict lappend registers [$inst getName] [$bterm getName]
+  }
+  set changed {}
+  dict for {name ports} $registers {
+    set inst [$block findInst $name]
+    set old [[$inst getMaster] getName]
+    if {![string match SDFH* $old]} {
+      error "eco: $name is a $old, not a scan flop of the SDFH kind"
+    }
+    if {$old ne $master_name} {
+      $inst swapMaster $master
+    }
+    set clock [$inst findITerm CLK]
+    set leaf [$clock getNet]
+    set leaf_driver [::spg_driver_iterm $leaf]
+    if {$leaf_driver eq "" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+      error "eco: the clock of $name has no leaf buffer"
+    }
+    set parent [[[$leaf_driver getInst] findITerm A] getNet]
+    $clock disconnect
+    $clock connect $parent
+    lappend changed $name
+    puts "eco: $name ($old to $master_name, [llength $ports] ports) clocked from [$parent getName] instead of [$leaf getName]"
+  }
+  return $changed
+}
+
+# A buffer at each scan_out port that its driver reaches over a long wire
+# The chains were stitched after the flow buffered the ports, so a chain's last register,
+# or the repair's wire buffer after it, drove its port over up to 265 um of routed wire,
+# with up to 562 ps of slew at the port in run eco-7. Returns the number of buffers.
+proc ::spg_buffer_scan_outputs {min_distance_um buffer_cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_out* $name]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set driver [::spg_driver_iterm $net]
+    if {$driver eq ""} {
+      error "eco: $name has no driving cell"
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    lassign [lrange [$driver getAvgXY] 1 2] dx dy
+    set distance [expr {(abs($x - $dx) + abs($y - $dy)) / 1000.0}]
+    if {$distance < $min_distance_um} {
+      continue
+    }
+    # Inside the core beside the port; the legalizer moves it to the nearest free site.
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin] + 1000), [$core xMax] - 1000) / 1000.0}]
+    set y [expr {min(max($y, [$core yMin] + 1000), [$core yMax] - 1000) / 1000.0}]
+    set tag [regsub -all {[^A-Za-z0-9]} $name {}]
+    insert_buffer -net [get_nets -of_objects [::spg_sta_pin $driver]] -load_pins [get_ports $name] -buffer_cell $buffer_cell \
+      -location [list $x $y] -buffer_name scan_output_$tag -net_name scan_output_net_$tag
+    incr count
+    puts [format "eco: %s buffered at the port, %.1f um from %s" $name $distance [[$driver getInst] getName]]
+  }
+  return $count
+}
+
+# Split sinks into clusters by location, at most max_sinks each (Lloyd's k-means)
+# sinks is a list of {iterm x y}; returns a list of clusters, each a list of such entries.
+proc ::spg_cluster_sinks {sinks max_sinks} {
+  set count [expr {int(ceil([llength $sinks] / double($max_sinks)))}]
+  if {$count < 2} {
+    set count 2
+  }
+  # Start from equal slices along the longer side
+  set xs [lmap s $sinks {lindex $s 1}]
+  set ys [lmap s $sinks {lindex $s 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    set slice [lrange $sorted [expr {$k * [llength $sorted] / $count}] [expr {($k + 1) * [llength $sorted] / $count - 1}]]
+    lappend centres [::spg_centre $slice]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set clusters [lrepeat $count {}]
+    foreach sink $sinks {
+      set best 0
+      set best_distance ""
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        set d [expr {abs([lindex $sink 1] - $cx) + abs([lindex $sink 2] - $cy)}]
+        if {$best_distance eq "" || $d < $best_distance} {
+          set best $k
+          set best_distance $d
+        }
+      }
+      lset clusters $best [concat [lindex $clusters $best] [list $sink]]
+    }
+    set clusters [lmap c $clusters {if {[llength $c]} {set c} else continue}]
+    set new_centres [lmap c $clusters {::spg_centre $c}]
+    if {$new_centres eq $centres} {
+      break
+    }
+    set centres $new_centres
+    set count [llength $centres]
+  }
+  return $clusters
+}
+
+# Centre of a list of {iterm x y}
+proc ::spg_centre {sinks} {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  return [list [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]]
+}
+
+# Split the clock leaves whose registers see too slow a slew at the slow corner
+# The leaves of run eco-7 ran on M2 and M3, which the global router leaves to clock nets
+# that reach registers, and the reroute made some 150 um long: 83 register clock pins were
+# over the 60 ps limit at TT. Each slow leaf's sinks are clustered, at most max_sinks to a
+# cluster. The leaf's buffer keeps the cluster nearest to it, and each other cluster gets a
+# copy of that buffer at its centre, driven from the leaf buffer's own input net, so that
+# its registers see as many buffers as before. Returns the number of buffers added.
+proc ::spg_split_clock_leaves {limit_ps max_sinks} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit_ps} {
+      dict set nets [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+    }
+  }
+  set added 0
+  set split 0
+  foreach net_name [dict keys $nets] {
+    set net [$block findNet $net_name]
+    set driver [::spg_driver_iterm $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts "eco: clock net $net_name not split: no buffer drives it"
+      continue
+    }
+    set sinks {}
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        lappend sinks [list $iterm $x $y]
+      } else {
+        incr other
+      }
+    }
+    if {$other || [llength $sinks] < 2} {
+      puts "eco: clock net $net_name not split: $other loads that are not registers, [llength $sinks] registers"
+      continue
+    }
+    set leaf_buffer [$driver getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    lassign [lrange [$driver getAvgXY] 1 2] bx by
+    set clusters [::spg_cluster_sinks $sinks $max_sinks]
+    # The leaf's own buffer keeps the cluster nearest to it
+    set nearest 0
+    set nearest_distance ""
+    for {set k 0} {$k < [llength $clusters]} {incr k} {
+      lassign [::spg_centre [lindex $clusters $k]] cx cy
+      set d [expr {abs($cx - $bx) + abs($cy - $by)}]
+      if {$nearest_distance eq "" || $d < $nearest_distance} {
+        set nearest $k
+        set nearest_distance $d
+      }
+    }
+    incr split
+    for {set k 0} {$k < [llength $clusters]} {incr k} {
+      if {$k == $nearest} {
+        continue
+      }
+      set cluster [lindex $clusters $k]
+      lassign [::spg_centre $cluster] cx cy
+      incr added
+      set name clock_leaf_$added
+      set inst [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+      $inst setLocation $cx $cy
+      $inst setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block clock_leaf_net_$added]
+      $new_net setSigType CLOCK
+      [$inst findITerm A] connect $parent
+      [$inst findITerm Y] connect $new_net
+      foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+    }
+    puts [format "eco: clock net %s (%d registers) split into %d clusters" $net_name [llength $sinks] [llength $clusters]]
+  }
+  puts "eco: $split slow clock leaves split, $added leaf buffers added"
+  return $added
+}
+
+# A buffer of its own for each macro input that still misses hold
+# The repair leaves the data into the macros, whose nets each drive several macros, and
+# whose hold buffer would break the slew limit. Each such pin gets its own buffer, and the
+# repair then delays that single load. (flow/eco.tcl does the same in the first repair.)
+proc ::spg_isolate_macro_hold_pins {margin_ps prefix} {
+  set block [ord::get_db_block]
+  set isolated 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [::spg_sta_pin $iterm]
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      if {[get_property $pin slack_min] >= $margin_ps} {
+        continue
+      }
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      incr isolated
+      insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name ${prefix}_$isolated \
+        -net_name ${prefix}_net_$isolated
+    }
+  }
+  puts "eco: $isolated macro inputs given a buffer of their own"
+  return $isolated
+}

@@ -1,0 +1,83 @@
+# ECO on the routed database, fourth step: a second repair on the routed design's extraction
+#
+# Reads 6_0_eco_routed.odb, the first ECO route, with its extraction (eco_routed.spef). The
+# first repair worked on the placement estimate for every net that its edits changed, and
+# the reroute made them slower: run eco-7 read -15.6 ps of setup in its repair and -151.5 ps
+# on the routed wires. This step makes the edits of flow/eco_edits.tcl and repairs again,
+# with every net that it leaves alone on its routed extraction and the changed nets on the
+# placement estimate. It legalizes the new, moved and resized cells only and writes
+# 6_0_eco_post.odb, which flow/eco_route.tcl routes again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_routed.odb 6_0_eco.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [file normalize [info script]]] eco_clock.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_spef.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_edits.tcl]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed.spef
+}
+::spg_eco_report "routed, before the second repair"
+
+remove_fillers
+set cells_before [llength [$block getInsts]]
+set masters_before [dict create]
+set placed_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed_before [$inst getName]
+  }
+}
+set pins_before [::spg_net_pins $block]
+
+# Edits
+set moved [::spg_phase_registers_early $::env(ECO_PHASE_REGISTER)]
+::spg_buffer_scan_outputs $::env(ECO_SCAN_OUTPUT_DISTANCE) BUFx4f_ASAP7_75t_R
+::spg_split_clock_leaves $::env(ECO_LEAF_SLEW) $::env(ECO_LEAF_SINKS)
+
+# The changed nets on the placement estimate, every other net on its extraction
+estimate_parasitics -placement
+set edited [::spg_changed_nets $block $pins_before $moved]
+set dropped [::spg_filter_spef $::env(RESULTS_DIR)/eco_routed.spef $::env(RESULTS_DIR)/eco_post_edits.spef $edited]
+puts "eco: [dict size $edited] nets changed by the edits, $dropped left to the estimate"
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_post_edits.spef
+}
+::spg_eco_report "after the edits"
+
+# Repair, as in the first step
+# test_mode is left free for the electrical repair, so that the clock muxes' select net is
+# repaired too.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
+repair_timing -setup -setup_margin $::env(ECO_POST_SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+::spg_isolate_macro_hold_pins $::env(ECO_HOLD_MARGIN) macro_hold_post
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Legalize the changed cells around the held ones
+set locked {}
+foreach name $placed_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && $name ni $moved && [[$inst getMaster] getName] eq [dict get $masters_before $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $name
+  }
+}
+detailed_placement
+foreach name $locked {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+check_placement
+
+set changed [::spg_changed_nets $block $pins_before $moved]
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [dict size $changed] nets changed"
+::spg_eco_report "after the second repair, on the extraction and the placement estimate"
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_post.odb
