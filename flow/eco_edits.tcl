@@ -209,11 +209,13 @@ proc ::spg_split_clock_leaves {limit_ps max_sinks} {
         lassign [lrange [$iterm getAvgXY] 1 2] x y
         lappend sinks [list $iterm $x $y]
       } else {
+        # Buffers and gates on the leaf (an earlier split's buffer, say) stay on the leaf's
+        # own buffer with the cluster nearest to it.
         incr other
       }
     }
-    if {$other || [llength $sinks] < 2} {
-      puts "eco: clock net $net_name not split: $other loads that are not registers, [llength $sinks] registers"
+    if {[llength $sinks] < 2} {
+      puts "eco: clock net $net_name not split: [llength $sinks] registers"
       continue
     }
     set leaf_buffer [$driver getInst]
@@ -253,7 +255,8 @@ proc ::spg_split_clock_leaves {limit_ps max_sinks} {
         $iterm connect $new_net
       }
     }
-    puts [format "eco: clock net %s (%d registers) split into %d clusters" $net_name [llength $sinks] [llength $clusters]]
+    puts [format "eco: clock net %s (%d registers, %d other loads) split into %d clusters" $net_name [llength $sinks] $other \
+      [llength $clusters]]
   }
   puts "eco: $split slow clock leaves split, $added leaf buffers added"
   return $added
@@ -290,4 +293,40 @@ proc ::spg_isolate_macro_hold_pins {margin_ps prefix} {
   }
   puts "eco: $isolated macro inputs given a buffer of their own"
   return $isolated
+}
+
+# Data inputs of the registers and the macros, the timing endpoints that the ECO mends
+proc ::spg_endpoint_pins {} {
+  set pins [all_registers -data_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set pin [::spg_sta_pin $iterm]
+        if {![sta::is_clock $pin]} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Write the setup slack of every endpoint pin, in ps, one "pin slack" line each
+proc ::spg_write_endpoint_slacks {path} {
+  set f [open $path w]
+  puts $f "# Written by flow/eco_post.tcl: setup slack in ps of each endpoint in the functional mode"
+  set count 0
+  foreach pin [::spg_endpoint_pins] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      continue
+    }
+    puts $f "[get_full_name $pin] [format %.1f $slack]"
+    incr count
+  }
+  close $f
+  puts "eco: setup slack of $count endpoints written to [file tail $path]"
 }

@@ -20,3 +20,9 @@ export ECO_LEAF_SINKS = 10
 # The nets that the repair changes are timed on the placement estimate, which the first
 # ECO route showed to be optimistic.
 export ECO_POST_SETUP_MARGIN = 15
+
+# Shift-mode hold of the last ECO step (flow/eco_post_shift.tcl), in ps: the margin that each
+# endpoint's hold slack is brought to, and the functional setup slack that its delay cells
+# leave unspent, since the nets it changes are timed on the placement estimate
+export ECO_SHIFT_HOLD_MARGIN = 10
+export ECO_SHIFT_SETUP_GUARD = 40

@@ -6,7 +6,9 @@
 # on the routed wires. This step makes the edits of flow/eco_edits.tcl and repairs again,
 # with every net that it leaves alone on its routed extraction and the changed nets on the
 # placement estimate. It legalizes the new, moved and resized cells only and writes
-# 6_0_eco_post.odb, which flow/eco_route.tcl routes again.
+# 6_0_eco_post.odb, with the extraction of the nets that it left alone (eco_post_kept.spef)
+# and the setup slack of every timing endpoint (eco_post_setup.txt). flow/eco_post_shift.tcl
+# mends the shift mode's hold next, and flow/eco_route.tcl routes the design again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_routed.odb 6_0_eco.sdc
@@ -78,6 +80,11 @@ foreach name $locked {
 check_placement
 
 set changed [::spg_changed_nets $block $pins_before $moved]
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [dict size $changed] nets changed"
+set dropped [::spg_filter_spef $::env(RESULTS_DIR)/eco_routed.spef $::env(RESULTS_DIR)/eco_post_kept.spef $changed]
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [dict size $changed] nets changed, $dropped left out of eco_post_kept.spef"
 ::spg_eco_report "after the second repair, on the extraction and the placement estimate"
+
+# Setup slack of every register and macro input in the functional mode, for the shift step
+# (flow/eco_post_shift.tcl), which may delay an input by no more than its slack here allows
+::spg_write_endpoint_slacks $::env(RESULTS_DIR)/eco_post_setup.txt
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_post.odb

@@ -1,0 +1,151 @@
+# ECO on the routed database, fifth step: hold in the shift mode, within functional slack
+#
+# Reads 6_0_eco_post.odb with the shift mode's constraints, the kept extraction of the
+# second repair over the placement estimate, and the functional setup slack of each endpoint
+# that the second repair wrote (eco_post_setup.txt). In shift every domain runs on scan_clk
+# through its own tree, and in run eco-7 the paths between domains (the TS FIFO's write
+# pointer into its synchronizer, AXI registers into the jitter macro) missed hold by up to
+# 116 ps at FF, at 219 endpoints. No repair of the functional mode sees them.
+#
+# Each endpoint below the margin gets delay cells ahead of its pin alone, one at a time,
+# while its hold slack is below the margin and the delay added at the slow corner, read as
+# the fall of its setup slack in this mode, stays within its functional setup slack less a
+# guard. The scan inputs were mended in the shift step before the first route. Writes
+# 6_0_eco_post_shift.odb.
+
+set sdc [open $::env(RESULTS_DIR)/6_0_eco_post_shift.sdc w]
+puts $sdc "# Written by flow/eco_post_shift.tcl: the shift mode's constraints for the ECO's repair"
+puts $sdc "set flow_axi_clock ideal"
+puts $sdc "source constraints/shift.sdc"
+close $sdc
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_post.odb 6_0_eco_post_shift.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [file normalize [info script]]] eco_clock.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_spef.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_edits.tcl]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_post_kept.spef
+}
+
+# Functional setup slack of each endpoint
+set functional [dict create]
+set f [open $::env(RESULTS_DIR)/eco_post_setup.txt r]
+while {[gets $f line] >= 0} {
+  if {[string index $line 0] eq "#"} {
+    continue
+  }
+  # Split at the last space: pin names are not Tcl lists
+  set space [string last " " $line]
+  set slack [string range $line [expr {$space + 1}] end]
+  if {$space < 1 || ![string is double -strict $slack]} {
+    error "eco: unreadable line in eco_post_setup.txt: $line"
+  }
+  dict set functional [string range $line 0 [expr {$space - 1}]] $slack
+}
+close $f
+puts "eco: functional setup slack of [dict size $functional] endpoints read"
+
+puts "eco: shift mode before the repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set cells_before [llength [$block getInsts]]
+set placed_before {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed_before $inst
+  }
+}
+
+# Hold from the registers and macros only
+# The scan inputs were mended before the first route, the resets and OCC controls have no
+# hold requirement (constraints/interfaces.tcl), and the specification times the TS link and
+# AXI ports in the functional and capture modes only. Their input delays are given against
+# their own clocks, so in shift, with every register on scan_clk, the TS link's inputs would
+# read as hold misses of over 600 ps that sign-off does not time.
+set_false_path -hold -from [all_inputs]
+puts "eco: hold timed from registers and macros"
+report_worst_slack -min -digits 1
+
+set margin $::env(ECO_SHIFT_HOLD_MARGIN)
+set guard $::env(ECO_SHIFT_SETUP_GUARD)
+set max_stages 8
+set candidates {}
+foreach pin [::spg_endpoint_pins] {
+  set slack [get_property $pin slack_min]
+  if {[string is double -strict $slack] && $slack < $margin} {
+    lappend candidates [list $pin $slack]
+  }
+}
+puts "eco: [llength $candidates] endpoints below $margin ps of hold in shift"
+
+# Delay of one cell at the slow corner: the mean of the cells inserted so far, and a bound
+# until the first
+set stage_delay 60.0
+set added_all 0.0
+set inserted 0
+set mended 0
+set short {}
+foreach candidate [lsort -real -index 1 $candidates] {
+  lassign $candidate pin before
+  set name [get_full_name $pin]
+  if {![dict exists $functional $name]} {
+    lappend short "$name: no functional setup slack"
+    continue
+  }
+  set budget [expr {[dict get $functional $name] - $guard}]
+  set setup_before [get_property $pin slack_max]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  set stages 0
+  set added 0.0
+  set slack [get_property $pin slack_min]
+  while {$slack < $margin && $stages < $max_stages && $added + $stage_delay <= $budget} {
+    incr stages
+    incr inserted
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell HB4xp67_ASAP7_75t_R \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name shift_hold_$inserted \
+      -net_name shift_hold_net_$inserted
+    set slack [get_property $pin slack_min]
+    set added [expr {$setup_before - [get_property $pin slack_max]}]
+  }
+  set added_all [expr {$added_all + $added}]
+  if {$inserted > 0} {
+    set stage_delay [expr {$added_all / $inserted}]
+  }
+  if {$slack >= $margin} {
+    incr mended
+  } else {
+    lappend short [format "%s: hold %.1f ps after %d cells, functional setup slack %.1f ps" $name $slack $stages \
+      [dict get $functional $name]]
+  }
+  puts [format "eco: %s hold %.1f -> %.1f ps with %d delay cells, %.1f ps added at the slow corner" $name $before \
+    $slack $stages $added]
+}
+puts "eco: $inserted delay cells, $mended of [llength $candidates] endpoints mended"
+foreach line $short {
+  puts "eco: not mended: $line"
+}
+
+# Legalize the new cells around the held ones
+foreach inst $placed_before {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $placed_before {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+puts "eco: shift mode after the repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_post_shift.odb
