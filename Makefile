@@ -89,7 +89,7 @@ final: route
 ECO_ORFS = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
 ECO_POST_ORFS = $(subst flow/config.mk,flow/eco_post.mk,$(ORFS))
 ECO_ROUTE_FIRST = ECO_ROUTE_INPUT=6_0_eco_shift.odb ECO_ROUTE_OUTPUT=6_0_eco_routed.odb ECO_ROUTE_SPEF=routed
-ECO_ROUTE_LAST = ECO_ROUTE_INPUT=6_0_eco_post_shift.odb ECO_ROUTE_OUTPUT=6_1_fill.odb ECO_ROUTE_SPEF=after
+ECO_ROUTE_LAST = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift.odb ECO_ROUTE_OUTPUT=6_1_fill.odb ECO_ROUTE_SPEF=after
 .PHONY: eco_repair eco_shift eco_route eco_post eco_post_shift
 eco_repair: final
 	$(call run_stage,eco_repair,final,flow/eco.mk flow/eco.tcl flow/eco_clock.tcl flow/eco_spef.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco,,$(ECO_ORFS))

@@ -330,3 +330,32 @@ proc ::spg_write_endpoint_slacks {path} {
   close $f
   puts "eco: setup slack of $count endpoints written to [file tail $path]"
 }
+
+# Take out the wires of every net that the ECO step changed, so that the last route routes
+# those nets alone and keeps the wires of the rest
+# A net changed if its pins differ from pins_before, if it is gone, or if it connects a
+# moved cell or a cell whose master differs from masters_before (resized, swapped or new).
+# Keeping the other wires keeps the timing that the repair saw on their extraction: a
+# route of the whole design moved the worst setup path of run eco-8 from -1.5 ps in the
+# repair's view to -153.6 ps, with single nets 18% to 55% longer than in the route before.
+proc ::spg_unroute_changed {block pins_before masters_before moved} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend moved $name
+    }
+  }
+  set changed [::spg_changed_nets $block $pins_before $moved]
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[dict exists $changed [::spg_plain_name [$net getName]]]} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "eco: wires of $unrouted changed nets taken out, [dict size $changed] nets changed"
+  return $unrouted
+}

@@ -6,9 +6,10 @@
 # on the routed wires. This step makes the edits of flow/eco_edits.tcl and repairs again,
 # with every net that it leaves alone on its routed extraction and the changed nets on the
 # placement estimate. It legalizes the new, moved and resized cells only and writes
-# 6_0_eco_post.odb, with the extraction of the nets that it left alone (eco_post_kept.spef)
-# and the setup slack of every timing endpoint (eco_post_setup.txt). flow/eco_post_shift.tcl
-# mends the shift mode's hold next, and flow/eco_route.tcl routes the design again.
+# 6_0_eco_post.odb, with the wires of the nets that it left alone and none on the nets that
+# it changed, the extraction of the nets that it left alone (eco_post_kept.spef) and the
+# setup slack of every timing endpoint (eco_post_setup.txt). flow/eco_post_shift.tcl mends
+# the shift mode's hold next, and flow/eco_route.tcl routes the changed nets.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_routed.odb 6_0_eco.sdc
@@ -87,4 +88,7 @@ puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [di
 # Setup slack of every register and macro input in the functional mode, for the shift step
 # (flow/eco_post_shift.tcl), which may delay an input by no more than its slack here allows
 ::spg_write_endpoint_slacks $::env(RESULTS_DIR)/eco_post_setup.txt
+
+# The last route keeps the wires of the nets that this step left alone
+::spg_unroute_changed $block $pins_before $masters_before $moved
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_post.odb

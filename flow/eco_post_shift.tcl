@@ -11,7 +11,7 @@
 # while its hold slack is below the margin and the delay added at the slow corner, read as
 # the fall of its setup slack in this mode, stays within its functional setup slack less a
 # guard. The scan inputs were mended in the shift step before the first route. Writes
-# 6_0_eco_post_shift.odb.
+# 6_0_eco_post_shift.odb, without the wires of the nets that it changed.
 
 set sdc [open $::env(RESULTS_DIR)/6_0_eco_post_shift.sdc w]
 puts $sdc "# Written by flow/eco_post_shift.tcl: the shift mode's constraints for the ECO's repair"
@@ -57,6 +57,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 set cells_before [llength [$block getInsts]]
+set pins_before [::spg_net_pins $block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 set placed_before {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -148,4 +153,7 @@ puts "eco: shift mode after the repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# The last route keeps the wires of the nets that no ECO step after the first route changed
+::spg_unroute_changed $block $pins_before $masters_before {}
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_post_shift.odb
