@@ -79,18 +79,21 @@ route: cts
 final: route
 	$(call run_stage,final,route,$(FINAL_INPUTS),do-finish do-gds,,$(ROUTE_ORFS))
 
-# ECO on the routed database, in six steps that each write a database
+# ECO on the routed database, in steps that each write a database
 # eco_repair: clock edits and repair in the functional mode on extracted parasitics
 # (flow/eco.tcl); eco_shift: hold on the scan inputs in the shift mode (flow/eco_shift.tcl);
-# eco_route: every signal net routed again (flow/eco_route.tcl); eco_post: edits and a second
-# repair on that route's extraction (flow/eco_post.tcl); eco_post_shift: hold in the shift
-# mode within the functional setup slack (flow/eco_post_shift.tcl); eco: every signal net
-# routed again, then the flow's final report and GDS from its 6_1_fill.odb.
+# eco_route: every signal net routed again (flow/eco_route.tcl). Then two rounds, each of
+# them: eco_post: edits and a repair on the last route's extraction (flow/eco_post.tcl),
+# eco_post_shift: hold in the shift mode within the functional setup slack
+# (flow/eco_post_shift.tcl), and a route of the nets that they changed, which keeps the
+# other wires (flow/eco_route.tcl). eco: the second round's route, then the flow's final
+# report and GDS from its 6_1_fill.odb.
 ECO_ORFS = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
 ECO_POST_ORFS = $(subst flow/config.mk,flow/eco_post.mk,$(ORFS))
 ECO_ROUTE_FIRST = ECO_ROUTE_INPUT=6_0_eco_shift.odb ECO_ROUTE_OUTPUT=6_0_eco_routed.odb ECO_ROUTE_SPEF=routed
-ECO_ROUTE_LAST = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift.odb ECO_ROUTE_OUTPUT=6_1_fill.odb ECO_ROUTE_SPEF=after
-.PHONY: eco_repair eco_shift eco_route eco_post eco_post_shift
+ECO_ROUTE_ROUND1 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift.odb ECO_ROUTE_OUTPUT=6_0_eco_routed2.odb ECO_ROUTE_SPEF=routed2
+ECO_ROUTE_LAST = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift2.odb ECO_ROUTE_OUTPUT=6_1_fill.odb ECO_ROUTE_SPEF=after
+.PHONY: eco_repair eco_shift eco_route eco_post eco_post_shift eco_route2 eco_post2 eco_post_shift2
 eco_repair: final
 	$(call run_stage,eco_repair,final,flow/eco.mk flow/eco.tcl flow/eco_clock.tcl flow/eco_spef.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco,,$(ECO_ORFS))
 
@@ -101,13 +104,22 @@ eco_route: eco_shift
 	$(call run_stage,eco_route,eco_shift,flow/eco_route.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route,,$(ECO_ROUTE_FIRST) $(ECO_ORFS))
 
 eco_post: eco_route
-	$(call run_stage,eco_post,eco_route,flow/eco_post.mk flow/eco_post.tcl flow/eco_edits.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_post.tcl RUN_LOG_NAME_STEM=6_0_eco_post,,$(ECO_POST_ORFS))
+	$(call run_stage,eco_post,eco_route,flow/eco_post.mk flow/eco_post.tcl flow/eco_edits.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_post.tcl RUN_LOG_NAME_STEM=6_0_eco_post,,ECO_ROUND=1 $(ECO_POST_ORFS))
 
 eco_post_shift: eco_post
-	$(call run_stage,eco_post_shift,eco_post,flow/eco_post_shift.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_post_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_post_shift,,$(ECO_POST_ORFS))
+	$(call run_stage,eco_post_shift,eco_post,flow/eco_post_shift.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_post_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_post_shift,,ECO_ROUND=1 $(ECO_POST_ORFS))
 
-eco: eco_post_shift
-	$(call run_stage,eco,eco_post_shift,flow/eco_route.tcl,do-6_report do-gds,$(ECO_ROUTE_LAST) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_last,$(ECO_ORFS))
+eco_route2: eco_post_shift
+	$(call run_stage,eco_route2,eco_post_shift,flow/eco_route.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route2,,$(ECO_ROUTE_ROUND1) $(ECO_ORFS))
+
+eco_post2: eco_route2
+	$(call run_stage,eco_post2,eco_route2,flow/eco_post.mk flow/eco_post.tcl flow/eco_edits.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_post.tcl RUN_LOG_NAME_STEM=6_0_eco_post2,,ECO_ROUND=2 $(ECO_POST_ORFS))
+
+eco_post_shift2: eco_post2
+	$(call run_stage,eco_post_shift2,eco_post2,flow/eco_post_shift.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_post_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_post_shift2,,ECO_ROUND=2 $(ECO_POST_ORFS))
+
+eco: eco_post_shift2
+	$(call run_stage,eco,eco_post_shift2,flow/eco_route.tcl,do-6_report do-gds,$(ECO_ROUTE_LAST) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_last,$(ECO_ORFS))
 
 # Checks of the placed design
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb

@@ -16,12 +16,16 @@ set clock_muxes [get_cells {u_clock_reset.u_core_occ.u_mux.u_cell u_clock_reset.
 # In shift the muxes pass scan_clk on B1, so the unselected A1 input carries no clock.
 set_disable_timing -from A1 -to Y $clock_muxes
 
-# No enable check on the AXI clock gate from the free-running core clock
+# The AXI clock gate's enable from the free-running core clock is bounded, not timed
 # The gate's output drives only the A1 input of the AXI clock mux, which is disabled above,
 # so in shift the gate passes no clock edge to any register, and its enable, which the
-# core_clk register occ_axi_enable makes, guards nothing. The check from scan_clk, on which
-# the divider runs in shift, stays.
-set_false_path -from [get_clocks core_clk] -to [get_pins u_clock_reset.u_axi_gate.u_cell/ENA]
+# core_clk register occ_axi_enable makes, guards nothing. Its path from core_clk is bounded
+# by the core clock's period, as a crossing is. The check from scan_clk, on which the
+# divider runs in shift, stays.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_clock_reset.u_axi_gate.u_cell/ENA] \
+  $core_period
+# No register takes the gate's output in shift, so its enable has no hold requirement from core_clk.
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_clock_reset.u_axi_gate.u_cell/ENA]
 
 source constraints/electrical.tcl
 source constraints/interfaces.tcl

@@ -334,14 +334,19 @@ proc ::spg_write_endpoint_slacks {path} {
 # Take out the wires of every net that the ECO step changed, so that the last route routes
 # those nets alone and keeps the wires of the rest
 # A net changed if its pins differ from pins_before, if it is gone, or if it connects a
-# moved cell or a cell whose master differs from masters_before (resized, swapped or new).
+# moved cell or a cell whose footprint differs from masters_before (resized or new). A
+# threshold-voltage swap keeps the footprint: the kit's L, R and SL cells differ in their
+# implant layers only, so their wires stay, unless keep_swaps is 0.
 # Keeping the other wires keeps the timing that the repair saw on their extraction: a
 # route of the whole design moved the worst setup path of run eco-8 from -1.5 ps in the
 # repair's view to -153.6 ps, with single nets 18% to 55% longer than in the route before.
-proc ::spg_unroute_changed {block pins_before masters_before moved} {
+proc ::spg_unroute_changed {block pins_before masters_before moved {keep_swaps 1}} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    set before [expr {[dict exists $masters_before $name] ? [dict get $masters_before $name] : ""}]
+    set now [[$inst getMaster] getName]
+    if {$before eq "" || ($keep_swaps && [::spg_footprint $before] ne [::spg_footprint $now]) || \
+        (!$keep_swaps && $before ne $now)} {
       lappend moved $name
     }
   }
@@ -358,4 +363,50 @@ proc ::spg_unroute_changed {block pins_before masters_before moved} {
   }
   puts "eco: wires of $unrouted changed nets taken out, [dict size $changed] nets changed"
   return $unrouted
+}
+
+# A master's name without its threshold-voltage suffix
+proc ::spg_footprint {master_name} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}]
+}
+
+# A clock buffer of their own for the registers that drive phy_tx_phase
+# The first repair clocked them from the net above their leaf, which gave the PHY phase
+# outputs their setup slack, but put them 61 ps ahead of the mean of the tx port registers
+# at sign-off (run eco-8), over the 50 ps that the specification allows. A buffer of the
+# leaves' kind between their clock net and them, at their centre, clocks them one stage
+# later. Returns the number of buffers.
+proc ::spg_phase_clock_stage {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[string match phy_tx_phase* [$bterm getName]]} {
+      dict set registers [[[lindex [::spg_register_behind [$bterm getNet]] 0] getInst] getName] 1
+    }
+  }
+  set by_net [dict create]
+  foreach name [dict keys $registers] {
+    set clock [[$block findInst $name] findITerm CLK]
+    set driver [::spg_driver_iterm [$clock getNet]]
+    if {$driver ne "" && [string match phase_clock* [[$driver getInst] getName]]} {
+      continue
+    }
+    dict lappend by_net [[$clock getNet] getName] [::spg_sta_pin $clock]
+  }
+  set count 0
+  dict for {net_name pins} $by_net {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    incr count
+    insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L \
+      -location [list [expr {$x / [llength $pins] / 1000.0}] [expr {$y / [llength $pins] / 1000.0}]] \
+      -buffer_name phase_clock_$count -net_name phase_clock_net_$count
+    puts "eco: [llength $pins] phase registers on $net_name given a clock buffer of their own"
+  }
+  return $count
 }

@@ -11,8 +11,14 @@
 # setup slack of every timing endpoint (eco_post_setup.txt). flow/eco_post_shift.tcl mends
 # the shift mode's hold next, and flow/eco_route.tcl routes the changed nets.
 
+# Round 1 reads the first ECO route; round 2 (ECO_ROUND 2) reads the route after round 1,
+# whose file names carry the round's number.
+set round $::env(ECO_ROUND)
+set tag [expr {$round == 1 ? "" : $round}]
+set routed_spef $::env(RESULTS_DIR)/eco_routed$tag.spef
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_routed.odb 6_0_eco.sdc
+load_design 6_0_eco_routed$tag.odb 6_0_eco.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -22,9 +28,9 @@ source [file join [file dirname [file normalize [info script]]] eco_edits.tcl]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed.spef
+  read_spef -corner $corner $routed_spef
 }
-::spg_eco_report "routed, before the second repair"
+::spg_eco_report "routed, before the repair of round $round"
 
 remove_fillers
 set cells_before [llength [$block getInsts]]
@@ -39,17 +45,24 @@ foreach inst [$block getInsts] {
 set pins_before [::spg_net_pins $block]
 
 # Edits
-set moved [::spg_phase_registers_early $::env(ECO_PHASE_REGISTER)]
+# Round 1 moves the phase registers; round 2 gives them a clock buffer of their own. The
+# scan outputs that round 1 buffered are skipped, and slow leaves are split in each round.
+if {$round == 1} {
+  set moved [::spg_phase_registers_early $::env(ECO_PHASE_REGISTER)]
+} else {
+  set moved {}
+  ::spg_phase_clock_stage
+}
 ::spg_buffer_scan_outputs $::env(ECO_SCAN_OUTPUT_DISTANCE) BUFx4f_ASAP7_75t_R
 ::spg_split_clock_leaves $::env(ECO_LEAF_SLEW) $::env(ECO_LEAF_SINKS)
 
 # The changed nets on the placement estimate, every other net on its extraction
 estimate_parasitics -placement
 set edited [::spg_changed_nets $block $pins_before $moved]
-set dropped [::spg_filter_spef $::env(RESULTS_DIR)/eco_routed.spef $::env(RESULTS_DIR)/eco_post_edits.spef $edited]
+set dropped [::spg_filter_spef $routed_spef $::env(RESULTS_DIR)/eco_post${tag}_edits.spef $edited]
 puts "eco: [dict size $edited] nets changed by the edits, $dropped left to the estimate"
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_post_edits.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_post${tag}_edits.spef
 }
 ::spg_eco_report "after the edits"
 
@@ -66,10 +79,17 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Legalize the changed cells around the held ones
+# From round 2 on, a cell that only changed its threshold voltage keeps its place and its
+# wires. Round 1, as run eco-9 made it, legalized such cells with the new ones and routed
+# their nets again; in run eco-9, 177 of the 237 cells that its setup repair resized were
+# such swaps.
+set keep_swaps [expr {$round > 1}]
 set locked {}
 foreach name $placed_before {
   set inst [$block findInst $name]
-  if {$inst ne "NULL" && $name ni $moved && [[$inst getMaster] getName] eq [dict get $masters_before $name]} {
+  set before [dict get $masters_before $name]
+  if {$inst ne "NULL" && $name ni $moved && ([[$inst getMaster] getName] eq $before || \
+      ($keep_swaps && [::spg_footprint [[$inst getMaster] getName]] eq [::spg_footprint $before]))} {
     $inst setPlacementStatus LOCKED
     lappend locked $name
   }
@@ -81,14 +101,14 @@ foreach name $locked {
 check_placement
 
 set changed [::spg_changed_nets $block $pins_before $moved]
-set dropped [::spg_filter_spef $::env(RESULTS_DIR)/eco_routed.spef $::env(RESULTS_DIR)/eco_post_kept.spef $changed]
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [dict size $changed] nets changed, $dropped left out of eco_post_kept.spef"
-::spg_eco_report "after the second repair, on the extraction and the placement estimate"
+set dropped [::spg_filter_spef $routed_spef $::env(RESULTS_DIR)/eco_post${tag}_kept.spef $changed]
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [dict size $changed] nets changed, $dropped left out of eco_post${tag}_kept.spef"
+::spg_eco_report "after the repair of round $round, on the extraction and the placement estimate"
 
 # Setup slack of every register and macro input in the functional mode, for the shift step
 # (flow/eco_post_shift.tcl), which may delay an input by no more than its slack here allows
-::spg_write_endpoint_slacks $::env(RESULTS_DIR)/eco_post_setup.txt
+::spg_write_endpoint_slacks $::env(RESULTS_DIR)/eco_post${tag}_setup.txt
 
 # The last route keeps the wires of the nets that this step left alone
-::spg_unroute_changed $block $pins_before $masters_before $moved
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_post.odb
+::spg_unroute_changed $block $pins_before $masters_before $moved $keep_swaps
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_post$tag.odb

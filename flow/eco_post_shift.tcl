@@ -13,6 +13,10 @@
 # guard. The scan inputs were mended in the shift step before the first route. Writes
 # 6_0_eco_post_shift.odb, without the wires of the nets that it changed.
 
+# Round 1 follows the first repair on the routed design, round 2 (ECO_ROUND 2) the second.
+set round $::env(ECO_ROUND)
+set tag [expr {$round == 1 ? "" : $round}]
+
 set sdc [open $::env(RESULTS_DIR)/6_0_eco_post_shift.sdc w]
 puts $sdc "# Written by flow/eco_post_shift.tcl: the shift mode's constraints for the ECO's repair"
 puts $sdc "set flow_axi_clock ideal"
@@ -20,7 +24,7 @@ puts $sdc "source constraints/shift.sdc"
 close $sdc
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_post.odb 6_0_eco_post_shift.sdc
+load_design 6_0_eco_post$tag.odb 6_0_eco_post_shift.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -31,12 +35,12 @@ source [file join [file dirname [file normalize [info script]]] eco_edits.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_post_kept.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_post${tag}_kept.spef
 }
 
 # Functional setup slack of each endpoint
 set functional [dict create]
-set f [open $::env(RESULTS_DIR)/eco_post_setup.txt r]
+set f [open $::env(RESULTS_DIR)/eco_post${tag}_setup.txt r]
 while {[gets $f line] >= 0} {
   if {[string index $line 0] eq "#"} {
     continue
@@ -155,5 +159,5 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # The last route keeps the wires of the nets that no ECO step after the first route changed
-::spg_unroute_changed $block $pins_before $masters_before {}
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_post_shift.odb
+::spg_unroute_changed $block $pins_before $masters_before {} [expr {$round > 1}]
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_post_shift$tag.odb
