@@ -181,7 +181,7 @@ proc ::spg_centre {sinks} {
 # cluster. The leaf's buffer keeps the cluster nearest to it, and each other cluster gets a
 # copy of that buffer at its centre, driven from the leaf buffer's own input net, so that
 # its registers see as many buffers as before. Returns the number of buffers added.
-proc ::spg_split_clock_leaves {limit_ps max_sinks} {
+proc ::spg_split_clock_leaves {limit_ps max_sinks {prefix clock_leaf}} {
   set block [ord::get_db_block]
   set nets [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -241,11 +241,14 @@ proc ::spg_split_clock_leaves {limit_ps max_sinks} {
       set cluster [lindex $clusters $k]
       lassign [::spg_centre $cluster] cx cy
       incr added
-      set name clock_leaf_$added
+      set name ${prefix}_$added
       set inst [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+      if {$inst eq "NULL"} {
+        error "eco: could not make instance $name"
+      }
       $inst setLocation $cx $cy
       $inst setPlacementStatus PLACED
-      set new_net [odb::dbNet_create $block clock_leaf_net_$added]
+      set new_net [odb::dbNet_create $block ${prefix}_net_$added]
       $new_net setSigType CLOCK
       [$inst findITerm A] connect $parent
       [$inst findITerm Y] connect $new_net

@@ -54,7 +54,7 @@ if {$round == 1} {
   ::spg_phase_clock_stage
 }
 ::spg_buffer_scan_outputs $::env(ECO_SCAN_OUTPUT_DISTANCE) BUFx4f_ASAP7_75t_R
-::spg_split_clock_leaves $::env(ECO_LEAF_SLEW) $::env(ECO_LEAF_SINKS)
+::spg_split_clock_leaves $::env(ECO_LEAF_SLEW) $::env(ECO_LEAF_SINKS) [expr {$round == 1 ? "clock_leaf" : "clock_leaf$round"}]
 
 # The changed nets on the placement estimate, every other net on its extraction
 estimate_parasitics -placement
@@ -75,7 +75,7 @@ set_case_analysis 0 [get_ports test_mode]
 
 repair_timing -setup -setup_margin $::env(ECO_POST_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-::spg_isolate_macro_hold_pins $::env(ECO_HOLD_MARGIN) macro_hold_post
+::spg_isolate_macro_hold_pins $::env(ECO_HOLD_MARGIN) macro_hold_post$tag
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Legalize the changed cells around the held ones

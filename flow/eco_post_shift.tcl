@@ -120,8 +120,8 @@ foreach candidate [lsort -real -index 1 $candidates] {
     incr stages
     incr inserted
     insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell HB4xp67_ASAP7_75t_R \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name shift_hold_$inserted \
-      -net_name shift_hold_net_$inserted
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name shift_hold${tag}_$inserted \
+      -net_name shift_hold${tag}_net_$inserted
     set slack [get_property $pin slack_min]
     set added [expr {$setup_before - [get_property $pin slack_max]}]
   }
