@@ -281,3 +281,36 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 88,198
      - 11,794 (cells after the ECO)
      - 2026-12-24-eco-steps
+   * - eco-8
+     - 1bbc3f4 (RTL aaadb48)
+     - second repair on eco-7's first route, whole design routed again, full sign-off
+     - -113.3 (sign-off)
+     - -10,390
+     - -41.2 (sign-off, FF)
+     - 193 gcells
+     - 0 (router)
+     - 89,591
+     - 11,930 (cells after the ECO)
+     - 2026-12-24-eco-rounds
+   * - eco-9
+     - 89b1b0b (RTL aaadb48)
+     - second repair and shift step on eco-7's first route, changed nets routed
+     - -158.2 (ECO view)
+     - -4,757 (ECO view)
+     - -60.7 (ECO view)
+     - 0 gcells (changed nets only)
+     - 0 (router)
+     - not read
+     - not read
+     - 2026-12-24-eco-rounds
+   * - eco-10
+     - 6d27957 (RTL aaadb48)
+     - second repair round on eco-9's route, changed nets routed, full sign-off
+     - -107.7 (sign-off)
+     - -1,921
+     - -23.3 (sign-off, FF)
+     - 0 gcells (changed nets only)
+     - 0 (router, routing check and the deck's sample)
+     - 90,656
+     - 12,037 (cells after the ECO)
+     - 2026-12-24-eco-rounds
