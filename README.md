@@ -8,7 +8,7 @@ The picture shows the routed database of run eco-10 (standard cells in blue, mac
 
 ## Status
 
-The design is **not signed off**. The ECO stage reworks the clock network of the routed database (run route-8, which rebuilt route-7 exactly from the committed files), repairs it on extracted parasitics, mends hold from the scan inputs in the shift mode and routes it again (run eco-7); then two rounds repair the routed design on its own extraction, mend hold in the shift mode within each endpoint's functional setup slack, and route only the nets that they changed, keeping every other wire (runs eco-8 to eco-10, commits fef1488 and 6d27957, RTL aaadb48). The full sign-off run of eco-10 gave SIGNOFF FAIL (failed: clocks; open: slack, electrical; 25 checks passed), where clocks failed only because its row in signoff/pending had nothing left under it: clock slew at TT and the tx port registers' skew now meet. The row is removed, and a second full run on the same database with the new list is recorded in runs/2026-12-24-eco-rounds.rst. Against eco-7, setup at SS went from -131 ps (314 endpoints, 10.5 ns in all) to -108 ps (84 endpoints, 1.9 ns), the PHY outputs from -64 to -11 ps, hold at FF from -41 to -23 ps, hold in shift from -116 to -57 ps at FF, shift setup and clock slew now meet, and signal slew is over its limit at 454 pins at SS instead of 850. The remaining setup misses run through nets that the last repair changed and timed on the placement estimate, which the route made longer (see Known weaknesses). What stays open, and why, is in signoff/pending and in the run records. The figures below come from the runs named in the last column.
+The design is **not signed off**. The ECO stage reworks the clock network of the routed database (run route-8, which rebuilt route-7 exactly from the committed files), repairs it on extracted parasitics, mends hold from the scan inputs in the shift mode and routes it again (run eco-7); then two rounds repair the routed design on its own extraction, mend hold in the shift mode within each endpoint's functional setup slack, and route only the nets that they changed, keeping every other wire (runs eco-8 to eco-10, commits fef1488 and 6d27957, RTL aaadb48). The full sign-off run of eco-10 gave SIGNOFF FAIL (failed: clocks; open: slack, electrical; 25 checks passed), where clocks failed only because its row in signoff/pending had nothing left under it: clock slew at TT and the tx port registers' skew now meet. With the row removed, a second full run on the same database gave **SIGNOFF OPEN** (27 passed; open: slack, electrical), every failure on the pending list, with the same figures. Against eco-7, setup at SS went from -131 ps (314 endpoints, 10.5 ns in all) to -108 ps (84 endpoints, 1.9 ns), the PHY outputs from -64 to -11 ps, hold at FF from -41 to -23 ps, hold in shift from -116 to -57 ps at FF, shift setup and clock slew now meet, and signal slew is over its limit at 454 pins at SS instead of 850. The remaining setup misses run through nets that the last repair changed and timed on the placement estimate, which the route made longer (see Known weaknesses). What stays open, and why, is in signoff/pending and in the run records. The figures below come from the runs named in the last column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
