@@ -413,3 +413,262 @@ proc ::spg_phase_clock_stage {} {
   }
   return $count
 }
+
+# Signal wires estimated as routing makes them (round 3 on)
+# The placement estimate of the platform's wire RC proved optimistic for the nets that the
+# ECO changes and that the next route then routes among the kept wires. On the final
+# database of run eco-10, against its extraction (flow/wire_ratio.tcl and
+# flow/wire_ratio.py), the median ratio of the routed wire capacitance to the estimate was
+# 1.20 to 1.69 by length and the 75th percentile 1.28 to 1.97; the routed resistance was
+# 0.86 to 1.84 times the estimate. The slew repair then plans its buffers and the setup
+# repair its threshold voltages on the scaled estimate, and the hold repair runs on the
+# platform's, which routing exceeds for most nets and which is therefore the safe side for
+# hold.
+# Reads the platform's signal wire RC from its setRC.tcl and sets it scaled, or as it was
+# with scales of 1. Returns {resistance capacitance} as set.
+proc ::spg_signal_wire_rc {r_scale c_scale} {
+  set f [open $::env(PLATFORM_DIR)/setRC.tcl r]
+  set text [read $f]
+  close $f
+  if {![regexp -line {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $text -> r c]} {
+    error "eco: no signal wire RC in the platform's setRC.tcl"
+  }
+  set r [expr {$r * $r_scale}]
+  set c [expr {$c * $c_scale}]
+  set_wire_rc -signal -resistance $r -capacitance $c
+  puts [format "eco: signal wire RC estimate %.5g kohm/um, %.5g fF/um (scales %.2f, %.2f)" $r $c $r_scale $c_scale]
+  return [list $r $c]
+}
+
+# Split the clock nets between tree levels whose loads see too slow a slew
+# The extraction of run eco-10 had three clock nets over the 250 ps limit of signal slew at
+# SS, worst clknet_2_3_0_axi_clock (a BUFx12 to 17 leaf buffers over 155 um, 418 ps at
+# their inputs), which also carries two leaf copies of the second round. A clock net with a
+# load over limit_ps at the slow corner, driven by a buffer and with no register among its
+# loads (leaves are split by ::spg_split_clock_leaves), has its loads clustered, at most
+# max_sinks to a cluster. Its driver keeps the nearest cluster; each other cluster gets a
+# copy of the driver at its centre, driven from the driver's own input net, so that every
+# load sees as many buffers as before. Returns the number of buffers added.
+proc ::spg_split_clock_trunks {limit_ps max_sinks prefix} {
+  set block [ord::get_db_block]
+  set slow [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [get_property [::spg_sta_pin $iterm] slew_max] > $limit_ps} {
+        dict set slow [$net getName] 1
+        break
+      }
+    }
+  }
+  set added 0
+  set split 0
+  foreach net_name [dict keys $slow] {
+    set net [$block findNet $net_name]
+    set driver [::spg_driver_iterm $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts "eco: clock net $net_name not split: no buffer drives it"
+      continue
+    }
+    set sinks {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        incr registers
+      }
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {$registers > 0 || [llength $sinks] < 2} {
+      puts "eco: clock net $net_name not split: $registers registers, [llength $sinks] loads"
+      continue
+    }
+    set trunk_buffer [$driver getInst]
+    set parent [[$trunk_buffer findITerm A] getNet]
+    lassign [lrange [$driver getAvgXY] 1 2] bx by
+    set clusters [::spg_cluster_sinks $sinks $max_sinks]
+    set nearest 0
+    set nearest_distance ""
+    for {set k 0} {$k < [llength $clusters]} {incr k} {
+      lassign [::spg_centre [lindex $clusters $k]] cx cy
+      set d [expr {abs($cx - $bx) + abs($cy - $by)}]
+      if {$nearest_distance eq "" || $d < $nearest_distance} {
+        set nearest $k
+        set nearest_distance $d
+      }
+    }
+    incr split
+    for {set k 0} {$k < [llength $clusters]} {incr k} {
+      if {$k == $nearest} {
+        continue
+      }
+      set cluster [lindex $clusters $k]
+      lassign [::spg_centre $cluster] cx cy
+      incr added
+      set name ${prefix}_$added
+      set inst [odb::dbInst_create $block [$trunk_buffer getMaster] $name]
+      if {$inst eq "NULL"} {
+        error "eco: could not make instance $name"
+      }
+      $inst setLocation $cx $cy
+      $inst setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block ${prefix}_net_$added]
+      $new_net setSigType CLOCK
+      [$inst findITerm A] connect $parent
+      [$inst findITerm Y] connect $new_net
+      foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+    }
+    puts [format "eco: clock net %s (%d loads) split into %d clusters" $net_name [llength $sinks] [llength $clusters]]
+  }
+  puts "eco: $split slow clock trunk nets split, $added trunk buffers added"
+  return $added
+}
+
+# Input pins of signal nets over a slew at the slow corner, as a dict net name -> pins
+proc ::spg_slow_signal_pins {limit_ps} {
+  set block [ord::get_db_block]
+  set slow [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [::spg_sta_pin $iterm]
+      if {[get_property $pin slew_max] > $limit_ps} {
+        dict lappend slow [$net getName] $pin
+      }
+    }
+  }
+  return $slow
+}
+
+# A buffer halfway along each signal net that the electrical repair left over a slew
+# The electrical repair plans its buffers on its own estimate of a net from the placement,
+# so that a routed net whose wire came out long keeps its slow slew: in run eco-10 it
+# buffered 8 of 204 such nets. Each net still over limit_ps at the slow corner gets a
+# buffer halfway from its driver to the centre of its loads, which drives all its loads.
+# Nets without a driving cell (ports) are left and reported, and so are the timer nets in
+# kept (::spg_critical_nets). Returns the number of buffers.
+proc ::spg_split_slow_wires {limit_ps buffer_cell prefix {kept {}}} {
+  set block [ord::get_db_block]
+  set slow [::spg_slow_signal_pins $limit_ps]
+  set skip [dict create]
+  foreach sta_net $kept {
+    dict set skip [::spg_plain_name [get_full_name $sta_net]] 1
+  }
+  set count 0
+  set left 0
+  dict for {net_name pins} $slow {
+    if {[dict exists $skip [::spg_plain_name $net_name]]} {
+      incr left
+      continue
+    }
+    set net [$block findNet $net_name]
+    set driver [::spg_driver_iterm $net]
+    if {$driver eq ""} {
+      puts "eco: net $net_name over $limit_ps ps left: no driving cell"
+      continue
+    }
+    set loads {}
+    set x 0.0
+    set y 0.0
+    set placed 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [::spg_sta_pin $iterm]
+        lassign [lrange [$iterm getAvgXY] 1 2] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+        incr placed
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend loads [get_ports [$bterm getName]]
+    }
+    if {$placed == 0} {
+      puts "eco: net $net_name over $limit_ps ps left: no cell among its loads"
+      continue
+    }
+    set x [expr {$x / $placed}]
+    set y [expr {$y / $placed}]
+    lassign [lrange [$driver getAvgXY] 1 2] dx dy
+    set mx [expr {($x + $dx) / 2000.0}]
+    set my [expr {($y + $dy) / 2000.0}]
+    incr count
+    insert_buffer -net [get_nets -of_objects [::spg_sta_pin $driver]] -load_pins $loads -buffer_cell $buffer_cell \
+      -location [list $mx $my] -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    puts [format "eco: net %s (%d loads, %d over %.0f ps) given a buffer at %.1f %.1f" $net_name [llength $loads] \
+      [llength $pins] $limit_ps $mx $my]
+  }
+  puts "eco: $count slow signal nets given a buffer halfway, $left critical ones left"
+  return $count
+}
+
+# Signal nets that a path of less setup slack than limit_ps passes through
+# Round 3 of run eco-11 repaired the critical paths of eco-10's route by upsizing and
+# buffering on them, and the route of the nets that it changed made them up to twice as
+# long as in the route before (the net after place14393 14.6 to 27.9 fF, after _083357_
+# 20.9 to 41.8 fF): setup went from -108 to -306 ps at sign-off. The nets returned here are
+# kept out of the slew repairs, so that their routed wires stay. Returns timer nets.
+proc ::spg_critical_nets {limit_ps} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [::spg_driver_iterm $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set pin [::spg_sta_pin $driver]
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $limit_ps} {
+      lappend nets [get_nets -of_objects $pin]
+    }
+  }
+  return $nets
+}
+
+# Undo the footprint changes of a setup repair, keeping its threshold-voltage swaps
+# A cell that the repair resized takes its old size again in the threshold voltage that
+# the repair gave it, so that it keeps its place and wires. Returns the number of cells.
+proc ::spg_keep_footprints {masters_before} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set count 0
+  dict for {name before} $masters_before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set now [[$inst getMaster] getName]
+    if {[::spg_footprint $now] eq [::spg_footprint $before]} {
+      continue
+    }
+    set master "NULL"
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $now -> vt]} {
+      set master [$db findMaster "[::spg_footprint $before]_ASAP7_75t_$vt"]
+    }
+    if {$master eq "NULL"} {
+      set master [$db findMaster $before]
+    }
+    $inst swapMaster $master
+    incr count
+  }
+  puts "eco: $count resized cells given their old size back, in the threshold voltage that the repair chose"
+  return $count
+}

@@ -26,3 +26,22 @@ export ECO_POST_SETUP_MARGIN = 15
 # leave unspent, since the nets it changes are timed on the placement estimate
 export ECO_SHIFT_HOLD_MARGIN = 10
 export ECO_SHIFT_SETUP_GUARD = 40
+
+# Round 3: the signal wire estimate of the slew and setup repairs, scaled to the routed
+# extraction of run eco-10 (flow/wire_ratio.tcl and flow/wire_ratio.py; the capacitance
+# near the 75th percentile of nets over 30 um, the resistance near the median of all)
+export ECO_WIRE_R_SCALE = 1.3
+export ECO_WIRE_C_SCALE = 1.7
+
+# Round 3: clock nets between tree levels with a load over this slew at SS, in ps, are
+# split into clusters of at most ECO_TRUNK_SINKS loads; signal nets that the electrical
+# repair leaves with a load over ECO_WIRE_SPLIT_SLEW get a buffer halfway. The sign-off
+# limit is 250 ps at every corner, and the nets changed here are routed afresh.
+export ECO_TRUNK_SLEW  = 200
+export ECO_TRUNK_SINKS = 8
+export ECO_WIRE_SPLIT_SLEW = 220
+
+# Round 3: nets on paths with less setup slack than this, in ps, on the routed extraction
+# keep their wires (run eco-11 rerouted them and lost 200 ps). The ECO's view read about
+# 45 ps below sign-off on eco-10 (-152.0 against -107.7 ps).
+export ECO_KEEP_SLACK = 80

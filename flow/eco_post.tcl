@@ -12,7 +12,13 @@
 # the shift mode's hold next, and flow/eco_route.tcl routes the changed nets.
 
 # Round 1 reads the first ECO route; round 2 (ECO_ROUND 2) reads the route after round 1,
-# whose file names carry the round's number.
+# round 3 the route after round 2, whose file names carry the round's number. Round 3 adds
+# three things that the routes of rounds 1 and 2 called for (run eco-10): the slew repair
+# times the changed nets on a signal wire estimate scaled to what routing made of such nets,
+# the clock nets between tree levels with slow loads are split, and signal nets that the
+# electrical repair leaves over a slew get a buffer halfway. It keeps the wires of the nets
+# on critical paths, whose reroute lost 200 ps of setup in run eco-11: the slew repairs
+# leave them and the setup repair only swaps threshold voltages.
 set round $::env(ECO_ROUND)
 set tag [expr {$round == 1 ? "" : $round}]
 set routed_spef $::env(RESULTS_DIR)/eco_routed$tag.spef
@@ -54,9 +60,15 @@ if {$round == 1} {
   ::spg_phase_clock_stage
 }
 ::spg_buffer_scan_outputs $::env(ECO_SCAN_OUTPUT_DISTANCE) BUFx4f_ASAP7_75t_R
+if {$round >= 3} {
+  ::spg_split_clock_trunks $::env(ECO_TRUNK_SLEW) $::env(ECO_TRUNK_SINKS) clock_trunk$round
+}
 ::spg_split_clock_leaves $::env(ECO_LEAF_SLEW) $::env(ECO_LEAF_SINKS) [expr {$round == 1 ? "clock_leaf" : "clock_leaf$round"}]
 
 # The changed nets on the placement estimate, every other net on its extraction
+if {$round >= 3} {
+  ::spg_signal_wire_rc $::env(ECO_WIRE_R_SCALE) $::env(ECO_WIRE_C_SCALE)
+}
 estimate_parasitics -placement
 set edited [::spg_changed_nets $block $pins_before $moved]
 set dropped [::spg_filter_spef $routed_spef $::env(RESULTS_DIR)/eco_post${tag}_edits.spef $edited]
@@ -70,10 +82,41 @@ foreach corner $::env(CORNERS) {
 # test_mode is left free for the electrical repair, so that the clock muxes' select net is
 # repaired too.
 unset_case_analysis [get_ports test_mode]
+# From round 3 on, the nets of the critical paths keep their wires: the slew repairs leave
+# them, and the setup repair only swaps threshold voltages (run eco-11).
+if {$round >= 3} {
+  set critical [::spg_critical_nets $::env(ECO_KEEP_SLACK)]
+  puts "eco: [llength $critical] nets on paths under $::env(ECO_KEEP_SLACK) ps of setup slack kept out of the slew repairs"
+  set_dont_touch $critical
+}
 repair_design
+if {$round >= 3} {
+  ::spg_split_slow_wires $::env(ECO_WIRE_SPLIT_SLEW) BUFx4f_ASAP7_75t_R slow_wire$round $critical
+  unset_dont_touch $critical
+}
 set_case_analysis 0 [get_ports test_mode]
 
-repair_timing -setup -setup_margin $::env(ECO_POST_SETUP_MARGIN) -skip_last_gasp
+if {$round >= 3} {
+  repair_timing -setup -setup_margin $::env(ECO_POST_SETUP_MARGIN) -skip_last_gasp -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_size_down
+  ::spg_keep_footprints $masters_before
+  ::spg_eco_report "after the threshold-voltage repair of round $round, on the scaled estimate"
+} else {
+  repair_timing -setup -setup_margin $::env(ECO_POST_SETUP_MARGIN) -skip_last_gasp
+}
+
+# From round 3 on, hold is repaired on the platform's estimate of the changed nets
+if {$round >= 3} {
+  ::spg_signal_wire_rc 1 1
+  estimate_parasitics -placement
+  set changed [::spg_changed_nets $block $pins_before $moved]
+  set dropped [::spg_filter_spef $routed_spef $::env(RESULTS_DIR)/eco_post${tag}_hold.spef $changed]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_post${tag}_hold.spef
+  }
+  puts "eco: hold repair with [dict size $changed] changed nets on the platform's estimate"
+  ::spg_eco_report "after the setup repair of round $round, on the platform's estimate"
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 ::spg_isolate_macro_hold_pins $::env(ECO_HOLD_MARGIN) macro_hold_post$tag
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -104,6 +147,9 @@ set changed [::spg_changed_nets $block $pins_before $moved]
 set dropped [::spg_filter_spef $routed_spef $::env(RESULTS_DIR)/eco_post${tag}_kept.spef $changed]
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [dict size $changed] nets changed, $dropped left out of eco_post${tag}_kept.spef"
 ::spg_eco_report "after the repair of round $round, on the extraction and the placement estimate"
+if {$round >= 3} {
+  puts "eco: [dict size [::spg_slow_signal_pins 250]] signal nets with a load over 250 ps at SS in this view"
+}
 
 # Setup slack of every register and macro input in the functional mode, for the shift step
 # (flow/eco_post_shift.tcl), which may delay an input by no more than its slack here allows

@@ -314,3 +314,25 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 90,656
      - 12,037 (cells after the ECO)
      - 2026-12-24-eco-rounds
+   * - eco-11
+     - first form of eco-12's commit (RTL aaadb48), not committed
+     - third repair round on eco-10's route, every net open to the slew and setup repairs, full sign-off
+     - -306.2 (sign-off)
+     - -22,800
+     - -61.3 (sign-off, FF)
+     - 45 gcells (changed nets only)
+     - 0 (router, routing check and the deck's sample)
+     - 91,717
+     - 12,175 (cells after the ECO)
+     - 2026-12-24-round3
+   * - eco-12
+     - the commit that adds 2026-12-24-round3 (RTL aaadb48)
+     - third repair round on eco-10's route, nets of critical paths keep their wires, full sign-off
+     - -98.5 (sign-off)
+     - -1,056
+     - -57.4 (sign-off, FF)
+     - 28 gcells (changed nets only)
+     - 0 (router, routing check and the deck's sample)
+     - 91,568
+     - 12,149 (cells after the ECO)
+     - 2026-12-24-round3
