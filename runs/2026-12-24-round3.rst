@@ -98,4 +98,6 @@ Full sign-off (``--record --out build/signoff/full-9``, 10 jobs, 37 minutes): SI
 
 The other checks passed, among them routing, DRC on the command's sample, LVS, equivalence, gate-level simulation, crossings, constraints and clocks. The project's checks on the final database: SLVT 18.5%, utilization 55.9%, chains and floorplan pass, the clock trees miss as listed; the scan shift simulation passes on all 32 chains and the OCC pulse simulation on the final netlist passes. eco-12 is the design's current state.
 
-The hold miss at FF is new with the third round, on a path that eco-10 met, and eco-11 shows the same path; the repair's view read +5.2 ps of hold. Its cause was not looked into in this session: the three clock nets that the round split, whose new nets the repair timed on the estimate, are one candidate that was not checked. Where the 143 open slew pins lie (the 69 critical nets that the round left, or nets that its buffers' routes made long again) was not read.
+The hold miss at FF is new with the third round, on a path that eco-10 met with +23.6 ps, and eco-11 shows the same path. Read after the sign-off at FF on the ECO's own extraction (the ECO's settings, eco-10's and eco-12's final databases), the cause is the trunk split: the capture register's leaf, ``clkbuf_leaf_189_core_clock_regs``, now hangs on ``clock_trunk3_3``, the copy of ``clkbuf_4_8_0_core_clock_regs`` placed at its cluster's centre, whose input wire from ``clknet_3_4_0_core_clock_regs`` brings the copy's delay to 85.9 ps against the 24.5 ps of the buffer that it copies. The leaf's registers are clocked 92 ps later (451.3 against 359.0 ps), and the launch from the neighbouring leaf still arrives at 370.7 ps. The hold repair saw +5.2 ps because it timed the new clock nets on the estimate. A copy placed beside the buffer that it copies, rather than at the centre of its loads, would keep the level's delay; that was not run.
+
+Where the 143 open slew pins lie (the 69 critical nets that the round left, or nets that its buffers' routes made long again) was not read.

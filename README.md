@@ -44,7 +44,7 @@ Run names refer to the records in runs/. What is open, and why, is listed in sig
 - The clock insertion and skew targets are missed at SS (see the table). The core tree is about 570 ps deep on average, and the ECO balances the AXI tree and each domain's `scan_clk` branch against it rather than shortening it.
 - The nets that the ECO's rounds route again among the kept wires come out longer than the placement estimate, and than the same connections did in the route before: in eco-11, up to twice as long (14.6 to 27.9 fF, 20.9 to 41.8 fF), more than the third round's scaled estimate (1.7 times the platform's capacitance) allows. The third round therefore leaves the wires of paths under 80 ps of setup slack alone and only swaps threshold voltages on them, so that the remaining setup misses, and the 69 slow nets on those paths, are left to a later round. A timing-driven route of the changed nets has not been tried.
 - The third round's view on the scaled estimate read -57.3 ps after its setup repair and -97.5 ps on the unscaled estimate; the difference was not explained.
-- Hold at FF misses by 57 ps at 17 endpoints (26 in shift) since the third round, on a scan input (`u_flit_encoder.stage1_data[165]` into lane 3's scrambler `state[6]`) that eco-10 met; the repair's view read +5.2 ps, and the cause has not been found.
+- Hold at FF misses by 57 ps at 17 endpoints (26 in shift) since the third round, on a scan input (`u_flit_encoder.stage1_data[165]` into lane 3's scrambler `state[6]`) that eco-10 met: the round's trunk split put a copy of a clock buffer at the centre of its loads, whose long input wire makes it 86 ps slow against 25 ps for the buffer copied, so that its registers are clocked 92 ps late. The repair timed the new clock net on the estimate and saw +5.2 ps. A copy beside the buffer copied has not been run.
 - The first ECO route routes the whole design again (48 minutes of detailed routing), because a detailed route of the changed nets among the kept wires of the flow's route did not converge (run eco-1). The three later routes keep every wire that their steps leave.
 - The shift step mends hold only within each endpoint's functional setup slack less 40 ps. Crossings and other paths that the functional mode bounds rather than times still miss hold in shift at the TS link's output data registers and the lane FIFO's read-pointer synchronizers, with every domain on `scan_clk` through trees balanced on their mean arrival only.
 - In shift, the AXI clock gate's enable from `core_clk` is bounded by the core period rather than timed, because the gate's only load is the clock mux input that the mode disables.
