@@ -51,7 +51,7 @@ Run names refer to the records in runs/. What is open, and why, is listed in sig
 - Synthesis merged the eight lanes' equal `phy_tx_phase` registers into lane 3's, so each of six registers drives eight ports along the south edge. The ECO gives them the kit's strongest scan flop and a clock buffer of their own one stage below the level above their old leaf, which trades their output slack against the port registers' skew; cloning them per lane has not been tried.
 - The divider register, moved onto the core root net, launches into its scan-chain neighbour about 300 ps before that register's clock, which takes a chain of hold buffers; in eco-8, 17 of them lay on the part of the net that also reaches the AXI gate's enable.
 - The delay chains of the ECO are sized at 24.5 ps a stage at SS, from the tree builder's own chain in route-7, and their effect at FF follows from the cells alone.
-- The ECO's build stamps for the steps that eco-8 to eco-12 took from eco-7, eco-9 and eco-10 were written by hand, after changes that leave those steps' products unchanged: for the shift step, whose constraints changed, its database was shown byte for byte equal; for the others the changes are file names, messages and code that their round does not run. The third round's start (`eco_route3`) is eco-10's last route, copied under the new step's names: the step runs the same script on the same input, but that a new run repeats it byte for byte was not checked. A build from an empty folder runs every step.
+- The ECO's build stamps for the steps that eco-8 to eco-12 took from eco-7, eco-9 and eco-10 were written by hand, after changes that leave those steps' products unchanged: for the shift step, whose constraints changed, its database was shown byte for byte equal; for the others the changes are file names, messages, comments and code that their round does not run (the stamps of all three rounds were written again after a comment in flow/eco_edits.tcl changed once eco-12 had run). The third round's start (`eco_route3`) is eco-10's last route, copied under the new step's names: the step runs the same script on the same input, but that a new run repeats it byte for byte was not checked. A build from an empty folder runs every step.
 - While both resets are asserted, `axi_clk` runs at the core rate. Paths between AXI registers are not timed at that rate, and every AXI register then loads its reset value whatever they carry.
 - The OCC pulse simulation has no delays, so a runt from unequal path delays through a clock mux would not show. It loads the chains in full before it leaves test mode, as a tester would; a run that leaves unread registers unknown in the reset synchronizers' scan path shows an unknown AXI clock for two cycles (see tests/occ/README.rst).
 - The sign-off DRC ran the kit's deck on the command's sample of the die's windows, not on the whole die.
