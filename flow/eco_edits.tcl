@@ -448,8 +448,12 @@ proc ::spg_signal_wire_rc {r_scale c_scale} {
 # loads (leaves are split by ::spg_split_clock_leaves), has its loads clustered, at most
 # max_sinks to a cluster. Its driver keeps the nearest cluster; each other cluster gets a
 # copy of the driver at its centre, driven from the driver's own input net, so that every
-# load sees as many buffers as before. Returns the number of buffers added.
-proc ::spg_split_clock_trunks {limit_ps max_sinks prefix} {
+# load sees as many buffers as before. With place "driver" (round 4 on) each copy starts
+# beside the driver instead: in run eco-12 the copy clock_trunk3_3, at its cluster's
+# centre, took a long input wire from the net above and was 85.9 ps slow against 24.5 ps
+# for the driver, which clocked its cluster's registers 92 ps late and gave the functional
+# mode's worst hold misses. Returns the number of buffers added.
+proc ::spg_split_clock_trunks {limit_ps max_sinks prefix {place centre}} {
   set block [ord::get_db_block]
   set slow [dict create]
   foreach net [$block getNets] {
@@ -510,6 +514,9 @@ proc ::spg_split_clock_trunks {limit_ps max_sinks prefix} {
       }
       set cluster [lindex $clusters $k]
       lassign [::spg_centre $cluster] cx cy
+      if {$place eq "driver"} {
+        lassign [$trunk_buffer getLocation] cx cy
+      }
       incr added
       set name ${prefix}_$added
       set inst [odb::dbInst_create $block [$trunk_buffer getMaster] $name]
@@ -671,4 +678,220 @@ proc ::spg_keep_footprints {masters_before} {
   }
   puts "eco: $count resized cells given their old size back, in the threshold voltage that the repair chose"
   return $count
+}
+
+# Shift-mode hold slack per pin, in ps, as flow/eco_hold_budget.tcl wrote it
+proc ::spg_read_budget {path} {
+  set budget [dict create]
+  set f [open $path r]
+  while {[gets $f line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[catch {llength $line} n] || $n != 2 || ![string is double -strict [lindex $line 1]]} {
+      close $f
+      error "eco: unparsed line in $path: $line"
+    }
+    dict set budget [lindex $line 0] [lindex $line 1]
+  }
+  close $f
+  if {[dict size $budget] == 0} {
+    error "eco: no slack in $path"
+  }
+  return $budget
+}
+
+# A pin's instance name and port, from the timer's full name; a top-level port has no
+# instance ("")
+proc ::spg_pin_parts {pin} {
+  set name [get_full_name $pin]
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst port]} {
+    return [list "" $name]
+  }
+  return [list $inst $port]
+}
+
+# The delay of a buffer, in ps, on the latest (max) or earliest (min) arrivals at its pins:
+# the larger of the rise and fall delays for min, the smaller for max, so that what a
+# change costs hold or gains setup is not overstated. "" if the timer has no arrival.
+proc ::spg_buffer_delay {inst_name min_max} {
+  set a [sta::find_pin $inst_name/A]
+  set y [sta::find_pin $inst_name/Y]
+  set delays {}
+  foreach edge {rise fall} {
+    set at_a [get_property $a arrival_${min_max}_$edge]
+    set at_y [get_property $y arrival_${min_max}_$edge]
+    if {[string is double -strict $at_a] && [string is double -strict $at_y] && abs($at_a) < 1e6 && abs($at_y) < 1e6} {
+      lappend delays [expr {$at_y - $at_a}]
+    }
+  }
+  if {[llength $delays] == 0} {
+    return ""
+  }
+  set delays [lsort -real $delays]
+  return [expr {$min_max eq "min" ? [lindex $delays end] : [lindex $delays 0]}]
+}
+
+# The hold slack of a pin, in ps, in the functional mode (the timer) and the shift mode
+# (budget), less what earlier changes took from it (consumed, a dict). A pin of the shift
+# budget that is missing fails: every pin asked for here is one that the budget step wrote.
+proc ::spg_hold_room {pin budget consumed} {
+  set name [get_full_name $pin]
+  if {![dict exists $budget $name]} {
+    error "eco: $name is not in the shift-mode hold budget"
+  }
+  set func [get_property $pin slack_min]
+  if {![string is double -strict $func] || $func > 1e6} {
+    set func 1e6
+  }
+  set room [expr {min($func, [dict get $budget $name])}]
+  if {[dict exists $consumed $name]} {
+    set room [expr {$room - [dict get $consumed $name]}]
+  }
+  return $room
+}
+
+# Hold buffers off the failing setup paths, where the hold slack of both modes can spare them
+# On the route of run eco-12 the worst setup paths carried hold buffers of earlier rounds
+# that the hold slack no longer needed: the read-pointer synchronizers' first stages of
+# the lane FIFO (-98.5 ps at SS) passed two buffers with 108 ps of functional and 130 ps of
+# shift hold slack, and the 110 ps delay cell of the shift round 2 after the gate that joins
+# the lane FIFO's reset (the setup path) to the read pointer (the shift mode's hold path,
+# 7.2 ps of slack). For each failing setup path of the functional mode, worst first, this
+#   - takes out hold buffers (cells named hold* and shift_hold*) while the hold slack of both
+#     modes at them, less their delay at the fast corner, stays at least margin_ps;
+#   - moves a hold buffer that must stay, and whose input is driven by a gate of several
+#     inputs, onto the gate's other inputs, if the setup path's input keeps margin_ps of hold
+#     without it and the other inputs have its delay in setup slack to spare;
+# until the delay taken off the path covers its negative slack and setup_margin_ps. What is
+# taken off one path's hold buffers is charged to the hold room of the path's other hold
+# buffers. The shift-mode slack comes from budget (::spg_read_budget), the functional from
+# the timer before any change. Returns the number of buffers taken out and moved.
+proc ::spg_trim_hold_buffers {budget margin_ps setup_margin_ps prefix} {
+  set block [ord::get_db_block]
+  # The paths' pins are read before any other timing query, which can free the path objects
+  set paths {}
+  foreach pe [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    lappend paths [list [get_full_name [$pe pin]] [expr {[$pe slack] * 1e12}] [lreverse [[$pe path] pins]]]
+  }
+  # Every decision is made on the timing before the first change
+  set plans {}
+  foreach path $paths {
+    lassign $path endpoint slack pins
+    set hold_buffers {}
+    for {set k 0} {$k < [llength $pins]} {incr k} {
+      lassign [::spg_pin_parts [lindex $pins $k]] inst port
+      if {$port ne "Y" || ![regexp {^(shift_)?hold} $inst]} {
+        continue
+      }
+      set db_inst [$block findInst $inst]
+      if {$db_inst eq "NULL" || ![regexp {^(BUF|HB)} [[$db_inst getMaster] getName]]} {
+        continue
+      }
+      set d_min [::spg_buffer_delay $inst min]
+      set d_max [::spg_buffer_delay $inst max]
+      if {$d_min eq "" || $d_max eq ""} {
+        continue
+      }
+      # The gate before the buffer and its input on this path
+      set gate_input ""
+      if {$k >= 3} {
+        set gate [lindex [::spg_pin_parts [lindex $pins [expr {$k - 2}]]] 0]
+        set db_gate [$block findInst $gate]
+        if {$db_gate ne "NULL" && ![[$db_gate getMaster] isSequential] && ![[$db_gate getMaster] isBlock] && \
+            [lindex [::spg_pin_parts [lindex $pins [expr {$k - 3}]]] 0] eq $gate} {
+          set gate_input [lindex $pins [expr {$k - 3}]]
+        }
+      }
+      lappend hold_buffers [list $inst $d_min $d_max [lindex $pins $k] $gate_input]
+    }
+    if {[llength $hold_buffers] > 0} {
+      lappend plans [list $endpoint $slack $hold_buffers]
+    }
+  }
+  set consumed [dict create]
+  set remove [dict create]
+  set moves [dict create]
+  foreach plan $plans {
+    lassign $plan endpoint slack hold_buffers
+    set need [expr {-$slack + $setup_margin_ps}]
+    set gained 0.0
+    set done {}
+    foreach hb $hold_buffers {
+      lassign $hb inst d_min d_max y
+      if {[dict exists $remove $inst] || [dict exists $moves $inst]} {
+        set gained [expr {$gained + $d_max}]
+      }
+    }
+    # Largest setup delay first
+    foreach hb [lsort -real -decreasing -index 2 $hold_buffers] {
+      if {$gained >= $need} {
+        break
+      }
+      lassign $hb inst d_min d_max y gate_input
+      if {[dict exists $remove $inst] || [dict exists $moves $inst]} {
+        continue
+      }
+      set room [::spg_hold_room $y $budget $consumed]
+      if {$room - $d_min >= $margin_ps} {
+        dict set remove $inst 1
+      } elseif {$gate_input ne "" && [::spg_hold_room $gate_input $budget $consumed] - $d_min >= $margin_ps} {
+        # The other inputs of the gate take the delay, if their setup slack spares it
+        lassign [::spg_pin_parts $gate_input] gate gate_port
+        set others {}
+        set fits 1
+        foreach iterm [[$block findInst $gate] getITerms] {
+          if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq $gate_port} {
+            continue
+          }
+          set pin [::spg_sta_pin $iterm]
+          set setup [get_property $pin slack_max]
+          if {[string is double -strict $setup] && $setup < 1e6 && $setup - $d_max < $setup_margin_ps} {
+            set fits 0
+          }
+          lappend others $pin
+        }
+        set net [[[$block findInst $inst] findITerm A] getNet]
+        if {!$fits || [llength $others] == 0 || [llength [$net getITerms]] != 2} {
+          continue
+        }
+        dict set moves $inst $others
+      } else {
+        continue
+      }
+      set gained [expr {$gained + $d_max}]
+      foreach other $hold_buffers {
+        set name [get_full_name [lindex $other 3]]
+        set before [expr {[dict exists $consumed $name] ? [dict get $consumed $name] : 0.0}]
+        dict set consumed $name [expr {$before + $d_min}]
+      }
+    }
+    puts [format "eco: setup path to %s (%.1f ps): %.1f ps of hold buffers off it" $endpoint $slack $gained]
+  }
+  # The changes
+  set count 0
+  dict for {inst others} $moves {
+    set master [[[$block findInst $inst] getMaster] getName]
+    foreach pin $others {
+      incr count
+      lassign [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] px py
+      insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell $master \
+        -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]] \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    }
+    puts "eco: hold buffer $inst moved onto [llength $others] other inputs of the gate that drives it"
+    dict set remove $inst 1
+  }
+  # remove_buffers with no instance takes out every buffer of the design, so the count is
+  # checked
+  if {[dict size $remove] > 0} {
+    set before [llength [$block getInsts]]
+    remove_buffers {*}[dict keys $remove]
+    set taken [expr {$before - [llength [$block getInsts]]}]
+    if {$taken != [dict size $remove]} {
+      error "eco: $taken buffers taken out, [dict size $remove] meant"
+    }
+  }
+  puts "eco: [expr {[dict size $remove] - [dict size $moves]}] hold buffers taken off failing setup paths, [dict size $moves] moved onto other inputs ($count buffers)"
+  return [dict size $remove]
 }

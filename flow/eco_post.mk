@@ -45,3 +45,10 @@ export ECO_WIRE_SPLIT_SLEW = 220
 # keep their wires (run eco-11 rerouted them and lost 200 ps). The ECO's view read about
 # 45 ps below sign-off on eco-10 (-152.0 against -107.7 ps).
 export ECO_KEEP_SLACK = 80
+
+# Round 4: hold buffers come off the failing setup paths while the hold slack of both modes,
+# less their delay at the fast corner, stays at least ECO_TRIM_HOLD_MARGIN, in ps, until the
+# delay taken off a path covers its negative slack and ECO_TRIM_SETUP_MARGIN (the nets that
+# the change merges are routed afresh)
+export ECO_TRIM_HOLD_MARGIN  = 10
+export ECO_TRIM_SETUP_MARGIN = 20

@@ -18,7 +18,13 @@
 # the clock nets between tree levels with slow loads are split, and signal nets that the
 # electrical repair leaves over a slew get a buffer halfway. It keeps the wires of the nets
 # on critical paths, whose reroute lost 200 ps of setup in run eco-11: the slew repairs
-# leave them and the setup repair only swaps threshold voltages.
+# leave them and the setup repair only swaps threshold voltages. Round 4 reads the route of
+# round 3 (run eco-12), whose failing setup paths carried hold buffers that the hold slack
+# of both modes could spare, whose worst hold misses came from a clock trunk copy placed at
+# its cluster's centre, and whose slew misses were mostly on critical nets that round 3
+# kept: it takes such hold buffers off the failing setup paths first (with the shift mode's
+# hold slack from flow/eco_hold_budget.tcl), starts new trunk copies beside their driver,
+# and lets the slew repair split critical nets that are over the sign-off limit of slew.
 set round $::env(ECO_ROUND)
 set tag [expr {$round == 1 ? "" : $round}]
 set routed_spef $::env(RESULTS_DIR)/eco_routed$tag.spef
@@ -51,6 +57,11 @@ foreach inst [$block getInsts] {
 set pins_before [::spg_net_pins $block]
 
 # Edits
+# From round 4 on, hold buffers come off the failing setup paths first, on the routed timing
+if {$round >= 4} {
+  set budget [::spg_read_budget $::env(RESULTS_DIR)/eco_budget$tag.txt]
+  ::spg_trim_hold_buffers $budget $::env(ECO_TRIM_HOLD_MARGIN) $::env(ECO_TRIM_SETUP_MARGIN) hold_branch$round
+}
 # Round 1 moves the phase registers; round 2 gives them a clock buffer of their own. The
 # scan outputs that round 1 buffered are skipped, and slow leaves are split in each round.
 if {$round == 1} {
@@ -61,7 +72,8 @@ if {$round == 1} {
 }
 ::spg_buffer_scan_outputs $::env(ECO_SCAN_OUTPUT_DISTANCE) BUFx4f_ASAP7_75t_R
 if {$round >= 3} {
-  ::spg_split_clock_trunks $::env(ECO_TRUNK_SLEW) $::env(ECO_TRUNK_SINKS) clock_trunk$round
+  ::spg_split_clock_trunks $::env(ECO_TRUNK_SLEW) $::env(ECO_TRUNK_SINKS) clock_trunk$round \
+    [expr {$round >= 4 ? "driver" : "centre"}]
 }
 ::spg_split_clock_leaves $::env(ECO_LEAF_SLEW) $::env(ECO_LEAF_SINKS) [expr {$round == 1 ? "clock_leaf" : "clock_leaf$round"}]
 
@@ -91,8 +103,23 @@ if {$round >= 3} {
 }
 repair_design
 if {$round >= 3} {
-  ::spg_split_slow_wires $::env(ECO_WIRE_SPLIT_SLEW) BUFx4f_ASAP7_75t_R slow_wire$round $critical
   unset_dont_touch $critical
+  # From round 4 on, a critical net over the sign-off limit of slew is split too
+  set kept $critical
+  if {$round >= 4} {
+    set over [dict create]
+    foreach name [dict keys [::spg_slow_signal_pins 250]] {
+      dict set over [::spg_plain_name $name] 1
+    }
+    set kept {}
+    foreach net $critical {
+      if {![dict exists $over [::spg_plain_name [get_full_name $net]]]} {
+        lappend kept $net
+      }
+    }
+    puts "eco: [expr {[llength $critical] - [llength $kept]}] critical nets over 250 ps open to the split"
+  }
+  ::spg_split_slow_wires $::env(ECO_WIRE_SPLIT_SLEW) BUFx4f_ASAP7_75t_R slow_wire$round $kept
 }
 set_case_analysis 0 [get_ports test_mode]
 

@@ -1,0 +1,70 @@
+# ECO on the routed database, from round 4 on: the shift mode's hold slack at the hold buffers
+#
+# Reads the last route of the round before (6_0_eco_routed<round>.odb) with its extraction
+# and the shift mode's constraints as flow/eco_shift.tcl wrote them (6_0_eco_shift.sdc),
+# and writes eco_budget<round>.txt: the hold slack, in ps, of every pin of each hold buffer
+# that the repairs inserted (cells named hold* and shift_hold*) and of every input pin of
+# the cell that drives one. flow/eco_post.tcl reads the file, since it times the functional
+# mode alone, and takes a hold buffer off a failing setup path only where the hold slack of
+# both modes can spare its delay (::spg_trim_hold_buffers in flow/eco_edits.tcl).
+# A pin that the timer gives no hold slack (no hold check behind it in this mode) is written
+# as a large slack, 1e6 ps, and counted in the log.
+
+set round $::env(ECO_ROUND)
+set tag [expr {$round == 1 ? "" : $round}]
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_routed$tag.odb 6_0_eco_shift.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+source [file join [file dirname [file normalize [info script]]] eco_clock.tcl]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed$tag.spef
+}
+puts "eco: shift mode, routed, before the repair of round $round"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set pins [dict create]
+set buffers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(shift_)?hold} $name] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr buffers
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set pin [::spg_sta_pin $iterm]
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  set net [[$inst findITerm A] getNet]
+  set driver [::spg_driver_iterm $net]
+  if {$driver eq ""} {
+    continue
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [::spg_sta_pin $iterm]
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+}
+
+set path $::env(RESULTS_DIR)/eco_budget$tag.txt
+set f [open $path w]
+puts $f "# Written by flow/eco_hold_budget.tcl: shift-mode hold slack (ps) of the hold buffers' pins, round $round"
+set untimed 0
+foreach pin_name [lsort [dict keys $pins]] {
+  set slack [get_property [dict get $pins $pin_name] slack_min]
+  if {![string is double -strict $slack] || $slack > 1e6} {
+    set slack 1e6
+    incr untimed
+  }
+  puts $f [list $pin_name $slack]
+}
+close $f
+puts "eco: $buffers hold buffers, [dict size $pins] pins written to [file tail $path], $untimed of them with no hold check"
