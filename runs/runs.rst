@@ -336,3 +336,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 91,568
      - 12,149 (cells after the ECO)
      - 2026-12-24-round3
+   * - eco-13
+     - 2e00f70 (RTL aaadb48)
+     - fourth repair round on eco-12's route, spare hold buffers off failing setup paths, full sign-off
+     - -89.2 (sign-off)
+     - -606
+     - +2.2 (sign-off, FF; +0.1 in shift)
+     - 18 gcells (changed nets only)
+     - 0 (router, routing check and the deck's sample)
+     - 91,877
+     - 12,183 (cells after the ECO)
+     - 2026-12-24-round4

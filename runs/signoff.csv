@@ -1,15 +1,15 @@
 name,figure,value
 tamarillo_spg,bench_tx_rate_pct,100
-tamarillo_spg,cell_area_um2,12149.2
+tamarillo_spg,cell_area_um2,12182.6
 tamarillo_spg,core_area_um2,52488
 tamarillo_spg,die_area_um2,53542.4
 tamarillo_spg,excepted_endpoints,1314
 tamarillo_spg,exceptions,40
-tamarillo_spg,hold_slack_ns,-0.057396
+tamarillo_spg,hold_slack_ns,9.5e-05
 tamarillo_spg,max_delays_ns,12.8232
 tamarillo_spg,period_ns,0.941176
-tamarillo_spg,power_mw,159.013
-tamarillo_spg,setup_slack_ns,-0.098471
+tamarillo_spg,power_mw,159.054
+tamarillo_spg,setup_slack_ns,-0.089185
 tamarillo_spg,synth_cells,70464
 tamarillo_spg,timed_endpoints,74829
-tamarillo_spg,wire_length_um,947498
+tamarillo_spg,wire_length_um,949250

@@ -2,56 +2,56 @@
 
 tamarillo-spg is the x8 PCIe stressed-pattern generator of a protocol-aware BERT ASIC. It streams 256-byte flits from a flit buffer, or ordered sets from a script table, adds CRC and interleaved FEC, stripes the bytes over eight lanes, scrambles each lane and frames it in 128b/130b blocks below 64 GT/s. A two-clock FIFO carries the lanes into the PHY clock, where a slip unit delays each lane by whole UI along a jitter profile and hands the sub-UI rest to the PHY interpolator. A training sequencer plays link partner over a TS link, walking the device under test through equalization presets into loopback. Control is AXI4-Lite. It is one flat ASAP7 block at 1.0625 GHz with 20 SRAM macros, closed in three modes (func, shift, capture).
 
-![Routed layout of run eco-12](runs/final.png)
+![Routed layout of run eco-13](runs/final.png)
 
-The picture shows the routed database of run eco-12 (standard cells in blue, macros in green): the flit buffer's four mirrored macro pairs along the north edge, the two script-table macros stacked against the upper east edge with their pins facing west, the lane FIFO macros in PHY lane order along the south edge, with the jitter profile macro between lanes 3 and 4, and the preset macro in the west strip. The picture after the clock tree of run clock-tree-3 is runs/clock-tree.png.
+The picture shows the routed database of run eco-13 (standard cells in blue, macros in green): the flit buffer's four mirrored macro pairs along the north edge, the two script-table macros stacked against the upper east edge with their pins facing west, the lane FIFO macros in PHY lane order along the south edge, with the jitter profile macro between lanes 3 and 4, and the preset macro in the west strip. The picture after the clock tree of run clock-tree-3 is runs/clock-tree.png.
 
 ## Status
 
-The design is **not signed off**. The ECO stage reworks the clock network of the routed database (run route-8, which rebuilt route-7 exactly from the committed files), repairs it on extracted parasitics, mends hold from the scan inputs in the shift mode and routes it again (run eco-7); then three rounds repair the routed design on its own extraction, mend hold in the shift mode within each endpoint's functional setup slack, and route only the nets that they changed, keeping every other wire (runs eco-8 to eco-12, RTL aaadb48). The third round (run eco-12) times the nets that its slew repair changes on a wire estimate scaled to what routing made of such nets (`make wire-ratio`), splits slow clock nets between tree levels, buffers long slow nets halfway, and leaves the wires of paths under 80 ps of setup slack alone, since a first form of it that reworked them (eco-11) lost 200 ps when they were routed again. The full sign-off run of eco-12 gave **SIGNOFF OPEN** (26 passed; open: slack, electrical), every failure on the pending list. Against eco-10, setup at SS went from -108 ps (84 endpoints, 1.9 ns in all) to -98 ps (64 endpoints, 1.1 ns), the PHY outputs now meet, signal slew is over its limit at 143 pins at SS instead of 454, and hold at FF went from -23 to -57 ps on a scan input that the third round made miss (17 endpoints; in shift 26 endpoints instead of 48, at the same -57 ps). What stays open, and why, is in signoff/pending and in the run records. The figures below come from the runs named in the last column.
+The design is **not signed off**. The ECO stage reworks the clock network of the routed database (run route-8, which rebuilt route-7 exactly from the committed files), repairs it on extracted parasitics, mends hold from the scan inputs in the shift mode and routes it again (run eco-7); then four rounds repair the routed design on its own extraction, mend hold in the shift mode within each endpoint's functional setup slack, and route only the nets that they changed, keeping every other wire (runs eco-8 to eco-13, RTL aaadb48). The third round (run eco-12) times the nets that its slew repair changes on a wire estimate scaled to what routing made of such nets (`make wire-ratio`), splits slow clock nets between tree levels, buffers long slow nets halfway, and leaves the wires of paths under 80 ps of setup slack alone, since a first form of it that reworked them (eco-11) lost 200 ps when they were routed again. The fourth round (run eco-13) first reads the shift mode's hold slack at every hold buffer and takes hold buffers that both modes can spare off the failing setup paths, or moves them onto the gate input that needs them. The full sign-off run of eco-13 gave **SIGNOFF OPEN** (26 passed; open: slack, electrical), every failure on the pending list. Against eco-12, hold is now met in every mode and corner (it missed by 57 ps at 17 endpoints, 26 in shift), setup at SS went from -98 ps (64 endpoints, 1.1 ns in all) to -89 ps (21 endpoints, 0.6 ns) and is met at TT and FF, and signal slew is over its limit at 55 pins at SS instead of 143. Two of the round's changes made new misses, the worst path among them (see Known weaknesses). What stays open, and why, is in signoff/pending and in the run records. The figures below come from the runs named in the last column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 50,000 (ceiling 100,000) | 70,464 synthesized, 91,568 after the ECO | eco-12, scripts/check_physical |
+| Cells | about 50,000 (ceiling 100,000) | 70,464 synthesized, 91,877 after the ECO | eco-13, scripts/check_physical |
 | SLIP_WINDOW | 64 to 256 UI, nearest 50,000 cells | 64 UI | first-synthesis |
 | Throughput | tx_rate_pct 100 | 100.00 | bench run workload |
 | Bench | every run passes | 12 of 12 (signoff bench: 18 of 18 items) | bench |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 | eco-12 sign-off, and in CI |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 | eco-12 sign-off (eco-13: passes, the same two survivors), and in CI |
 | Coverage | 90% of lines and branches | 99.8% and 99.8% | signoff coverage, in CI |
-| Gate-level simulation | every run, from random starts | passes on the synthesized and final netlists | route-7, eco-5, eco-7, eco-10 and eco-12, signoff gatesim |
+| Gate-level simulation | every run, from random starts | passes on the synthesized and final netlists | route-7, eco-5, eco-7, eco-10, eco-12 and eco-13, signoff gatesim |
 | Four-state: control outputs known after reset | all | 12 of 12 outputs | tests/xprop/run.sh |
-| OCC pulses, no runt | exact pulse counts | 922 of 922 on the RTL, the synthesized netlist and the final netlists of route-7, eco-5, eco-7, eco-10 and eco-12 | scripts/occ_pulse_sim |
+| OCC pulses, no runt | exact pulse counts | 922 of 922 on the RTL, the synthesized netlist and the final netlists of route-7, eco-5, eco-7, eco-10, eco-12 and eco-13 | scripts/occ_pulse_sim |
 | Setup / hold after the clock tree, SS and FF | no violation | +0.8 ps / +15.0 ps (the repair margin) | clock-tree-5 |
-| Setup after routing, SS (func, capture, shift) | no violation | -98, -98 ps (64 endpoints, 1.1 ns in all), shift met; output setup met; eco-10: -108, -108, met and -11; eco-7: -131, -131, -137 and -64; route-7 before the ECO: -287, -287, -344 | eco-12, signoff slack |
-| Hold after routing, FF (func, capture, shift) | no violation | -57, -57, -57 ps (17, 17 and 26 endpoints); eco-10: -23, -23, -57 (18, 18 and 48); eco-7: -41, -41, -116; route-7: -117, -117, -396 at SS in shift | eco-12, signoff slack |
-| Clock slew at TT; signal slew | 60 ps; 250 ps | met at every clock pin; 143 pins over at SS (worst 437 ps), 85 at TT (eco-10: 454 and 229) | eco-12, signoff clocks and electrical |
-| Clock insertion at SS (core, axi, tx, rx) | 350 ps (420 ps axi_clk) | 672, 563, 477, 212 ps | eco-12, scripts/check_physical |
-| Clock skew at SS (core, axi, tx, rx) | 80 ps | 529 (the divider register on the root net), 132, 130, 7.4 ps | eco-12, scripts/check_physical |
-| scan_clk in shift at SS | 350 ps / 80 ps | 795 ps / 529 ps | eco-12, scripts/check_physical |
-| SLVT share | at most 25% of cells | 18.5% | eco-12, scripts/check_physical |
-| Utilization | 54%, 2:1 rectangle | 55.9%, core 324.0 x 162.0 um | eco-12, scripts/check_physical |
-| Scan chains | at most 600 flops, one domain each | 32 chains, longest 355, all 32 shift in simulation on the final netlist | eco-12, scripts/scan_shift_sim |
-| Global route overflow | none | 28 gcells in the third round's route of the changed nets (eco-11: 45), none in the first two rounds'; 193 gcells in eco-8's route of the whole design and 142 in eco-7's (route-7 and route-8: 72), left to the detailed router | eco-7 to eco-12 |
-| Detailed routing and DRC | no violation | 0 router violations and none in the command's routing check; the kit's deck finds nothing in the rules that it judges on the command's sample of the die's windows | eco-12, signoff routing and drc |
-| LVS, equivalence, gate-level simulation | pass | pass (LVS traces the GDS's metal to the pins: the kit has no LVS deck) | eco-12, signoff lvs, equiv, gatesim |
-| Power on the bench workload | | 159.0 mW (126.4 mW of it the macros' Liberty figures) | eco-12, signoff power |
-| Static IR drop | 3% per rail (the block's own grid: 1%) | 0.93% (6.5 mV), fed at the block's M7 pins | eco-12, signoff ir |
+| Setup after routing, SS (func, capture, shift) | no violation | -89, -89 ps (21 endpoints, 0.6 ns in all), shift met; met at TT and FF; output setup met; eco-12: -98, -98, met (64 endpoints); eco-10: -108, -108, met and -11; eco-7: -131, -131, -137 and -64; route-7 before the ECO: -287, -287, -344 | eco-13, signoff slack |
+| Hold after routing, FF (func, capture, shift) | no violation | met: +2.2, +2.2, +0.1 ps; eco-12: -57, -57, -57 (17, 17 and 26 endpoints); eco-10: -23, -23, -57 (18, 18 and 48); eco-7: -41, -41, -116; route-7: -117, -117, -396 at SS in shift | eco-13, signoff slack |
+| Clock slew at TT; signal slew | 60 ps; 250 ps | met at every clock pin; 55 pins over at SS (worst 498 ps), 37 at TT (eco-12: 143 and 85; eco-10: 454 and 229) | eco-13, signoff clocks and electrical |
+| Clock insertion at SS (core, axi, tx, rx) | 350 ps (420 ps axi_clk) | 672, 563, 474, 210 ps | eco-13, scripts/check_physical |
+| Clock skew at SS (core, axi, tx, rx) | 80 ps | 529 (the divider register on the root net), 133, 127, 7.2 ps | eco-13, scripts/check_physical |
+| scan_clk in shift at SS | 350 ps / 80 ps | 794 ps / 529 ps | eco-13, scripts/check_physical |
+| SLVT share | at most 25% of cells | 18.5% | eco-13, scripts/check_physical |
+| Utilization | 54%, 2:1 rectangle | 56.0%, core 324.0 x 162.0 um | eco-13, scripts/check_physical |
+| Scan chains | at most 600 flops, one domain each | 32 chains, longest 355, all 32 shift in simulation on the final netlist | eco-13, scripts/scan_shift_sim |
+| Global route overflow | none | 18 gcells in the fourth round's route of the changed nets, 28 in the third's (eco-11: 45), none in the first two rounds'; 193 gcells in eco-8's route of the whole design and 142 in eco-7's (route-7 and route-8: 72), left to the detailed router | eco-7 to eco-13 |
+| Detailed routing and DRC | no violation | 0 router violations and none in the command's routing check; the kit's deck finds nothing in the rules that it judges on the command's sample of the die's windows | eco-13, signoff routing and drc |
+| LVS, equivalence, gate-level simulation | pass | pass (LVS traces the GDS's metal to the pins: the kit has no LVS deck) | eco-13, signoff lvs, equiv, gatesim |
+| Power on the bench workload | | 159.1 mW (126.4 mW of it the macros' Liberty figures) | eco-13, signoff power |
+| Static IR drop | 3% per rail (the block's own grid: 1%) | 0.93% (6.5 mV), fed at the block's M7 pins | eco-13, signoff ir |
 
 Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. `.ci/run` passed in a fresh clone of commit 314a8d9 with an empty HOME in about 23 minutes, over the 20 minutes aimed at (17 minutes at da3123a, with the flow on eight threads as now) (model, function checks with coverage and mutants, four-state run, flow through global placement with its checks, OCC pulse simulation on the RTL and the synthesized netlist, early sign-off). Two mutants survive (see Known weaknesses).
 
 ## Known weaknesses
 
 - The clock insertion and skew targets are missed at SS (see the table). The core tree is about 570 ps deep on average, and the ECO balances the AXI tree and each domain's `scan_clk` branch against it rather than shortening it.
-- The nets that the ECO's rounds route again among the kept wires come out longer than the placement estimate, and than the same connections did in the route before: in eco-11, up to twice as long (14.6 to 27.9 fF, 20.9 to 41.8 fF), more than the third round's scaled estimate (1.7 times the platform's capacitance) allows. The third round therefore leaves the wires of paths under 80 ps of setup slack alone and only swaps threshold voltages on them, so that the remaining setup misses, and the 69 slow nets on those paths, are left to a later round. A timing-driven route of the changed nets has not been tried.
-- The third round's view on the scaled estimate read -57.3 ps after its setup repair and -97.5 ps on the unscaled estimate; the difference was not explained.
-- Hold at FF misses by 57 ps at 17 endpoints (26 in shift) since the third round, on a scan input (`u_flit_encoder.stage1_data[165]` into lane 3's scrambler `state[6]`) that eco-10 met: the round's trunk split put a copy of a clock buffer at the centre of its loads, whose long input wire makes it 86 ps slow against 25 ps for the buffer copied, so that its registers are clocked 92 ps late. The repair timed the new clock net on the estimate and saw +5.2 ps. A copy beside the buffer copied has not been run.
-- The first ECO route routes the whole design again (48 minutes of detailed routing), because a detailed route of the changed nets among the kept wires of the flow's route did not converge (run eco-1). The three later routes keep every wire that their steps leave.
-- The shift step mends hold only within each endpoint's functional setup slack less 40 ps. Crossings and other paths that the functional mode bounds rather than times still miss hold in shift at the TS link's output data registers and the lane FIFO's read-pointer synchronizers, with every domain on `scan_clk` through trees balanced on their mean arrival only.
+- The nets that the ECO's rounds route again among the kept wires come out longer than the placement estimate, and than the same connections did in the route before: in eco-11, up to twice as long (14.6 to 27.9 fF, 20.9 to 41.8 fF), more than the third round's scaled estimate (1.7 times the platform's capacitance) allows. On eco-12's route the 60 nets over the slew limit were routed at about three times their pins' span, and their global-route guides already detour round the congested centre-east of the core, where the kept wires leave no tracks. The third round therefore leaves the wires of paths under 80 ps of setup slack alone and only swaps threshold voltages on them. The fourth round opened the critical nets over 250 ps of slew to the halfway split, and the one AXI read-data net that it split that way went from -1 to -62 ps of setup at sign-off. A timing-driven route of the changed nets has not been tried.
+- The threshold-voltage repair of the third and fourth rounds stops short of what the routed wires need: the fourth round read -53.5 ps after its repair and -85.0 ps once the extraction of the kept nets was read again (the third: -57.3 and -97.5 ps). The likely cause, read from the figures and not checked in the tool's code, is that the timer estimates the nets of each swapped cell again, in place of their routed extraction. Reading the extraction again between passes was written for a fifth round, which was not run.
+- The fourth round's trim of hold buffers weighs hold slack only. Where it took out `hold27669`, the `BUFx2` in front of it (`hold24752`) now drives the whole 52.5 fF wire to the flit buffer macro at 431 ps of slew, which gives the worst setup path (-89 ps) and the worst slew pin. Hold is met with little room (+0.1 ps in shift at FF, +2.2 ps in func). The third round's trunk copy `clock_trunk3_3`, at the centre of its loads, still clocks its registers late (the clock reaches its output 46.9 ps after the buffer that it copies); the fourth round's hold repair covered the hold misses that this caused, and a move of such copies beside their level was written for a fifth round and not run.
+- The first ECO route routes the whole design again (48 minutes of detailed routing), because a detailed route of the changed nets among the kept wires of the flow's route did not converge (run eco-1). The four later routes keep every wire that their steps leave.
+- The shift step mends hold only within each endpoint's functional setup slack less 40 ps. In eco-13 the shift mode's hold is met, by +0.1 ps at FF; before it, crossings and other paths that the functional mode bounds rather than times missed hold in shift at the TS link's output data registers and the lane FIFO's read-pointer synchronizers, with every domain on `scan_clk` through trees balanced on their mean arrival only, and the shift step left 13 of 101 endpoints unmended in eco-13's own view (-2.3 ps).
 - In shift, the AXI clock gate's enable from `core_clk` is bounded by the core period rather than timed, because the gate's only load is the clock mux input that the mode disables.
 - Synthesis merged the eight lanes' equal `phy_tx_phase` registers into lane 3's, so each of six registers drives eight ports along the south edge. The ECO gives them the kit's strongest scan flop and a clock buffer of their own one stage below the level above their old leaf, which trades their output slack against the port registers' skew; cloning them per lane has not been tried.
 - The divider register, moved onto the core root net, launches into its scan-chain neighbour about 300 ps before that register's clock, which takes a chain of hold buffers; in eco-8, 17 of them lay on the part of the net that also reaches the AXI gate's enable.
 - The delay chains of the ECO are sized at 24.5 ps a stage at SS, from the tree builder's own chain in route-7, and their effect at FF follows from the cells alone.
-- The ECO's build stamps for the steps that eco-8 to eco-12 took from eco-7, eco-9 and eco-10 were written by hand, after changes that leave those steps' products unchanged: for the shift step, whose constraints changed, its database was shown byte for byte equal; for the others the changes are file names, messages, comments and code that their round does not run (the stamps of all three rounds were written again after a comment in flow/eco_edits.tcl changed once eco-12 had run). The third round's start (`eco_route3`) is eco-10's last route, copied under the new step's names: the step runs the same script on the same input, but that a new run repeats it byte for byte was not checked. A build from an empty folder runs every step.
+- The ECO's build stamps for the steps that eco-8 to eco-13 took from eco-7, eco-9, eco-10 and eco-12 were written by hand, after changes that leave those steps' products unchanged: for the shift step, whose constraints changed, its database was shown byte for byte equal; for the others the changes are file names, messages, comments and code that their round does not run (the stamps of all three rounds were written again after a comment in flow/eco_edits.tcl changed once eco-12 had run, and the stamps of rounds 1 to 3 again when the fourth round's code was added, which runs from round 4 on). The third round's start (`eco_route3`) is eco-10's last route, and the fourth's (`eco_route4`) eco-12's, copied under the new steps' names: each step runs the same script on the same input, but that a new run repeats it byte for byte was not checked. A build from an empty folder runs every step.
 - While both resets are asserted, `axi_clk` runs at the core rate. Paths between AXI registers are not timed at that rate, and every AXI register then loads its reset value whatever they carry.
 - The OCC pulse simulation has no delays, so a runt from unequal path delays through a clock mux would not show. It loads the chains in full before it leaves test mode, as a tester would; a run that leaves unread registers unknown in the reset synchronizers' scan path shows an unknown AXI clock for two cycles (see tests/occ/README.rst).
 - The sign-off DRC ran the kit's deck on the command's sample of the die's windows, not on the whole die.
@@ -69,7 +69,7 @@ The RTL is frozen at commit aaadb48 ("Let the AXI clock run at the core rate whi
 | macros/ | simulation models of the five SRAM macro types |
 | tb/ | the self-checking top-level testbench (twelve runs) |
 | model/ | the Python reference model of the data path and the generator of the test vectors |
-| tests/ | the model's vectors and the bad databases' generators (tests/cases/), the four-state run (tests/xprop/), the OCC pulse bench (tests/occ/) and the test of the wire-ratio script on a small written case (tests/wire_ratio/, tests/cases/wire_ratio/) |
+| tests/ | the model's vectors and the bad databases' generators (tests/cases/), the four-state run (tests/xprop/), the OCC pulse bench (tests/occ/) and the tests of the wire-ratio script and of the ECO's hold-budget reader on small written cases (tests/wire_ratio/, tests/eco_budget/, tests/cases/) |
 | constraints/ | SDC for the func, shift and capture modes, by clock and interface |
 | flow/ | flow settings and Tcl scripts by stage: synthesis, floorplan, pins, macros, power grid, scan, clock cells, clock tree, routing, ECO |
 | scripts/ | the project's own checks: floorplan and scan targets, clock trees, SLVT share and chains (`check_physical`), scan shift and OCC pulse simulations |
@@ -87,7 +87,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` on four cores beside the rest, the four-state run, the wire-ratio script's test, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, floorplan and scan targets), the OCC pulse simulation on the RTL and the synthesized netlist, and `signoff run --early` on the placed database. Other targets:
+It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` on four cores beside the rest, the four-state run, the tests of the wire-ratio script and the ECO's hold-budget reader, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, floorplan and scan targets), the OCC pulse simulation on the RTL and the synthesized netlist, and `signoff run --early` on the placed database. Other targets:
 
 | Target | Does |
 |---|---|
