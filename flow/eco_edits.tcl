@@ -717,6 +717,9 @@ proc ::spg_pin_parts {pin} {
 proc ::spg_buffer_delay {inst_name min_max} {
   set a [sta::find_pin $inst_name/A]
   set y [sta::find_pin $inst_name/Y]
+  # The slack query brings the timing up to date; the arrival query alone does not build the
+  # timing graph
+  get_property $y slack_max
   set delays {}
   foreach edge {rise fall} {
     set at_a [get_property $a arrival_${min_max}_$edge]
@@ -767,7 +770,35 @@ proc ::spg_hold_room {pin budget consumed} {
 # taken off one path's hold buffers is charged to the hold room of the path's other hold
 # buffers. The shift-mode slack comes from budget (::spg_read_budget), the functional from
 # the timer before any change. Returns the number of buffers taken out and moved.
-proc ::spg_trim_hold_buffers {budget margin_ps setup_margin_ps prefix} {
+# The pin span, in um, of the net that taking out a buffer would leave: its input net and its
+# output net joined, without the buffer's own pins
+proc ::spg_merged_span {inst_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set xs {}
+  set ys {}
+  foreach term {A Y} {
+    foreach iterm [[[$inst findITerm $term] getNet] getITerms] {
+      if {[[$iterm getInst] getName] eq $inst_name} {
+        continue
+      }
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}]
+}
+
+# From round 5 on (max_span_um over 0), a hold buffer whose removal would leave a net whose
+# pins span more than max_span_um stays: in run eco-13 the removal of hold27669 left the
+# BUFx2 in front of it driving a 52.5 fF wire at 431 ps of slew, the worst setup path.
+proc ::spg_trim_hold_buffers {budget margin_ps setup_margin_ps prefix {max_span_um 0}} {
   set block [ord::get_db_block]
   # The paths' pins are read before any other timing query, which can free the path objects
   set paths {}
@@ -833,7 +864,8 @@ proc ::spg_trim_hold_buffers {budget margin_ps setup_margin_ps prefix} {
         continue
       }
       set room [::spg_hold_room $y $budget $consumed]
-      if {$room - $d_min >= $margin_ps} {
+      set short [expr {$max_span_um <= 0 || [::spg_merged_span $inst] <= $max_span_um}]
+      if {$short && $room - $d_min >= $margin_ps} {
         dict set remove $inst 1
       } elseif {$gate_input ne "" && [::spg_hold_room $gate_input $budget $consumed] - $d_min >= $margin_ps} {
         # The other inputs of the gate take the delay, if their setup slack spares it
@@ -894,4 +926,79 @@ proc ::spg_trim_hold_buffers {budget margin_ps setup_margin_ps prefix} {
   }
   puts "eco: [expr {[dict size $remove] - [dict size $moves]}] hold buffers taken off failing setup paths, [dict size $moves] moved onto other inputs ($count buffers)"
   return [dict size $remove]
+}
+
+# The latest rising arrival at a pin, in ps; fails if the timer has none
+proc ::spg_rise_arrival {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  get_property $pin slack_max
+  set at [get_property $pin arrival_max_rise]
+  if {![string is double -strict $at] || abs($at) > 1e6} {
+    error "eco: no arrival at $pin_name"
+  }
+  return $at
+}
+
+# Slow trunk copies of an earlier round moved beside a buffer of their level (round 5 on)
+# Round 3 placed its copies at their clusters' centre. On round 4's routed view (run eco-12)
+# the clock reached the output of the copy clock_trunk3_3 46.9 ps after the output of
+# clkbuf_4_8_0_core_clock_regs, the buffer that it copies, 27 um away: the copy clocked the
+# registers of its cluster late, which gave the worst hold misses of eco-12 and, in round
+# 4's repair, a setup miss in lane 3's gearbox (launched from the copy's cluster). Each
+# instance matching pattern whose output the clock reaches at the slow corner more than
+# excess_ps after the output of the nearest buffer of its own cell on its input net (its
+# level, not itself a copy) moves onto that buffer's place, if it lies within max_um, and
+# the legalizer puts it on the nearest free site: a longer move would give the copy an
+# output wire as long as the input wire that it takes away. Returns the names of the moved
+# instances.
+proc ::spg_move_trunk_copies {pattern excess_ps max_um} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $pattern $name]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set parent [[$inst findITerm A] getNet]
+    lassign [$inst getLocation] cx cy
+    set nearest ""
+    set nearest_distance ""
+    foreach iterm [$parent getITerms] {
+      set other [$iterm getInst]
+      if {![$iterm isInputSignal] || [$other getName] eq $name || [[$other getMaster] getName] ne $master || \
+          [string match clock_trunk* [$other getName]]} {
+        continue
+      }
+      lassign [$other getLocation] x y
+      set d [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$nearest eq "" || $d < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $d
+      }
+    }
+    if {$nearest eq ""} {
+      puts "eco: trunk copy $name not moved: no buffer of its cell on its input net"
+      continue
+    }
+    # Latest rising arrival at the outputs, which takes in the input wire from the level above
+    set own [::spg_rise_arrival $name/Y]
+    set level [::spg_rise_arrival [$nearest getName]/Y]
+    if {$own - $level <= $excess_ps} {
+      puts [format "eco: trunk copy %s kept: output at %.1f ps against %.1f ps for %s" $name $own $level [$nearest getName]]
+      continue
+    }
+    if {$nearest_distance > $max_um * 1000} {
+      puts [format "eco: trunk copy %s kept: output at %.1f ps against %.1f ps, but %.1f um from %s" $name $own $level \
+        [expr {$nearest_distance / 1000.0}] [$nearest getName]]
+      continue
+    }
+    lassign [$nearest getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend moved $name
+    puts [format "eco: trunk copy %s (output at %.1f ps against %.1f ps) moved %.1f um, to beside %s" $name $own $level \
+      [expr {$nearest_distance / 1000.0}] [$nearest getName]]
+  }
+  return $moved
 }

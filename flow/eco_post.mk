@@ -52,3 +52,18 @@ export ECO_KEEP_SLACK = 80
 # the change merges are routed afresh)
 export ECO_TRIM_HOLD_MARGIN  = 10
 export ECO_TRIM_SETUP_MARGIN = 20
+
+# Round 5 on: passes of the threshold-voltage repair, each after the kept nets' extraction
+# is read again
+export ECO_VT_PASSES = 3
+
+# Round 5 on: a trunk copy of round 3 whose output the clock reaches more than
+# ECO_TRUNK_MOVE_EXCESS ps after the nearest buffer of its level, at SS, moves beside that
+# buffer if it lies within ECO_TRUNK_MOVE_MAX um (on eco-12's route: clock_trunk3_3, 46.9 ps
+# late, 27.1 um; the axi copy clock_trunk3_1, 51.6 ps late, lies 113.7 um away)
+export ECO_TRUNK_MOVE_EXCESS = 30
+export ECO_TRUNK_MOVE_MAX = 40
+
+# Round 5 on: a hold buffer whose removal would leave a net with pins over this span, in
+# um, stays (run eco-13's worst path came from such a removal)
+export ECO_TRIM_MAX_SPAN = 20

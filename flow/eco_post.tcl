@@ -60,7 +60,8 @@ set pins_before [::spg_net_pins $block]
 # From round 4 on, hold buffers come off the failing setup paths first, on the routed timing
 if {$round >= 4} {
   set budget [::spg_read_budget $::env(RESULTS_DIR)/eco_budget$tag.txt]
-  ::spg_trim_hold_buffers $budget $::env(ECO_TRIM_HOLD_MARGIN) $::env(ECO_TRIM_SETUP_MARGIN) hold_branch$round
+  ::spg_trim_hold_buffers $budget $::env(ECO_TRIM_HOLD_MARGIN) $::env(ECO_TRIM_SETUP_MARGIN) hold_branch$round \
+    [expr {$round >= 5 ? $::env(ECO_TRIM_MAX_SPAN) : 0}]
 }
 # Round 1 moves the phase registers; round 2 gives them a clock buffer of their own. The
 # scan outputs that round 1 buffered are skipped, and slow leaves are split in each round.
@@ -69,6 +70,11 @@ if {$round == 1} {
 } else {
   set moved {}
   ::spg_phase_clock_stage
+}
+# From round 5 on, round 3's slow trunk copies move beside a buffer of their level
+if {$round >= 5} {
+  set moved [concat $moved [::spg_move_trunk_copies clock_trunk3_* $::env(ECO_TRUNK_MOVE_EXCESS) \
+    $::env(ECO_TRUNK_MOVE_MAX)]]
 }
 ::spg_buffer_scan_outputs $::env(ECO_SCAN_OUTPUT_DISTANCE) BUFx4f_ASAP7_75t_R
 if {$round >= 3} {
@@ -104,9 +110,11 @@ if {$round >= 3} {
 repair_design
 if {$round >= 3} {
   unset_dont_touch $critical
-  # From round 4 on, a critical net over the sign-off limit of slew is split too
+  # In round 4, a critical net over the sign-off limit of slew was split too; the one AXI
+  # read-data net that it split so went from -1 to -62 ps at sign-off (run eco-13), and
+  # later rounds keep such nets closed again
   set kept $critical
-  if {$round >= 4} {
+  if {$round == 4} {
     set over [dict create]
     foreach name [dict keys [::spg_slow_signal_pins 250]] {
       dict set over [::spg_plain_name $name] 1
@@ -124,9 +132,25 @@ if {$round >= 3} {
 set_case_analysis 0 [get_ports test_mode]
 
 if {$round >= 3} {
-  repair_timing -setup -setup_margin $::env(ECO_POST_SETUP_MARGIN) -skip_last_gasp -skip_buffering \
-    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_size_down
-  ::spg_keep_footprints $masters_before
+  # A cell that the repair swaps takes its nets to the estimate in the timer, which reads
+  # short for the routed nets that keep their wires: round 4 read -53.5 ps after its repair
+  # and -85.0 ps with the extraction of the kept nets read again. From round 5 on, the
+  # extraction is read again after each pass and the repair runs on, ECO_VT_PASSES passes.
+  set passes [expr {$round >= 5 ? $::env(ECO_VT_PASSES) : 1}]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    if {$pass > 1} {
+      estimate_parasitics -placement
+      set changed [::spg_changed_nets $block $pins_before $moved]
+      set dropped [::spg_filter_spef $routed_spef $::env(RESULTS_DIR)/eco_post${tag}_pass.spef $changed]
+      foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/eco_post${tag}_pass.spef
+      }
+      ::spg_eco_report "before threshold-voltage pass $pass of round $round, kept nets on their extraction"
+    }
+    repair_timing -setup -setup_margin $::env(ECO_POST_SETUP_MARGIN) -skip_last_gasp -skip_buffering \
+      -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_size_down
+    ::spg_keep_footprints $masters_before
+  }
   ::spg_eco_report "after the threshold-voltage repair of round $round, on the scaled estimate"
 } else {
   repair_timing -setup -setup_margin $::env(ECO_POST_SETUP_MARGIN) -skip_last_gasp
