@@ -347,3 +347,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 91,877
      - 12,183 (cells after the ECO)
      - 2026-12-24-round4
+   * - eco-14
+     - 776b589 (RTL aaadb48)
+     - fifth repair round on eco-13's route, late trunk copy moved, three threshold-voltage passes, long merges kept, full sign-off
+     - -59.5 (sign-off)
+     - -303
+     - +6.8 (sign-off, FF; -0.2 in shift, one endpoint)
+     - 1 gcell (changed nets only)
+     - 0 (router, routing check and the deck's sample)
+     - 91,918
+     - 12,188 (cells after the ECO)
+     - 2026-12-24-round5
