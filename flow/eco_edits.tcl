@@ -1002,3 +1002,381 @@ proc ::spg_move_trunk_copies {pattern excess_ps max_um} {
   }
   return $moved
 }
+
+# The worst hold slack, in ps, of the paths into a pin that start from another instance
+# than inst_name, among the worst count paths; if all of them start from inst_name, the
+# slack of the last one (a bound). 1e6 if the pin has no hold path.
+# As written, the start compared is the first pin of the path's pins, which with
+# propagated clocks is the clock's source pin (the clock gate's output or the clock port),
+# never the launching register: the first path always counts, and the figure is the worst
+# hold slack at the pin, the register's own paths included. That is the safe side for the
+# clock delay that ::spg_delay_capture_clocks plans on it (run eco-15 ran so).
+proc ::spg_hold_from_others {pin_name inst_name count} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "eco: the timer has no pin $pin_name"
+  }
+  # The paths are read before any other timing query, which can free the path objects
+  set found {}
+  foreach pe [find_timing_paths -path_delay min -to $pin -group_path_count $count -endpoint_path_count $count \
+      -sort_by_slack] {
+    lappend found [list [expr {[$pe slack] * 1e12}] [get_full_name [lindex [[$pe path] pins] end]]]
+  }
+  if {[llength $found] == 0} {
+    return 1e6
+  }
+  foreach item $found {
+    lassign $item slack start
+    if {[lindex [::spg_pin_parts [sta::find_pin $start]] 0] ne $inst_name} {
+      return $slack
+    }
+  }
+  return [lindex $found end 0]
+}
+
+# Loads of hold buffer chains on failing setup paths moved to an earlier net of the chain
+# (round 6 on). On the route of run eco-13 the path from the table select register to the
+# address of a script macro (-65.0 ps at sign-off) passed a chain of seven hold buffers that
+# the trim of round 4 kept, since the chain's last net feeds another branch that needs
+# their delay. The load of the chain on the failing path is connected instead to the
+# earliest net of the chain at which its own hold slack, in both modes and less the fast
+# delay of the buffers that it skips, keeps margin_ps, and whose pins, with it, span at
+# most max_span_um; the latest such net that covers the path's negative slack and
+# setup_margin_ps is taken. Decisions are made on the timing before the first change, the
+# shift mode's slack comes from budget (::spg_read_budget), and a hold buffer left without
+# a load is taken out. Returns the number of loads moved.
+proc ::spg_retap_hold_chains {budget margin_ps setup_margin_ps max_span_um} {
+  set block [ord::get_db_block]
+  set paths {}
+  foreach pe [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    lappend paths [list [get_full_name [$pe pin]] [expr {[$pe slack] * 1e12}] [lreverse [[$pe path] pins]]]
+  }
+  set consumed [dict create]
+  set retaps [dict create]
+  foreach path $paths {
+    lassign $path endpoint slack pins
+    set need [expr {-$slack + $setup_margin_ps}]
+    # Chains of hold buffers on the path: runs of {buffer A-pin index, buffer name}
+    set runs {}
+    set run {}
+    for {set k 1} {$k < [llength $pins]} {incr k} {
+      lassign [::spg_pin_parts [lindex $pins $k]] inst port
+      set is_hold 0
+      if {[regexp {^(shift_)?hold} $inst]} {
+        set db_inst [$block findInst $inst]
+        set is_hold [expr {$db_inst ne "NULL" && [regexp {^(BUF|HB)} [[$db_inst getMaster] getName]]}]
+      }
+      if {$is_hold && $port eq "Y" && [lindex [::spg_pin_parts [lindex $pins [expr {$k - 1}]]] 0] eq $inst} {
+        lappend run [list $k $inst]
+        continue
+      }
+      if {$is_hold && $port eq "A"} {
+        # A chain goes on only from the output of its last buffer
+        if {[llength $run] > 0 && $k != [lindex $run end 0] + 1} {
+          set run {}
+        }
+        continue
+      }
+      # The pin right after the chain's last output is the chain's load on this path
+      if {[llength $run] > 0 && $k == [lindex $run end 0] + 1} {
+        lappend runs [list $run $k]
+      }
+      set run {}
+    }
+    set gained 0.0
+    foreach item $runs {
+      if {$gained >= $need} {
+        break
+      }
+      lassign $item run load_index
+      set load [lindex $pins $load_index]
+      set load_name [get_full_name $load]
+      if {[dict exists $retaps $load_name]} {
+        continue
+      }
+      lassign [::spg_pin_parts $load] load_inst load_port
+      if {$load_inst eq ""} {
+        continue
+      }
+      # Delays of the chain's buffers, first to last
+      set d_min {}
+      set d_max {}
+      set ok 1
+      foreach b $run {
+        set lo [::spg_buffer_delay [lindex $b 1] min]
+        set hi [::spg_buffer_delay [lindex $b 1] max]
+        if {$lo eq "" || $hi eq ""} {
+          set ok 0
+          break
+        }
+        lappend d_min $lo
+        lappend d_max $hi
+      }
+      if {!$ok || ![dict exists $budget $load_name]} {
+        puts "eco: chain load $load_name skipped: [expr {$ok ? {not in the hold budget} : {no buffer delay}}]"
+        continue
+      }
+      set room [::spg_hold_room $load $budget $consumed]
+      set n [llength $run]
+      # Tap j: the net before the chain's buffer j (0 is the chain's input net), skipping
+      # buffers j .. n-1; the latest tap that covers the need, else the earliest that fits
+      set choice ""
+      for {set j [expr {$n - 1}]} {$j >= 0} {incr j -1} {
+        set cost 0.0
+        set gain 0.0
+        for {set i $j} {$i < $n} {incr i} {
+          set cost [expr {$cost + [lindex $d_min $i]}]
+          set gain [expr {$gain + [lindex $d_max $i]}]
+        }
+        if {$room - $cost < $margin_ps} {
+          break
+        }
+        set tap_net [[[$block findInst [lindex $run $j 1]] findITerm A] getNet]
+        set xs {}
+        set ys {}
+        foreach iterm [$tap_net getITerms] {
+          lassign [lrange [$iterm getAvgXY] 1 2] x y
+          lappend xs $x
+          lappend ys $y
+        }
+        lassign [lrange [[sta::sta_to_db_pin $load] getAvgXY] 1 2] x y
+        lappend xs $x
+        lappend ys $y
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}]
+        if {$max_span_um > 0 && $span > $max_span_um} {
+          continue
+        }
+        set choice [list $j $tap_net $cost $gain $span]
+        if {$gained + $gain >= $need} {
+          break
+        }
+      }
+      if {$choice eq ""} {
+        puts [format "eco: chain load %s kept: %.1f ps of hold room" $load_name $room]
+        continue
+      }
+      lassign $choice j tap_net cost gain span
+      dict set retaps $load_name [list $load $tap_net]
+      set gained [expr {$gained + $gain}]
+      # The hold that the move takes is charged to the load and the pins after it on the path
+      foreach pin [lrange $pins $load_index end] {
+        set name [get_full_name $pin]
+        set before [expr {[dict exists $consumed $name] ? [dict get $consumed $name] : 0.0}]
+        dict set consumed $name [expr {$before + $cost}]
+      }
+      puts [format "eco: chain load %s (setup path to %s, %.1f ps) moved before %d of %d hold buffers: %.1f ps off the path, %.1f ps of %.1f ps of hold room, %.1f um span" \
+        $load_name $endpoint $slack [expr {$n - $j}] $n $gain $cost $room $span]
+    }
+  }
+  # The changes
+  dict for {load_name item} $retaps {
+    lassign $item load tap_net
+    set iterm [sta::sta_to_db_pin $load]
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  # Hold buffers left without a load go
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(shift_)?hold} [$inst getName]] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0)} {
+      lappend dead $inst
+    }
+  }
+  set removed 0
+  while {[llength $dead] > 0} {
+    set next {}
+    foreach inst $dead {
+      set in [[$inst findITerm A] getNet]
+      set out [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+      # The buffer that drove it may be left without a load in turn
+      if {$in ne "NULL" && [llength [$in getITerms]] == 1 && [llength [$in getBTerms]] == 0} {
+        set driver [[lindex [$in getITerms] 0] getInst]
+        if {[regexp {^(shift_)?hold} [$driver getName]] && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+          lappend next $driver
+        }
+      }
+    }
+    set dead $next
+  }
+  puts "eco: [dict size $retaps] loads of hold buffer chains moved to an earlier net, $removed hold buffers left without a load taken out"
+  return [dict size $retaps]
+}
+
+# The timer's clock pin and data input pins of a register or macro: {clock {data ...}}; the
+# scan pins (SI, SE) are left out of the data pins, since the hold repair that follows can
+# delay them without touching a functional path
+proc ::spg_capture_pins {inst} {
+  set clock ""
+  set data {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [::spg_sta_pin $iterm]
+    if {[sta::is_clock $pin]} {
+      set clock $pin
+    } elseif {[[$iterm getMTerm] getName] ni {SI SE}} {
+      lappend data $pin
+    }
+  }
+  return [list $clock $data]
+}
+
+# Delays, in ps, of a buffer cell as the design already uses it with one load: {cost gain},
+# the 75th percentile of its fast (hold) delays and the 25th of its slow (setup) delays,
+# over at most count instances
+proc ::spg_cell_delays {master_name count} {
+  set block [ord::get_db_block]
+  set lows {}
+  set highs {}
+  foreach inst [$block getInsts] {
+    if {[llength $lows] >= $count} {
+      break
+    }
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL" || [llength [$out getITerms]] != 2} {
+      continue
+    }
+    set lo [::spg_buffer_delay [$inst getName] min]
+    set hi [::spg_buffer_delay [$inst getName] max]
+    if {$lo ne "" && $hi ne ""} {
+      lappend lows $lo
+      lappend highs $hi
+    }
+  }
+  if {[llength $lows] < 5} {
+    error "eco: only [llength $lows] instances of $master_name with one load to measure its delay on"
+  }
+  set lows [lsort -real $lows]
+  set highs [lsort -real $highs]
+  set n [llength $lows]
+  return [list [lindex $lows [expr {int(0.75 * ($n - 1))}]] [lindex $highs [expr {int(0.25 * ($n - 1))}]]]
+}
+
+# Useful skew on the failing setup endpoints (round 6 on)
+# On the route of run eco-13 the AXI read-data registers (-62.2 ps at sign-off) are
+# captured by axi_clk about 270 ps earlier than the flit source's registers that launch
+# into them are clocked by core_clk, and their outputs have over 1.5 ns of setup slack.
+# For each register or macro with a failing setup endpoint, worst first, this delays its
+# clock by a chain of buffer_cell (macro_cell for a macro, whose clock pin is a larger
+# load) next to its clock pin, as many buffers (at most
+# max_buffers) as cover its negative slack and setup_margin_ps, while
+#   - the hold slack of every data input (scan pins aside), in the
+#     functional mode (the timer) and the shift mode (skew_budget, written by
+#     flow/eco_hold_budget.tcl), keeps margin_ps after the chain's fast delay;
+#   - the setup slack of its outputs keeps setup_margin_ps after the chain's slow delay;
+#   - neither its data inputs nor its outputs reach a port (sign-off holds such registers'
+#     clock to the tree's mean arrival).
+# The buffer's delays are measured on the design's own instances of buffer_cell with one
+# load (::spg_cell_delays). Decisions are made on the timing before the first change.
+# Returns the number of buffers inserted.
+proc ::spg_delay_capture_clocks {skew_budget margin_ps setup_margin_ps max_buffers buffer_cell macro_cell prefix} {
+  set block [ord::get_db_block]
+  set ends {}
+  foreach pe [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    lappend ends [list [get_full_name [$pe pin]] [expr {[$pe slack] * 1e12}]]
+  }
+  set delays [dict create]
+  foreach cell [list $buffer_cell $macro_cell] {
+    dict set delays $cell [::spg_cell_delays $cell 200]
+    puts [format "eco: %s delays the clock by %.1f ps at the fast corner and %.1f ps at the slow one (design's instances)" \
+      $cell {*}[dict get $delays $cell]]
+  }
+  set worst [dict create]
+  set db_insts [dict create]
+  foreach e $ends {
+    lassign $e pin_name slack
+    set pin [sta::find_pin $pin_name]
+    lassign [::spg_pin_parts $pin] inst port
+    if {$inst ne "" && ![dict exists $worst $inst]} {
+      dict set worst $inst $slack
+      dict set db_insts $inst [[sta::sta_to_db_pin $pin] getInst]
+    }
+  }
+  set plans {}
+  dict for {inst_name slack} $worst {
+    set inst [dict get $db_insts $inst_name]
+    set master [$inst getMaster]
+    if {![$master isSequential] && ![$master isBlock]} {
+      continue
+    }
+    lassign [::spg_capture_pins $inst] clock data
+    if {$clock eq "" || [llength $data] == 0} {
+      puts "eco: $inst_name: no clock or data pin"
+      continue
+    }
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [::spg_sta_pin $iterm]
+      }
+    }
+    set from_ports [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -to $data -group_path_count 1]
+    set to_ports [find_timing_paths -path_delay max -from $outputs -to [all_outputs] -group_path_count 1]
+    if {[llength $from_ports] > 0 || [llength $to_ports] > 0} {
+      puts "eco: $inst_name kept its clock: a port path"
+      continue
+    }
+    set hold 1e6
+    set missing ""
+    foreach pin $data {
+      set name [get_full_name $pin]
+      if {![dict exists $skew_budget $name]} {
+        set missing $name
+        break
+      }
+      set hold [expr {min($hold, [dict get $skew_budget $name], [::spg_hold_from_others $name $inst_name 20])}]
+    }
+    if {$missing ne ""} {
+      puts "eco: $inst_name kept its clock: $missing is not in the shift-mode skew budget"
+      continue
+    }
+    set out_setup 1e6
+    foreach pin $outputs {
+      set s [get_property $pin slack_max]
+      if {[string is double -strict $s] && $s < $out_setup} {
+        set out_setup $s
+      }
+    }
+    # A macro's clock pin takes the stronger cell
+    set cell [expr {[$master isBlock] ? $macro_cell : $buffer_cell}]
+    lassign [dict get $delays $cell] cost_one gain_one
+    set need [expr {-$slack + $setup_margin_ps}]
+    set by_need [expr {int(ceil($need / $gain_one))}]
+    set by_hold [expr {int(floor(($hold - $margin_ps) / $cost_one))}]
+    set by_out [expr {int(floor(($out_setup - $setup_margin_ps) / $gain_one))}]
+    set count [expr {min($by_need, $by_hold, $by_out, $max_buffers)}]
+    puts [format "eco: %s (%.1f ps): hold room %.1f ps from others, output setup %.1f ps: %d of %s (need %d)" \
+      $inst_name $slack $hold $out_setup [expr {max($count, 0)}] $cell $by_need]
+    if {$count >= 1} {
+      lappend plans [list $inst_name $clock $count $cell]
+    }
+  }
+  set inserted 0
+  foreach plan $plans {
+    lassign $plan inst_name clock count buffer_cell
+    lassign [lrange [[sta::sta_to_db_pin $clock] getAvgXY] 1 2] px py
+    for {set i 0} {$i < $count} {incr i} {
+      incr inserted
+      insert_buffer -net [get_nets -of_objects $clock] -load_pins [list $clock] -buffer_cell $buffer_cell \
+        -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]] \
+        -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
+    }
+  }
+  puts "eco: the clocks of [llength $plans] registers and macros delayed by $inserted buffers"
+  return $inserted
+}

@@ -67,3 +67,20 @@ export ECO_TRUNK_MOVE_MAX = 40
 # Round 5 on: a hold buffer whose removal would leave a net with pins over this span, in
 # um, stays (run eco-13's worst path came from such a removal)
 export ECO_TRIM_MAX_SPAN = 20
+
+# Round 6 on: a load of a hold buffer chain on a failing setup path moves to an earlier net
+# of the chain only if that net's pins, with it, span at most this, in um
+export ECO_RETAP_MAX_SPAN = 30
+
+# Round 6 on: useful skew. Registers and macros whose setup slack the round before left
+# under ECO_SKEW_CANDIDATE ps get their shift-mode hold budget written; those whose setup
+# still fails get up to ECO_SKEW_MAX_BUFFERS buffers of ECO_SKEW_CELL ahead of their clock
+# pin, while the hold slack of their data inputs keeps
+# ECO_SKEW_HOLD_MARGIN ps in both modes (the cell is the one that the hold repair uses). A
+# macro's clock pin takes ECO_SKEW_MACRO_CELL, the tree's own buffer for the macros: in a
+# trial on eco-13's route a BUFx2 gave a script macro's clock pin 136 ps of slew at SS.
+export ECO_SKEW_CANDIDATE = 30
+export ECO_SKEW_MAX_BUFFERS = 4
+export ECO_SKEW_CELL = BUFx2_ASAP7_75t_R
+export ECO_SKEW_MACRO_CELL = BUFx12_ASAP7_75t_L
+export ECO_SKEW_HOLD_MARGIN = 10

@@ -25,6 +25,11 @@
 # kept: it takes such hold buffers off the failing setup paths first (with the shift mode's
 # hold slack from flow/eco_hold_budget.tcl), starts new trunk copies beside their driver,
 # and lets the slew repair split critical nets that are over the sign-off limit of slew.
+# Round 5 moves late trunk copies beside their level's buffer and repeats the threshold-
+# voltage repair on the kept nets' extraction. Round 6 reads the route of round 5 (run
+# eco-14), whose worst paths ran through a chain of hold buffers that another branch needs
+# and into registers clocked long before their launching registers: it moves such chains'
+# loads to an earlier net of the chain and delays the clock of such registers (useful skew).
 set round $::env(ECO_ROUND)
 set tag [expr {$round == 1 ? "" : $round}]
 set routed_spef $::env(RESULTS_DIR)/eco_routed$tag.spef
@@ -62,6 +67,29 @@ if {$round >= 4} {
   set budget [::spg_read_budget $::env(RESULTS_DIR)/eco_budget$tag.txt]
   ::spg_trim_hold_buffers $budget $::env(ECO_TRIM_HOLD_MARGIN) $::env(ECO_TRIM_SETUP_MARGIN) hold_branch$round \
     [expr {$round >= 5 ? $::env(ECO_TRIM_MAX_SPAN) : 0}]
+}
+# From round 6 on, the loads of hold buffer chains on the failing setup paths move to an
+# earlier net of their chain, and then registers and macros whose setup still fails get
+# their clock delayed where their hold and their outputs' setup can spare it. Each of the
+# two decides on the timing after the change before it, with the changed nets on the
+# placement estimate and the others on their extraction.
+if {$round >= 6} {
+  foreach step {retap skew} {
+    estimate_parasitics -placement
+    set changed [::spg_changed_nets $block $pins_before {}]
+    ::spg_filter_spef $routed_spef $::env(RESULTS_DIR)/eco_post${tag}_$step.spef $changed
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/eco_post${tag}_$step.spef
+    }
+    ::spg_eco_report "before the $step edit, [dict size $changed] changed nets on the placement estimate"
+    if {$step eq "retap"} {
+      ::spg_retap_hold_chains $budget $::env(ECO_TRIM_HOLD_MARGIN) $::env(ECO_TRIM_SETUP_MARGIN) $::env(ECO_RETAP_MAX_SPAN)
+    } else {
+      ::spg_delay_capture_clocks [::spg_read_budget $::env(RESULTS_DIR)/eco_skew$tag.txt] $::env(ECO_SKEW_HOLD_MARGIN) \
+        $::env(ECO_TRIM_SETUP_MARGIN) $::env(ECO_SKEW_MAX_BUFFERS) $::env(ECO_SKEW_CELL) \
+        $::env(ECO_SKEW_MACRO_CELL) clock_skew$round
+    }
+  }
 }
 # Round 1 moves the phase registers; round 2 gives them a clock buffer of their own. The
 # scan outputs that round 1 buffered are skipped, and slow leaves are split in each round.

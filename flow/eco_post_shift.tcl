@@ -7,7 +7,8 @@
 # pointer into its synchronizer, AXI registers into the jitter macro) missed hold by up to
 # 116 ps at FF, at 219 endpoints. No repair of the functional mode sees them.
 #
-# Each endpoint below the margin gets delay cells ahead of its pin alone, one at a time,
+# Each endpoint below the margin gets delay cells ahead of its pin alone, one at a time
+# (from round 6 on a buffer where a delay cell does not fit),
 # while its hold slack is below the margin and the delay added at the slow corner, read as
 # the fall of its setup slack in this mode, stays within its functional setup slack less a
 # guard. The scan inputs were mended in the shift step before the first route. Writes
@@ -97,8 +98,18 @@ puts "eco: [llength $candidates] endpoints below $margin ps of hold in shift"
 
 # Delay of one cell at the slow corner: the mean of the cells inserted so far, and a bound
 # until the first
+# From round 6 on, an endpoint whose functional setup slack has no room for the delay cell
+# takes a buffer (small_cell) instead: in round 5 (run eco-14) the delay cell added 90 to
+# 150 ps at the slow corner, so the read-pointer synchronizer first_stage[5], at 0.1 ps of
+# shift hold with 87.2 ps of functional setup slack, was left as it was and missed hold by
+# 0.2 ps at sign-off.
 set stage_delay 60.0
 set added_all 0.0
+set large_count 0
+set small_cell BUFx2_ASAP7_75t_R
+set small_delay 40.0
+set small_all 0.0
+set small_count 0
 set inserted 0
 set mended 0
 set short {}
@@ -116,18 +127,38 @@ foreach candidate [lsort -real -index 1 $candidates] {
   set stages 0
   set added 0.0
   set slack [get_property $pin slack_min]
-  while {$slack < $margin && $stages < $max_stages && $added + $stage_delay <= $budget} {
+  while {$slack < $margin && $stages < $max_stages} {
+    if {$added + $stage_delay <= $budget} {
+      set cell HB4xp67_ASAP7_75t_R
+    } elseif {$round >= 6 && $added + $small_delay <= $budget} {
+      set cell $small_cell
+    } else {
+      break
+    }
     incr stages
     incr inserted
-    insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell HB4xp67_ASAP7_75t_R \
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell $cell \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name shift_hold${tag}_$inserted \
       -net_name shift_hold${tag}_net_$inserted
     set slack [get_property $pin slack_min]
-    set added [expr {$setup_before - [get_property $pin slack_max]}]
+    set now [expr {$setup_before - [get_property $pin slack_max]}]
+    # The delay of each kind of cell at the slow corner: the mean of those inserted so far
+    if {$cell eq $small_cell} {
+      set small_all [expr {$small_all + $now - $added}]
+      incr small_count
+      set small_delay [expr {$small_all / $small_count}]
+    } else {
+      set added_all [expr {$added_all + $now - $added}]
+      incr large_count
+      if {$round >= 6} {
+        set stage_delay [expr {$added_all / $large_count}]
+      }
+    }
+    set added $now
   }
-  set added_all [expr {$added_all + $added}]
-  if {$inserted > 0} {
-    set stage_delay [expr {$added_all / $inserted}]
+  # Before round 6 the bound moved after each endpoint only
+  if {$round < 6 && $large_count > 0} {
+    set stage_delay [expr {$added_all / $large_count}]
   }
   if {$slack >= $margin} {
     incr mended
