@@ -76,7 +76,7 @@ What the round showed
 Read in eco-14's sign-off paths, and in probes on eco-13's route (the same ECO view as ``flow/eco_post.tcl``):
 
 - The worst paths go from the AXI-clocked table registers (``u_reg_file.table_row[0]`` in eco-14; ``table_select[2]`` in the probe on eco-13) into the script macros' address, through chains of hold buffers that other branches of the same nets need, and over a long wire to the macros: on eco-13's route four repeaters from the address logic to the macro pin took about 360 ps at SS, and seven hold buffers on ``table_select[2]``'s output about 220 ps. No hold buffer on them can go as a whole.
-- The AXI read-data registers are captured by ``axi_clk`` about 270 ps before the flit source's registers that launch into them are clocked by ``core_clk`` (about 615 against 345 ps of insertion at SS in the probe), and their own outputs have over 1.5 ns of setup slack. Their hold slack from other registers is 31 to 63 ps at FF, the same in the ECO's view and in the sign-off's constraints (a probe on eco-14's sign-off database with ``constraints/func.sdc``).
+- The AXI read-data registers are captured by ``axi_clk`` about 270 ps before the flit source's registers that launch into them are clocked by ``core_clk`` (about 615 against 345 ps of insertion at SS in the probe), and their own outputs have over 1.5 ns of setup slack. The worst hold slack at their data inputs is 31 to 63 ps at FF, the same in the ECO's view and with the sign-off's constraints (a probe on eco-14's sign-off database with ``constraints/func.sdc``; the probe meant to leave out each register's own paths but compared the path's first pin, the clock gate's output, so it took every path).
 - The shift mode's one hold miss (0.2 ps) is an endpoint that the shift step left, since its only delay cell is larger than the endpoint's functional setup slack allows.
 
 eco-14 is better than eco-13 in setup and slew and misses hold in shift by 0.2 ps at one endpoint; it is the design's current state until a later run does better. A sixth round was written on these findings (see the next record).

@@ -358,3 +358,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 91,918
      - 12,188 (cells after the ECO)
      - 2026-12-24-round5
+   * - eco-15
+     - 51d919e (RTL aaadb48)
+     - sixth repair round on eco-14's route, hold-chain loads moved forward, useful skew on 25 registers and macros, full sign-off
+     - -32.4 (sign-off)
+     - -96
+     - +7.7 (sign-off, FF; +1.0 in shift)
+     - none (changed nets only)
+     - 0 (router, routing check and the deck's sample)
+     - 92,004
+     - 12,195 (cells after the ECO)
+     - 2026-12-24-round6
