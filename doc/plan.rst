@@ -302,7 +302,7 @@ The ``axi_clk`` tree below its mux is held to 250 ps, which leaves 170 ps of the
 
 The routed database is finished by an ECO stage (``make eco``), which edits the clock network before it repairs the design on extracted parasitics. The tree builder balances the OCC and gate-enable registers on each free port clock against the domain's tree, with a chain of delay cells ahead of them, and the ECO takes those chains out, because the registers only drive the gates at the roots of the trees. It moves the divider register onto the core clock's root net, beside the AXI clock gate that it enables, and gives ``axi_clk`` a chain of buffers after its mux, so that the mean clock arrival of the AXI registers equals that of the core registers. In shift, ``scan_clk`` reaches each domain through that domain's own tree, and a chain ahead of each mux's scan input brings the domains' mean arrivals within about 30 ps of the core domain's. Leaves whose registers see more than 60 ps of clock slew at SS get a second buffer for those registers. The chains are sized at SS from the measured latencies, at 24.5 ps a stage.
 
-The ECO runs in steps, each of which writes a database, so that a change to one step reruns it and those after it only. The first (``flow/eco.tcl``) makes the clock edits above and repairs electrical rules, setup and hold in the functional mode. It reads the extraction of the routed wires for every net that the edits leave alone, and estimates the nets that they change or whose cells they move from the placement. The second (``flow/eco_shift.tcl``) loads the shift mode's constraints and mends hold on the paths from the ``scan_in`` ports to the chain heads, which only the shift mode times: each head gets delay cells ahead of its scan input, one at a time, until its port's hold slack meets the margin. The third (``flow/eco_route.tcl``) takes out every signal wire, routes the design again with the flow's settings, places the fill and writes the database before any extraction, since an extraction before the write leaves violations in the written wires. Six rounds of repair on the routed design follow, because the first repair times the nets that it changes on the placement estimate, which the route then makes slower. In each round, ``flow/eco_post.tcl`` reads the last route's extraction and makes its edits: in the first round it gives the registers that drive ``phy_tx_phase`` the kit's strongest scan flop and the clock net above their leaf, and buffers each ``scan_out`` port at the port; in the second it gives those registers a clock buffer of their own, which keeps them within the port registers' skew; in each round it splits the clock leaves whose registers see more than 50 ps of slew at SS into clusters of at most ten registers, each on a copy of the leaf's buffer driven from the same net. It then repairs electrical rules, setup and hold, and writes the functional setup slack of every register and macro input. The third round adds three things that the routes of the first two called for. Its slew and setup repairs time the changed nets on the platform's signal wire estimate scaled by 1.3 in resistance and 1.7 in capacitance, near what routing made of such nets (``make wire-ratio`` compares the estimate with the routed extraction by net length and pin count), and its hold repair on the unscaled estimate, which is the safe side for hold. It splits the clock nets between tree levels whose loads see more than 200 ps of slew at SS, as it splits the leaves. And it gives every signal net that the electrical repair leaves over 220 ps at SS a buffer halfway from its driver to its loads, since the repair plans its buffers on its own estimate of the net, on which a net whose routed wire came out long looks short. It keeps the wires of every net on a path under 80 ps of setup slack in its view: the slew repairs leave those nets, and its setup repair only swaps threshold voltages, each cell that it upsizes taking its old size back in the threshold voltage chosen, because a first form of the round that reworked those paths too lost 200 ps of setup when their nets were routed again (run eco-11). ``flow/eco_post_shift.tcl`` mends hold in the shift mode, where every domain runs on ``scan_clk`` through its own tree: each endpoint below 10 ps gets delay cells ahead of its pin alone, while the delay that they add at SS stays 40 ps inside its functional setup slack. Both take out the wires of the nets that they change, and the round's route (``flow/eco_route.tcl`` with ``ECO_ROUTE_KEEP``) keeps every other wire and routes those nets alone; from the second round on, a cell that only changes its threshold voltage keeps its place and wires, since the kit's L, R and SL cells differ in their implant layers only. A fourth round starts with the shift mode's hold slack (``flow/eco_hold_budget.tcl``, run on the last route with the shift mode's constraints), since ``flow/eco_post.tcl`` times the functional mode alone. On each failing setup path, worst first, it takes out hold buffers that earlier rounds inserted while the hold slack of both modes, less the buffer's delay at FF, stays at least 10 ps, and it moves a delay cell that must stay onto the other inputs of the gate before it, where the setup path's input does not need the delay and the other inputs have it in setup slack to spare, until the delay taken off covers the path's negative slack and 20 ps: on run eco-12's route the lane FIFO's read-pointer synchronizers carried the shift round's 110 ps delay cell after the gate that joins the FIFO reset, the setup path, to the read pointer, the shift mode's hold path. Its new trunk copies start beside the buffer that they copy, and critical nets over the 250 ps slew limit are open to the halfway split. A fifth round moves the third round's trunk copies whose output the clock reaches over 30 ps after the nearest buffer of their level beside that buffer, if it lies within 40 um; runs the threshold-voltage repair three times, reading the kept nets' extraction again before each pass; keeps a hold buffer whose removal would join pins over 20 um apart (on eco-13's route such a removal left a ``BUFx2`` driving a 52.5 fF wire); and closes the critical nets to the slew repairs again, since the one that the fourth round split lost 61 ps of setup at sign-off. A sixth round works on the two kinds of path that eco-14's sign-off left. Its budget step also writes the shift mode's hold slack at the loads of the hold buffers, and, for every register and macro whose setup slack the fifth round's repair left under 30 ps, the hold slack of each data input (``eco_skew6.txt``). After the trim, a failing setup path that runs through a chain of hold buffers, which other branches of the chain's nets still need, has the chain's load on the path moved to an earlier net of the chain, as early as that load's own hold slack in both modes allows less 10 ps, and only where the net's pins with it span at most 30 um (``::spg_retap_hold_chains``). Then a register or macro whose setup still fails gets its clock delayed by up to four buffers next to its clock pin (useful skew, ``::spg_delay_capture_clocks``), as many as its negative slack and 20 ps call for, while the hold slack of its data inputs keeps 10 ps in both modes (meant to leave out the register's own paths, which a clock delay does not change, but as written it takes every path: the safe side), its outputs keep 20 ps of setup, and no path joins it to a port (sign-off holds such registers' clock to the tree's mean arrival); a register takes a ``BUFx2`` and a macro the tree's ``BUFx12``, with their delays measured on the design's own instances of the cell. Each of the two edits decides on the timing after the edit before it, with the changed nets estimated and the others on their extraction. The sixth round's shift step puts a buffer where the delay cell is larger than an endpoint's functional setup slack allows. The flow's final report and GDS follow the last round's route.
+The ECO runs in steps, each of which writes a database, so that a change to one step reruns it and those after it only. The first (``flow/eco.tcl``) makes the clock edits above and repairs electrical rules, setup and hold in the functional mode. It reads the extraction of the routed wires for every net that the edits leave alone, and estimates the nets that they change or whose cells they move from the placement. The second (``flow/eco_shift.tcl``) loads the shift mode's constraints and mends hold on the paths from the ``scan_in`` ports to the chain heads, which only the shift mode times: each head gets delay cells ahead of its scan input, one at a time, until its port's hold slack meets the margin. The third (``flow/eco_route.tcl``) takes out every signal wire, routes the design again with the flow's settings, places the fill and writes the database before any extraction, since an extraction before the write leaves violations in the written wires. Seven rounds of repair on the routed design follow, because the first repair times the nets that it changes on the placement estimate, which the route then makes slower. In each round, ``flow/eco_post.tcl`` reads the last route's extraction and makes its edits: in the first round it gives the registers that drive ``phy_tx_phase`` the kit's strongest scan flop and the clock net above their leaf, and buffers each ``scan_out`` port at the port; in the second it gives those registers a clock buffer of their own, which keeps them within the port registers' skew; in each round it splits the clock leaves whose registers see more than 50 ps of slew at SS into clusters of at most ten registers, each on a copy of the leaf's buffer driven from the same net. It then repairs electrical rules, setup and hold, and writes the functional setup slack of every register and macro input. The third round adds three things that the routes of the first two called for. Its slew and setup repairs time the changed nets on the platform's signal wire estimate scaled by 1.3 in resistance and 1.7 in capacitance, near what routing made of such nets (``make wire-ratio`` compares the estimate with the routed extraction by net length and pin count), and its hold repair on the unscaled estimate, which is the safe side for hold. It splits the clock nets between tree levels whose loads see more than 200 ps of slew at SS, as it splits the leaves. And it gives every signal net that the electrical repair leaves over 220 ps at SS a buffer halfway from its driver to its loads, since the repair plans its buffers on its own estimate of the net, on which a net whose routed wire came out long looks short. It keeps the wires of every net on a path under 80 ps of setup slack in its view: the slew repairs leave those nets, and its setup repair only swaps threshold voltages, each cell that it upsizes taking its old size back in the threshold voltage chosen, because a first form of the round that reworked those paths too lost 200 ps of setup when their nets were routed again (run eco-11). ``flow/eco_post_shift.tcl`` mends hold in the shift mode, where every domain runs on ``scan_clk`` through its own tree: each endpoint below 10 ps gets delay cells ahead of its pin alone, while the delay that they add at SS stays 40 ps inside its functional setup slack. Both take out the wires of the nets that they change, and the round's route (``flow/eco_route.tcl`` with ``ECO_ROUTE_KEEP``) keeps every other wire and routes those nets alone; from the second round on, a cell that only changes its threshold voltage keeps its place and wires, since the kit's L, R and SL cells differ in their implant layers only. A fourth round starts with the shift mode's hold slack (``flow/eco_hold_budget.tcl``, run on the last route with the shift mode's constraints), since ``flow/eco_post.tcl`` times the functional mode alone. On each failing setup path, worst first, it takes out hold buffers that earlier rounds inserted while the hold slack of both modes, less the buffer's delay at FF, stays at least 10 ps, and it moves a delay cell that must stay onto the other inputs of the gate before it, where the setup path's input does not need the delay and the other inputs have it in setup slack to spare, until the delay taken off covers the path's negative slack and 20 ps: on run eco-12's route the lane FIFO's read-pointer synchronizers carried the shift round's 110 ps delay cell after the gate that joins the FIFO reset, the setup path, to the read pointer, the shift mode's hold path. Its new trunk copies start beside the buffer that they copy, and critical nets over the 250 ps slew limit are open to the halfway split. A fifth round moves the third round's trunk copies whose output the clock reaches over 30 ps after the nearest buffer of their level beside that buffer, if it lies within 40 um; runs the threshold-voltage repair three times, reading the kept nets' extraction again before each pass; keeps a hold buffer whose removal would join pins over 20 um apart (on eco-13's route such a removal left a ``BUFx2`` driving a 52.5 fF wire); and closes the critical nets to the slew repairs again, since the one that the fourth round split lost 61 ps of setup at sign-off. A sixth round works on the two kinds of path that eco-14's sign-off left. Its budget step also writes the shift mode's hold slack at the loads of the hold buffers, and, for every register and macro whose setup slack the fifth round's repair left under 30 ps, the hold slack of each data input (``eco_skew6.txt``). After the trim, a failing setup path that runs through a chain of hold buffers, which other branches of the chain's nets still need, has the chain's load on the path moved to an earlier net of the chain, as early as that load's own hold slack in both modes allows less 10 ps, and only where the net's pins with it span at most 30 um (``::spg_retap_hold_chains``). Then a register or macro whose setup still fails gets its clock delayed by up to four buffers next to its clock pin (useful skew, ``::spg_delay_capture_clocks``), as many as its negative slack and 20 ps call for, while the hold slack of its data inputs keeps 10 ps in both modes (meant to leave out the register's own paths, which a clock delay does not change, but as written it takes every path: the safe side), its outputs keep 20 ps of setup, and no path joins it to a port (sign-off holds such registers' clock to the tree's mean arrival); a register takes a ``BUFx2`` and a macro the tree's ``BUFx12``, with their delays measured on the design's own instances of the cell. Each of the two edits decides on the timing after the edit before it, with the changed nets estimated and the others on their extraction. The sixth round's shift step puts a buffer where the delay cell is larger than an endpoint's functional setup slack allows. A seventh round repeats the sixth on its route and lets the useful skew go further than the hold of every data input allows: an input whose hold the clock delay would take under 10 ps is left to the hold repair that follows, which delays that input alone, if its setup slack is at least three times the hold that it would lack plus the shift step's 40 ps guard, for at most 16 inputs of a register or macro. The flow's final report and GDS follow the last round's route.
 
 Crossings and resets
 --------------------

@@ -1283,8 +1283,12 @@ proc ::spg_cell_delays {master_name count} {
 #     clock to the tree's mean arrival).
 # The buffer's delays are measured on the design's own instances of buffer_cell with one
 # load (::spg_cell_delays). Decisions are made on the timing before the first change.
+# From round 7 on, a data input whose hold is the limit may be left to the hold repair
+# (pad_ratio, pad_guard_ps, max_pads): in round 6 (run eco-15) script macro 0's clock got no
+# buffer, since a few write-data inputs with ample setup slack had 15.8 ps of hold.
 # Returns the number of buffers inserted.
-proc ::spg_delay_capture_clocks {skew_budget margin_ps setup_margin_ps max_buffers buffer_cell macro_cell prefix} {
+proc ::spg_delay_capture_clocks {skew_budget margin_ps setup_margin_ps max_buffers buffer_cell macro_cell prefix
+    {pad_ratio 0} {pad_guard_ps 0} {max_pads 0}} {
   set block [ord::get_db_block]
   set ends {}
   foreach pe [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
@@ -1333,13 +1337,16 @@ proc ::spg_delay_capture_clocks {skew_budget margin_ps setup_margin_ps max_buffe
     }
     set hold 1e6
     set missing ""
+    set rooms {}
     foreach pin $data {
       set name [get_full_name $pin]
       if {![dict exists $skew_budget $name]} {
         set missing $name
         break
       }
-      set hold [expr {min($hold, [dict get $skew_budget $name], [::spg_hold_from_others $name $inst_name 20])}]
+      set room [expr {min([dict get $skew_budget $name], [::spg_hold_from_others $name $inst_name 20])}]
+      set hold [expr {min($hold, $room)}]
+      lappend rooms [list $room $pin]
     }
     if {$missing ne ""} {
       puts "eco: $inst_name kept its clock: $missing is not in the shift-mode skew budget"
@@ -1359,9 +1366,38 @@ proc ::spg_delay_capture_clocks {skew_budget margin_ps setup_margin_ps max_buffe
     set by_need [expr {int(ceil($need / $gain_one))}]
     set by_hold [expr {int(floor(($hold - $margin_ps) / $cost_one))}]
     set by_out [expr {int(floor(($out_setup - $setup_margin_ps) / $gain_one))}]
+    # From round 7 on (pad_ratio over 0), data inputs whose hold the chain would take under
+    # the margin may be left to the hold repair that follows, which delays them alone, if
+    # their setup slack covers pad_ratio times the hold that they would lack and
+    # pad_guard_ps (the shift step's guard), at most max_pads of them
+    set pads 0
+    if {$pad_ratio > 0} {
+      for {set k [expr {min($by_need, $by_out, $max_buffers)}]} {$k > $by_hold} {incr k -1} {
+        set fits 1
+        set lacking 0
+        foreach item $rooms {
+          lassign $item room pin
+          set lack [expr {$k * $cost_one + $margin_ps - $room}]
+          if {$lack <= 0} {
+            continue
+          }
+          set setup [get_property $pin slack_max]
+          if {![string is double -strict $setup] || $setup < $pad_ratio * $lack + $pad_guard_ps} {
+            set fits 0
+            break
+          }
+          incr lacking
+        }
+        if {$fits && $lacking <= $max_pads} {
+          set by_hold $k
+          set pads $lacking
+          break
+        }
+      }
+    }
     set count [expr {min($by_need, $by_hold, $by_out, $max_buffers)}]
-    puts [format "eco: %s (%.1f ps): hold room %.1f ps from others, output setup %.1f ps: %d of %s (need %d)" \
-      $inst_name $slack $hold $out_setup [expr {max($count, 0)}] $cell $by_need]
+    puts [format "eco: %s (%.1f ps): hold room %.1f ps, output setup %.1f ps: %d of %s (need %d), %d inputs left to the hold repair" \
+      $inst_name $slack $hold $out_setup [expr {max($count, 0)}] $cell $by_need $pads]
     if {$count >= 1} {
       lappend plans [list $inst_name $clock $count $cell]
     }

@@ -84,3 +84,12 @@ export ECO_SKEW_MAX_BUFFERS = 4
 export ECO_SKEW_CELL = BUFx2_ASAP7_75t_R
 export ECO_SKEW_MACRO_CELL = BUFx12_ASAP7_75t_L
 export ECO_SKEW_HOLD_MARGIN = 10
+
+# Round 7 on: a data input whose hold slack would fall under ECO_SKEW_HOLD_MARGIN with the
+# clock delay is left to the hold repair if its setup slack is at least ECO_SKEW_PAD_RATIO
+# times the hold that it lacks plus the shift step's guard (ECO_SHIFT_SETUP_GUARD), for at
+# most ECO_SKEW_MAX_PADS inputs of a register or macro (the hold repair's buffers give
+# about 14 ps of hold at FF for 27 ps at SS, and the shift step's cells 13 to 17 ps for 30 to
+# 45 ps)
+export ECO_SKEW_PAD_RATIO = 3
+export ECO_SKEW_MAX_PADS = 16

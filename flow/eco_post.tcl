@@ -30,6 +30,8 @@
 # eco-14), whose worst paths ran through a chain of hold buffers that another branch needs
 # and into registers clocked long before their launching registers: it moves such chains'
 # loads to an earlier net of the chain and delays the clock of such registers (useful skew).
+# Round 7 reads the route of round 6 (run eco-15) and lets the skew leave data inputs whose
+# hold would fall short to the hold repair, where their setup slack allows.
 set round $::env(ECO_ROUND)
 set tag [expr {$round == 1 ? "" : $round}]
 set routed_spef $::env(RESULTS_DIR)/eco_routed$tag.spef
@@ -87,7 +89,8 @@ if {$round >= 6} {
     } else {
       ::spg_delay_capture_clocks [::spg_read_budget $::env(RESULTS_DIR)/eco_skew$tag.txt] $::env(ECO_SKEW_HOLD_MARGIN) \
         $::env(ECO_TRIM_SETUP_MARGIN) $::env(ECO_SKEW_MAX_BUFFERS) $::env(ECO_SKEW_CELL) \
-        $::env(ECO_SKEW_MACRO_CELL) clock_skew$round
+        $::env(ECO_SKEW_MACRO_CELL) clock_skew$round {*}[expr {$round >= 7 ? [list $::env(ECO_SKEW_PAD_RATIO) \
+        $::env(ECO_SHIFT_SETUP_GUARD) $::env(ECO_SKEW_MAX_PADS)] : {}}]
     }
   }
 }
