@@ -369,3 +369,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 92,004
      - 12,195 (cells after the ECO)
      - 2026-12-24-round6
+   * - eco-16
+     - 6aaffa5 (RTL aaadb48)
+     - seventh repair round on eco-15's route, useful skew that may leave inputs to the hold repair, full sign-off
+     - -16.5 (sign-off)
+     - -47
+     - +10.1 (sign-off, FF; +0.3 in shift)
+     - none (changed nets only)
+     - 0 (router, routing check and the deck's sample)
+     - 92,034
+     - 12,200 (cells after the ECO)
+     - 2026-12-24-round7
