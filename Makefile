@@ -82,12 +82,12 @@ final: route
 # ECO on the routed database, in steps that each write a database
 # eco_repair: clock edits and repair in the functional mode on extracted parasitics
 # (flow/eco.tcl); eco_shift: hold on the scan inputs in the shift mode (flow/eco_shift.tcl);
-# eco_route: every signal net routed again (flow/eco_route.tcl). Then seven rounds, each of
+# eco_route: every signal net routed again (flow/eco_route.tcl). Then eight rounds, each of
 # them: eco_post: edits and a repair on the last route's extraction (flow/eco_post.tcl),
 # eco_post_shift: hold in the shift mode within the functional setup slack
 # (flow/eco_post_shift.tcl), and a route of the nets that they changed, which keeps the
-# other wires (flow/eco_route.tcl). Rounds 4 to 7 start with the shift mode's hold slack at
-# the hold buffers (eco_budget4 to 7, flow/eco_hold_budget.tcl). eco: the seventh round's
+# other wires (flow/eco_route.tcl). Rounds 4 to 8 start with the shift mode's hold slack at
+# the hold buffers (eco_budget4 to 8, flow/eco_hold_budget.tcl). eco: the eighth round's
 # route, then the flow's final report and GDS from its 6_1_fill.odb.
 ECO_ORFS = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
 ECO_POST_ORFS = $(subst flow/config.mk,flow/eco_post.mk,$(ORFS))
@@ -98,10 +98,12 @@ ECO_ROUTE_ROUND3 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift3.odb ECO_
 ECO_ROUTE_ROUND4 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift4.odb ECO_ROUTE_OUTPUT=6_0_eco_routed5.odb ECO_ROUTE_SPEF=routed5
 ECO_ROUTE_ROUND5 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift5.odb ECO_ROUTE_OUTPUT=6_0_eco_routed6.odb ECO_ROUTE_SPEF=routed6
 ECO_ROUTE_ROUND6 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift6.odb ECO_ROUTE_OUTPUT=6_0_eco_routed7.odb ECO_ROUTE_SPEF=routed7
-ECO_ROUTE_LAST = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift7.odb ECO_ROUTE_OUTPUT=6_1_fill.odb ECO_ROUTE_SPEF=after
+ECO_ROUTE_ROUND7 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift7.odb ECO_ROUTE_OUTPUT=6_0_eco_routed8.odb ECO_ROUTE_SPEF=routed8
+ECO_ROUTE_LAST = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift8.odb ECO_ROUTE_OUTPUT=6_1_fill.odb ECO_ROUTE_SPEF=after
 .PHONY: eco_repair eco_shift eco_route eco_post eco_post_shift eco_route2 eco_post2 eco_post_shift2 eco_route3 eco_post3 eco_post_shift3
 .PHONY: eco_route4 eco_budget4 eco_post4 eco_post_shift4 eco_route5 eco_budget5 eco_post5 eco_post_shift5
 .PHONY: eco_route6 eco_budget6 eco_post6 eco_post_shift6 eco_route7 eco_budget7 eco_post7 eco_post_shift7
+.PHONY: eco_route8 eco_budget8 eco_post8 eco_post_shift8
 eco_repair: final
 	$(call run_stage,eco_repair,final,flow/eco.mk flow/eco.tcl flow/eco_clock.tcl flow/eco_spef.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco,,$(ECO_ORFS))
 
@@ -183,8 +185,20 @@ eco_post7: eco_budget7
 eco_post_shift7: eco_post7
 	$(call run_stage,eco_post_shift7,eco_post7,flow/eco_post_shift.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_post_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_post_shift7,,ECO_ROUND=7 $(ECO_POST_ORFS))
 
-eco: eco_post_shift7
-	$(call run_stage,eco,eco_post_shift7,flow/eco_route.tcl,do-6_report do-gds,$(ECO_ROUTE_LAST) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_last,$(ECO_ORFS))
+eco_route8: eco_post_shift7
+	$(call run_stage,eco_route8,eco_post_shift7,flow/eco_route.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route8,,$(ECO_ROUTE_ROUND7) $(ECO_ORFS))
+
+eco_budget8: eco_route8
+	$(call run_stage,eco_budget8,eco_route8,flow/eco_hold_budget.tcl flow/eco_edits.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_budget.tcl RUN_LOG_NAME_STEM=6_0_eco_budget8,,ECO_ROUND=8 $(ECO_POST_ORFS))
+
+eco_post8: eco_budget8
+	$(call run_stage,eco_post8,eco_budget8,flow/eco_post.mk flow/eco_post.tcl flow/eco_edits.tcl flow/eco_signoff_starts8.txt,run RUN_SCRIPT=$(CURDIR)/flow/eco_post.tcl RUN_LOG_NAME_STEM=6_0_eco_post8,,ECO_ROUND=8 $(ECO_POST_ORFS))
+
+eco_post_shift8: eco_post8
+	$(call run_stage,eco_post_shift8,eco_post8,flow/eco_post_shift.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_post_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_post_shift8,,ECO_ROUND=8 $(ECO_POST_ORFS))
+
+eco: eco_post_shift8
+	$(call run_stage,eco,eco_post_shift8,flow/eco_route.tcl,do-6_report do-gds,$(ECO_ROUTE_LAST) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_last,$(ECO_ORFS))
 
 # Checks of the placed design
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb

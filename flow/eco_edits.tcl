@@ -1416,3 +1416,482 @@ proc ::spg_delay_capture_clocks {skew_budget margin_ps setup_margin_ps max_buffe
   puts "eco: the clocks of [llength $plans] registers and macros delayed by $inserted buffers"
   return $inserted
 }
+
+# Earlier clocks for the registers that launch the failing setup paths (round 8 on)
+# On the route of run eco-16 the four failing endpoints (-16.5 to -1.6 ps at sign-off) start
+# at two registers, the lane FIFO's reset handshake register and the flit source's
+# next_script, which the clock reaches 45 and 59 ps after the input of their leaf's buffer,
+# while their own inputs have 541 and 492 ps of setup slack. For each register that
+# launches a path with less setup slack than slack_ps (up to ten paths an endpoint, so that
+# every failing start of an endpoint is seen), worst first and at most max_count of them,
+# this moves its clock pin from its leaf net onto the input net of the buffer that drives
+# that net, up to max_levels levels up, as few as cover the path's negative slack and
+# setup_margin_ps (else as many as are allowed), while
+#   - the setup slack of each of its inputs keeps setup_margin_ps after the gain at SS;
+#   - the hold slack of every path that it launches to another instance in the functional
+#     mode, scan inputs aside, keeps margin_ps after the gain at FF; as in
+#     ::spg_delay_capture_clocks, up to max_pads endpoints whose setup slack covers
+#     pad_ratio times the hold that they would lack and pad_guard_ps may be left to the hold
+#     repair that follows (the shift step mends the shift mode's hold at the scan inputs;
+#     a path from the register to itself keeps its hold, since both ends move);
+#   - neither its inputs nor its outputs reach a port (sign-off holds such registers'
+#     clock to the tree's mean arrival);
+#   - only buffers lie between the levels (no clock gate, mux or inverter).
+# Starts of sign-off's failing paths (signoff_list) are taken too, see below.
+# Only paths launched and captured by the same clock count: on eco-15's and eco-16's routes
+# the ECO's view put the AXI read-data paths from core_clk to axi_clk at -12 ps, which
+# sign-off, with its own view of the AXI clock, passes. The gain of a level is the clock's
+# latest arrival at the register's clock pin less its latest arrival at the buffer's input,
+# at each corner. Decisions are made on the timing before the first change. Returns the
+# number of registers moved.
+proc ::spg_advance_launch_clocks {slack_ps margin_ps setup_margin_ps max_levels max_count
+    {pad_ratio 0} {pad_guard_ps 0} {max_pads 0} {signoff_list ""}} {
+  set block [ord::get_db_block]
+  # Sign-off's failing paths (signoff_list, from scripts/failing_starts.py): for each listed
+  # endpoint instance, this view's paths into it from the same clock are shifted by the
+  # difference between sign-off's slack and this view's for the listed start, so that the
+  # other starts of the endpoint are judged on sign-off's terms too. On eco-16's route this
+  # view read the paths from next_script into script macro 0's address about 30 ps better
+  # than sign-off did.
+  set shifted {}
+  if {$signoff_list ne ""} {
+    set listed {}
+    set f [open $signoff_list]
+    foreach line [split [read $f] \n] {
+      if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+      }
+      if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]]} {
+        error "eco: unparsed line in $signoff_list: $line"
+      }
+      lappend listed $line
+    }
+    close $f
+    foreach line $listed {
+      lassign $line start_inst signoff_slack end_inst
+      set end [sta::find_instance $end_inst]
+      if {$end eq "" || $end eq "NULL"} {
+        error "eco: $signoff_list names $end_inst, which the timer does not have"
+      }
+      set paths {}
+      foreach pe [find_timing_paths -path_delay max -to [list $end] -group_path_count 50 -endpoint_path_count 10 \
+          -unique_paths_to_endpoint -sort_by_slack] {
+        set launch [get_property $pe startpoint_clock]
+        set capture [get_property $pe endpoint_clock]
+        if {$launch eq "" || $launch eq "NULL" || $capture eq "" || $capture eq "NULL" || \
+            [get_full_name $launch] ne [get_full_name $capture]} {
+          continue
+        }
+        lappend paths [list [expr {[$pe slack] * 1e12}] [get_full_name [get_property $pe startpoint]] \
+          [get_full_name $launch] [get_full_name [$pe pin]]]
+      }
+      set own ""
+      foreach item $paths {
+        if {[lindex [::spg_pin_parts [sta::find_pin [lindex $item 1]]] 0] eq $start_inst} {
+          set own [lindex $item 0]
+          break
+        }
+      }
+      if {$own eq ""} {
+        puts "eco: sign-off's path from $start_inst to $end_inst not found in this view"
+        continue
+      }
+      set offset [expr {$signoff_slack - $own}]
+      puts [format "eco: sign-off reads the path from %s to %s at %.1f ps, this view at %.1f ps" $start_inst $end_inst \
+        $signoff_slack $own]
+      foreach item $paths {
+        lassign $item slack start clock pin
+        lappend shifted [list [expr {$slack + $offset}] $start $clock $pin]
+      }
+    }
+  }
+  # The paths are read before any other timing query, which can free the path objects
+  set found {}
+  foreach pe [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 10 -unique_paths_to_endpoint \
+      -sort_by_slack] {
+    set slack [expr {[$pe slack] * 1e12}]
+    if {$slack >= $slack_ps} {
+      continue
+    }
+    set start [get_property $pe startpoint]
+    set launch [get_property $pe startpoint_clock]
+    set capture [get_property $pe endpoint_clock]
+    if {$start eq "" || $start eq "NULL" || $launch eq "" || $launch eq "NULL" || $capture eq "" || $capture eq "NULL"} {
+      continue
+    }
+    if {[get_full_name $launch] ne [get_full_name $capture]} {
+      continue
+    }
+    lappend found [list $slack [get_full_name $start] [get_full_name $launch] [get_full_name [$pe pin]]]
+  }
+  foreach item $shifted {
+    if {[lindex $item 0] < $slack_ps} {
+      lappend found $item
+    }
+  }
+  set worst [dict create]
+  foreach item [lsort -real -index 0 $found] {
+    lassign $item slack start clock end
+    set pin [sta::find_pin $start]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set name [$inst getName]
+    if {![dict exists $worst $name]} {
+      dict set worst $name [list $slack $clock $end $inst]
+    }
+  }
+  set plans {}
+  dict for {name info} $worst {
+    if {[llength $plans] >= $max_count} {
+      break
+    }
+    lassign $info slack clock end inst
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set clock_iterm ""
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm isSpecial]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend outputs [::spg_sta_pin $iterm]
+      } elseif {[$iterm isInputSignal]} {
+        set pin [::spg_sta_pin $iterm]
+        if {[sta::is_clock $pin]} {
+          set clock_iterm $iterm
+        } else {
+          lappend inputs $pin
+        }
+      }
+    }
+    if {$clock_iterm eq ""} {
+      puts "eco: $name kept its clock: no clock pin"
+      continue
+    }
+    set clock_pin [::spg_sta_pin $clock_iterm]
+    # Hold of the paths that it launches to other instances, scan inputs aside, read before
+    # the other queries
+    set holds {}
+    foreach pe [find_timing_paths -path_delay min -from [list $clock_pin] -group_path_count 200 -endpoint_path_count 1 \
+        -sort_by_slack] {
+      set end_name [get_full_name [$pe pin]]
+      if {[regexp {/(SI|SE)$} $end_name] || [lindex [::spg_pin_parts [$pe pin]] 0] eq $name} {
+        continue
+      }
+      lappend holds [list [expr {[$pe slack] * 1e12}] $end_name]
+    }
+    set from_ports [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -to $inputs -group_path_count 1]
+    set to_ports [find_timing_paths -path_delay max -from $outputs -to [all_outputs] -group_path_count 1]
+    if {[llength $from_ports] > 0 || [llength $to_ports] > 0} {
+      puts "eco: $name kept its clock: a port path"
+      continue
+    }
+    set in_setup 1e6
+    foreach pin $inputs {
+      set s [get_property $pin slack_max]
+      if {[string is double -strict $s] && $s < $in_setup} {
+        set in_setup $s
+      }
+    }
+    lassign [::spg_arrival_range [get_full_name $clock_pin] $clock] own_fast own_slow
+    set need [expr {-$slack + $setup_margin_ps}]
+    set net [$clock_iterm getNet]
+    set chosen ""
+    set chosen_info {}
+    set why "no buffer drives its clock net"
+    for {set level 1} {$level <= $max_levels} {incr level} {
+      set driver [::spg_driver_iterm $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set why "no buffer at level $level"
+        break
+      }
+      set buffer_input [[$driver getInst] findITerm A]
+      set parent [$buffer_input getNet]
+      if {$parent eq "NULL"} {
+        set why "no net at level $level"
+        break
+      }
+      lassign [::spg_arrival_range [get_full_name [::spg_sta_pin $buffer_input]] $clock] up_fast up_slow
+      set gain_fast [expr {$own_fast - $up_fast}]
+      set gain_slow [expr {$own_slow - $up_slow}]
+      if {$in_setup - $gain_slow < $setup_margin_ps} {
+        set why [format "input setup %.1f ps against a gain of %.1f ps at level %d" $in_setup $gain_slow $level]
+        break
+      }
+      # Endpoints whose hold would fall under the margin: all may be left to the hold repair,
+      # or the level is refused
+      set lacking 0
+      set refused ""
+      foreach item $holds {
+        lassign $item hold end_name
+        set lack [expr {$gain_fast + $margin_ps - $hold}]
+        if {$lack <= 0} {
+          continue
+        }
+        set setup [get_property [sta::find_pin $end_name] slack_max]
+        if {$pad_ratio <= 0 || ![string is double -strict $setup] || $setup < $pad_ratio * $lack + $pad_guard_ps} {
+          set refused [format "hold %.1f ps at %s (setup %s ps) against a gain of %.1f ps at level %d" $hold $end_name \
+            $setup $gain_fast $level]
+          break
+        }
+        incr lacking
+      }
+      if {$refused eq "" && $lacking > $max_pads} {
+        set refused [format "%d endpoints would be left to the hold repair at level %d" $lacking $level]
+      }
+      if {$refused ne ""} {
+        set why $refused
+        break
+      }
+      set chosen $parent
+      set chosen_info [list $level $gain_slow $gain_fast $lacking]
+      if {$gain_slow >= $need} {
+        break
+      }
+      set net $parent
+    }
+    if {$chosen eq ""} {
+      puts [format "eco: %s (%.1f ps to %s) kept its clock: %s" $name $slack $end $why]
+      continue
+    }
+    lassign $chosen_info level gain_slow gain_fast lacking
+    puts [format "eco: %s (%.1f ps to %s): clock from %s, %d level(s) up, %.1f ps earlier at SS and %.1f at FF (need %.1f; input setup %.1f ps, worst hold to another instance %s), %d endpoints left to the hold repair" \
+      $name $slack $end [$chosen getName] $level $gain_slow $gain_fast $need $in_setup \
+      [expr {[llength $holds] ? [format "%.1f ps at %s" {*}[lindex [lsort -real -index 0 $holds] 0]] : "none"}] $lacking]
+    lappend plans [list $clock_iterm $chosen]
+  }
+  foreach plan $plans {
+    lassign $plan clock_iterm parent
+    $clock_iterm disconnect
+    $clock_iterm connect $parent
+  }
+  puts "eco: [llength $plans] registers clocked from a net above their leaf"
+  return [llength $plans]
+}
+
+# Guide cells of a routed net: a dict "ix,iy" -> 1 over the global route's guides, in cells
+# of pitch (database units), layers merged
+proc ::spg_guide_cells {net pitch} {
+  set cells [dict create]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set x [expr {[$box xMin] / $pitch}]} {$x * $pitch < [$box xMax]} {incr x} {
+      for {set y [expr {[$box yMin] / $pitch}]} {$y * $pitch < [$box yMax]} {incr y} {
+        dict set cells "$x,$y" 1
+      }
+    }
+  }
+  return $cells
+}
+
+# Distances, in cells, from a cell over a set of guide cells (4-neighbours)
+proc ::spg_guide_distances {cells from} {
+  set dist [dict create $from 0]
+  set todo [list $from]
+  while {[llength $todo] > 0} {
+    set next {}
+    foreach cell $todo {
+      lassign [split $cell ,] x y
+      set d [expr {[dict get $dist $cell] + 1}]
+      foreach n [list "[expr {$x + 1}],$y" "[expr {$x - 1}],$y" "$x,[expr {$y + 1}]" "$x,[expr {$y - 1}]"] {
+        if {[dict exists $cells $n] && ![dict exists $dist $n]} {
+          dict set dist $n $d
+          lappend next $n
+        }
+      }
+    }
+    set todo $next
+  }
+  return $dist
+}
+
+# The guide cell nearest to a point (database units)
+proc ::spg_nearest_cell {cells pitch x y} {
+  set best ""
+  set best_d ""
+  foreach cell [dict keys $cells] {
+    lassign [split $cell ,] cx cy
+    set d [expr {abs(($cx + 0.5) * $pitch - $x) + abs(($cy + 0.5) * $pitch - $y)}]
+    if {$best eq "" || $d < $best_d} {
+      set best $cell
+      set best_d $d
+    }
+  }
+  return $best
+}
+
+# A buffer on the routed path of each critical net over the sign-off limit of slew (round 8 on)
+# The nets of critical paths keep their wires (::spg_critical_nets), so that the slew repairs
+# leave them: on the route of run eco-16, 41 pins on 23 such nets had over 250 ps of slew at
+# SS at sign-off (up to 457 ps), on wires of 28 to 52 fF over pin spans of 53 to 131 um,
+# whose resistance makes most of the slew. In round 4 the electrical repair split one such
+# net with two buffers at places of its own choosing, and the reroute made its path 61 ps
+# slower at sign-off (run eco-13). Here each net in kept (timer nets) with a load over
+# limit_ps whose worst path keeps min_slack_ps of setup slack gets one buffer_cell, placed on
+# its old route: on the guide cell from which the farthest of its pins, counted along the
+# guide cells of the global route, is nearest. The buffer drives the loads that lie nearer
+# to it than to the driver along the guides; the others stay on the driver. Returns a list
+# of {buffer net-before slack-before} for ::spg_keep_critical_splits.
+proc ::spg_split_critical_slew {limit_ps min_slack_ps buffer_cell prefix kept} {
+  set block [ord::get_db_block]
+  set open [dict create]
+  foreach sta_net $kept {
+    dict set open [::spg_plain_name [get_full_name $sta_net]] 1
+  }
+  set slow [::spg_slow_signal_pins $limit_ps]
+  set splits {}
+  set count 0
+  dict for {net_name pins} $slow {
+    if {![dict exists $open [::spg_plain_name $net_name]]} {
+      continue
+    }
+    set net [$block findNet $net_name]
+    set driver [::spg_driver_iterm $net]
+    if {$driver eq ""} {
+      puts "eco: critical net $net_name over $limit_ps ps left: no driving cell"
+      continue
+    }
+    set slack [get_property [::spg_sta_pin $driver] slack_max]
+    if {![string is double -strict $slack] || $slack < $min_slack_ps} {
+      puts [format "eco: critical net %s over %.0f ps left: %s ps of setup slack" $net_name $limit_ps $slack]
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      puts "eco: critical net $net_name over $limit_ps ps left: it reaches a port"
+      continue
+    }
+    # The guides' cell size: the smaller side of the smallest guide
+    set pitch ""
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set side [expr {min([$box dx], [$box dy])}]
+      if {$pitch eq "" || $side < $pitch} {
+        set pitch $side
+      }
+    }
+    if {$pitch eq "" || $pitch <= 0} {
+      puts "eco: critical net $net_name over $limit_ps ps left: no route guides"
+      continue
+    }
+    set cells [::spg_guide_cells $net $pitch]
+    if {[dict size $cells] == 0} {
+      puts "eco: critical net $net_name over $limit_ps ps left: no route guides"
+      continue
+    }
+    # Guide distances from each pin's cell
+    set terms [list $driver]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend terms $iterm
+      }
+    }
+    set dists {}
+    set term_cells {}
+    foreach iterm $terms {
+      lassign [lrange [$iterm getAvgXY] 1 2] px py
+      set cell [::spg_nearest_cell $cells $pitch $px $py]
+      lappend term_cells $cell
+      lappend dists [::spg_guide_distances $cells $cell]
+    }
+    # The centre: the cell whose farthest pin is nearest, all pins reached
+    set centre ""
+    set centre_far ""
+    set centre_sum ""
+    foreach cell [dict keys $cells] {
+      set far 0
+      set sum 0
+      set ok 1
+      foreach d $dists {
+        if {![dict exists $d $cell]} {
+          set ok 0
+          break
+        }
+        set v [dict get $d $cell]
+        set far [expr {max($far, $v)}]
+        incr sum $v
+      }
+      if {!$ok} {
+        continue
+      }
+      if {$centre eq "" || $far < $centre_far || ($far == $centre_far && $sum < $centre_sum)} {
+        set centre $cell
+        set centre_far $far
+        set centre_sum $sum
+      }
+    }
+    if {$centre eq ""} {
+      puts "eco: critical net $net_name over $limit_ps ps left: its guides do not join its pins"
+      continue
+    }
+    # The buffer's loads: those nearer to the centre than to the driver along the guides
+    set loads {}
+    set driver_cell [lindex $term_cells 0]
+    for {set i 1} {$i < [llength $terms]} {incr i} {
+      set d [lindex $dists $i]
+      if {[dict get $d $centre] < [dict get $d $driver_cell]} {
+        lappend loads [::spg_sta_pin [lindex $terms $i]]
+      }
+    }
+    if {[llength $loads] == 0} {
+      puts "eco: critical net $net_name over $limit_ps ps left: no load beyond the route's centre"
+      continue
+    }
+    lassign [split $centre ,] cx cy
+    set mx [expr {($cx + 0.5) * $pitch / 1000.0}]
+    set my [expr {($cy + 0.5) * $pitch / 1000.0}]
+    incr count
+    set buffer ${prefix}_$count
+    insert_buffer -net [get_nets -of_objects [::spg_sta_pin $driver]] -load_pins $loads -buffer_cell $buffer_cell \
+      -location [list $mx $my] -buffer_name $buffer -net_name ${prefix}_net_$count
+    lappend splits [list $buffer $net_name $slack]
+    puts [format "eco: critical net %s (%d of %d loads, %d over %.0f ps, %.1f ps of setup slack) given a buffer on its route at %.1f %.1f, %d guide cells from its farthest pin" \
+      $net_name [llength $loads] [expr {[llength $terms] - 1}] [llength $pins] $limit_ps $slack $mx $my $centre_far]
+  }
+  puts "eco: $count critical slow nets given a buffer on their route"
+  return $splits
+}
+
+# The critical splits of ::spg_split_critical_slew whose worst path, on the timing now, has
+# less setup slack than both keep_slack_ps and its slack before the split get their old form
+# again: the buffer's loads go back to the driver's net, and the buffer and its net are
+# removed. Returns the number of splits undone.
+proc ::spg_keep_critical_splits {splits keep_slack_ps} {
+  set block [ord::get_db_block]
+  set undone 0
+  foreach split $splits {
+    lassign $split buffer net_name before
+    set inst [$block findInst $buffer]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set driver [::spg_driver_iterm $in_net]
+    set after 1e6
+    foreach pin [list [::spg_sta_pin $driver] [::spg_sta_pin [$inst findITerm Y]]] {
+      set s [get_property $pin slack_max]
+      if {[string is double -strict $s] && $s < $after} {
+        set after $s
+      }
+    }
+    if {$after >= min($keep_slack_ps, $before)} {
+      puts [format "eco: critical split %s of %s kept: %.1f ps of setup slack, %.1f before" $buffer $net_name $after $before]
+      continue
+    }
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr undone
+    puts [format "eco: critical split %s of %s undone: %.1f ps of setup slack, %.1f before" $buffer $net_name $after $before]
+  }
+  puts "eco: [expr {[llength $splits] - $undone}] critical splits kept, $undone undone"
+  return $undone
+}

@@ -93,3 +93,24 @@ export ECO_SKEW_HOLD_MARGIN = 10
 # 45 ps)
 export ECO_SKEW_PAD_RATIO = 3
 export ECO_SKEW_MAX_PADS = 16
+
+# Round 8 on: a register that launches a path with less setup slack than ECO_ADVANCE_SLACK,
+# in ps, takes its clock from the net above its leaf's buffer (at most ECO_ADVANCE_MAX_LEVELS
+# levels up, ECO_ADVANCE_MAX registers), while its inputs keep ECO_TRIM_SETUP_MARGIN of setup
+# slack and the paths that it launches ECO_SKEW_HOLD_MARGIN of hold, or are left to the hold
+# repair under the rule of ECO_SKEW_PAD_RATIO and ECO_SKEW_MAX_PADS. On eco-16's route the
+# ECO's view read the reset handshake's worst path 14.6 ps better than sign-off (-1.9 ps
+# against -16.5), so registers a little over zero are taken too, and so are the starts of
+# sign-off's failing paths listed in flow/eco_signoff_starts<round>.txt (written by
+# scripts/failing_starts.py from eco-16's sign-off setup report at SS in func).
+export ECO_ADVANCE_SLACK = 20
+export ECO_ADVANCE_MAX_LEVELS = 2
+export ECO_ADVANCE_MAX = 8
+
+# Round 8 on: a critical net with a load over 250 ps of slew at SS whose worst path has at
+# least ECO_CRIT_SPLIT_SLACK ps of setup slack gets one ECO_CRIT_SPLIT_CELL on its old route;
+# the split is undone if the scaled estimate then puts the path under both
+# ECO_CRIT_SPLIT_KEEP ps and its slack before the split
+export ECO_CRIT_SPLIT_SLACK = 0
+export ECO_CRIT_SPLIT_KEEP = 20
+export ECO_CRIT_SPLIT_CELL = BUFx4f_ASAP7_75t_R

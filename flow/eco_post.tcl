@@ -31,7 +31,11 @@
 # and into registers clocked long before their launching registers: it moves such chains'
 # loads to an earlier net of the chain and delays the clock of such registers (useful skew).
 # Round 7 reads the route of round 6 (run eco-15) and lets the skew leave data inputs whose
-# hold would fall short to the hold repair, where their setup slack allows.
+# hold would fall short to the hold repair, where their setup slack allows. Round 8 reads
+# the route of round 7 (run eco-16), whose four failing endpoints start at two registers
+# clocked late in their leaves and whose slew misses lie on critical nets that the rounds
+# keep: it clocks such launching registers from the net above their leaf, and gives the
+# slow critical nets a buffer on their old route.
 set round $::env(ECO_ROUND)
 set tag [expr {$round == 1 ? "" : $round}]
 set routed_spef $::env(RESULTS_DIR)/eco_routed$tag.spef
@@ -76,7 +80,7 @@ if {$round >= 4} {
 # two decides on the timing after the change before it, with the changed nets on the
 # placement estimate and the others on their extraction.
 if {$round >= 6} {
-  foreach step {retap skew} {
+  foreach step [expr {$round >= 8 ? {retap skew advance} : {retap skew}}] {
     estimate_parasitics -placement
     set changed [::spg_changed_nets $block $pins_before {}]
     ::spg_filter_spef $routed_spef $::env(RESULTS_DIR)/eco_post${tag}_$step.spef $changed
@@ -86,11 +90,15 @@ if {$round >= 6} {
     ::spg_eco_report "before the $step edit, [dict size $changed] changed nets on the placement estimate"
     if {$step eq "retap"} {
       ::spg_retap_hold_chains $budget $::env(ECO_TRIM_HOLD_MARGIN) $::env(ECO_TRIM_SETUP_MARGIN) $::env(ECO_RETAP_MAX_SPAN)
-    } else {
+    } elseif {$step eq "skew"} {
       ::spg_delay_capture_clocks [::spg_read_budget $::env(RESULTS_DIR)/eco_skew$tag.txt] $::env(ECO_SKEW_HOLD_MARGIN) \
         $::env(ECO_TRIM_SETUP_MARGIN) $::env(ECO_SKEW_MAX_BUFFERS) $::env(ECO_SKEW_CELL) \
         $::env(ECO_SKEW_MACRO_CELL) clock_skew$round {*}[expr {$round >= 7 ? [list $::env(ECO_SKEW_PAD_RATIO) \
         $::env(ECO_SHIFT_SETUP_GUARD) $::env(ECO_SKEW_MAX_PADS)] : {}}]
+    } else {
+      ::spg_advance_launch_clocks $::env(ECO_ADVANCE_SLACK) $::env(ECO_SKEW_HOLD_MARGIN) $::env(ECO_TRIM_SETUP_MARGIN) \
+        $::env(ECO_ADVANCE_MAX_LEVELS) $::env(ECO_ADVANCE_MAX) $::env(ECO_SKEW_PAD_RATIO) $::env(ECO_SHIFT_SETUP_GUARD) \
+        $::env(ECO_SKEW_MAX_PADS) [file join [file dirname [file normalize [info script]]] eco_signoff_starts$tag.txt]
     }
   }
 }
@@ -161,6 +169,23 @@ if {$round >= 3} {
   ::spg_split_slow_wires $::env(ECO_WIRE_SPLIT_SLEW) BUFx4f_ASAP7_75t_R slow_wire$round $kept
 }
 set_case_analysis 0 [get_ports test_mode]
+
+# From round 8 on, critical nets over the sign-off limit of slew get a buffer on their old
+# route, and the splits after which the estimate shows a path slower than allowed are undone
+if {$round >= 8} {
+  set splits [::spg_split_critical_slew 250 $::env(ECO_CRIT_SPLIT_SLACK) $::env(ECO_CRIT_SPLIT_CELL) \
+    critical_slew$round $kept]
+  if {[llength $splits] > 0} {
+    estimate_parasitics -placement
+    set changed [::spg_changed_nets $block $pins_before $moved]
+    ::spg_filter_spef $routed_spef $::env(RESULTS_DIR)/eco_post${tag}_split.spef $changed
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/eco_post${tag}_split.spef
+    }
+    ::spg_eco_report "after the critical splits, [dict size $changed] changed nets on the scaled estimate"
+    ::spg_keep_critical_splits $splits $::env(ECO_CRIT_SPLIT_KEEP)
+  }
+}
 
 if {$round >= 3} {
   # A cell that the repair swaps takes its nets to the estimate in the timer, which reads
