@@ -1473,8 +1473,21 @@ proc ::spg_advance_launch_clocks {slack_ps margin_ps setup_margin_ps max_levels 
       if {$end eq "" || $end eq "NULL"} {
         error "eco: $signoff_list names $end_inst, which the timer does not have"
       }
+      set start [sta::find_instance $start_inst]
+      if {$start eq "" || $start eq "NULL"} {
+        error "eco: $signoff_list names $start_inst, which the timer does not have"
+      }
+      # This view's worst path from the listed start into the endpoint, and the other starts'
+      # paths into the same endpoint pin
+      set own_pe [lindex [find_timing_paths -path_delay max -from [list $start] -to [list $end] -group_path_count 1] 0]
+      if {$own_pe eq ""} {
+        puts "eco: sign-off's path from $start_inst to $end_inst not found in this view"
+        continue
+      }
+      set own [expr {[$own_pe slack] * 1e12}]
+      set end_pin [$own_pe pin]
       set paths {}
-      foreach pe [find_timing_paths -path_delay max -to [list $end] -group_path_count 50 -endpoint_path_count 10 \
+      foreach pe [find_timing_paths -path_delay max -to [list $end_pin] -group_path_count 50 -endpoint_path_count 50 \
           -unique_paths_to_endpoint -sort_by_slack] {
         set launch [get_property $pe startpoint_clock]
         set capture [get_property $pe endpoint_clock]
@@ -1484,17 +1497,6 @@ proc ::spg_advance_launch_clocks {slack_ps margin_ps setup_margin_ps max_levels 
         }
         lappend paths [list [expr {[$pe slack] * 1e12}] [get_full_name [get_property $pe startpoint]] \
           [get_full_name $launch] [get_full_name [$pe pin]]]
-      }
-      set own ""
-      foreach item $paths {
-        if {[lindex [::spg_pin_parts [sta::find_pin [lindex $item 1]]] 0] eq $start_inst} {
-          set own [lindex $item 0]
-          break
-        }
-      }
-      if {$own eq ""} {
-        puts "eco: sign-off's path from $start_inst to $end_inst not found in this view"
-        continue
       }
       set offset [expr {$signoff_slack - $own}]
       puts [format "eco: sign-off reads the path from %s to %s at %.1f ps, this view at %.1f ps" $start_inst $end_inst \
@@ -1744,7 +1746,12 @@ proc ::spg_split_critical_slew {limit_ps min_slack_ps buffer_cell prefix kept} {
   foreach sta_net $kept {
     dict set open [::spg_plain_name [get_full_name $sta_net]] 1
   }
+  # The slews are read after the timing is brought up to date: a change of case analysis
+  # (test_mode) just before leaves them stale (the first form of round 8 read none over the
+  # limit here)
+  report_worst_slack -max -digits 1
   set slow [::spg_slow_signal_pins $limit_ps]
+  puts "eco: [dict size $slow] signal nets with a load over $limit_ps ps"
   set splits {}
   set count 0
   dict for {net_name pins} $slow {

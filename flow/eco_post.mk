@@ -97,13 +97,14 @@ export ECO_SKEW_MAX_PADS = 16
 # Round 8 on: a register that launches a path with less setup slack than ECO_ADVANCE_SLACK,
 # in ps, takes its clock from the net above its leaf's buffer (at most ECO_ADVANCE_MAX_LEVELS
 # levels up, ECO_ADVANCE_MAX registers), while its inputs keep ECO_TRIM_SETUP_MARGIN of setup
-# slack and the paths that it launches ECO_SKEW_HOLD_MARGIN of hold, or are left to the hold
-# repair under the rule of ECO_SKEW_PAD_RATIO and ECO_SKEW_MAX_PADS. On eco-16's route the
-# ECO's view read the reset handshake's worst path 14.6 ps better than sign-off (-1.9 ps
-# against -16.5), so registers a little over zero are taken too, and so are the starts of
-# sign-off's failing paths listed in flow/eco_signoff_starts<round>.txt (written by
-# scripts/failing_starts.py from eco-16's sign-off setup report at SS in func).
-export ECO_ADVANCE_SLACK = 20
+# slack and the paths that it launches ECO_SKEW_HOLD_MARGIN of hold. The starts of sign-off's
+# failing paths listed in flow/eco_signoff_starts<round>.txt (written by
+# scripts/failing_starts.py from eco-16's sign-off setup report at SS in func) are judged on
+# sign-off's slack: the ECO's view read next_script's path into script macro 0 about 30 ps
+# better than sign-off. Each move puts a clock trunk net on the placement estimate, so only
+# failing paths count (a first form with 20 ps moved three registers whose paths passed at
+# sign-off by 10 to 18 ps).
+export ECO_ADVANCE_SLACK = 0
 export ECO_ADVANCE_MAX_LEVELS = 2
 export ECO_ADVANCE_MAX = 8
 

@@ -34,8 +34,8 @@
 # hold would fall short to the hold repair, where their setup slack allows. Round 8 reads
 # the route of round 7 (run eco-16), whose four failing endpoints start at two registers
 # clocked late in their leaves and whose slew misses lie on critical nets that the rounds
-# keep: it clocks such launching registers from the net above their leaf, and gives the
-# slow critical nets a buffer on their old route.
+# keep: it gives the slow critical nets a buffer on their old route, and after the repairs
+# clocks such launching registers from the net above their leaf.
 set round $::env(ECO_ROUND)
 set tag [expr {$round == 1 ? "" : $round}]
 set routed_spef $::env(RESULTS_DIR)/eco_routed$tag.spef
@@ -80,7 +80,7 @@ if {$round >= 4} {
 # two decides on the timing after the change before it, with the changed nets on the
 # placement estimate and the others on their extraction.
 if {$round >= 6} {
-  foreach step [expr {$round >= 8 ? {retap skew advance} : {retap skew}}] {
+  foreach step {retap skew} {
     estimate_parasitics -placement
     set changed [::spg_changed_nets $block $pins_before {}]
     ::spg_filter_spef $routed_spef $::env(RESULTS_DIR)/eco_post${tag}_$step.spef $changed
@@ -90,15 +90,11 @@ if {$round >= 6} {
     ::spg_eco_report "before the $step edit, [dict size $changed] changed nets on the placement estimate"
     if {$step eq "retap"} {
       ::spg_retap_hold_chains $budget $::env(ECO_TRIM_HOLD_MARGIN) $::env(ECO_TRIM_SETUP_MARGIN) $::env(ECO_RETAP_MAX_SPAN)
-    } elseif {$step eq "skew"} {
+    } else {
       ::spg_delay_capture_clocks [::spg_read_budget $::env(RESULTS_DIR)/eco_skew$tag.txt] $::env(ECO_SKEW_HOLD_MARGIN) \
         $::env(ECO_TRIM_SETUP_MARGIN) $::env(ECO_SKEW_MAX_BUFFERS) $::env(ECO_SKEW_CELL) \
         $::env(ECO_SKEW_MACRO_CELL) clock_skew$round {*}[expr {$round >= 7 ? [list $::env(ECO_SKEW_PAD_RATIO) \
         $::env(ECO_SHIFT_SETUP_GUARD) $::env(ECO_SKEW_MAX_PADS)] : {}}]
-    } else {
-      ::spg_advance_launch_clocks $::env(ECO_ADVANCE_SLACK) $::env(ECO_SKEW_HOLD_MARGIN) $::env(ECO_TRIM_SETUP_MARGIN) \
-        $::env(ECO_ADVANCE_MAX_LEVELS) $::env(ECO_ADVANCE_MAX) $::env(ECO_SKEW_PAD_RATIO) $::env(ECO_SHIFT_SETUP_GUARD) \
-        $::env(ECO_SKEW_MAX_PADS) [file join [file dirname [file normalize [info script]]] eco_signoff_starts$tag.txt]
     }
   }
 }
@@ -227,6 +223,19 @@ if {$round >= 3} {
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 ::spg_isolate_macro_hold_pins $::env(ECO_HOLD_MARGIN) macro_hold_post$tag
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# From round 8 on, registers that launch failing paths take their clock from the net above
+# their leaf, after the repairs: a moved clock pin puts its leaf and parent nets on the
+# placement estimate, and in the first form of round 8, which moved four registers before
+# the repairs, that estimate of three trunk nets took the view from -26.4 to -50.3 ps of
+# setup and +3.1 to -4.7 ps of hold on paths that the moves do not touch. The move plans on
+# the routed view with its own hold margin, and leaves nothing to the hold repair.
+if {$round >= 8} {
+  ::spg_eco_report "before the advance edit of round $round"
+  ::spg_advance_launch_clocks $::env(ECO_ADVANCE_SLACK) $::env(ECO_SKEW_HOLD_MARGIN) $::env(ECO_TRIM_SETUP_MARGIN) \
+    $::env(ECO_ADVANCE_MAX_LEVELS) $::env(ECO_ADVANCE_MAX) 0 0 0 \
+    [file join [file dirname [file normalize [info script]]] eco_signoff_starts$tag.txt]
+}
 
 # Legalize the changed cells around the held ones
 # From round 2 on, a cell that only changed its threshold voltage keeps its place and its
