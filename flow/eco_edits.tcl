@@ -1856,6 +1856,9 @@ proc ::spg_split_critical_slew {limit_ps min_slack_ps buffer_cell prefix kept} {
     set buffer ${prefix}_$count
     insert_buffer -net [get_nets -of_objects [::spg_sta_pin $driver]] -load_pins $loads -buffer_cell $buffer_cell \
       -location [list $mx $my] -buffer_name $buffer -net_name ${prefix}_net_$count
+    # insert_buffer appends a number to the names that it is given: the buffer is found as
+    # the new driver of a load
+    set buffer [[[::spg_driver_iterm [[sta::sta_to_db_pin [lindex $loads 0]] getNet]] getInst] getName]
     lappend splits [list $buffer $net_name $slack]
     puts [format "eco: critical net %s (%d of %d loads, %d over %.0f ps, %.1f ps of setup slack) given a buffer on its route at %.1f %.1f, %d guide cells from its farthest pin" \
       $net_name [llength $loads] [expr {[llength $terms] - 1}] [llength $pins] $limit_ps $slack $mx $my $centre_far]
@@ -1874,6 +1877,9 @@ proc ::spg_keep_critical_splits {splits keep_slack_ps} {
   foreach split $splits {
     lassign $split buffer net_name before
     set inst [$block findInst $buffer]
+    if {$inst eq "NULL"} {
+      error "eco: the critical split's buffer $buffer is not in the database"
+    }
     set in_net [[$inst findITerm A] getNet]
     set out_net [[$inst findITerm Y] getNet]
     set driver [::spg_driver_iterm $in_net]
