@@ -1437,7 +1437,7 @@ proc ::spg_delay_capture_clocks {skew_budget margin_ps setup_margin_ps max_buffe
 #   - neither its inputs nor its outputs reach a port (sign-off holds such registers'
 #     clock to the tree's mean arrival);
 #   - only buffers lie between the levels (no clock gate, mux or inverter).
-# Starts of sign-off's failing paths (signoff_list) are taken too, see below.
+# The starts of sign-off's failing paths (signoff_list) are taken too, on sign-off's slack.
 # Only paths launched and captured by the same clock count: on eco-15's and eco-16's routes
 # the ECO's view put the AXI read-data paths from core_clk to axi_clk at -12 ps, which
 # sign-off, with its own view of the AXI clock, passes. The gain of a level is the clock's
@@ -1447,15 +1447,13 @@ proc ::spg_delay_capture_clocks {skew_budget margin_ps setup_margin_ps max_buffe
 proc ::spg_advance_launch_clocks {slack_ps margin_ps setup_margin_ps max_levels max_count
     {pad_ratio 0} {pad_guard_ps 0} {max_pads 0} {signoff_list ""}} {
   set block [ord::get_db_block]
-  # Sign-off's failing paths (signoff_list, from scripts/failing_starts.py): for each listed
-  # endpoint instance, this view's paths into it from the same clock are shifted by the
-  # difference between sign-off's slack and this view's for the listed start, so that the
-  # other starts of the endpoint are judged on sign-off's terms too. On eco-16's route this
-  # view read the paths from next_script into script macro 0's address about 30 ps better
-  # than sign-off did.
-  set shifted {}
+  # Sign-off's failing paths (signoff_list): each listed start is taken with sign-off's slack
+  # for its path into the listed endpoint, since this view reads some of those paths far
+  # better than sign-off (on eco-16's route, after this round's repairs, next_script's path
+  # into script macro 0's address by 61 ps; a first form that shifted the other starts of
+  # the endpoint by that difference took seven registers whose paths pass at sign-off)
+  set listed_paths {}
   if {$signoff_list ne ""} {
-    set listed {}
     set f [open $signoff_list]
     foreach line [split [read $f] \n] {
       if {[string match "#*" $line] || [string trim $line] eq ""} {
@@ -1464,50 +1462,23 @@ proc ::spg_advance_launch_clocks {slack_ps margin_ps setup_margin_ps max_levels 
       if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]]} {
         error "eco: unparsed line in $signoff_list: $line"
       }
-      lappend listed $line
-    }
-    close $f
-    foreach line $listed {
       lassign $line start_inst signoff_slack end_inst
-      set end [sta::find_instance $end_inst]
-      if {$end eq "" || $end eq "NULL"} {
-        error "eco: $signoff_list names $end_inst, which the timer does not have"
-      }
       set start [sta::find_instance $start_inst]
-      if {$start eq "" || $start eq "NULL"} {
-        error "eco: $signoff_list names $start_inst, which the timer does not have"
+      set end [sta::find_instance $end_inst]
+      if {$start eq "" || $start eq "NULL" || $end eq "" || $end eq "NULL"} {
+        error "eco: $signoff_list names $start_inst or $end_inst, which the timer does not have"
       }
-      # This view's worst path from the listed start into the endpoint, and the other starts'
-      # paths into the same endpoint pin
       set own_pe [lindex [find_timing_paths -path_delay max -from [list $start] -to [list $end] -group_path_count 1] 0]
       if {$own_pe eq ""} {
         puts "eco: sign-off's path from $start_inst to $end_inst not found in this view"
         continue
       }
-      set own [expr {[$own_pe slack] * 1e12}]
-      set end_pin [$own_pe pin]
-      set paths {}
-      foreach pe [find_timing_paths -path_delay max -to [list $end_pin] -group_path_count 50 -endpoint_path_count 50 \
-          -unique_paths_to_endpoint -sort_by_slack] {
-        set launch [get_property $pe startpoint_clock]
-        set capture [get_property $pe endpoint_clock]
-        if {$launch eq "" || $launch eq "NULL" || $capture eq "" || $capture eq "NULL" || \
-            [get_full_name $launch] ne [get_full_name $capture]} {
-          continue
-        }
-        lappend paths [list [expr {[$pe slack] * 1e12}] [get_full_name [get_property $pe startpoint]] \
-          [get_full_name $launch] [get_full_name [$pe pin]]]
-      }
-      set offset [expr {$signoff_slack - $own}]
       puts [format "eco: sign-off reads the path from %s to %s at %.1f ps, this view at %.1f ps" $start_inst $end_inst \
-        $signoff_slack $own]
-      foreach item $paths {
-        lassign $item slack start clock pin
-        lappend shifted [list [expr {$slack + $offset}] $start $clock $pin]
-      }
+        $signoff_slack [expr {[$own_pe slack] * 1e12}]]
+      lappend listed_paths [list $signoff_slack [get_full_name [get_property $own_pe startpoint]] \
+        [get_full_name [get_property $own_pe startpoint_clock]] [get_full_name [$own_pe pin]]]
     }
   }
-  # The paths are read before any other timing query, which can free the path objects
   set found {}
   foreach pe [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 10 -unique_paths_to_endpoint \
       -sort_by_slack] {
@@ -1526,7 +1497,7 @@ proc ::spg_advance_launch_clocks {slack_ps margin_ps setup_margin_ps max_levels 
     }
     lappend found [list $slack [get_full_name $start] [get_full_name $launch] [get_full_name [$pe pin]]]
   }
-  foreach item $shifted {
+  foreach item $listed_paths {
     if {[lindex $item 0] < $slack_ps} {
       lappend found $item
     }

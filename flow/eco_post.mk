@@ -98,10 +98,10 @@ export ECO_SKEW_MAX_PADS = 16
 # in ps, takes its clock from the net above its leaf's buffer (at most ECO_ADVANCE_MAX_LEVELS
 # levels up, ECO_ADVANCE_MAX registers), while its inputs keep ECO_TRIM_SETUP_MARGIN of setup
 # slack and the paths that it launches ECO_SKEW_HOLD_MARGIN of hold. The starts of sign-off's
-# failing paths listed in flow/eco_signoff_starts<round>.txt (written by
-# scripts/failing_starts.py from eco-16's sign-off setup report at SS in func) are judged on
-# sign-off's slack: the ECO's view read next_script's path into script macro 0 about 30 ps
-# better than sign-off. Each move puts a clock trunk net on the placement estimate, so only
+# failing paths listed in flow/eco_signoff_starts<round>.txt (from eco-16's sign-off at SS in
+# func) are taken on sign-off's slack: after the round's repairs the ECO's view reads
+# next_script's path into script macro 0 61 ps better than sign-off. Each move puts a clock
+# trunk net on the placement estimate, so only
 # failing paths count (a first form with 20 ps moved three registers whose paths passed at
 # sign-off by 10 to 18 ps).
 export ECO_ADVANCE_SLACK = 0
