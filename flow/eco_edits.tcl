@@ -1436,7 +1436,13 @@ proc ::spg_delay_capture_clocks {skew_budget margin_ps setup_margin_ps max_buffe
 #     a path from the register to itself keeps its hold, since both ends move);
 #   - neither its inputs nor its outputs reach a port (sign-off holds such registers'
 #     clock to the tree's mean arrival);
-#   - only buffers lie between the levels (no clock gate, mux or inverter).
+#   - only buffers lie between the levels (no clock gate, mux or inverter);
+#   - the net above has at most max_parent_loads loads (0: no limit): in run eco-17,
+#     next_script moved onto the core tree's level-4 net (18 loads), whose new route came
+#     out slower (its resistance from 6.5 to 10.2 kohm summed over the extraction's
+#     resistors, 39.9 to 42.1 fF); the register's clock pin then had 99 ps of slew at TT,
+#     the flit macros' clocks arrived later (hold -17.6 ps at FF) and block_mode, on the
+#     same branch, launched later (setup -25.3 ps at SS).
 # The starts of sign-off's failing paths (signoff_list) are taken too, on sign-off's slack.
 # Only paths launched and captured by the same clock count: on eco-15's and eco-16's routes
 # the ECO's view put the AXI read-data paths from core_clk to axi_clk at -12 ps, which
@@ -1445,7 +1451,7 @@ proc ::spg_delay_capture_clocks {skew_budget margin_ps setup_margin_ps max_buffe
 # at each corner. Decisions are made on the timing before the first change. Returns the
 # number of registers moved.
 proc ::spg_advance_launch_clocks {slack_ps margin_ps setup_margin_ps max_levels max_count
-    {pad_ratio 0} {pad_guard_ps 0} {max_pads 0} {signoff_list ""}} {
+    {pad_ratio 0} {pad_guard_ps 0} {max_pads 0} {signoff_list ""} {max_parent_loads 0}} {
   set block [ord::get_db_block]
   # Sign-off's failing paths (signoff_list): each listed start is taken with sign-off's slack
   # for its path into the listed endpoint, since this view reads some of those paths far
@@ -1593,6 +1599,11 @@ proc ::spg_advance_launch_clocks {slack_ps margin_ps setup_margin_ps max_levels 
       lassign [::spg_arrival_range [get_full_name [::spg_sta_pin $buffer_input]] $clock] up_fast up_slow
       set gain_fast [expr {$own_fast - $up_fast}]
       set gain_slow [expr {$own_slow - $up_slow}]
+      set parent_loads [expr {[llength [$parent getITerms]] - 1}]
+      if {$max_parent_loads > 0 && $parent_loads > $max_parent_loads} {
+        set why [format "the net above, %s, has %d loads (a trunk net) at level %d" [$parent getName] $parent_loads $level]
+        break
+      }
       if {$in_setup - $gain_slow < $setup_margin_ps} {
         set why [format "input setup %.1f ps against a gain of %.1f ps at level %d" $in_setup $gain_slow $level]
         break

@@ -107,11 +107,16 @@ export ECO_SKEW_MAX_PADS = 16
 export ECO_ADVANCE_SLACK = 0
 export ECO_ADVANCE_MAX_LEVELS = 2
 export ECO_ADVANCE_MAX = 8
+# The net above may have at most this many loads: run eco-17 moved next_script onto a
+# level-4 net of the core tree (18 loads), whose reroute slowed its branch
+export ECO_ADVANCE_MAX_PARENT_LOADS = 4
 
 # Round 8 on: a critical net with a load over 250 ps of slew at SS whose worst path has at
-# least ECO_CRIT_SPLIT_SLACK ps of setup slack gets one ECO_CRIT_SPLIT_CELL on its old route;
+# least ECO_CRIT_SPLIT_SLACK ps of setup slack gets one ECO_CRIT_SPLIT_CELL on its old route
+# (in run eco-17, with 0, the 20 nets split went under the limit at sign-off, and the three
+# left over it include two of the reset handshake's failing path, at -16.5 ps);
 # the split is undone if the scaled estimate then puts the path under both
 # ECO_CRIT_SPLIT_KEEP ps and its slack before the split
-export ECO_CRIT_SPLIT_SLACK = 0
+export ECO_CRIT_SPLIT_SLACK = -30
 export ECO_CRIT_SPLIT_KEEP = 20
 export ECO_CRIT_SPLIT_CELL = BUFx4f_ASAP7_75t_R

@@ -234,7 +234,7 @@ if {$round >= 8} {
   ::spg_eco_report "before the advance edit of round $round"
   ::spg_advance_launch_clocks $::env(ECO_ADVANCE_SLACK) $::env(ECO_SKEW_HOLD_MARGIN) $::env(ECO_TRIM_SETUP_MARGIN) \
     $::env(ECO_ADVANCE_MAX_LEVELS) $::env(ECO_ADVANCE_MAX) 0 0 0 \
-    [file join [file dirname [file normalize [info script]]] eco_signoff_starts$tag.txt]
+    [file join [file dirname [file normalize [info script]]] eco_signoff_starts$tag.txt] $::env(ECO_ADVANCE_MAX_PARENT_LOADS)
 }
 
 # Legalize the changed cells around the held ones

@@ -380,3 +380,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 92,034
      - 12,200 (cells after the ECO)
      - 2026-12-24-round7
+   * - eco-17
+     - c38a97d (RTL aaadb48)
+     - eighth repair round on eco-16's route, buffers on the old route of slow critical nets, launching registers clocked from the net above their leaf, full sign-off
+     - -25.3 (sign-off)
+     - -281
+     - -17.6 (sign-off, FF; -8.6 in shift)
+     - none (changed nets only)
+     - 0 (router, routing check and the deck's sample)
+     - 92,068
+     - 12,203 (cells after the ECO)
+     - 2026-12-25-round8
