@@ -78,4 +78,71 @@ What eco-17 showed
 - Moving a register onto a trunk net does not: ``clknet_4_1_0_core_clock_regs`` (18 loads, a level-4 net of the core tree) was routed again with ``next_script`` on it, at 42.1 fF against 39.9 fF before but 10.2 against 6.5 kohm summed over the extraction's resistors. Its branch was clocked later: the flit buffer macros below it lost hold from the AXI table registers, and ``block_mode`` launched later into the lane gearboxes. ``next_script``'s own clock pin, at the far end of the trunk wire, broke the clock slew limit. Why the new route has more resistance (layers, detours) was not looked into.
 - The moves that stay within a leaf-level net are not shown to harm: ``a_side_reset`` moved onto a net of two loads, and its paths are no longer among the worst.
 
-SECOND_FORM
+The round's second form: run eco-18
+-----------------------------------
+
+Run eco-18 runs the round again on eco-16's route (the same ``eco_route8`` and ``eco_budget8``), at commit 9a5ac8d, with two changes: the move refuses a net above with more than four loads (``ECO_ADVANCE_MAX_PARENT_LOADS``), and the critical split takes nets down to -30 ps of setup slack (``ECO_CRIT_SPLIT_SLACK``). Then ``make eco`` and ``signoff run signoff/tamarillo_spg.toml -j 12 --record --out build/signoff/full-15``.
+
+- The split took 22 critical nets and kept all 22; the reset handshake's path into ``script_stage2`` was left on its last net (-90.7 ps in the view at that point, after the split of the net before it).
+- The move took ``a_side_reset`` only (onto the leaf net, 46.2 ps earlier at SS); ``next_script`` and ``in_unit`` kept their clocks, since the net above their leaf is the level-4 net of 18 loads. Before the move the view read -26.4 ps of setup and +5.1 ps of hold, after it -26.4 and -8.7 ps.
+- The ECO's view, after the repair, read the reset handshake's path into ``script_stage2`` at +88.3 ps and into first stage 6 at +202.7 ps (sign-off on eco-16: -16.5 ps each): the split of ``net13535``, whose guides run down to the die's south edge and back (258 guide cells, about 147 um, for a span of 64 um), is timed on a placement estimate of its two halves.
+- The shift step found three endpoints under 10 ps of hold in shift and mended them with one delay cell each: the reset handshake's ``a_pending`` scan input, and the read-pointer synchronizer's first stages 0 and 1, each with a cell of 104 ps at SS, which that view's setup slack allowed.
+- The route kept every wire and routed 59 nets, without overflow; detailed routing took 14.8 minutes (1,862 violations after the first pass, 0 after the last). The ECO's report on the new extraction read -62.4 ps of setup (first stage 1; first stage 0 -60.7, script macro 0's address -10.7, lane 2's gearbox -2.8), +2.8 ps of hold, -197.4 ps of TNS and one pin over 250 ps of slew (``script_stage2``'s D, 251.5 ps).
+
+Sign-off of eco-18
+------------------
+
+Full sign-off (12 jobs, 34 minutes): **SIGNOFF OPEN** (26 passed; open: slack, electrical). Against eco-16 and eco-17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - eco-16
+     - eco-17
+     - eco-18
+   * - setup, func and capture, SS
+     - -16.5 ps, 4 endpoints, 0.05 ns
+     - -25.3 ps, 26 endpoints, 0.28 ns
+     - -62.4 ps, 6 endpoints, 0.14 ns; met at TT (+154.1 ps) and FF (+235.9 ps)
+   * - setup, shift, SS
+     - met
+     - met
+     - met (+230.8 ps)
+   * - hold, FF (func, capture, shift)
+     - +10.1, +10.1, +0.3 ps
+     - -17.6, -17.6, -8.6 ps
+     - +8.8, +8.8, +8.8 ps (SS +14.6, TT +13.2)
+   * - clock slew at TT
+     - met
+     - fails at one pin (99.2 ps)
+     - met
+   * - signal slew, SS, TT, FF
+     - 41, 25, 24 pins
+     - 3, 2, 2 pins
+     - 1 pin at SS (``script_stage2``'s D, 251.5 ps), none at TT and FF
+   * - cells, power, IR drop
+     - 92,034, 159.1 mW, 0.93%
+     - 92,068, 159.2 mW, 0.93%
+     - 92,061, 159.1 mW, 0.93% (VSS; VDD 0.85%)
+
+The failing setup endpoints at SS in func (the same in capture), from the command's report:
+
+.. code-block:: none
+
+    slack (ps)  endpoint                                        from
+       -62.4    u_lane_fifo.u_read_pointer_sync.first_stage[1]  u_lane_fifo.u_reset_handshake.a_side_reset
+       -60.7    u_lane_fifo.u_read_pointer_sync.first_stage[0]  u_lane_fifo.u_reset_handshake.a_side_reset
+       -10.7    script macro 0 addr_in[3]                       u_flit_source.next_script
+        -2.8    g_lane[2].u_gearbox.out_data[55]                u_flit_source.block_mode
+        -1.1    g_lane[2].u_gearbox.out_data[38]                u_flit_source.block_mode
+
+(the sixth endpoint is not in the report, which shows the worst paths of each group). The other checks passed, among them clocks, routing, DRC on the command's sample, LVS, equivalence, gate-level simulation and crossings. The project's checks on the final database: SLVT 18.5%, utilization 56.1%, chains and floorplan pass, the clock trees miss as before (core 143.4 to 663.8 ps at SS, 520.4 ps of skew); the scan shift simulation passes on all 32 chains and the OCC pulse simulation on the final netlist passes (922 of 922). The layout picture ``runs/final.png`` is eco-18's final database.
+
+What the round showed
+---------------------
+
+- A buffer at the centre of a slow critical net's own route guides fixes its slew at sign-off: 41 pins over the limit at SS in eco-16, 3 in eco-17 and 1 in eco-18, with no failing path through the nets split.
+- The ECO's view of a split net is its placement estimate, which for these detouring nets reads far better than the route gives. The steps that follow in the same round spend that slack: the shift step's two 104 ps delay cells on the read-pointer synchronizer's first stages 0 and 1 gave eco-18's worst endpoints. A next round should read the split nets with a wire estimate taken from their guides' length, or keep the shift step to the slack that the endpoint had before the round.
+- Moving a launching register's clock one level up works on a leaf-level net (the reset handshake register's paths into ``script_stage2`` and first stage 6 pass in eco-17 and eco-18) and fails on a trunk net (eco-17). ``next_script`` and ``in_unit`` hang from a trunk net, and script macro 0's address still misses by 10.7 ps.
+- Which form to keep: eco-18 is the product of the committed flow. It trades eco-16's -16.5 ps at 4 endpoints and 41 slew pins for -62.4 ps at 6 endpoints and one slew pin, with hold met in every mode at +8.8 ps.

@@ -391,3 +391,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 92,068
      - 12,203 (cells after the ECO)
      - 2026-12-25-round8
+   * - eco-18
+     - 9a5ac8d (RTL aaadb48)
+     - eighth repair round on eco-16's route, second form: clock moves kept off trunk nets, critical splits down to -30 ps, full sign-off
+     - -62.4 (sign-off)
+     - -139
+     - +8.8 (sign-off, FF; +8.8 in shift)
+     - none (changed nets only)
+     - 0 (router, routing check and the deck's sample)
+     - 92,061
+     - 12,203 (cells after the ECO)
+     - 2026-12-25-round8
