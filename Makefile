@@ -87,10 +87,14 @@ final: route
 # eco_post_shift: hold in the shift mode within the functional setup slack
 # (flow/eco_post_shift.tcl), and a route of the nets that they changed, which keeps the
 # other wires (flow/eco_route.tcl). Rounds 4 to 8 start with the shift mode's hold slack at
-# the hold buffers (eco_budget4 to 8, flow/eco_hold_budget.tcl). eco: the eighth round's
-# route, then the flow's final report and GDS from its 6_1_fill.odb.
+# the hold buffers (eco_budget4 to 8, flow/eco_hold_budget.tcl). eco_route9: the eighth
+# round's route; eco_budget9: the shift mode's hold slack on it; eco_fix9: the last step,
+# which takes hold buffers off the failing paths and swaps threshold voltages on the
+# extraction, keeping almost every wire (flow/eco_fix.tcl); eco: the route of the nets that
+# it changed, then the flow's final report and GDS from its 6_1_fill.odb.
 ECO_ORFS = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
 ECO_POST_ORFS = $(subst flow/config.mk,flow/eco_post.mk,$(ORFS))
+ECO_FIX_ORFS = $(subst flow/config.mk,flow/eco_fix.mk,$(ORFS))
 ECO_ROUTE_FIRST = ECO_ROUTE_INPUT=6_0_eco_shift.odb ECO_ROUTE_OUTPUT=6_0_eco_routed.odb ECO_ROUTE_SPEF=routed
 ECO_ROUTE_ROUND1 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift.odb ECO_ROUTE_OUTPUT=6_0_eco_routed2.odb ECO_ROUTE_SPEF=routed2
 ECO_ROUTE_ROUND2 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift2.odb ECO_ROUTE_OUTPUT=6_0_eco_routed3.odb ECO_ROUTE_SPEF=routed3
@@ -99,11 +103,12 @@ ECO_ROUTE_ROUND4 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift4.odb ECO_
 ECO_ROUTE_ROUND5 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift5.odb ECO_ROUTE_OUTPUT=6_0_eco_routed6.odb ECO_ROUTE_SPEF=routed6
 ECO_ROUTE_ROUND6 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift6.odb ECO_ROUTE_OUTPUT=6_0_eco_routed7.odb ECO_ROUTE_SPEF=routed7
 ECO_ROUTE_ROUND7 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift7.odb ECO_ROUTE_OUTPUT=6_0_eco_routed8.odb ECO_ROUTE_SPEF=routed8
-ECO_ROUTE_LAST = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift8.odb ECO_ROUTE_OUTPUT=6_1_fill.odb ECO_ROUTE_SPEF=after
+ECO_ROUTE_ROUND8 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift8.odb ECO_ROUTE_OUTPUT=6_0_eco_routed9.odb ECO_ROUTE_SPEF=routed9
+ECO_ROUTE_LAST = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_fix9.odb ECO_ROUTE_OUTPUT=6_1_fill.odb ECO_ROUTE_SPEF=after
 .PHONY: eco_repair eco_shift eco_route eco_post eco_post_shift eco_route2 eco_post2 eco_post_shift2 eco_route3 eco_post3 eco_post_shift3
 .PHONY: eco_route4 eco_budget4 eco_post4 eco_post_shift4 eco_route5 eco_budget5 eco_post5 eco_post_shift5
 .PHONY: eco_route6 eco_budget6 eco_post6 eco_post_shift6 eco_route7 eco_budget7 eco_post7 eco_post_shift7
-.PHONY: eco_route8 eco_budget8 eco_post8 eco_post_shift8
+.PHONY: eco_route8 eco_budget8 eco_post8 eco_post_shift8 eco_route9 eco_budget9 eco_fix9
 eco_repair: final
 	$(call run_stage,eco_repair,final,flow/eco.mk flow/eco.tcl flow/eco_clock.tcl flow/eco_spef.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco,,$(ECO_ORFS))
 
@@ -197,8 +202,17 @@ eco_post8: eco_budget8
 eco_post_shift8: eco_post8
 	$(call run_stage,eco_post_shift8,eco_post8,flow/eco_post_shift.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_post_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_post_shift8,,ECO_ROUND=8 $(ECO_POST_ORFS))
 
-eco: eco_post_shift8
-	$(call run_stage,eco,eco_post_shift8,flow/eco_route.tcl,do-6_report do-gds,$(ECO_ROUTE_LAST) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_last,$(ECO_ORFS))
+eco_route9: eco_post_shift8
+	$(call run_stage,eco_route9,eco_post_shift8,flow/eco_route.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route9,,$(ECO_ROUTE_ROUND8) $(ECO_ORFS))
+
+eco_budget9: eco_route9
+	$(call run_stage,eco_budget9,eco_route9,flow/eco_hold_budget.tcl flow/eco_edits.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_budget.tcl RUN_LOG_NAME_STEM=6_0_eco_budget9,,ECO_ROUND=9 $(ECO_POST_ORFS))
+
+eco_fix9: eco_budget9
+	$(call run_stage,eco_fix9,eco_budget9,flow/eco_fix.mk flow/eco_post.mk flow/eco_fix.tcl flow/eco_edits.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix9,,ECO_ROUND=9 $(ECO_FIX_ORFS))
+
+eco: eco_fix9
+	$(call run_stage,eco,eco_fix9,flow/eco_route.tcl,do-6_report do-gds,$(ECO_ROUTE_LAST) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_last,$(ECO_ORFS))
 
 # Checks of the placed design
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb

@@ -70,6 +70,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# From round 9 on, the output pin of every standard cell too (a clock tree's pins, which
+# have no hold check, are written as untimed): the last ECO
+# step (flow/eco_fix.tcl) swaps the threshold voltage of cells on failing setup paths, and
+# a swap may not take more from the hold slack of the paths through a cell than this allows
+if {$round >= 9} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [::spg_sta_pin $iterm]
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+}
 set path $::env(RESULTS_DIR)/eco_budget$tag.txt
 set f [open $path w]
 puts $f "# Written by flow/eco_hold_budget.tcl: shift-mode hold slack (ps) of the hold buffers' pins, round $round"
