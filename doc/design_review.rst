@@ -48,11 +48,11 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
    * - ``scan_clk`` entered on the east and crossed the die twice in shift mode, for 370 to 445 ps of insertion against 350 ps.
      - medium
      - ``scan_clk`` enters on the west beside ``core_clk``, with an M7 trunk to the tx OCC.
-     - ``scripts/check_physical`` at SS and FF on the routed database of run route-7: ``scan_clk`` in shift reaches 767 ps at SS (431 ps of skew); after the ECO of run eco-7, 815 ps (547 ps of skew, the divider register on the core root net), after run eco-10, 811 ps (545 ps), after run eco-12, 795 ps (529 ps), after run eco-13, 794 ps (529 ps), after run eco-14, 786 ps (520 ps), and after runs eco-15 to eco-18 the same, so the case is still open (``signoff/pending``)
+     - ``scripts/check_physical`` at SS and FF on the routed database of run route-7: ``scan_clk`` in shift reaches 767 ps at SS (431 ps of skew); after the ECO of run eco-7, 815 ps (547 ps of skew, the divider register on the core root net), after run eco-10, 811 ps (545 ps), after run eco-12, 795 ps (529 ps), after run eco-13, 794 ps (529 ps), after run eco-14, 786 ps (520 ps), and after runs eco-15 to eco-19 the same, so the case is still open (``signoff/pending``)
    * - A divider balanced as an ordinary core sink gives ``axi_clk`` 455 to 570 ps of insertion against 420 ps.
      - medium
      - The AXI clock gate is clocked from the core OCC output ahead of the core tree and passes every second core pulse, enabled by a divider on the core tree. Its own tree is built below the AXI mux.
-     - ``scripts/check_physical`` on the routed database of run route-7: ``axi_clk`` reaches 628 ps at SS and 387 ps at FF; after the ECO of run eco-7, 600 ps at SS and 379 ps at FF, after run eco-10, 637 ps at SS and 414 ps at FF, after run eco-12, 563 ps at SS and 331 ps at FF, and after runs eco-13 to eco-15 the same (eco-16 to eco-18: 566 ps at SS), so the case is still open at SS (``signoff/pending``)
+     - ``scripts/check_physical`` on the routed database of run route-7: ``axi_clk`` reaches 628 ps at SS and 387 ps at FF; after the ECO of run eco-7, 600 ps at SS and 379 ps at FF, after run eco-10, 637 ps at SS and 414 ps at FF, after run eco-12, 563 ps at SS and 331 ps at FF, and after runs eco-13 to eco-15 the same (eco-16 to eco-19: 566 ps at SS), so the case is still open at SS (``signoff/pending``)
    * - A stage budget of 911 ps left out the 5% OCV, and the FEC of the last beat over the CRC bytes in the CRC stage took about 1,065 ps.
      - low
      - Stages are budgeted at 850 ps, and the CRC is registered before the FEC of the last beat.
@@ -60,7 +60,7 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
    * - The block took the whole 3% IR-drop limit, while the chip grid above it drops 1.3 to 2.7% by itself at this power density.
      - low
      - The block's own grid is designed for at most 1% from its M7 pins.
-     - sign-off ir on run route-7: 0.93% (6.5 mV) from the M7 pins on the bench workload (``runs/2026-12-23-signoff.rst``), and the same on runs eco-7, eco-10, eco-12, eco-13, eco-14, eco-15, eco-16, eco-17 and eco-18 (``runs/2026-12-24-eco-steps.rst``, ``runs/2026-12-24-eco-rounds.rst``, ``runs/2026-12-24-round3.rst``, ``runs/2026-12-24-round4.rst``, ``runs/2026-12-24-round5.rst``, ``runs/2026-12-24-round6.rst``, ``runs/2026-12-24-round7.rst``, ``runs/2026-12-25-round8.rst``)
+     - sign-off ir on run route-7: 0.93% (6.5 mV) from the M7 pins on the bench workload (``runs/2026-12-23-signoff.rst``), and the same on runs eco-7, eco-10, eco-12, eco-13, eco-14, eco-15, eco-16, eco-17, eco-18 and eco-19 (``runs/2026-12-24-eco-steps.rst``, ``runs/2026-12-24-eco-rounds.rst``, ``runs/2026-12-24-round3.rst``, ``runs/2026-12-24-round4.rst``, ``runs/2026-12-24-round5.rst``, ``runs/2026-12-24-round6.rst``, ``runs/2026-12-24-round7.rst``, ``runs/2026-12-25-round8.rst``, ``runs/2026-12-25-last-step.rst``)
    * - ``axi_phase`` as a two-cycle path gives the master the opposite phase at fast corners, where the value arrives within one cycle and is sampled a cycle early.
      - high
      - ``axi_phase`` is an ordinary single-cycle ``core_clk`` output with the default 40% budget, and the chip carries it through its own ``core_clk`` registers. No multicycle exception is used.
@@ -92,6 +92,6 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
    * - With the divider cleared while both resets were asserted, ``axi_clk`` stopped before the AXI registers had seen their synchronous reset, so from a random power-up state the AXI ready and valid outputs stayed high through the reset. Found by the sign-off gate-level simulation from random starts.
      - high
      - While the divider is cleared, the AXI gate passes every core pulse, so the AXI registers reset with the core ones. The reset registers reach the AXI registers on one-core-cycle paths, which the constraints time anyway. Paths between AXI registers are not timed at the core rate, but while both domains are in reset each AXI register loads its reset value whatever those paths carry.
-     - sign-off gatesim on the synthesized netlist from three random starts and from all ones and, in the full sign-off runs of route-7, eco-7, eco-10, eco-12 and eco-13 to eco-18, on the final netlist
+     - sign-off gatesim on the synthesized netlist from three random starts and from all ones and, in the full sign-off runs of route-7, eco-7, eco-10, eco-12 and eco-13 to eco-19, on the final netlist
 
 All twelve bench runs pass on the RTL (the signoff bench check passed 18 of 18 items), and the four-state run passes 12 of 12 control outputs. The early sign-off run on the placed database passed the sdc, constrained and exceptions checks in all three modes, which is the constraint side of the capture-mode case, and placed timing at SS with OCV is in ``runs/`` (run placement-w64-regfix: func and capture WNS -31.9 ps, within the 5% aimed at). The full sign-off run of run route-7 gives the IR figure (0.93%, within the 1% budget), the clock-tree figures for the ``scan_clk`` and ``axi_clk`` insertion cases (both still missed at SS), and the capture-mode slack, which misses like func (setup -287 ps at SS, hold -117 ps at FF; ``signoff/pending``). The restart of the lanes together after an underrun has no run of its own.

@@ -402,3 +402,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 92,061
      - 12,203 (cells after the ECO)
      - 2026-12-25-round8
+   * - eco-19
+     - 816c0c7 (RTL aaadb48)
+     - the ECO's last step on eco-18's route: hold buffers off the failing paths, SLVT swaps on the extraction, route of 6 nets, full sign-off
+     - +6.9 (sign-off; +12.5 at registers)
+     - 0
+     - +8.8 (sign-off, FF; +8.8 in shift)
+     - none (6 nets routed)
+     - 0 (router, routing check and the deck's sample)
+     - 92,059
+     - 12,203 (cells after the ECO)
+     - 2026-12-25-last-step
