@@ -20,7 +20,7 @@ What the step does
 - ``::spg_fix_swap_slew``: the drivers of signal loads over 240 ps of slew at SS take the SLVT cell on the same hold condition: five drivers, ``net13155``'s among them (251.5 to 231.2 ps in the view).
 - It legalized the two moved cells around the held ones, took out the wires of the 6 nets whose pins changed and wrote ``6_0_eco_fix9.odb``; 12 nets changed, 2 cells fewer.
 
-The step's own view after its first swap pass read -823.9 ps of setup (TNS -119,663 ps), although every swap it printed had improved its endpoint and the failing-path query of the next pass found only one endpoint under 10 ps (``phy_tx_phase[44]``, +6.9 ps). A fresh session on the written database, with the same extraction and estimate, read +6.9 ps of setup and +2.8 ps of hold. The cause of the in-session figure was not found; the second pass (no swap) and the slew swaps were decided in that session.
+The step's own view after its first swap pass read -823.9 ps of setup (TNS -119,663 ps), although every swap it printed had improved its endpoint and the failing-path query of the next pass found only one endpoint under 10 ps (``phy_tx_phase[44]``, +6.9 ps). A fresh session on the written database, with the same extraction and estimate, read +6.9 ps of setup and +2.8 ps of hold. A probe that repeats the step (``probe38``, not committed) printed the timer's worst setup slack after each swap: it read -1,200.4 ps right after the first swap (``_085913_``), while a path report in the same state showed nothing worse than -19.2 ps (an AXI read-data path). This points to the timer's summary of the worst slack going stale after the swap; the timer's code was not read. The step decides on path queries and pin slacks, which agree with the fresh session.
 
 The route
 ---------

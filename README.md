@@ -53,7 +53,7 @@ Run names refer to the records in runs/. What is open, and why, is listed in sig
 - The eighth round's clock move plans on the ECO's view, which after the round's repairs reads `next_script`'s path into script macro 0 at +49 ps where sign-off read -12.2 ps, so sign-off's failing starts are listed by hand in flow/eco_signoff_starts8.txt from eco-16's sign-off report and a ten-path report into the macro's address pin. In eco-17 it moved `next_script` onto a level-4 net of the core tree (18 loads), whose new route had more resistance (10.2 against 6.5 kohm summed over the extraction's resistors): the branch was clocked later, the flit macros lost hold from the AXI table registers and the register's clock pin broke the 60 ps clock slew limit. Since eco-18 such moves are refused, and `next_script` and `in_unit`, whose leaf hangs from that net, keep their clocks (script macro 0's address misses by 10.7 ps in eco-18; the last step's SLVT swaps on that path give +15.1 ps in eco-19).
 - The first ECO route routes the whole design again (48 minutes of detailed routing), because a detailed route of the changed nets among the kept wires of the flow's route did not converge (run eco-1). The later routes keep every wire that their steps leave.
 - The shift step mends hold only within each endpoint's functional setup slack less 40 ps. In eco-15, eco-16 and eco-18 the shift mode's hold is met, by +1.0, +0.3 and +8.8 ps at FF; in eco-14 it missed by 0.2 ps at one read-pointer synchronizer's first stage, which the shift step had left because its delay cell (90 to 150 ps at SS) was larger than the endpoint's functional setup slack (87.2 ps) less the guard allowed, and from the sixth round on the step puts a buffer there instead. Two first stages (1.0 and 1.9 ps in the seventh round's view) have 13 ps of functional setup slack, under the guard, and stay; first stage 6, which took a delay cell in the sixth round, misses setup by 16.5 ps in eco-16, so setup and shift hold pull against each other on these inputs. Before that, crossings and other paths that the functional mode bounds rather than times missed hold in shift at the TS link's output data registers and the lane FIFO's read-pointer synchronizers, with every domain on `scan_clk` through trees balanced on their mean arrival only, and the shift step left 13 of 101 endpoints unmended in eco-13's own view (-2.3 ps). In eco-18 the functional setup slack that the step reads came from the ECO's view after the eighth round's split of a reset-tree net, which times the split's two halves on the placement estimate: it read the reset handshake's paths at +88 to +203 ps (sign-off on eco-16: -16.5), and the step put a 104 ps delay cell on each of first stages 0 and 1, which the route gave -62.4 and -60.7 ps of setup at sign-off. The last step (eco-19) moved both cells onto the read-pointer input of the gate before them, which keeps the shift mode's hold and takes them off the reset path.
-- The last step (eco-19) reads the ECO's view, which times the AXI read-data paths 82 ps worse than sign-off: it swapped cells and took two hold buffers off paths that sign-off already passed, and its route's report read -8.5 ps at one of them (`access_rdata[27]`), which sign-off passes. After its first swap pass that view read -823.9 ps of setup in the same session, although each printed swap had sped its endpoint and the next pass's query found no endpoint under 0 ps; a fresh session on the written database read +6.9 ps. The cause was not found, and the second pass and the slew swaps were decided in that session.
+- The last step (eco-19) reads the ECO's view, which times the AXI read-data paths 82 ps worse than sign-off: it swapped cells and took two hold buffers off paths that sign-off already passed, and its route's report read -8.5 ps at one of them (`access_rdata[27]`), which sign-off passes. After its first swap pass its report read -823.9 ps of setup in the same session, although each printed swap had sped its endpoint, the next pass's path query found no endpoint under 0 ps and a fresh session on the written database read +6.9 ps. A later probe that repeats the step read the timer's worst slack at -1,200 ps right after the first swap while its path report in the same state showed nothing worse than -19.2 ps, which points to the timer's summary of the worst slack going stale after the swap; the timer's code was not read. The step decides on path queries and pin slacks, not on that figure.
 - The margins left at sign-off are small: setup +6.9 ps at SS (the output `phy_tx_phase[44]`; +12.5 ps at registers), hold +8.8 ps at FF, and signal slew 239.9 ps against 250 ps at SS.
 - In shift, the AXI clock gate's enable from `core_clk` is bounded by the core period rather than timed, because the gate's only load is the clock mux input that the mode disables.
 - Synthesis merged the eight lanes' equal `phy_tx_phase` registers into lane 3's, so each of six registers drives eight ports along the south edge. The ECO gives them the kit's strongest scan flop and a clock buffer of their own one stage below the level above their old leaf, which trades their output slack against the port registers' skew; cloning them per lane has not been tried.
