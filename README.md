@@ -40,7 +40,7 @@ The way there: the ECO stage reworks the clock network of the routed database (r
 | Power on the bench workload | | 159.1 mW (126.4 mW of it the macros' Liberty figures) | eco-19, signoff power |
 | Static IR drop | 3% per rail (the block's own grid: 1%) | 0.93% (6.5 mV), fed at the block's M7 pins | eco-19, signoff ir |
 
-Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. `.ci/run` passed in a fresh clone of commit 4dcfc6a with an empty HOME in about 23 minutes, run at low priority beside an ECO route and its report, over the 20 minutes aimed at (24 minutes at 279696e, 23 at 314a8d9, 17 at da3123a, with the flow on eight threads as now) (model, function checks with coverage and mutants, four-state run, flow through global placement with its checks, OCC pulse simulation on the RTL and the synthesized netlist, early sign-off). Two mutants survive (see Known weaknesses).
+Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. `.ci/run` passed in a fresh clone of commit be61de9 with an empty HOME in 1,174 s (19.6 minutes, within the 20 aimed at, with the machine otherwise idle but for a two-thread probe; 23 minutes at 4dcfc6a beside an ECO route, 24 at 279696e, 23 at 314a8d9, 17 at da3123a, with the flow on eight threads as now) (model, function checks with coverage and mutants, four-state run, flow through global placement with its checks, OCC pulse simulation on the RTL and the synthesized netlist, early sign-off). Two mutants survive (see Known weaknesses).
 
 ## Known weaknesses
 
