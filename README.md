@@ -99,7 +99,7 @@ It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mu
 
 | Target | Does |
 |---|---|
-| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `final`, `eco_repair`, `eco_shift`, `eco` | the flow's stages into build/flow/, each redone only when the content of its inputs changed; `final` writes the GDS; the ECO steps edit the clock network of the routed database and repair it on extracted parasitics in the functional mode (`eco_repair`), mend hold from the scan inputs in the shift mode (`eco_shift`), then route it again and write the GDS again (`eco`) |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `final`, `eco_repair`, `eco_shift`, `eco` | the flow's stages into build/flow/, each redone only when the content of its inputs changed; `final` writes the GDS; the ECO steps edit the clock network of the routed database and repair it on extracted parasitics in the functional mode (`eco_repair`), mend hold from the scan inputs in the shift mode (`eco_shift`), then route it again, repair it in eight rounds and a last step on the routed extraction (`eco_fix9`, flow/eco_fix.tcl), each followed by a route of the nets that it changed, and write the GDS again (`eco`) |
 | `make signoff` | the level from the sources to GDS, then `signoff run signoff/tamarillo_spg.toml` and the project's own checks on the final database and netlist |
 | `make check-physical`, `make check-physical-bad` | clock trees, SLVT share, chains and floorplan on a database (`PHYSICAL_ODB=`), and the same checks on the spoiled databases, which must fail |
 | `make occ-sim`, `make scan-shift` | the OCC pulse simulation (`NETLIST=`) and the scan shift simulation |
