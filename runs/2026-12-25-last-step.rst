@@ -18,7 +18,7 @@ What the step does
 - ``::spg_trim_hold_buffers``, as in rounds 4 to 8, on the failing setup paths of the ECO's view, with 10 ps of hold margin in both modes: it moved both delay cells onto the read pointer's input of their ``NOR2`` (the hold that the shift mode needs there is kept, and the reset path loses the cell), and took two hold buffers off AXI read-data paths (``access_rdata[27]`` and ``[13]``, which the ECO's view reads 82 ps worse than sign-off; their hold at FF was 55.8 and 59.2 ps at sign-off on eco-18).
 - ``::spg_fix_swap_paths``: for each endpoint under 10 ps of setup slack, worst first, the cells of its worst path take the SLVT cell of their own footprint, slowest first, while the hold slack through the cell keeps 10 ps in the functional mode (the timer, after the swap) and in the shift mode (the budget, less the swap's loss of hold at FF and the losses of the swaps before it on the path). Cells of a clock network keep their cells: a first form of the step, stopped, swapped a core tree buffer and the tx OCC's clock mux on paths that start at a clock, and its view went to -606 ps. The step swapped 16 cells: ``next_script``'s path into script macro 0's address went from -25.5 to +13.5 ps in its view (an ``AND2x2`` and two hold buffers), ``block_mode`` into lane 2's gearbox from -2.8 to +16.1 ps (the register itself), and AXI read-data paths that pass at sign-off; three cells were left for hold (the ``table_select[2]`` register and two hold buffers on the path into script macro 0).
 - ``::spg_fix_swap_slew``: the drivers of signal loads over 240 ps of slew at SS take the SLVT cell on the same hold condition: five drivers, ``net13155``'s among them (251.5 to 231.2 ps in the view).
-- It legalized the two moved cells around the held ones, took out the wires of the 6 nets whose pins changed and wrote ``6_0_eco_fix9.odb``; 12 nets changed, 2 cells fewer.
+- It legalized the two moved cells around the held ones, took out the wires of the 6 nets whose pins changed and wrote ``6_0_eco_fix9.odb``; 12 nets changed, 2 cells fewer. Run a second time on the same inputs, at the same thread count (12), the step wrote a byte-identical ``6_0_eco_fix9.odb``.
 
 The step's own view after its first swap pass read -823.9 ps of setup (TNS -119,663 ps), although every swap it printed had improved its endpoint and the failing-path query of the next pass found only one endpoint under 10 ps (``phy_tx_phase[44]``, +6.9 ps). A fresh session on the written database, with the same extraction and estimate, read +6.9 ps of setup and +2.8 ps of hold. A probe that repeats the step (``probe38``, not committed) printed the timer's worst setup slack after each swap: it read -1,200.4 ps right after the first swap (``_085913_``), while a path report in the same state showed nothing worse than -19.2 ps (an AXI read-data path). This points to the timer's summary of the worst slack going stale after the swap; the timer's code was not read. The step decides on path queries and pin slacks, which agree with the fresh session.
 
