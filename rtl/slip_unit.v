@@ -12,7 +12,7 @@ module slip_unit #(
     input  wire [5:0]              phase,
     output reg                     out_valid,
     output reg  [63:0]             out_data,
-    output reg  [5:0]              out_phase
+    output wire [5:0]              out_phase
 );
 
     // SLIP_WINDOW must be a power of two. The top offset bit is then set
@@ -122,20 +122,33 @@ module slip_unit #(
     endgenerate
 
     // output registers
-    reg [5:0] phase_copy;
+    // Each lane keeps its own two phase registers beside its own pins: the
+    // eight lanes' copies hold equal values, and synthesis would otherwise
+    // merge them into one set that drives all eight lanes' phase pins.
+    (* keep *) reg [5:0] phase_copy;
+    (* keep *) reg [5:0] phase_out;
     reg       valid_delay;
 
+    (* keep *)
     always @(posedge clock) begin
         if (reset) begin
             phase_copy <= 6'd0;
-            valid_delay <= 1'b0;
-            out_valid <= 1'b0;
-            out_phase <= 6'd0;
+            phase_out <= 6'd0;
         end else begin
             phase_copy <= phase;
+            phase_out <= phase_copy;
+        end
+    end
+
+    assign out_phase = phase_out;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            valid_delay <= 1'b0;
+            out_valid <= 1'b0;
+        end else begin
             valid_delay <= in_valid;
             out_valid <= valid_delay;
-            out_phase <= phase_copy;
         end
     end
 
