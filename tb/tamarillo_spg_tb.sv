@@ -1420,6 +1420,76 @@ module tamarillo_spg_tb;
         write_word(IRQ_ENABLE_ADDRESS, 32'h0);
     endtask
 
+    // The writer outpaces every slot rate while STREAM_ENABLE is set, so the
+    // lane FIFO is run empty in mid-stream by stopping core_clk. It refills at
+    // one word per core edge at most, so reading cannot restart before 32 core
+    // edges. No word is lost or repeated, so the vectors run on through the gap.
+    task automatic underrun_restart(input int hold_ns);
+        logic [31:0] status;
+        longint gap_words;
+        longint stop_deadline;
+        longint resume_edge;
+        longint restart_deadline;
+
+        // stop core_clk and let the FIFO run empty
+        if (!compare_on) begin
+            fail("underrun restart called without the vector compare");
+        end
+        @(posedge core_clk);
+        #(DRIVE_DELAY);
+        core_clock_held = 1'b1;
+        stop_deadline = tx_cycle + 400;
+        while (tx_cycle - last_valid_cycle < 16) begin
+            @(negedge tx_clk);
+            if (tx_cycle > stop_deadline) begin
+                fail("phy_tx_valid still high 400 tx cycles after core_clk stopped");
+            end
+        end
+        gap_words = words_since_restart;
+        if (next_expected + 32 > expected_count) begin
+            fail($sformatf("the FIFO ran empty after word %0d, too late for 32 more words of the %0d vectors",
+                next_expected, expected_count));
+        end
+        note($sformatf("core_clk stopped, lane FIFO ran empty after %0d words, %0d beats into a flit", gap_words,
+            gap_words % 4));
+        #(hold_ns);
+
+        // restart core_clk and find the first word after the gap
+        @(posedge tx_clk);
+        #(DRIVE_DELAY);
+        resume_edge = core_edges;
+        core_clock_held = 1'b0;
+        restart_deadline = tx_cycle + 400;
+        do begin
+            @(negedge tx_clk);
+            if (tx_cycle > restart_deadline) begin
+                fail("no word within 400 tx cycles after core_clk restarted");
+            end
+        end while (phy_tx_valid !== 1'b1);
+        if (core_edges - resume_edge < 32) begin
+            fail($sformatf("reading restarted %0d core edges after core_clk restarted, before the FIFO can hold 32 words",
+                core_edges - resume_edge));
+        end
+        note($sformatf("reading restarted %0d core edges after core_clk restarted", core_edges - resume_edge));
+
+        // check 32 slots in a row
+        for (int slot = 1; slot < 32; slot++) begin
+            @(negedge tx_clk);
+            if (phy_tx_valid !== 1'b1) begin
+                fail($sformatf("slot %0d after the restart carries no word, with 32 words in the FIFO", slot));
+            end
+        end
+
+        // check and clear the flag
+        read_status(status);
+        if ((status & UNDERRUN) == 0) begin
+            fail("STATUS.UNDERRUN is not set after the lane FIFO ran empty in mid-stream");
+        end
+        write_word(STATUS_ADDRESS, UNDERRUN);
+        check_no_underrun();
+        note("all lanes restarted together with the next word of the vectors");
+    endtask
+
     task automatic load_jitter_profile(input logic [31:0] config_word);
         write_word(JITTER_CONFIG_ADDRESS, config_word);
         for (int entry = 0; entry < 8; entry++) begin
@@ -1694,8 +1764,9 @@ module tamarillo_spg_tb;
             capture(1'b0, pulses);
             capture(1'b1, pulses);
         end
-        wait_vectors(4000.0);
         check_no_underrun();
+        underrun_restart(40);
+        wait_vectors(4000.0);
         stop_and_restart(6);
         shift_clocks();
     endtask
@@ -1762,6 +1833,8 @@ module tamarillo_spg_tb;
         load_flits();
         load_jitter_profile(32'h00030007);
         start_flits(2'd0, 1'b1);
+        wait_words(500, 2000.0, "slipped stream before the underrun");
+        underrun_restart(100);
         wait_vectors(4000.0);
         if (slip_crossings == 0) begin
             fail("the compared words have no whole-UI step");
@@ -2318,6 +2391,22 @@ module tamarillo_spg_tb;
             end
         end
         note("first accesses 0 to 3 axi_clk cycles after the AXI reset served");
+
+        // read the flit buffer first after an AXI reset
+        for (int variant = 0; variant < 2; variant++) begin
+            axi_claim_aligned();
+            s_axi_aresetn = 1'b0;
+            repeat (12) begin
+                axi_step();
+            end
+            s_axi_aresetn = 1'b1;
+            repeat (variant) begin
+                axi_step();
+            end
+            axi_busy = 1'b0;
+            check_word(FLIT_BASE + 16'h4, flit_beats[0][63:32], "flit buffer read first after an AXI reset");
+        end
+        note("flit buffer reads 0 and 1 axi_clk cycles after the AXI reset served");
     endtask
 
     task automatic run_reset_tx();
