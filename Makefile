@@ -24,11 +24,10 @@ SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.mk
 # at sign-off.
 FLOORPLAN_INPUTS = constraints/func.sdc $(wildcard constraints/*.tcl) flow/flow.sdc flow/floorplan.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/post_floorplan.tcl $(wildcard flow/scan_replace.tcl)
-GLOBAL_PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl flow/clock_cells.tcl $(wildcard flow/scan_stitch.tcl)
+GLOBAL_PLACE_INPUTS = flow/set_rc.tcl flow/place.mk flow/post_global_place.tcl flow/clock_cells.tcl $(wildcard flow/scan_stitch.tcl)
 PLACE_INPUTS = $(wildcard flow/place_*.tcl)
 CTS_INPUTS = flow/cts.mk flow/cts.sdc $(wildcard flow/cts_*.tcl)
 ROUTE_INPUTS = flow/route.mk $(wildcard flow/route*.tcl)
-FINAL_INPUTS = $(wildcard flow/final*.tcl)
 FLOW_SETTINGS = $(DONT_USE_CELLS) $(VERILOG_FILES) $(NUM_CORES)
 
 # Run ORFS targets for a stage unless its input hash matches the stamp
@@ -48,7 +47,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place cts route final eco
+.PHONY: synth floorplan global_place place cts route eco
 synth:
 	$(call run_stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
 
@@ -70,149 +69,23 @@ place: global_place
 cts: place
 	$(call run_stage,cts,place,$(CTS_INPUTS),do-cts)
 
-# The route and final stages read flow/route.mk, which includes flow/config.mk.
+# The route and ECO stages read flow/route.mk, which includes flow/config.mk.
 ROUTE_ORFS = $(subst flow/config.mk,flow/route.mk,$(ORFS))
 
 route: cts
 	$(call run_stage,route,cts,$(ROUTE_INPUTS),do-route,,$(ROUTE_ORFS))
 
-final: route
-	$(call run_stage,final,route,$(FINAL_INPUTS),do-finish do-gds,,$(ROUTE_ORFS))
+# ECO on the routed database
+# flow/eco_repair.tcl repairs electrical rules, setup and hold in the functional mode at
+# both corners on the route's extraction; flow/eco_finish.tcl repairs hold in the shift
+# mode, routes the nets whose pins changed and places the fill. The flow's final report and
+# GDS follow from its 6_1_fill.odb.
+ECO_INPUTS = flow/eco_repair.tcl flow/eco_finish.tcl constraints/shift.sdc $(wildcard constraints/*.tcl)
+ECO_STEPS = $(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair && \
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish
 
-# ECO on the routed database, in steps that each write a database
-# eco_repair: clock edits and repair in the functional mode on extracted parasitics
-# (flow/eco.tcl); eco_shift: hold on the scan inputs in the shift mode (flow/eco_shift.tcl);
-# eco_route: every signal net routed again (flow/eco_route.tcl). Then eight rounds, each of
-# them: eco_post: edits and a repair on the last route's extraction (flow/eco_post.tcl),
-# eco_post_shift: hold in the shift mode within the functional setup slack
-# (flow/eco_post_shift.tcl), and a route of the nets that they changed, which keeps the
-# other wires (flow/eco_route.tcl). Rounds 4 to 8 start with the shift mode's hold slack at
-# the hold buffers (eco_budget4 to 8, flow/eco_hold_budget.tcl). eco_route9: the eighth
-# round's route; eco_budget9: the shift mode's hold slack on it; eco_fix9: the last step,
-# which takes hold buffers off the failing paths and swaps threshold voltages on the
-# extraction, keeping almost every wire (flow/eco_fix.tcl); eco: the route of the nets that
-# it changed, then the flow's final report and GDS from its 6_1_fill.odb.
-ECO_ORFS = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
-ECO_POST_ORFS = $(subst flow/config.mk,flow/eco_post.mk,$(ORFS))
-ECO_FIX_ORFS = $(subst flow/config.mk,flow/eco_fix.mk,$(ORFS))
-ECO_ROUTE_FIRST = ECO_ROUTE_INPUT=6_0_eco_shift.odb ECO_ROUTE_OUTPUT=6_0_eco_routed.odb ECO_ROUTE_SPEF=routed
-ECO_ROUTE_ROUND1 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift.odb ECO_ROUTE_OUTPUT=6_0_eco_routed2.odb ECO_ROUTE_SPEF=routed2
-ECO_ROUTE_ROUND2 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift2.odb ECO_ROUTE_OUTPUT=6_0_eco_routed3.odb ECO_ROUTE_SPEF=routed3
-ECO_ROUTE_ROUND3 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift3.odb ECO_ROUTE_OUTPUT=6_0_eco_routed4.odb ECO_ROUTE_SPEF=routed4
-ECO_ROUTE_ROUND4 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift4.odb ECO_ROUTE_OUTPUT=6_0_eco_routed5.odb ECO_ROUTE_SPEF=routed5
-ECO_ROUTE_ROUND5 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift5.odb ECO_ROUTE_OUTPUT=6_0_eco_routed6.odb ECO_ROUTE_SPEF=routed6
-ECO_ROUTE_ROUND6 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift6.odb ECO_ROUTE_OUTPUT=6_0_eco_routed7.odb ECO_ROUTE_SPEF=routed7
-ECO_ROUTE_ROUND7 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift7.odb ECO_ROUTE_OUTPUT=6_0_eco_routed8.odb ECO_ROUTE_SPEF=routed8
-ECO_ROUTE_ROUND8 = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_post_shift8.odb ECO_ROUTE_OUTPUT=6_0_eco_routed9.odb ECO_ROUTE_SPEF=routed9
-ECO_ROUTE_LAST = ECO_ROUTE_KEEP=1 ECO_ROUTE_INPUT=6_0_eco_fix9.odb ECO_ROUTE_OUTPUT=6_1_fill.odb ECO_ROUTE_SPEF=after
-.PHONY: eco_repair eco_shift eco_route eco_post eco_post_shift eco_route2 eco_post2 eco_post_shift2 eco_route3 eco_post3 eco_post_shift3
-.PHONY: eco_route4 eco_budget4 eco_post4 eco_post_shift4 eco_route5 eco_budget5 eco_post5 eco_post_shift5
-.PHONY: eco_route6 eco_budget6 eco_post6 eco_post_shift6 eco_route7 eco_budget7 eco_post7 eco_post_shift7
-.PHONY: eco_route8 eco_budget8 eco_post8 eco_post_shift8 eco_route9 eco_budget9 eco_fix9
-eco_repair: final
-	$(call run_stage,eco_repair,final,flow/eco.mk flow/eco.tcl flow/eco_clock.tcl flow/eco_spef.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco,,$(ECO_ORFS))
-
-eco_shift: eco_repair
-	$(call run_stage,eco_shift,eco_repair,flow/eco_shift.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift,,$(ECO_ORFS))
-
-eco_route: eco_shift
-	$(call run_stage,eco_route,eco_shift,flow/eco_route.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route,,$(ECO_ROUTE_FIRST) $(ECO_ORFS))
-
-eco_post: eco_route
-	$(call run_stage,eco_post,eco_route,flow/eco_post.mk flow/eco_post.tcl flow/eco_edits.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_post.tcl RUN_LOG_NAME_STEM=6_0_eco_post,,ECO_ROUND=1 $(ECO_POST_ORFS))
-
-eco_post_shift: eco_post
-	$(call run_stage,eco_post_shift,eco_post,flow/eco_post_shift.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_post_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_post_shift,,ECO_ROUND=1 $(ECO_POST_ORFS))
-
-eco_route2: eco_post_shift
-	$(call run_stage,eco_route2,eco_post_shift,flow/eco_route.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route2,,$(ECO_ROUTE_ROUND1) $(ECO_ORFS))
-
-eco_post2: eco_route2
-	$(call run_stage,eco_post2,eco_route2,flow/eco_post.mk flow/eco_post.tcl flow/eco_edits.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_post.tcl RUN_LOG_NAME_STEM=6_0_eco_post2,,ECO_ROUND=2 $(ECO_POST_ORFS))
-
-eco_post_shift2: eco_post2
-	$(call run_stage,eco_post_shift2,eco_post2,flow/eco_post_shift.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_post_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_post_shift2,,ECO_ROUND=2 $(ECO_POST_ORFS))
-
-eco_route3: eco_post_shift2
-	$(call run_stage,eco_route3,eco_post_shift2,flow/eco_route.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route3,,$(ECO_ROUTE_ROUND2) $(ECO_ORFS))
-
-eco_post3: eco_route3
-	$(call run_stage,eco_post3,eco_route3,flow/eco_post.mk flow/eco_post.tcl flow/eco_edits.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_post.tcl RUN_LOG_NAME_STEM=6_0_eco_post3,,ECO_ROUND=3 $(ECO_POST_ORFS))
-
-eco_post_shift3: eco_post3
-	$(call run_stage,eco_post_shift3,eco_post3,flow/eco_post_shift.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_post_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_post_shift3,,ECO_ROUND=3 $(ECO_POST_ORFS))
-
-eco_route4: eco_post_shift3
-	$(call run_stage,eco_route4,eco_post_shift3,flow/eco_route.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route4,,$(ECO_ROUTE_ROUND3) $(ECO_ORFS))
-
-eco_budget4: eco_route4
-	$(call run_stage,eco_budget4,eco_route4,flow/eco_hold_budget.tcl flow/eco_edits.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_budget.tcl RUN_LOG_NAME_STEM=6_0_eco_budget4,,ECO_ROUND=4 $(ECO_POST_ORFS))
-
-eco_post4: eco_budget4
-	$(call run_stage,eco_post4,eco_budget4,flow/eco_post.mk flow/eco_post.tcl flow/eco_edits.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_post.tcl RUN_LOG_NAME_STEM=6_0_eco_post4,,ECO_ROUND=4 $(ECO_POST_ORFS))
-
-eco_post_shift4: eco_post4
-	$(call run_stage,eco_post_shift4,eco_post4,flow/eco_post_shift.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_post_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_post_shift4,,ECO_ROUND=4 $(ECO_POST_ORFS))
-
-eco_route5: eco_post_shift4
-	$(call run_stage,eco_route5,eco_post_shift4,flow/eco_route.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route5,,$(ECO_ROUTE_ROUND4) $(ECO_ORFS))
-
-eco_budget5: eco_route5
-	$(call run_stage,eco_budget5,eco_route5,flow/eco_hold_budget.tcl flow/eco_edits.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_budget.tcl RUN_LOG_NAME_STEM=6_0_eco_budget5,,ECO_ROUND=5 $(ECO_POST_ORFS))
-
-eco_post5: eco_budget5
-	$(call run_stage,eco_post5,eco_budget5,flow/eco_post.mk flow/eco_post.tcl flow/eco_edits.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_post.tcl RUN_LOG_NAME_STEM=6_0_eco_post5,,ECO_ROUND=5 $(ECO_POST_ORFS))
-
-eco_post_shift5: eco_post5
-	$(call run_stage,eco_post_shift5,eco_post5,flow/eco_post_shift.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_post_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_post_shift5,,ECO_ROUND=5 $(ECO_POST_ORFS))
-
-eco_route6: eco_post_shift5
-	$(call run_stage,eco_route6,eco_post_shift5,flow/eco_route.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route6,,$(ECO_ROUTE_ROUND5) $(ECO_ORFS))
-
-eco_budget6: eco_route6
-	$(call run_stage,eco_budget6,eco_route6,flow/eco_hold_budget.tcl flow/eco_edits.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_budget.tcl RUN_LOG_NAME_STEM=6_0_eco_budget6,,ECO_ROUND=6 $(ECO_POST_ORFS))
-
-eco_post6: eco_budget6
-	$(call run_stage,eco_post6,eco_budget6,flow/eco_post.mk flow/eco_post.tcl flow/eco_edits.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_post.tcl RUN_LOG_NAME_STEM=6_0_eco_post6,,ECO_ROUND=6 $(ECO_POST_ORFS))
-
-eco_post_shift6: eco_post6
-	$(call run_stage,eco_post_shift6,eco_post6,flow/eco_post_shift.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_post_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_post_shift6,,ECO_ROUND=6 $(ECO_POST_ORFS))
-
-eco_route7: eco_post_shift6
-	$(call run_stage,eco_route7,eco_post_shift6,flow/eco_route.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route7,,$(ECO_ROUTE_ROUND6) $(ECO_ORFS))
-
-eco_budget7: eco_route7
-	$(call run_stage,eco_budget7,eco_route7,flow/eco_hold_budget.tcl flow/eco_edits.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_budget.tcl RUN_LOG_NAME_STEM=6_0_eco_budget7,,ECO_ROUND=7 $(ECO_POST_ORFS))
-
-eco_post7: eco_budget7
-	$(call run_stage,eco_post7,eco_budget7,flow/eco_post.mk flow/eco_post.tcl flow/eco_edits.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_post.tcl RUN_LOG_NAME_STEM=6_0_eco_post7,,ECO_ROUND=7 $(ECO_POST_ORFS))
-
-eco_post_shift7: eco_post7
-	$(call run_stage,eco_post_shift7,eco_post7,flow/eco_post_shift.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_post_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_post_shift7,,ECO_ROUND=7 $(ECO_POST_ORFS))
-
-eco_route8: eco_post_shift7
-	$(call run_stage,eco_route8,eco_post_shift7,flow/eco_route.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route8,,$(ECO_ROUTE_ROUND7) $(ECO_ORFS))
-
-eco_budget8: eco_route8
-	$(call run_stage,eco_budget8,eco_route8,flow/eco_hold_budget.tcl flow/eco_edits.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_budget.tcl RUN_LOG_NAME_STEM=6_0_eco_budget8,,ECO_ROUND=8 $(ECO_POST_ORFS))
-
-eco_post8: eco_budget8
-	$(call run_stage,eco_post8,eco_budget8,flow/eco_post.mk flow/eco_post.tcl flow/eco_edits.tcl flow/eco_signoff_starts8.txt,run RUN_SCRIPT=$(CURDIR)/flow/eco_post.tcl RUN_LOG_NAME_STEM=6_0_eco_post8,,ECO_ROUND=8 $(ECO_POST_ORFS))
-
-eco_post_shift8: eco_post8
-	$(call run_stage,eco_post_shift8,eco_post8,flow/eco_post_shift.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_post_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_post_shift8,,ECO_ROUND=8 $(ECO_POST_ORFS))
-
-eco_route9: eco_post_shift8
-	$(call run_stage,eco_route9,eco_post_shift8,flow/eco_route.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route9,,$(ECO_ROUTE_ROUND8) $(ECO_ORFS))
-
-eco_budget9: eco_route9
-	$(call run_stage,eco_budget9,eco_route9,flow/eco_hold_budget.tcl flow/eco_edits.tcl constraints/shift.sdc $(wildcard constraints/*.tcl),run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_budget.tcl RUN_LOG_NAME_STEM=6_0_eco_budget9,,ECO_ROUND=9 $(ECO_POST_ORFS))
-
-eco_fix9: eco_budget9
-	$(call run_stage,eco_fix9,eco_budget9,flow/eco_fix.mk flow/eco_post.mk flow/eco_fix.tcl flow/eco_edits.tcl,run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix9,,ECO_ROUND=9 $(ECO_FIX_ORFS))
-
-eco: eco_fix9
-	$(call run_stage,eco,eco_fix9,flow/eco_route.tcl,do-6_report do-gds,$(ECO_ROUTE_LAST) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_last,$(ECO_ORFS))
+eco: route
+	$(call run_stage,eco,route,$(ECO_INPUTS),do-6_report do-gds,$(ECO_STEPS),$(ROUTE_ORFS))
 
 # Checks of the placed design
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
@@ -276,19 +149,6 @@ check-physical-bad:
 	  else echo "$$case: FAIL, no '$$pattern' in build/bad_cases/$$case.log"; failed=1; fi; \
 	done; exit $$failed
 
-# Routed wire against the placement estimate on a routed database of the ECO and its
-# extraction (the ratios that flow/eco_post.mk scales round 3's estimate by)
-WIRE_RATIO_ODB ?= 6_0_eco_routed3.odb
-WIRE_RATIO_SPEF ?= eco_routed3.spef
-.PHONY: wire-ratio
-wire-ratio:
-	@mkdir -p build/wire_ratio
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wire_ratio.tcl RUN_LOG_NAME_STEM=wire_ratio \
-	  WIRE_RATIO_ODB=$(WIRE_RATIO_ODB) WIRE_RATIO_OUT=$(CURDIR)/build/wire_ratio/estimate.txt
-	set -o pipefail; flow/wire_ratio.py build/wire_ratio/estimate.txt $(RESULTS)/$(WIRE_RATIO_SPEF) \
-	  $$(sed -n 's/^ *set_wire_rc  *-signal  *-resistance  *\([^ ]*\)  *-capacitance  *\([^ ]*\).*/\1 \2/p' $(FLOW_HOME)/platforms/asap7/setRC.tcl) \
-	  | tee build/wire_ratio/ratios.txt
-
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -312,6 +172,25 @@ NETLIST ?= $(RESULTS)/1_2_yosys.v
 occ-sim:
 	scripts/occ_pulse_sim --work build/occ_pulse_sim/rtl
 	scripts/occ_pulse_sim --netlist $(NETLIST) --work build/occ_pulse_sim/netlist
+
+# OCC pulses on the final netlist with the routed delays at SS and FF, and the run that
+# must fail, with the scan clock made late at the tx OCC's clock mux
+OCC_TIMING_CASE = tests/cases/occ_timing_runt
+.PHONY: occ-timing occ-timing-bad
+occ-timing:
+	scripts/occ_timing_sim --results $(RESULTS) --work build/occ_timing
+
+occ-timing-bad:
+	@mkdir -p build/occ_timing/bad
+	@scripts/occ_timing_sim --results $(RESULTS) --corner SS --work build/occ_timing/bad \
+	  --edit $(OCC_TIMING_CASE)/edit > build/occ_timing/bad/run.log 2>&1; \
+	status=$$?; missing=0; \
+	[ -s $(OCC_TIMING_CASE)/expect ] || { echo "occ_timing_runt: no $(OCC_TIMING_CASE)/expect"; exit 1; }; \
+	while read -r pattern; do \
+	  grep -qF "$$pattern" build/occ_timing/bad/run.log || { echo "occ_timing_runt: no '$$pattern'"; missing=1; }; \
+	done < $(OCC_TIMING_CASE)/expect; \
+	if [ $$status -ne 0 ] && [ $$missing -eq 0 ]; then echo "occ_timing_runt: failed as expected"; \
+	else echo "occ_timing_runt: FAIL, see build/occ_timing/bad/run.log"; exit 1; fi
 
 scan-shift:
 	scripts/scan_shift_sim --results $(RESULTS)
@@ -343,11 +222,10 @@ ci:
 	  > build/signoff/ci-function.log 2>&1 & function_pid=$$!; \
 	failed=0; \
 	$(MAKE) --no-print-directory xprop || failed=1; \
-	bash tests/wire_ratio/run.sh || failed=1; \
-	bash tests/eco_budget/run.sh || failed=1; \
 	$(MAKE) --no-print-directory ci-flow || failed=1; \
 	$(MAKE) --no-print-directory occ-sim NETLIST=$(RESULTS)/1_2_yosys.v || failed=1; \
 	$(MAKE) --no-print-directory early || failed=1; \
 	wait $$function_pid || failed=1; \
 	cat build/signoff/ci-function.log; \
 	exit $$failed
+

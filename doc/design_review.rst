@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design plan was reviewed against the requirements before design work started, by reviewers who had no part in it and who worked concrete cases through it. Every fault they could show is listed below with the change it led to. The first twelve rows come from the review of the plan, the next five from a second review made after those fixes, and the last three from simulation, the first clock tree and the first gate-level simulation.
+The design plan was reviewed against the requirements before design work started, by reviewers who had no part in it and who worked concrete cases through it. Every fault they could show is listed below with the change it led to. The first twelve rows come from the review of the plan, the next five from a second review made after those fixes, the next three from simulation, the first clock tree and the first gate-level simulation, and the last eleven from a review of the clock structure that the clock-tree stage now builds (Clock distribution in the design plan), by two reviewers who got only the requirements and the plan.
 
 Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
 
@@ -93,5 +93,49 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
      - high
      - While the divider is cleared, the AXI gate passes every core pulse, so the AXI registers reset with the core ones. The reset registers reach the AXI registers on one-core-cycle paths, which the constraints time anyway. Paths between AXI registers are not timed at the core rate, but while both domains are in reset each AXI register loads its reset value whatever those paths carry.
      - sign-off gatesim on the synthesized netlist from three random starts and from all ones and, in the full sign-off runs of route-7, eco-7, eco-10, eco-12 and eco-13 to eco-19, on the final netlist
+   * - The core tree misses 350 ps at SS by the plan's own figures once the trunk is counted by stages (three ``BUFx24`` steps, 90 ps) and the flit macros hang on their own buffers 80 um from the nearest leaf (352 to 384 ps).
+     - high
+     - The trunk, the tree's depth and the macros' hookup were reworked over five attempts at the clock-tree stage, each measured. The core tree still misses 350 ps at SS. The floor and the attempts are recorded, and the target stays open.
+     - runs 2026-12-25-clock-structure, ``scripts/check_physical`` at each corner
+   * - In shift, ``scan_clk`` reaches the tx mux about 240 um from its west pin (the plan also said 160 um), about 100 ps, so the tx domain's shift insertion is 355 to 393 ps.
+     - high
+     - The length is corrected to 240 um. The scan trunk is SLVT ``BUFx16f`` with no tree below it. The tx domain's shift insertion still misses 350 ps at SS, and is recorded with the floor.
+     - runs 2026-12-25-clock-structure
+   * - In capture, the AXI gate's only enable is the scanned divider, so the AXI domain gets one pulse in every two-pulse capture instead of being held.
+     - high
+     - None needed in the RTL. The gate's enable is the divider and ``occ_axi_enable``, which is synchronized from ``test_mode`` on the free ``core_clk`` outside the chains, so the gate stays closed through shift and capture. The plan now says so.
+     - OCC pulse simulation (held domains get no pulse), on the RTL and the netlists
+   * - The rx mux ahead of the rx gate lets a change of ``scan_en`` cut a runt from ``rx_clk``.
+     - medium
+     - None needed in the RTL. The rx gate comes first, enabled from ``test_mode`` synchronized on ``rx_clk``, and the mux follows. The plan now gives that order.
+     - OCC pulse simulation
+   * - The OCC control registers on the port nets are left out of the skew target, although the specification counts the OCC in.
+     - low
+     - None. They are not sinks of the domain's tree: they stand ahead of the OCC gate, run on the free port clock and only enable the gates at the roots, so they count for insertion only. The OCC's own delay is in every tree's insertion.
+     - ``scripts/check_physical`` (reported as registers ahead of the mux)
+   * - ``scan_clk`` is one clock in shift, and across the four domains its sinks spread over more than 80 ps.
+     - medium
+     - None. In shift each domain is clocked through its own tree and no chain crosses between trees, so the targets are held per domain. Paths from one tree to another in shift (the first synchronizer stages) are timed for hold and repaired by the ECO.
+     - ``scripts/check_physical`` in shift, per domain; sign-off hold in shift
+   * - The AXI tree starts 10 to 32 ps after the core tree at the core mux output, the premise that the two cost the same ahead of their trunks is wrong, and the AXI tree has no latency target of its own.
+     - medium
+     - The plan gives the measured AXI and core latencies at SS and FF instead. The offset between the trees is left to the setup and hold repair, without a delay chain.
+     - runs 2026-12-25-clock-structure
+   * - The 850 ps stage budget assumes 150 ps of unshared clock branch, but core to core branches are about 195 ps and core to AXI about 260 ps, which the 5% derate turns into 20 to 28 ps more.
+     - medium
+     - None in the plan's budget, which stays a planning figure. Sign-off times every path with OCV on its real common point.
+     - sign-off slack in every mode
+   * - Macros hooked up after the tree is built are never balanced again.
+     - medium
+     - Each far macro's buffer is driven from two levels above its leaf, and the repair after the tree times the macros' inputs with their new latency.
+     - ``scripts/check_physical`` (macros reported with the registers)
+   * - ``axi_clk`` is a 25% duty-cycle clock, not core_clk divided by two, and a ``-divide_by 2`` definition would time its falling edge wrongly.
+     - low
+     - None needed. ``axi_clk`` is defined with ``-edges {1 2 5}`` at the gate's output.
+     - sign-off clocks and sdc checks
+   * - ``set_max_delay`` on the crossings leaves their hold checks against coinciding edges in place.
+     - low
+     - None needed. Every bounded crossing also has a hold-only false path with its written reason.
+     - sign-off exceptions and constrained checks
 
 All twelve bench runs pass on the RTL (the signoff bench check passed 18 of 18 items), and the four-state run passes 12 of 12 control outputs. The early sign-off run on the placed database passed the sdc, constrained and exceptions checks in all three modes, which is the constraint side of the capture-mode case, and placed timing at SS with OCV is in ``runs/`` (run placement-w64-regfix: func and capture WNS -31.9 ps, within the 5% aimed at). The full sign-off run of run route-7 gives the IR figure (0.93%, within the 1% budget), the clock-tree figures for the ``scan_clk`` and ``axi_clk`` insertion cases (both still missed at SS), and the capture-mode slack, which misses like func (setup -287 ps at SS, hold -117 ps at FF; ``signoff/pending``). The restart of the lanes together after an underrun has no run of its own.

@@ -223,7 +223,7 @@ The PHY outputs are the tight case. Of their 570 ps the tx tree with its OCC is 
 Clocks
 ------
 
-``core_clk`` enters on the west and passes the core OCC. The AXI clock gate is clocked from the OCC output ahead of the core tree. A divider register on the core tree enables it in every second cycle, so it passes every second ``core_clk`` pulse to the AXI clock mux. Because the gate closes on its own clock, ``axi_clk`` is low whenever the core clock stops. ``tx_clk`` enters between lanes 3 and 4 and passes the tx OCC beside its pin. ``rx_clk`` enters beside it and passes a clock mux and gate. ``scan_clk`` enters on the west beside ``core_clk`` and reaches the core OCC, the AXI mux and the ``rx_clk`` mux there, and the tx OCC through an M7 trunk of about 160 um, and crosses the die only once.
+``core_clk`` enters on the west and passes the core OCC. The AXI clock gate is clocked from the OCC output ahead of the core tree. Its enable is the divider register on the core tree, which allows every second cycle, and ``occ_axi_enable``, which is synchronized from ``test_mode`` on the free ``core_clk`` outside the scan chains and closes the gate through shift and capture. The gate thus passes every second ``core_clk`` pulse to the AXI clock mux in func. Because the gate closes on its own clock, ``axi_clk`` is low whenever the core clock stops. ``tx_clk`` enters between lanes 3 and 4 and passes the tx OCC beside its pin. ``rx_clk`` enters beside it and passes a gate, enabled from ``test_mode`` synchronized on ``rx_clk``, and then its clock mux. ``scan_clk`` enters on the west beside ``core_clk`` and reaches the core OCC and the AXI mux there, and the tx OCC and the ``rx_clk`` mux through a trunk of about 240 um.
 
 The domains see these clocks in each mode:
 
@@ -261,48 +261,82 @@ The AXI mux is selected by ``test_mode`` and ``scan_en`` together. In capture it
 
 Every mode is constrained with every clock defined. In func and capture the crossings between ``core_clk`` and ``tx_clk`` keep the same ``set_max_delay`` bounds, and the one reason written for not timing them as synchronous paths in capture is that ``occ_domain`` lets only one OCC pulse.
 
-Each tree is built and measured as follows:
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+Each clock passes its OCC or gate and its scan mux beside its pin, and a trunk then carries it to the middle of its domain, where the tree builder starts an H-tree down to the registers. The trees are built by the flow's clock-tree stage (``flow/cts_pre.tcl``, ``flow/cts.mk`` and ``flow/cts_post.tcl``) and are not repaired afterwards.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 46 10 12 18
+   :widths: 14 30 30 26
 
    * - Tree
-     - Root and plan
-     - Skew (ps)
-     - Insertion (ps)
-     - Measured in
+     - Root
+     - Trunk
+     - Sinks
    * - ``core_clk``
-     - core OCC at the west pin, OCC included
-     - 80
+     - core OCC gate and mux at the west pin
+     - about 170 um east to the middle of the die
+     - 6,600 registers, 19 macro clock pins
+   * - ``axi_clk``
+     - AXI gate on the core mux output, then the AXI mux, at the west pin
+     - about 150 um east, beside the core trunk
+     - 840 registers
+   * - ``tx_clk``
+     - tx OCC at its pin between lanes 3 and 4
+     - about 40 um to the middle of the south band
+     - 3,200 registers, 9 macro clock pins
+   * - ``rx_clk``
+     - rx gate and mux at its pin beside ``tx_clk``
+     - about 20 um into the TS link
+     - 345 registers
+   * - ``scan_clk``
+     - west pin, beside ``core_clk``
+     - none to the core and AXI muxes beside the pin, about 240 um to the tx and rx muxes
+     - every register, through its domain's mux
+
+The cells and their sizes:
+
+- The OCC and root gates and the clock muxes are the SLVT twins of the RTL's cells, the gates one size up (``ICGx2``). In the first tree the RVT ``AO22x2`` mux took 65 ps at SS to drive the unbuffered wire to the tree's root.
+- Each trunk is a chain of SLVT ``BUFx24`` at most 80 um apart, from the mux to the middle of the span of its loads. A step costs about 30 ps at SS. The tree builder skips a net with one sink, so it starts its H-tree below the last trunk buffer and leaves the trunk alone.
+- The tree is SLVT ``BUFx16f`` throughout, with leaf clusters of at most 30 registers within 50 um. An SLVT ``BUFx16f`` stage takes about 21 ps at SS where the LVT ``BUFx12`` of the first tree took 30. Clock wires are estimated on M5 (19 ohm/um, 0.17 fF/um) and routed from M4 up.
+- The tree builder's balancing between the small trees of one clock (the OCC control registers on the port net against the domain's tree) is turned off, because those registers only enable the gates at the roots.
+
+The macros' clock pins are taken off before the tree is built, since the tree builder would give them a tree of their own and clock them 150 ps away from the registers around them. Each is then hung on the nearest register leaf, or on a leaf buffer of its own beside its pin, driven from the net above that leaf, where the nearest leaf is more than 20 um away.
+
+``axi_clk`` is taken off the core mux output, ahead of the core trunk, so that both trees start from one point and cross the die side by side. The AXI gate and mux add about 40 ps at SS, about what the core path spends before its own trunk starts, and the two trees arrive together within their skew without a delay chain. The gate stays off the core mux while the tree is built, because the tree builder would otherwise put two buffers (45 ps) between the mux and the core trunk. The divider register is an ordinary core register on a core leaf, and its enable path to the AXI gate at the root has most of a cycle.
+
+``scan_clk`` enters on the west beside ``core_clk`` and reaches the core OCC mux and the AXI mux there directly. A trunk of its own carries it along the middle of the die to the tx and rx muxes between lanes 3 and 4. Each domain then sees ``scan_clk`` through its own tree, so a shift path never crosses between trees, and each domain's shift insertion is its scan path plus its tree below the mux.
+
+Targets and floor
+~~~~~~~~~~~~~~~~~
+
+The specification's targets hold at SS and FF on the routed extraction, OCC, gates and muxes included, over every sink of a tree, registers and macros. Registers ahead of a mux (OCC control and gate enables) count for insertion only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Tree
+     - Insertion (ps)
+     - Skew (ps)
+     - Modes
+   * - ``core_clk``, ``tx_clk``, ``rx_clk``
      - 350
+     - 80
      - func, capture
    * - ``axi_clk``
-     - AXI gate and mux on the core OCC output, ahead of the core tree, then a tree of its own
-     - 80
      - 420
-     - func, capture
-   * - ``tx_clk``
-     - tx OCC between lanes 3 and 4, planned at 300 ps for the PHY outputs
      - 80
-     - 350
      - func, capture
-   * - ``rx_clk``
-     - rx mux and gate between lanes 3 and 4, TS FIFO only
-     - 80
+   * - ``scan_clk``, per domain
      - 350
-     - func, capture
-   * - ``scan_clk``
-     - west pin, M7 trunk to the tx OCC, every domain's mux
      - 80
-     - 350
      - shift
 
-The ``axi_clk`` tree below its mux is held to 250 ps, which leaves 170 ps of the 420 ps for the pin, the OCC and the gate and mux of each clock. Skew and insertion are measured by the project's clock-tree script (``scripts/check_physical``) at each corner. In run clock-tree-2 the trees meet these figures at FF except for the core macros, and miss them at SS for ``core_clk`` (437 to 584 ps), ``axi_clk`` (481 to 595 ps) and ``tx_clk`` (up to 388 ps), mostly for the 160 um from the west pin to the middle of the die. The run record gives every figure.
+The core tree is the hard one. From the west pin its farthest sinks lie about 320 um east and 80 um north or south. At SS the root cells take about 60 ps (pin 16 ps, gate 15 ps, mux 30 ps), the trunk to the middle of the die about 65 ps, an H-tree of five ``BUFx16f`` levels about 120 ps with its wires, and the leaf about 27 ps, about 270 ps to the nearest leaf. A balanced tree brings every sink to the latency of the farthest, whose longer branches add about 50 ps of wire at 0.45 ps/um (a repeated M5 wire at SS), so the plan's core insertion is about 320 ps at SS against 350. The flit macros, whose clock pins lie up to 80 um from the nearest register leaf, are the latest sinks. The ``tx_clk`` tree spans the south band from a pin in its middle and is planned at about 280 ps. ``scan_clk`` reaches the tx and rx muxes about 240 um from its pin, about 100 ps at SS, which puts the tx domain's shift insertion near 350 ps.
 
-The routed database is finished by an ECO stage (``make eco``), which edits the clock network before it repairs the design on extracted parasitics. The tree builder balances the OCC and gate-enable registers on each free port clock against the domain's tree, with a chain of delay cells ahead of them, and the ECO takes those chains out, because the registers only drive the gates at the roots of the trees. It moves the divider register onto the core clock's root net, beside the AXI clock gate that it enables, and gives ``axi_clk`` a chain of buffers after its mux, so that the mean clock arrival of the AXI registers equals that of the core registers. In shift, ``scan_clk`` reaches each domain through that domain's own tree, and a chain ahead of each mux's scan input brings the domains' mean arrivals within about 30 ps of the core domain's. Leaves whose registers see more than 60 ps of clock slew at SS get a second buffer for those registers. The chains are sized at SS from the measured latencies, at 24.5 ps a stage.
-
-The ECO runs in steps, each of which writes a database, so that a change to one step reruns it and those after it only. The first (``flow/eco.tcl``) makes the clock edits above and repairs electrical rules, setup and hold in the functional mode. It reads the extraction of the routed wires for every net that the edits leave alone, and estimates the nets that they change or whose cells they move from the placement. The second (``flow/eco_shift.tcl``) loads the shift mode's constraints and mends hold on the paths from the ``scan_in`` ports to the chain heads, which only the shift mode times: each head gets delay cells ahead of its scan input, one at a time, until its port's hold slack meets the margin. The third (``flow/eco_route.tcl``) takes out every signal wire, routes the design again with the flow's settings, places the fill and writes the database before any extraction, since an extraction before the write leaves violations in the written wires. Seven rounds of repair on the routed design follow, because the first repair times the nets that it changes on the placement estimate, which the route then makes slower. In each round, ``flow/eco_post.tcl`` reads the last route's extraction and makes its edits: in the first round it gives the registers that drive ``phy_tx_phase`` the kit's strongest scan flop and the clock net above their leaf, and buffers each ``scan_out`` port at the port; in the second it gives those registers a clock buffer of their own, which keeps them within the port registers' skew; in each round it splits the clock leaves whose registers see more than 50 ps of slew at SS into clusters of at most ten registers, each on a copy of the leaf's buffer driven from the same net. It then repairs electrical rules, setup and hold, and writes the functional setup slack of every register and macro input. The third round adds three things that the routes of the first two called for. Its slew and setup repairs time the changed nets on the platform's signal wire estimate scaled by 1.3 in resistance and 1.7 in capacitance, near what routing made of such nets (``make wire-ratio`` compares the estimate with the routed extraction by net length and pin count), and its hold repair on the unscaled estimate, which is the safe side for hold. It splits the clock nets between tree levels whose loads see more than 200 ps of slew at SS, as it splits the leaves. And it gives every signal net that the electrical repair leaves over 220 ps at SS a buffer halfway from its driver to its loads, since the repair plans its buffers on its own estimate of the net, on which a net whose routed wire came out long looks short. It keeps the wires of every net on a path under 80 ps of setup slack in its view: the slew repairs leave those nets, and its setup repair only swaps threshold voltages, each cell that it upsizes taking its old size back in the threshold voltage chosen, because a first form of the round that reworked those paths too lost 200 ps of setup when their nets were routed again (run eco-11). ``flow/eco_post_shift.tcl`` mends hold in the shift mode, where every domain runs on ``scan_clk`` through its own tree: each endpoint below 10 ps gets delay cells ahead of its pin alone, while the delay that they add at SS stays 40 ps inside its functional setup slack. Both take out the wires of the nets that they change, and the round's route (``flow/eco_route.tcl`` with ``ECO_ROUTE_KEEP``) keeps every other wire and routes those nets alone; from the second round on, a cell that only changes its threshold voltage keeps its place and wires, since the kit's L, R and SL cells differ in their implant layers only. A fourth round starts with the shift mode's hold slack (``flow/eco_hold_budget.tcl``, run on the last route with the shift mode's constraints), since ``flow/eco_post.tcl`` times the functional mode alone. On each failing setup path, worst first, it takes out hold buffers that earlier rounds inserted while the hold slack of both modes, less the buffer's delay at FF, stays at least 10 ps, and it moves a delay cell that must stay onto the other inputs of the gate before it, where the setup path's input does not need the delay and the other inputs have it in setup slack to spare, until the delay taken off covers the path's negative slack and 20 ps: on run eco-12's route the lane FIFO's read-pointer synchronizers carried the shift round's 110 ps delay cell after the gate that joins the FIFO reset, the setup path, to the read pointer, the shift mode's hold path. Its new trunk copies start beside the buffer that they copy, and critical nets over the 250 ps slew limit are open to the halfway split. A fifth round moves the third round's trunk copies whose output the clock reaches over 30 ps after the nearest buffer of their level beside that buffer, if it lies within 40 um; runs the threshold-voltage repair three times, reading the kept nets' extraction again before each pass; keeps a hold buffer whose removal would join pins over 20 um apart (on eco-13's route such a removal left a ``BUFx2`` driving a 52.5 fF wire); and closes the critical nets to the slew repairs again, since the one that the fourth round split lost 61 ps of setup at sign-off. A sixth round works on the two kinds of path that eco-14's sign-off left. Its budget step also writes the shift mode's hold slack at the loads of the hold buffers, and, for every register and macro whose setup slack the fifth round's repair left under 30 ps, the hold slack of each data input (``eco_skew6.txt``). After the trim, a failing setup path that runs through a chain of hold buffers, which other branches of the chain's nets still need, has the chain's load on the path moved to an earlier net of the chain, as early as that load's own hold slack in both modes allows less 10 ps, and only where the net's pins with it span at most 30 um (``::spg_retap_hold_chains``). Then a register or macro whose setup still fails gets its clock delayed by up to four buffers next to its clock pin (useful skew, ``::spg_delay_capture_clocks``), as many as its negative slack and 20 ps call for, while the hold slack of its data inputs keeps 10 ps in both modes (meant to leave out the register's own paths, which a clock delay does not change, but as written it takes every path: the safe side), its outputs keep 20 ps of setup, and no path joins it to a port (sign-off holds such registers' clock to the tree's mean arrival); a register takes a ``BUFx2`` and a macro the tree's ``BUFx12``, with their delays measured on the design's own instances of the cell. Each of the two edits decides on the timing after the edit before it, with the changed nets estimated and the others on their extraction. The sixth round's shift step puts a buffer where the delay cell is larger than an endpoint's functional setup slack allows. A seventh round repeats the sixth on its route and lets the useful skew go further than the hold of every data input allows: an input whose hold the clock delay would take under 10 ps is left to the hold repair that follows, which delays that input alone, if its setup slack is at least three times the hold that it would lack plus the shift step's 40 ps guard, for at most 16 inputs of a register or macro. The flow's final report and GDS follow the last round's route.
+Each idea is judged at the clock-tree stage with ``scripts/check_physical`` on the placement estimate and again on the routed extraction. The runs of the clock tree record each attempt.
 
 Crossings and resets
 --------------------

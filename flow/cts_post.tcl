@@ -89,7 +89,16 @@ foreach entry $::spg_macro_clock_pins {
         set leaf_driver [$other getInst]
       }
     }
+    # On the core tree, drive it from the net two levels above the leaf, so that its own
+    # stage and the longer wire to the pin take the place of the leaf level. The other trees
+    # are two levels shallower, and there the net two levels up clocked the lane FIFO macros
+    # 27 ps before the first tx register.
     set parent [[$leaf_driver findITerm A] getNet]
+    set upper [$parent getFirstOutput]
+    if {[string match clk_trunk_core_* $net_name] && $upper ne "NULL"
+        && [string match BUFx* [[[$upper getInst] getMaster] getName]]} {
+      set parent [[[$upper getInst] findITerm A] getNet]
+    }
     incr ::spg_macro_buffers
     set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_macro_$::spg_macro_buffers]
     set net [odb::dbNet_create $block clknet_macro_$::spg_macro_buffers]
@@ -121,9 +130,10 @@ foreach entry $::spg_root_gates {
     error "cts_post: root net $net_name of [[$clock_pin getInst] getName] is gone"
   }
   set leaf [$clock_pin getNet]
+  set from [expr {$leaf eq "NULL" ? "no net" : [$leaf getName]}]
   $clock_pin disconnect
   $clock_pin connect $root
-  puts "cts_post: [[$clock_pin getInst] getName]/CLK moved from [$leaf getName] to $net_name"
+  puts "cts_post: [[$clock_pin getInst] getName]/CLK moved from $from to $net_name"
 }
 
 # Constraints with the tree built: port budgets count from the registers' mean arrival.

@@ -42,20 +42,22 @@ if {[info exists ::env(DESIGN_SPEF)] && $::env(DESIGN_SPEF) ne ""} {
 }
 
 # Limits in ps
-set clocks [expr {$mode eq "shift" ? {scan_clk} : {core_clk axi_clk tx_clk rx_clk}}]
-set insertion_limit {core_clk 350 axi_clk 420 tx_clk 350 rx_clk 350 scan_clk 350}
+# In shift scan_clk is judged per domain, behind each domain's clock mux.
+set clocks [expr {$mode eq "shift" ? {scan_clk/core scan_clk/axi scan_clk/tx scan_clk/rx} : {core_clk axi_clk tx_clk rx_clk}}]
+set insertion_limit {core_clk 350 axi_clk 420 tx_clk 350 rx_clk 350 scan_clk/core 350 scan_clk/axi 350
+                     scan_clk/tx 350 scan_clk/rx 350}
 set skew_limit 80
 
 # Name the clock mux outputs at the roots of the domain trees
 set mux_outputs {}
-foreach name {u_clock_reset.u_core_occ.u_mux.u_cell u_clock_reset.u_axi_mux.u_cell
-              u_clock_reset.u_tx_occ.u_mux.u_cell u_clock_reset.u_rx_mux.u_cell} {
+foreach {name domain} {u_clock_reset.u_core_occ.u_mux.u_cell core u_clock_reset.u_axi_mux.u_cell axi
+                       u_clock_reset.u_tx_occ.u_mux.u_cell tx u_clock_reset.u_rx_mux.u_cell rx} {
   set pin [get_pins -quiet $name/Y]
   if {$pin eq ""} {
     puts "clock_tree: FAIL clock mux output $name/Y not found"
     exit 1
   }
-  lappend mux_outputs [get_full_name $pin]
+  dict set mux_outputs [get_full_name $pin] $domain
 }
 
 # Find the registers that drive a generated clock
@@ -129,10 +131,10 @@ foreach sink $sinks {
     set latency [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e12}]
     if {![dict exists $found $clock] || $latency > [dict get $found $clock]} {
       dict set found $clock $latency
-      dict set through $clock 0
+      dict set through $clock ""
       foreach step [$path pins] {
-        if {[get_full_name $step] in $mux_outputs} {
-          dict set through $clock 1
+        if {[dict exists $mux_outputs [get_full_name $step]]} {
+          dict set through $clock [dict get $mux_outputs [get_full_name $step]]
         }
       }
     }
@@ -145,12 +147,16 @@ foreach sink $sinks {
     lappend several "$name ([join [dict keys $found] {, }])"
   }
   dict for {clock latency} $found {
+    set domain [dict get $through $clock]
     if {$instance in $generators} {
       set group divider
-    } elseif {![dict get $through $clock]} {
+    } elseif {$domain eq ""} {
       set group ahead
     } else {
       set group $kind
+    }
+    if {$mode eq "shift" && $domain ne ""} {
+      set clock $clock/$domain
     }
     dict lappend measured $clock [list $latency $group $name]
   }
@@ -163,6 +169,11 @@ if {[llength $inverted]} {
 }
 if {[llength $several]} {
   lappend failures "[llength $several] sinks see several clocks in $mode: [lrange $several 0 3]"
+}
+
+# In shift every scan_clk sink must sit behind one of the muxes
+if {$mode eq "shift" && [dict exists $measured scan_clk]} {
+  lappend failures "[llength [dict get $measured scan_clk]] sinks see scan_clk ahead of every clock mux"
 }
 
 # Report each tree

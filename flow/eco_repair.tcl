@@ -1,0 +1,77 @@
+# ECO repair in the functional mode
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+source [file join [file dirname [file normalize [info script]]] set_rc.tcl]
+
+# Extract the routed wires, one set of rules for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_routed.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed.spef
+}
+
+# Report the routed design
+puts "eco: routed design on its extraction"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Record every net's pins and every cell's master and place
+# The last step of the stage routes again only the nets whose pins change.
+set record [open $::env(RESULTS_DIR)/eco_record.txt w]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  puts $record [list net [$net getName] [lsort $pins]]
+}
+set widths [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
+  dict set widths [$inst getName] [$master getWidth]
+  puts $record [list inst [$inst getName] [$master getName] [$inst getLocation]]
+}
+close $record
+
+# Repair on the extraction
+# New and changed nets are timed on the scaled estimate of flow/set_rc.tcl, the others on
+# their routed wires.
+remove_fillers
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Legalize the new and resized cells around the others
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $widths $name]
+      && [dict get $widths $name] == [[$inst getMaster] getWidth]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+puts "eco: after the functional repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_repair.odb

@@ -8,6 +8,8 @@ The picture shows the routed database of run eco-19 (standard cells in blue, mac
 
 ## Status
 
+The flow has been rebuilt so that the clock-tree stage builds the trees to their targets, the route keeps the placed timing and one ECO stage finishes the routed database (`make eco`); the RTL now keeps one `phy_tx_phase` register set per lane. The eight ECO rounds of the first flow are gone from this commit (their records stay in runs/). The first build of the new flow from a clean checkout is under way, and until it is recorded here the figures below are those of the first flow.
+
 The sign-off command's verdict on the final database of run eco-19 (commit 816c0c7, RTL aaadb48) is **SIGNOFF PASS** (28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record). Setup is met in every mode and corner (+6.9 ps at SS, at the output `phy_tx_phase[44]`), hold is met at +8.8 ps at FF in every mode, and no pin is over its slew limit. Two of the project's own targets, which the command does not measure, are missed and stay open in signoff/pending: the clock trees' insertion and skew at SS (core_clk 664 ps of insertion and 520 ps of skew against 350 and 80 ps; axi_clk, tx_clk and `scan_clk` in shift miss too), so `scripts/check_physical` fails, and the cell count (70,464 synthesized cells against the planned 50,000, with SLIP_WINDOW at its smallest).
 
 The way there: the ECO stage reworks the clock network of the routed database (run route-8, which rebuilt route-7 exactly from the committed files), repairs it on extracted parasitics, mends hold from the scan inputs in the shift mode and routes it again (run eco-7). Eight repair rounds then repair the routed design on its own extraction, mend hold in the shift mode within each endpoint's functional setup slack, and route only the nets that they changed, keeping every other wire (runs eco-8 to eco-18): among other things they time changed nets on a wire estimate scaled to routed nets, split slow clock nets, take hold buffers that both modes can spare off failing paths, delay or advance register clocks (useful skew), and give slow critical nets a buffer on their own route guides. Each round changes many nets and times them on estimates that their routes do not bear out, and the eighth left -62.4 ps of setup at 6 endpoints and one pin 1.5 ps over the slew limit (eco-18). The last step (run eco-19) works on the route's own extraction, on which the ECO's view and sign-off agreed exactly: it moves two delay cells off the failing reset path onto the read-pointer input that needs them, swaps 21 cells to SLVT within 10 ps of hold in both modes, and routes the 6 nets whose pins changed. The figures below come from the runs named in the last column; the run records in runs/ give the history.
@@ -77,7 +79,7 @@ The RTL is frozen at commit aaadb48 ("Let the AXI clock run at the core rate whi
 | macros/ | simulation models of the five SRAM macro types |
 | tb/ | the self-checking top-level testbench (twelve runs) |
 | model/ | the Python reference model of the data path and the generator of the test vectors |
-| tests/ | the model's vectors and the bad databases' generators (tests/cases/), the four-state run (tests/xprop/), the OCC pulse bench (tests/occ/) and the tests of the wire-ratio script and of the ECO's hold-budget reader on small written cases (tests/wire_ratio/, tests/eco_budget/, tests/cases/) |
+| tests/ | the model's vectors and the bad databases' generators (tests/cases/), the four-state run (tests/xprop/), and the OCC pulse bench (tests/occ/) |
 | constraints/ | SDC for the func, shift and capture modes, by clock and interface |
 | flow/ | flow settings and Tcl scripts by stage: synthesis, floorplan, pins, macros, power grid, scan, clock cells, clock tree, routing, ECO |
 | scripts/ | the project's own checks: floorplan and scan targets, clock trees, SLVT share and chains (`check_physical`), scan shift and OCC pulse simulations |
@@ -95,16 +97,15 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` on four cores beside the rest, the four-state run, the tests of the wire-ratio script and the ECO's hold-budget reader, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, floorplan and scan targets), the OCC pulse simulation on the RTL and the synthesized netlist, and `signoff run --early` on the placed database. Other targets:
+It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` on four cores beside the rest, the four-state run, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, floorplan and scan targets), the OCC pulse simulation on the RTL and the synthesized netlist, and `signoff run --early` on the placed database. Other targets:
 
 | Target | Does |
 |---|---|
-| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `final`, `eco_repair`, `eco_shift`, `eco` | the flow's stages into build/flow/, each redone only when the content of its inputs changed; `final` writes the GDS; the ECO steps edit the clock network of the routed database and repair it on extracted parasitics in the functional mode (`eco_repair`), mend hold from the scan inputs in the shift mode (`eco_shift`), then route it again, repair it in eight rounds and a last step on the routed extraction (`eco_fix9`, flow/eco_fix.tcl), each followed by a route of the nets that it changed, and write the GDS again (`eco`) |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco` | the flow's stages into build/flow/, each redone only when the content of its inputs changed; `eco` repairs the routed database on its extraction in the functional and shift modes, routes the nets that it changed and writes the final report and GDS |
 | `make signoff` | the level from the sources to GDS, then `signoff run signoff/tamarillo_spg.toml` and the project's own checks on the final database and netlist |
 | `make check-physical`, `make check-physical-bad` | clock trees, SLVT share, chains and floorplan on a database (`PHYSICAL_ODB=`), and the same checks on the spoiled databases, which must fail |
 | `make occ-sim`, `make scan-shift` | the OCC pulse simulation (`NETLIST=`) and the scan shift simulation |
 | `make check-placed`, `make check-floorplan` | the checks of the placed design |
-| `make wire-ratio` | routed wire capacitance and resistance against the placement estimate, by net length and pin count, on a routed database of the ECO and its extraction (`WIRE_RATIO_ODB=`, `WIRE_RATIO_SPEF=`): the figures that scale the third ECO round's estimate |
 | `make bench`, `make model`, `make xprop` | the bench, the model's self-test and the four-state run |
 
 The build folder is build/. Point it at a disk with room, for example `ln -s /var/cache/tamarillo-spg/build build`.
