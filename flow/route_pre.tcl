@@ -19,3 +19,16 @@ check_placement
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.15
+
+# Give the incremental global routes the first one's overflow allowance
+# The flow calls global_route -end_incremental without its arguments after each repair,
+# which then runs 50 congestion rounds and stops on any overflow left.
+if {[info commands ::spg_global_route] eq ""} {
+  rename ::global_route ::spg_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args} {
+      lappend args -allow_congestion -congestion_iterations 5
+    }
+    ::spg_global_route {*}$args
+  }
+}
