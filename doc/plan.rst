@@ -6,7 +6,7 @@ tamarillo-spg is one flat ASAP7 block, top module ``tamarillo_spg``, that runs i
 Units
 -----
 
-Each unit is one module. Cell counts are the plan's shares of about 50,000 cells, and the first synthesis replaces them.
+Each unit is one module. Cell counts are the plan's first shares of about 50,000 cells. Synthesis at ``SLIP_WINDOW`` 64 gives 70,500 cells (see Sizing parameter), which is the plan's figure from then on.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,7 @@ Each unit is one module. Cell counts are the plan's shares of about 50,000 cells
      - 500
      - ``axi_clk`` divider, two OCCs, clock muxes and gates, reset synchronizers
 
-The shares add up to 53,000, about 6% above the target, which a smaller slip window can take up (see Sizing parameter). The RTL instantiates kit cells only inside the wrappers ``sram_*``, ``clock_gate``, ``clock_mux`` and ``sync_2ff``.
+The shares add up to 53,000, about 6% above the first target. The RTL instantiates kit cells only inside the wrappers ``sram_*``, ``clock_gate``, ``clock_mux`` and ``sync_2ff``.
 
 Memories
 --------
@@ -148,7 +148,7 @@ The macros cover 17,011 um2. The cells are planned at 9,000 um2 after clock tree
 
   (17,011 + 9,000) / 0.54 = 48,170 um2,
 
-and a 2:1 rectangle of that area is sqrt(2 x 48,170) = 310 um wide and 155 um high. This outline is the plan's. The exact outline follows from the first synthesis, will be filled in here from that run, and joins the limits at RTL freeze.
+and a 2:1 rectangle of that area is sqrt(2 x 48,170) = 310 um wide and 155 um high. The floorplan script sizes the core from the synthesized netlist instead, with the cell area grown by a fifth for taps, scan, the clock trees and repair. At 70,500 cells (12,200 um2) that gives a core of 324.0 by 162.0 um and a die of 326.2 by 164.2 um (53,542 um2), which the specification's outline goal bounds between 50,000 and 54,000 um2. Utilization, macros included, is about 54% after the clock tree and 56% on the final database.
 
 Floorplan
 ---------
@@ -164,7 +164,7 @@ The long south edge faces the PHY. The bands follow the data flow from north to 
 
 Macros are placed in R0 or MY, or MX and R180 where a pair needs it, and are not turned by 90 degrees, which keeps their M4 pins on the layer's preferred direction. Every macro has a halo, and soft blockages keep logic out of the channel mouths.
 
-The south edge carries 631 pins: 70 per lane (64 data and 6 phase bits) and 71 in the middle group (the TS link, ``rx_clk``, ``rx_rst_n``, ``tx_clk``, ``tx_rst_n`` and ``phy_tx_valid``). On 310 um that is 0.49 um a pin, about ten M5 tracks, and nine groups of about 70 pins give each lane slice about 34 um of edge, wide enough for its 8.36 um FIFO macro and its output registers. The west edge carries 126 pins (the clocks and resets, AXI4-Lite, ``axi_phase`` and ``irq``) and the east edge the 53 test pins, below the script-table macros. The south order is the PHY's and is given on the pin order page (``doc/pin_order.rst``), which the pin script writes.
+The south edge carries 631 pins: 70 per lane (64 data and 6 phase bits) and 71 in the middle group (the TS link, ``rx_clk``, ``rx_rst_n``, ``tx_clk``, ``tx_rst_n`` and ``phy_tx_valid``). On 310 um that is 0.49 um a pin, about ten M5 tracks, and nine groups of about 70 pins give each lane slice about 34 um of edge, wide enough for its 8.36 um FIFO macro and its output registers. The west edge carries 126 pins (the clocks and resets, AXI4-Lite, ``axi_phase`` and ``irq``) and the east edge the 69 test pins (the OCC and scan controls and 32 pairs of scan ports), below the script-table macros. The south order is the PHY's and is given on the pin order page (``doc/pin_order.rst``), which the pin script writes.
 
 Timing budgets
 --------------
@@ -257,9 +257,36 @@ The domains see these clocks in each mode:
      - ``occ_pulses`` pulses of ``tx_clk``
      - held by its gate
 
-The AXI mux is selected by ``test_mode`` and ``scan_en`` together. In capture it passes the divided clock taken after the core OCC, and paths between core and AXI registers are timed in capture as in func. ``rx_clk`` stays defined in capture. ``scan_clk`` clocks no register in capture. The pulse sequence of each OCC and the tester's part are given under Modes in the Interface specification.
+The AXI mux is selected by ``test_mode`` and ``scan_en`` together. In capture it passes the gated clock taken after the core OCC, which the gate holds. ``rx_clk`` stays defined in capture and is held by its gate. ``scan_clk`` clocks no register in capture. The pulse sequence of each OCC and the tester's part are given under Modes in the Interface specification.
 
-Every mode is constrained with every clock defined. In func and capture the crossings between ``core_clk`` and ``tx_clk`` keep the same ``set_max_delay`` bounds, and the one reason written for not timing them as synchronous paths in capture is that ``occ_domain`` lets only one OCC pulse.
+At-speed capture
+~~~~~~~~~~~~~~~~
+
+Every mode is constrained with every clock defined, from the same files (``constraints/clocks.tcl``, ``electrical.tcl``, ``interfaces.tcl`` and ``crossings.tcl``), so capture is timed and closed like func. Paths inside each domain, between core and AXI registers, and at the ports are timed in capture exactly as in func.
+
+Among the exceptions, capture differs from func only in the reason for one pair. Every crossing between two clocks is bounded by ``set_max_delay -ignore_clock_latency`` at the shorter period and has a hold-only false path, with its reason written beside it in ``constraints/crossings.tcl``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Clocks
+     - Reason in func
+     - Reason in capture
+   * - ``core_clk`` and ``tx_clk``
+     - asynchronous, synchronized on the receiving side
+     - only the OCC that ``occ_domain`` selects gives pulses, so the two never pulse together
+   * - ``axi_clk`` and ``tx_clk``
+     - asynchronous, synchronized on the receiving side
+     - the same as in func, and ``axi_clk`` is held
+   * - ``core_clk`` and ``rx_clk``
+     - asynchronous, synchronized on the receiving side
+     - the same as in func, and ``rx_clk`` is held
+   * - ``rx_clk`` to ``axi_clk``
+     - asynchronous, synchronized on the AXI side
+     - the same as in func, and both are held
+
+The paths between the two fast domains (``core_clk`` and ``tx_clk``) are therefore the only ones that capture excludes for a reason of its own, and they keep the func bound. The sign-off command checks that every exception matches its paths and carries a reason, and times capture at SS and FF beside func.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -350,7 +377,7 @@ The lane FIFO has one write pointer, one read pointer and one synchronizer pair 
 Scan
 ----
 
-Every flip-flop is on a scan chain except the first stages of the synchronizers and the OCC control. A chain holds at most 600 flip-flops, all in one domain (core, AXI, tx or rx). Because every chain stays within one tree, no shift path crosses between trees and no lock-up latch is needed. The block has 24 chains, room for 14,400 flip-flops. The split of the chains between the domains and their lengths follow from the first scan insertion and will be filled in here from that run. Until the flow stitches them, ``scan_out`` is tied low in the RTL.
+Every flip-flop is on a scan chain except the first stages of the synchronizers and the OCC control and gate-enable registers, which run on the free port clocks. A chain holds at most 600 flip-flops, all in one domain (core, AXI, tx or rx). Because every chain stays within one tree, no shift path crosses between trees and no lock-up latch is needed. The flow stitches 32 chains by location after global placement, one ``scan_in`` and ``scan_out`` port each: 19 core chains of 346 or 347 flip-flops, 3 AXI chains of 278, 9 tx chains of 363 or 364 and one rx chain of 338, 11,020 flip-flops in all.
 
 Power grid
 ----------
@@ -367,4 +394,4 @@ Signals and supply are routed on M1 to M7. Synthesis maps to RVT cells, and timi
 Sizing parameter
 ----------------
 
-``SLIP_WINDOW`` is 128 UI now. Each lane holds 2 x SLIP_WINDOW + 64 bits of its stream (320 bits), and its shifter selects among 2 x SLIP_WINDOW + 1 bit offsets (9 select bits). The slip units' share of the cells therefore grows with the window. After the first synthesis the window is set between 64 and 256 UI to the value that brings the cell count nearest 50,000. The largest peak-to-peak jitter amplitude is SLIP_WINDOW UI at every rate. The value chosen and the cell count will be filled in here from that run.
+``SLIP_WINDOW`` is 64 UI. Each lane holds 2 x SLIP_WINDOW + 64 bits of its stream (192 bits), and its shifter selects among 2 x SLIP_WINDOW + 1 bit offsets (8 select bits). The slip units' share of the cells grows with the window. At 128 UI the first placed netlist held 79,700 cells and at 64 UI 71,600, both above the first estimate of 50,000, so the window is the smallest that the specification allows. The largest peak-to-peak jitter amplitude is SLIP_WINDOW UI at every rate. The synthesized netlist of the current RTL has 70,585 cells.
