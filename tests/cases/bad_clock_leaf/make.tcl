@@ -10,7 +10,7 @@ set db [ord::get_db]
 set leaf ""
 set most 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_*_rx_clock [$inst getName]]} continue
+  if {![regexp {^clkbuf_leaf_[0-9]+_clk_trunk_rx_[0-9]+$} [$inst getName]]} continue
   set loads [llength [[[$inst findITerm Y] getNet] getITerms]]
   if {$loads > $most} {
     set leaf $inst
