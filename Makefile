@@ -187,7 +187,7 @@ occ-timing-bad:
 	status=$$?; missing=0; \
 	[ -s $(OCC_TIMING_CASE)/expect ] || { echo "occ_timing_runt: no $(OCC_TIMING_CASE)/expect"; exit 1; }; \
 	while read -r pattern; do \
-	  grep -qF "$$pattern" build/occ_timing/bad/run.log || { echo "occ_timing_runt: no '$$pattern'"; missing=1; }; \
+	  grep -qE "$$pattern" build/occ_timing/bad/run.log || { echo "occ_timing_runt: no '$$pattern'"; missing=1; }; \
 	done < $(OCC_TIMING_CASE)/expect; \
 	if [ $$status -ne 0 ] && [ $$missing -eq 0 ]; then echo "occ_timing_runt: failed as expected"; \
 	else echo "occ_timing_runt: FAIL, see build/occ_timing/bad/run.log"; exit 1; fi
@@ -229,3 +229,51 @@ ci:
 	cat build/signoff/ci-function.log; \
 	exit $$failed
 
+# Hand-off views from the final database
+# views writes every view to build/views; views-update also copies the abstract, the
+# timing models and the pin table into views/, where they are committed.
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_GDS ?= $(basename $(VIEWS_ODB)).gds
+VIEWS_DIR ?= build/views
+VIEWS_COMMITTED = tamarillo_spg.lef tamarillo_spg_ss.lib tamarillo_spg_ff.lib tamarillo_spg_pins.csv
+VIEWS_ORFS = $(ROUTE_ORFS) run NUM_CORES=2 LOG_DIR=$(abspath $(VIEWS_DIR))/logs \
+	VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+VIEWS_CHECK = VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(1)) \
+	openroad -exit -no_init -no_splash -threads 2 $(CURDIR)/flow/views_check.tcl
+
+.PHONY: views views-update views-check views-bad
+views:
+	@mkdir -p $(VIEWS_DIR)/logs
+	@if [ ! $(VIEWS_GDS) -nt $(VIEWS_ODB) ]; then echo "views: $(VIEWS_GDS) is older than $(VIEWS_ODB)"; exit 1; fi
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/tamarillo_spg.gds
+	$(VIEWS_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl RUN_LOG_NAME_STEM=layout
+	for mode in func shift capture; do \
+	  $(VIEWS_ORFS) VIEWS_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode || exit 1; \
+	done
+	for corner in slow fast; do \
+	  $(VIEWS_ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views_model.tcl RUN_LOG_NAME_STEM=model_$$corner || exit 1; \
+	done
+	set -o pipefail; $(call VIEWS_CHECK,$(VIEWS_DIR)) 2>&1 | tee $(VIEWS_DIR)/logs/check.log
+
+views-update: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
+
+# The checks of the views alone, on what views last wrote
+views-check:
+	set -o pipefail; $(call VIEWS_CHECK,$(VIEWS_DIR)) 2>&1 | tee $(VIEWS_DIR)/logs/check.log
+
+# The checks must fail on each view that a case spoils
+VIEWS_BAD_CASES = $(notdir $(wildcard tests/cases/views_bad_*))
+views-bad:
+	@failed=0; \
+	for case in $(VIEWS_BAD_CASES); do \
+	  work=$(VIEWS_DIR)/bad/$$case; rm -rf $$work; mkdir -p $$work; \
+	  cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED) timed_ports.txt) $$work/ || exit 1; \
+	  tclsh tests/cases/$$case/spoil.tcl $$work || exit 1; \
+	  pattern=$$(cat tests/cases/$$case/expect); \
+	  if $(call VIEWS_CHECK,$$work) > $$work/check.log 2>&1; then \
+	    echo "$$case: FAIL, the checks passed"; failed=1; \
+	  elif grep -q -- "$$pattern" $$work/check.log; then echo "$$case: failed as expected"; \
+	  else echo "$$case: FAIL, no '$$pattern' in $$work/check.log"; failed=1; fi; \
+	done; exit $$failed

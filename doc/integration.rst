@@ -1,67 +1,199 @@
 Integration notes
 =================
 
-tamarillo-spg is a flat hard block, planned at about 310 by 155 um, that sends a stressed PCIe pattern on eight lanes. The BERT ASIC carries two of them for a x16 receiver. The long south edge faces the PHY and carries the TX bus, the TS link and their clocks. The west edge takes ``core_clk``, ``scan_clk``, the AXI4-Lite bus and its sideband, and the east edge the test controls and scan chains. The ports and registers are given in the Interface specification.
+tamarillo-spg is a flat ASAP7 hard block with 20 SRAM macros that sends a stressed PCIe pattern on eight lanes to the PHY. It runs its data path on ``core_clk``, its AXI4-Lite slave on ``axi_clk`` (``core_clk`` divided by two inside the block), its output on the PHY's ``tx_clk`` and its TS link on the error detector's ``rx_clk``. The BERT ASIC carries two copies for a x16 receiver. The ports and registers are given in the Interface specification.
+
+Outline and pins
+----------------
+
+The die is 326.16 by 164.16 um. The core is 324.0 by 162.0 um and is placed 1.08 um (four rows) inside every die edge. These are the figures of the new flow's floorplan, which the Size section of the design plan derives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 24 50
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um from the die origin)
+     - Ports
+   * - south
+     - M5
+     - 631
+     - x 1.356 to 324.828
+     - ``phy_tx_data``, ``phy_tx_phase``, ``phy_tx_valid``, the TS link, ``tx_clk``, ``tx_rst_n``, ``rx_clk``, ``rx_rst_n``
+   * - west
+     - M4
+     - 126
+     - y 5.340 to 74.796
+     - ``core_clk`` and ``scan_clk`` at the north end, then ``core_rst_n``, ``s_axi_aresetn``, the AXI4-Lite bus, and ``axi_phase`` and ``irq`` at the south end
+   * - east
+     - M4
+     - 69
+     - y 5.436 to 54.732
+     - ``test_mode``, ``scan_en``, ``occ_domain``, ``occ_pulses``, ``scan_in``, ``scan_out``
+
+The north edge has no pins. Every pin is 24 by 240 nm and centred on a 48 nm track grid that starts 12 nm from the die origin. The south pins follow the PHY's lane order from west to east: lanes 0 to 3, then the middle group (the TS link, ``rx_clk``, ``rx_rst_n``, ``tx_clk``, ``tx_rst_n`` and ``phy_tx_valid``), then lanes 4 to 7. Within a lane, data bit 0 is westmost and the six phase bits follow bit 63. Every pin's position is given on the South edge pin order page, which ``flow/pins.tcl`` writes, and in the pin table of the hand-off views.
+
+The block routes on M1 to M7 (signals from M2, clocks from M4). Its abstract obstructs M1 to M7 over the whole die, so chip wires can cross it on M8 and above only.
+
+The supply pins are 60 ``VDD`` and 60 ``VSS`` straps on M7, which run north to south over the core (y 1.07 to 163.09 um). They are 0.544 um wide and stand in pairs at a 5.4 um pitch, 0.64 um apart within a pair. The chip grid connects to them from M8.
+
+IR drop
+-------
+
+The specification's limit of 3% static drop per rail covers the chip grid and the block's grid together, because their drops add. The block's grid is designed for at most 1% (7 mV at the typical 0.7 V) measured from its M7 pins (see Power grid in the design plan). The chip grid must therefore keep its drop to those pins within the other 2%.
+
+The last measured figure is from the sign-off of run eco-19, on the first flow's final database: 0.93% on ``VSS`` (6.5 mV) and 0.85% on ``VDD``, with 159.1 mW drawn on the bench workload. The macros' Liberty is typical only, so the power is an estimate. The sign-off of the new flow's final database will replace these figures.
 
 Clocks
 ------
 
+The clock frequencies are given under Clocks in the Interface specification. A latency counts from the clock edge at the block's port, through the OCC or gate and the clock mux at the root, the trunk and the tree, to the clock pins of the registers and macros behind the mux. ``axi_clk`` counts from the ``core_clk`` port through the core OCC, the AXI gate and the AXI mux, and in shift ``scan_clk`` counts from its port through each domain's mux. The OCC control and gate-enable registers ahead of the muxes are left out.
+
+The figures come from the clock-tree stage of the new flow, placement estimate (``4_cts.odb`` read by ``scripts/check_physical``, without OCV derates). The routed figures of the final database will replace them. At this stage the latest core register (380.6 ps at SS) and the tx domain in shift (429.2 ps) are over the specification's 350 ps, and the tx skew (99.3 ps at SS) is over its 80 ps, so the figures can still move.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 18 10 32
+   :widths: 24 16 10 10 10 10 10 10
 
    * - Clock
-     - Source
-     - Frequency
-     - Edge
-     - Note
+     - Port
+     - SS min (ps)
+     - SS mean
+     - SS max
+     - FF min (ps)
+     - FF mean
+     - FF max
    * - ``core_clk``
-     - chip PLL
-     - 1.0625 GHz
-     - west
-     - must run whenever any reset is used, including the AXI reset
+     - ``core_clk``
+     - 323.7
+     - 347.2
+     - 380.6
+     - 221.6
+     - 236.5
+     - 267.0
    * - ``axi_clk``
-     - ``core_clk`` divided by two in the block
-     - 531.25 MHz
-     - inside
-     - its phase is reported on ``axi_phase``
+     - ``core_clk``
+     - 312.5
+     - 355.0
+     - 382.2
+     - 207.4
+     - 242.4
+     - 266.9
    * - ``tx_clk``
-     - PHY
-     - 1.0 GHz
-     - south
-     - asynchronous to the rest
+     - ``tx_clk``
+     - 212.9
+     - 265.5
+     - 312.2
+     - 138.0
+     - 177.9
+     - 220.6
    * - ``rx_clk``
-     - error detector
-     - 1.0 GHz ±300 ppm
-     - south
-     - asynchronous to the rest, timed at 999.7 ps
-   * - ``scan_clk``
-     - tester
-     - 125 MHz at most
-     - west
-     - used only when ``test_mode`` is set
+     - ``rx_clk``
+     - 153.1
+     - 155.6
+     - 158.0
+     - 94.3
+     - 97.3
+     - 99.7
+   * - ``scan_clk``, core (shift)
+     - ``scan_clk``
+     - 307.6
+     - 331.2
+     - 364.5
+     - 211.5
+     - 226.4
+     - 256.9
+   * - ``scan_clk``, AXI (shift)
+     - ``scan_clk``
+     - 248.5
+     - 291.1
+     - 318.3
+     - 168.2
+     - 203.2
+     - 227.7
+   * - ``scan_clk``, tx (shift)
+     - ``scan_clk``
+     - 329.9
+     - 382.4
+     - 429.2
+     - 223.3
+     - 263.2
+     - 305.9
+   * - ``scan_clk``, rx (shift)
+     - ``scan_clk``
+     - 270.3
+     - 272.9
+     - 275.3
+     - 179.7
+     - 182.7
+     - 185.1
 
-The block's own insertion delays are at most 350 ps per tree and 420 ps for ``axi_clk``. The measured figures will be filled in from the first clock-tree run, and the Liberty view carries them.
+In capture the clocks take the same paths as in func. Balance the clock of every chip register that talks to the block against the mean latency of that clock in the block, because the port budgets below count from it. The PHY outputs are the exception, since their budget counts from the ``tx_clk`` pin.
 
-AXI master on core_clk
-----------------------
+Port budgets
+------------
 
-The AXI master sits across the die on ``core_clk``, while the block's AXI ports are on ``axi_clk``. The master must drive and sample the AXI ports only on ``core_clk`` edges that are also rising edges of ``axi_clk``, and it finds those edges from ``axi_phase``.
+In func and capture the ports have the budgets below outside the block, with a minimum of 0 ps (``constraints/interfaces.tcl``). A mean arrival is that of the clock over the block's registers, and each flattened SDC of the hand-off views names the register nearest it as the reference pin. The Timing budgets section of the design plan shares out the rest of the cycle.
 
-``axi_phase`` is an ordinary ``core_clk`` output. Register it through as many ``core_clk`` stages as the distance needs, k stages in all, so that the master's copy is k cycles late. Because the value repeats every two cycles, the copy equals ``axi_phase`` when k is even and is its inverse when k is odd. In a cycle in which the corrected copy is high, the closing ``core_clk`` edge is a rising edge of ``axi_clk``. On that edge the master updates its AXI outputs and samples the block's AXI outputs.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 16 36
 
-The AXI ports have 1000 ps each way outside the block, counted from the mean arrival of ``axi_clk`` at the block's port registers. ``axi_phase`` has the default 40% of a ``core_clk`` period. A reset of the core or the AXI domain alone leaves ``axi_clk`` and ``axi_phase`` running. While both resets are asserted ``axi_phase`` stays high and ``axi_clk`` runs at the ``core_clk`` rate. After ``s_axi_aresetn`` rises, the master must therefore wait k ``core_clk`` cycles, until its copy has followed the restarted divider, before it asserts a valid.
+   * - Ports
+     - Clock
+     - Outside (ps)
+     - Counted from
+   * - ``phy_tx_data``, ``phy_tx_phase``, ``phy_tx_valid``
+     - ``tx_clk``
+     - 400
+     - the ``tx_clk`` edge at the block's pin
+   * - ``ts_data``, ``ts_valid`` in, ``ts_ready`` out
+     - ``rx_clk``
+     - 450 each way
+     - mean arrival
+   * - AXI4-Lite inputs and outputs
+     - ``axi_clk``
+     - 1,000 each way
+     - mean arrival
+   * - ``axi_phase``
+     - ``core_clk``
+     - 376 (40%)
+     - mean arrival
+   * - ``irq``
+     - ``axi_clk``
+     - 753 (40%)
+     - mean arrival
+   * - ``occ_domain``, ``occ_pulses``
+     - ``core_clk``
+     - 376 (40%)
+     - the clock's source, bounded by 941 ps, no hold check
+   * - ``core_rst_n``, ``tx_rst_n``, ``rx_rst_n``
+     - own clock
+     - 40% of the period
+     - the clock's source, bounded by one period, no hold check
+   * - ``s_axi_aresetn``
+     - ``core_clk``
+     - 1,000
+     - the clock's source, bounded by 1,882 ps, no hold check
+   * - ``scan_in``, ``scan_out``
+     - ``scan_clk``
+     - 3,200 (40%)
+     - mean arrival in shift, bounded by 8,000 ps in func and capture
 
-Whether the Liberty view carries the divided clock will be stated here once the views are built. Until then, time the AXI ports with the block's netlist, SPEF and func SDC, in which ``axi_clk`` is a clock generated from ``core_clk``.
+The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives every input and that every output drives 10 fF (``constraints/electrical.tcl``). If the chip drives a port more weakly or loads it more heavily, time that port again with the chip's own drive and load.
+
+The PHY has 400 ps of the cycle for its wire and setup, with its clock taken at the block's ``tx_clk`` pin, and the outputs never change before that edge. It takes ``phy_tx_data`` and ``phy_tx_phase`` only in cycles with ``phy_tx_valid`` high, and it must add ``phy_tx_phase`` as a delay (see PHY slots and Slip and jitter in the Interface specification). The error detector holds ``ts_valid`` and ``ts_data`` until ``ts_ready`` takes the word, or drops the word by its own rule.
 
 Resets
 ------
 
-The four resets may be asserted and released in any order, and each one alone has the effects given under Resets of one domain in the Interface specification. Each is synchronized inside the block and clears its domain synchronously, and the listed clocks must run for the whole pulse.
+The four resets can be asserted and released in any order. Each passes a two-flop synchronizer into its domain and clears the domain synchronously, and the listed clocks must run for the whole pulse.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 28 54
+   :widths: 18 26 56
 
    * - Reset
      - Minimum width
@@ -79,71 +211,134 @@ The four resets may be asserted and released in any order, and each one alone ha
      - 2 ``rx_clk`` cycles
      - ``rx_clk``, and ``core_clk`` for the core side of the TS FIFO
 
-The lane FIFO and the TS FIFO are each reset as a unit. A reset on one side also resets the other side, and a pulse of any length above the minimum reaches both. Neither FIFO passes a word until both its sides are out of reset. If the other side's clock is stopped, the FIFO stays in reset until that clock runs again.
+At power-up, assert all four resets with every clock running. The ``axi_clk`` divider is cleared only while ``core_rst_n`` and ``s_axi_aresetn`` are both asserted, so assert them together for at least four ``core_clk`` cycles when ``axi_clk`` must start from a known phase, as it must in simulation. On silicon the divider runs from any first state, and ``axi_phase`` follows it.
 
-At power-up, assert all four resets with every clock running. The ``axi_clk`` divider is cleared only while ``core_rst_n`` and ``s_axi_aresetn`` are both asserted. Assert them together for at least four ``core_clk`` cycles when ``axi_clk`` must start from a known phase, as it must in simulation. On silicon the divider runs from any first state, and ``axi_phase`` follows it.
+Within 8 cycles of the domain's clock after its reset port asserts (``core_clk`` cycles for the AXI ports), the domain's ``ts_ready``, ``phy_tx_valid`` or AXI ready and valid outputs fall, and they stay low until the reset ends. Resets of one domain in the Interface specification gives the full effect of each reset alone, which at the ports comes to this:
 
-Test modes
-----------
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
 
-The modes and the OCC behaviour are given under Modes in the Interface specification. In shift every domain runs on ``scan_clk``. In capture the OCC chosen by ``occ_domain`` gives ``occ_pulses`` pulses of its fast clock, and every other domain is held. ``core_clk`` and ``tx_clk`` must run at full rate whenever ``test_mode`` is set, because each OCC synchronizes ``scan_en`` and counts its pulses on its fast clock. Hold the four reset ports deasserted during test. The first stages of the reset synchronizers are not on the chains, so they follow the ports.
+   * - Reset alone
+     - Seen at the ports
+   * - core
+     - ``phy_tx_valid`` and ``ts_ready`` fall, since both FIFOs are reset. Accesses to the core tables answer SLVERR. ``axi_clk`` and ``axi_phase`` keep running. Streaming restarts from ``FIRST`` with fresh scrambler seeds.
+   * - AXI
+     - An access under way is dropped without a response. The registers return to their reset values, so streaming and training stop.
+   * - tx
+     - ``phy_tx_valid`` falls and accesses to the jitter profile answer SLVERR. The flit source restarts from ``FIRST``.
+   * - rx
+     - ``ts_ready`` falls. Training goes on and times out if no TS word arrives.
+
+A FIFO whose other side's clock is stopped stays in reset until that clock runs again. The first access after any reset is served normally.
+
+AXI master on core_clk
+----------------------
+
+The AXI master sits across the die on ``core_clk``, while the block's AXI ports are on ``axi_clk``. The master must drive and sample the AXI ports only on ``core_clk`` edges that are also rising edges of ``axi_clk``, and it finds those edges from ``axi_phase``.
+
+``axi_phase`` is an ordinary ``core_clk`` output, high in the cycle that ends on a rising edge of ``axi_clk``. Carry it to the master through k ``core_clk`` registers, as many as the distance needs. Because the value repeats every two cycles, the master's copy equals ``axi_phase`` when k is even and is its inverse when k is odd. On the edge that closes a cycle in which the corrected copy is high, the master updates its AXI outputs and samples the block's.
+
+A reset of the core or the AXI domain alone leaves ``axi_clk`` and ``axi_phase`` running. While both resets are asserted, ``axi_phase`` stays high and ``axi_clk`` runs at the ``core_clk`` rate. After ``s_axi_aresetn`` rises, the master must wait k ``core_clk`` cycles, until its copy has followed the restarted divider, before it asserts a valid.
+
+The Liberty views relate the AXI ports to ``core_clk``, because ``axi_clk`` is generated inside the block and a timing model takes its clocks from ports. Time the AXI paths with the block's netlist, SPEF and func SDC, in which ``axi_clk`` is a clock generated from ``core_clk``.
+
+Test
+----
+
+In shift every domain runs on ``scan_clk``. In capture the OCC that ``occ_domain`` selects (0 for core, 1 for tx) gives ``occ_pulses`` pulses of its fast clock at full rate, and every other domain is held (see Modes in the Interface specification). Chain n stays within one domain and runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are from the new flow's scan stitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Chains
+     - Domain
+     - Flip-flops each
+     - Note
+   * - 0
+     - core
+     - 347
+     - inverting
+   * - 1 to 18
+     - core
+     - 346
+     -
+   * - 19 to 21
+     - AXI
+     - 278
+     -
+   * - 22 to 27
+     - tx
+     - 364
+     -
+   * - 28 to 30
+     - tx
+     - 363
+     - inverting
+   * - 31
+     - rx
+     - 338
+     -
+
+The chains hold 11,020 flip-flops. A chain shifts through the flip-flops' inverted outputs, so a chain of odd length inverts its data. The stitch lists every chain in shift order in ``scan_chains.txt`` beside the flow's databases. The first stages of the synchronizers and the OCC control and gate-enable registers are on no chain.
 
 A pattern runs as follows:
 
-1. Set ``test_mode``, ``occ_domain`` and ``occ_pulses``, and keep them static for the pattern.
-2. With ``scan_en`` high, shift the 24 chains through ``scan_in[23:0]`` and ``scan_out[23:0]`` at up to 125 MHz.
-3. Stop ``scan_clk`` low and drop ``scan_en``.
-4. The chosen OCC waits two cycles of its fast clock and gives its pulses. The tester gives no clock in this step.
-5. At least 40 ns after ``scan_en`` fell, with ``scan_clk`` still low, raise ``scan_en`` and shift out the result.
+1. With ``scan_en`` low, set ``test_mode``, ``occ_domain`` and ``occ_pulses``, and keep them static for the pattern.
+2. Wait at least 20 ns after ``test_mode`` changes, with ``core_clk``, ``tx_clk`` and ``rx_clk`` running, so that every clock gate has closed.
+3. With ``scan_clk`` low, raise ``scan_en`` and shift the chains at up to 125 MHz.
+4. Stop ``scan_clk`` low and drop ``scan_en``. The tester gives no clock in this step.
+5. Counting the first rising edge of the fast clock after ``scan_en`` falls as edge 1, the selected OCC passes edges 6 to 5 + ``occ_pulses``, and the burst ends within nine fast cycles. An edge that comes too soon after the fall to be sampled does not count, and the burst then comes one cycle later.
+6. At least 40 ns after ``scan_en`` fell, with ``scan_clk`` still low, raise ``scan_en`` and shift the result out.
 
-Step 5 allows about ten cycles of a 1 ns clock for the OCC to synchronize ``scan_en``, wait and give three pulses, and the 20 ns that must pass after the last pulse. ``scan_en`` must change only while ``scan_clk`` is low. The length of each chain and its domain will be filled in here from the first scan insertion.
+``test_mode`` changes only while ``scan_en`` is low, and ``scan_en`` only while ``scan_clk`` is low. ``core_clk`` and ``tx_clk`` must run at full rate whenever ``test_mode`` is set, because each OCC synchronizes ``scan_en`` and counts its pulses on its fast clock. Hold the reset ports deasserted during test, and reset the block after a shift before normal use (see Resets).
 
-PHY interface
--------------
+In shift every functional port has 3,200 ps (40% of the ``scan_clk`` period) each way, counted from the mean arrival of ``scan_clk``. ``occ_domain`` and ``occ_pulses`` keep their ``core_clk`` budget. ``test_mode`` and ``scan_en`` are constant in each mode's constraints and follow the rules above.
 
-``tx_clk`` runs at 1.0 GHz at every rate, and the rate sets how often a word slot comes (see PHY slots in the Interface specification). The PHY must take ``phy_tx_data`` and ``phy_tx_phase`` only in cycles in which ``phy_tx_valid`` is high. A slot in which ``phy_tx_valid`` stays low is an underrun, and the block reports it in ``STATUS.UNDERRUN``. Lane n is in ``phy_tx_data`` bits 64n+63:64n, sent bit 0 first, and one UI is two bits at 64 GT/s (PAM4) and one bit below.
+Two copies for x16
+------------------
 
-``phy_tx_phase`` gives each lane's sub-UI delay in 1/64 UI and belongs to the word of the same cycle. A larger value delays the word further, in the same direction as the block's whole-UI offset. The PHY interpolator must therefore add the phase as a delay. When slip is disabled every phase is 0.
+Place both copies in R0, side by side along the PHY, the copy for lanes 0 to 7 on the west and the copy for lanes 8 to 15 on the east. The PHY edge then reads from west to east lanes 0 to 3, the first middle group, lanes 4 to 11, the second middle group and lanes 12 to 15, with bit 0 of every lane westmost. The pair takes 652.32 um of the edge plus the channel between the copies.
 
-The outputs meet a 400 ps output delay against ``tx_clk`` at the block's ``tx_clk`` pin, with a minimum of 0 ps. The PHY therefore has 400 ps of the cycle for the wire and its setup, measured with its clock at the block's pin, and the outputs never change before that clock edge.
+No other orientation keeps the lane order. A copy mirrored about the y axis (MY) would put lane 7 westmost and bit 63 first within each lane, and its AXI and clock pins on the east. MX and R180 would turn the PHY edge to the north.
 
-TS link
--------
-
-The error detector sends the fields of each TS1 or TS2 it sees as one 64-bit word on ``ts_data`` with ``ts_valid``, on ``rx_clk``, and the block takes it in a cycle in which ``ts_ready`` is also high. The word layout is given under Training sequencer in the Interface specification. ``ts_ready`` is low while the TS FIFO is in reset, which a core or an rx reset starts. The error detector must hold ``ts_valid`` and ``ts_data`` until the word is taken or drop it by its own rule.
-
-The inputs have 450 ps outside the block and ``ts_ready`` has 450 ps, each counted from the mean arrival of ``rx_clk`` at the block's port registers. The chip therefore balances the error detector's clock against the block's ``rx_clk`` insertion.
-
-Power
------
-
-The supply pins are the block's M7 straps of ``VDD`` and ``VSS``, which the chip grid reaches from above. The specification's limit of 3% static drop is shared between the levels, because their drops add. The block's own grid takes at most 1% (7 mV at the typical 0.7 V supply) from its M7 pins, and the chip grid must keep its drop to those pins within the other 2%. The macros draw 45 mW, and the power of the cells comes from the workload run on the final netlist. The block's total power and drop will be filled in from the first routed run.
+The east copy's clock and AXI4-Lite pins face the west copy's test pins, and both copies block M1 to M7, so leave a channel between them for those wires. Place each copy with ``place_macro`` without ``-exact``, which snaps it to the chip's track grid so that its pins land on tracks. Each copy has its own clock and reset pins, AXI port and TS link, and no signal passes between the copies.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed database. None exists yet, because the block has not yet been routed. Timing figures in the views rest on the typical-only Liberty of the register file and fakeram7 macros, with a 10% derate, and are therefore estimates.
+``make views`` builds every view from the final database and its GDS into ``build/views`` and checks them against the database. ``make views-update`` copies the abstract, the two Liberty files and the pin table into ``views/``, where they are committed, and the sign-off run compares those files with the ones that ``make views`` has just written.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 12 34 54
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``tamarillo_spg.gds``
      - the routed layout
    * - LEF
-     - the abstract, with the signal pins on their edges, the M7 supply straps and the obstructions
+     - ``tamarillo_spg.lef``
+     - the abstract, with the signal pins on their edges, the M7 supply straps and the obstructions of M1 to M7
    * - Liberty
-     - the block's timing model for chip timing
+     - ``tamarillo_spg_ss.lib``, ``tamarillo_spg_ff.lib``
+     - the timing model at SS and FF, from the func constraints on the extraction
    * - Netlist
-     - the final Verilog netlist, scan chains stitched
+     - ``tamarillo_spg.v``, ``tamarillo_spg_pg.v``
+     - the final Verilog netlist with the scan chains stitched, without and with supply pins
    * - SPEF
-     - the extracted parasitics of the routed block
+     - ``tamarillo_spg_ss.spef``, ``tamarillo_spg_ff.spef``
+     - the routed extraction, the same at both corners because the kit has one set of rules
    * - SDC
-     - one constraint file for each mode: func, shift and capture
+     - ``tamarillo_spg_func.sdc``, ``tamarillo_spg_shift.sdc``, ``tamarillo_spg_capture.sdc``
+     - each mode's constraints, flattened, with the port budgets tied to the final database's mean clock arrivals
+   * - Pin table
+     - ``tamarillo_spg_pins.csv``
+     - every signal pin with its direction, edge, layer, centre and width, edge by edge in order along it
 
-Pin order
----------
+The Liberty models are written one corner a session, from a copy of the func constraints without a driving cell on the clock ports, so that no arc carries the port driver's delay. They are nominal: the block's 5% OCV derates are taken off before the write, so a derate that the chip applies to cells does not reach the block's setup and hold arcs. A timing model relates arcs only to clocks defined on ports, so the AXI ports' arcs count from ``core_clk`` edges, and the chip's constraints must keep the AXI transfers to the edges that ``axi_phase`` marks (see AXI master on core_clk). The scan ports are modelled in func only.
 
-On the south edge the pins follow the PHY's lane order from west to east: lanes 0 to 3, then the TS link with ``rx_clk`` and ``rx_rst_n``, ``tx_clk``, ``tx_rst_n`` and ``phy_tx_valid``, then lanes 4 to 7. The pin script writes the complete hand-off order to the pin order page (``doc/pin_order.rst``), and that page is the one to use.
+Timing figures in the views rest on the typical-only Liberty of the register file and fakeram7 macros, with a 10% derate, and are therefore estimates.
