@@ -13,6 +13,31 @@ module occ_pulse_tb;
     localparam real TX_START = 123.0;
     localparam real RX_START = 357.0;
     localparam real TOLERANCE = 1.0;
+`ifdef OCC_TIMING
+    // With routed delays a gate or mux output may lose up to the
+    // specification's 30 ps of setup uncertainty from a half period, which the
+    // at-speed closure allows for. A register behind the clock tree is held to
+    // its Liberty min_pulse_width instead, because the tree's own rise and fall
+    // delays are part of the propagated-clock closure.
+    localparam integer TIMED = 1;
+    localparam real WIDTH_MARGIN = 30.0;
+    // A func window opens and closes for each domain 20 ps before a rise of
+    // its port clock, so that every point of the domain, however far behind
+    // the port, has passed the same pulses.
+    localparam real WINDOW_EARLY = 20.0;
+    localparam real CORE_LEAF_WIDTH = `CORE_LEAF_WIDTH;
+    localparam real TX_LEAF_WIDTH = `TX_LEAF_WIDTH;
+    localparam real AXI_LEAF_WIDTH = `AXI_LEAF_WIDTH;
+    localparam real RX_LEAF_WIDTH = `RX_LEAF_WIDTH;
+`else
+    localparam integer TIMED = 0;
+    localparam real WIDTH_MARGIN = 0.0;
+    localparam real WINDOW_EARLY = 0.0;
+    localparam real CORE_LEAF_WIDTH = CORE_PERIOD / 2.0;
+    localparam real TX_LEAF_WIDTH = TX_PERIOD / 2.0;
+    localparam real AXI_LEAF_WIDTH = CORE_PERIOD / 2.0;
+    localparam real RX_LEAF_WIDTH = RX_PERIOD / 2.0;
+`endif
     localparam integer SHIFT_CYCLES = 4;
     localparam integer CHAIN_LIMIT = 600;
     localparam integer CAPTURE_CYCLES = 5;
@@ -58,6 +83,7 @@ module occ_pulse_tb;
     integer setting;
     real scan_en_fall;
     real shortest_phase;
+    real axi_latency = 0.0;
 
     // run the port clocks
     always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
@@ -118,44 +144,98 @@ module occ_pulse_tb;
     );
 
     // watch the port clocks
-    occ_clock_monitor #(.NAME("core_clk port"), .SHORTEST(CORE_PERIOD / 2.0), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(CORE_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("core_clk port"), .TIMED(TIMED), .SHORTEST(CORE_PERIOD / 2.0 - WIDTH_MARGIN), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(CORE_PERIOD / 2.0))
         core_port (.clock(core_clk), .enable(check));
-    occ_clock_monitor #(.NAME("tx_clk port"), .SHORTEST(TX_PERIOD / 2.0), .FAST_HIGH(TX_PERIOD / 2.0), .SLOW_HIGH(TX_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("tx_clk port"), .TIMED(TIMED), .SHORTEST(TX_PERIOD / 2.0 - WIDTH_MARGIN), .FAST_HIGH(TX_PERIOD / 2.0), .SLOW_HIGH(TX_PERIOD / 2.0))
         tx_port (.clock(tx_clk), .enable(check));
-    occ_clock_monitor #(.NAME("rx_clk port"), .SHORTEST(RX_PERIOD / 2.0), .FAST_HIGH(RX_PERIOD / 2.0), .SLOW_HIGH(RX_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("rx_clk port"), .TIMED(TIMED), .SHORTEST(RX_PERIOD / 2.0 - WIDTH_MARGIN), .FAST_HIGH(RX_PERIOD / 2.0), .SLOW_HIGH(RX_PERIOD / 2.0))
         rx_port (.clock(rx_clk), .enable(check));
-    occ_clock_monitor #(.NAME("scan_clk port"), .SHORTEST(SCAN_PERIOD / 2.0), .FAST_HIGH(SCAN_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("scan_clk port"), .TIMED(TIMED), .SHORTEST(SCAN_PERIOD / 2.0 - WIDTH_MARGIN), .FAST_HIGH(SCAN_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
         scan_port (.clock(scan_clk), .enable(check));
 
     // watch the clock gate outputs
-    occ_clock_monitor #(.NAME("core OCC gate"), .SHORTEST(CORE_PERIOD / 2.0), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(CORE_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("core OCC gate"), .TIMED(TIMED), .SHORTEST(CORE_PERIOD / 2.0 - WIDTH_MARGIN), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(CORE_PERIOD / 2.0))
         core_gate (.clock(`CORE_GATE), .enable(check));
-    occ_clock_monitor #(.NAME("tx OCC gate"), .SHORTEST(TX_PERIOD / 2.0), .FAST_HIGH(TX_PERIOD / 2.0), .SLOW_HIGH(TX_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("tx OCC gate"), .TIMED(TIMED), .SHORTEST(TX_PERIOD / 2.0 - WIDTH_MARGIN), .FAST_HIGH(TX_PERIOD / 2.0), .SLOW_HIGH(TX_PERIOD / 2.0))
         tx_gate (.clock(`TX_GATE), .enable(check));
-    occ_clock_monitor #(.NAME("axi gate"), .SHORTEST(CORE_PERIOD / 2.0), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(CORE_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("axi gate"), .TIMED(TIMED), .SHORTEST(CORE_PERIOD / 2.0 - WIDTH_MARGIN), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(CORE_PERIOD / 2.0))
         axi_gate (.clock(`AXI_GATE), .enable(check));
-    occ_clock_monitor #(.NAME("rx gate"), .SHORTEST(RX_PERIOD / 2.0), .FAST_HIGH(RX_PERIOD / 2.0), .SLOW_HIGH(RX_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("rx gate"), .TIMED(TIMED), .SHORTEST(RX_PERIOD / 2.0 - WIDTH_MARGIN), .FAST_HIGH(RX_PERIOD / 2.0), .SLOW_HIGH(RX_PERIOD / 2.0))
         rx_gate (.clock(`RX_GATE), .enable(check));
 
     // watch the clock mux outputs
-    occ_clock_monitor #(.NAME("core OCC mux"), .SHORTEST(CORE_PERIOD / 2.0), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("core OCC mux"), .TIMED(TIMED), .SHORTEST(CORE_PERIOD / 2.0 - WIDTH_MARGIN), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
         core_mux (.clock(`CORE_MUX), .enable(check));
-    occ_clock_monitor #(.NAME("tx OCC mux"), .SHORTEST(TX_PERIOD / 2.0), .FAST_HIGH(TX_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("tx OCC mux"), .TIMED(TIMED), .SHORTEST(TX_PERIOD / 2.0 - WIDTH_MARGIN), .FAST_HIGH(TX_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
         tx_mux (.clock(`TX_MUX), .enable(check));
-    occ_clock_monitor #(.NAME("axi mux"), .SHORTEST(CORE_PERIOD / 2.0), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("axi mux"), .TIMED(TIMED), .SHORTEST(CORE_PERIOD / 2.0 - WIDTH_MARGIN), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
         axi_mux (.clock(`AXI_MUX), .enable(check));
-    occ_clock_monitor #(.NAME("rx mux"), .SHORTEST(RX_PERIOD / 2.0), .FAST_HIGH(RX_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("rx mux"), .TIMED(TIMED), .SHORTEST(RX_PERIOD / 2.0 - WIDTH_MARGIN), .FAST_HIGH(RX_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
         rx_mux (.clock(`RX_MUX), .enable(check));
 
     // watch one register clock pin in each domain
-    occ_clock_monitor #(.NAME("core register"), .SHORTEST(CORE_PERIOD / 2.0), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("core register"), .TIMED(TIMED), .SHORTEST(CORE_LEAF_WIDTH), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
         core_leaf (.clock(`CORE_LEAF), .enable(check));
-    occ_clock_monitor #(.NAME("tx register"), .SHORTEST(TX_PERIOD / 2.0), .FAST_HIGH(TX_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("tx register"), .TIMED(TIMED), .SHORTEST(TX_LEAF_WIDTH), .FAST_HIGH(TX_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
         tx_leaf (.clock(`TX_LEAF), .enable(check));
-    occ_clock_monitor #(.NAME("axi register"), .SHORTEST(CORE_PERIOD / 2.0), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("axi register"), .TIMED(TIMED), .SHORTEST(AXI_LEAF_WIDTH), .FAST_HIGH(CORE_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
         axi_leaf (.clock(`AXI_LEAF), .enable(check));
-    occ_clock_monitor #(.NAME("rx register"), .SHORTEST(RX_PERIOD / 2.0), .FAST_HIGH(RX_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
+    occ_clock_monitor #(.NAME("rx register"), .TIMED(TIMED), .SHORTEST(RX_LEAF_WIDTH), .FAST_HIGH(RX_PERIOD / 2.0), .SLOW_HIGH(SCAN_PERIOD / 2.0))
         rx_leaf (.clock(`RX_LEAF), .enable(check));
+
+`ifdef OCC_TIMING
+    // annotate the routed delays
+    initial begin
+`include "occ_annotate.vh"
+    end
+
+    // watch the select of every clock mux
+    occ_select_monitor #(.NAME("core OCC mux select")) core_select (
+        .fast_clock (`CORE_MUX_CELL.A1),
+        .select_n   (`CORE_MUX_CELL.A2),
+        .scan_clock (`CORE_MUX_CELL.B1),
+        .select     (`CORE_MUX_CELL.B2),
+        .enable     (check)
+    );
+    occ_select_monitor #(.NAME("tx OCC mux select")) tx_select (
+        .fast_clock (`TX_MUX_CELL.A1),
+        .select_n   (`TX_MUX_CELL.A2),
+        .scan_clock (`TX_MUX_CELL.B1),
+        .select     (`TX_MUX_CELL.B2),
+        .enable     (check)
+    );
+    occ_select_monitor #(.NAME("axi mux select")) axi_select (
+        .fast_clock (`AXI_MUX_CELL.A1),
+        .select_n   (`AXI_MUX_CELL.A2),
+        .scan_clock (`AXI_MUX_CELL.B1),
+        .select     (`AXI_MUX_CELL.B2),
+        .enable     (check)
+    );
+    occ_select_monitor #(.NAME("rx mux select")) rx_select (
+        .fast_clock (`RX_MUX_CELL.A1),
+        .select_n   (`RX_MUX_CELL.A2),
+        .scan_clock (`RX_MUX_CELL.B1),
+        .select     (`RX_MUX_CELL.B2),
+        .enable     (check)
+    );
+
+    // report the selects seen over the whole run
+    task select_summary;
+        input [8*40-1:0] what;
+        input integer changes;
+        input integer faults;
+        begin
+            $display("occ: %0s: %0d changes, %0d while a clock input was high", what, changes, faults);
+            if (faults == 0 && changes > 0) begin
+                passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+                if (changes == 0)
+                    $display("occ: FAIL %0s: the select never moved", what);
+            end
+        end
+    endtask
+`endif
 
     task check_pulses;
         input [8*40-1:0] what;
@@ -192,6 +272,70 @@ module occ_pulse_tb;
         end
     endtask
 
+    // wait until just before the next rise of a port clock
+    task before_rise;
+        input real latest_rise;
+        input real period;
+        real wait_time;
+        begin
+            if (TIMED) begin
+                wait_time = latest_rise + period - WINDOW_EARLY - $realtime;
+                if (wait_time < 0.0)
+                    wait_time = wait_time + period;
+                #(wait_time);
+            end
+        end
+    endtask
+
+    // open or close the func window of each domain
+    task func_windows;
+        input opening;
+        begin
+            before_rise(core_port.latest_rise, CORE_PERIOD);
+            if (opening) begin
+                core_port.start_window;
+                core_gate.start_window;
+                core_mux.start_window;
+                core_leaf.start_window;
+                axi_gate.start_window;
+                axi_mux.start_window;
+                axi_leaf.start_window;
+            end else begin
+                core_port.stop_window;
+                core_gate.stop_window;
+                core_mux.stop_window;
+                core_leaf.stop_window;
+                axi_gate.stop_window;
+                axi_mux.stop_window;
+                axi_leaf.stop_window;
+            end
+            before_rise(tx_port.latest_rise, TX_PERIOD);
+            if (opening) begin
+                tx_port.start_window;
+                tx_gate.start_window;
+                tx_mux.start_window;
+                tx_leaf.start_window;
+            end else begin
+                tx_port.stop_window;
+                tx_gate.stop_window;
+                tx_mux.stop_window;
+                tx_leaf.stop_window;
+            end
+            before_rise(rx_port.latest_rise, RX_PERIOD);
+            if (opening) begin
+                rx_port.start_window;
+                rx_gate.start_window;
+                rx_mux.start_window;
+                rx_leaf.start_window;
+            end else begin
+                rx_port.stop_window;
+                rx_gate.stop_window;
+                rx_mux.stop_window;
+                rx_leaf.stop_window;
+            end
+        end
+    endtask
+
     // wait an eighth of a period into the low phase of scan_clk
     task scan_low;
         begin
@@ -205,8 +349,10 @@ module occ_pulse_tb;
         begin
             scan_low;
             start_windows;
+            func_windows(1'b1);
             repeat (2) @(posedge scan_clk);
             scan_low;
+            func_windows(1'b0);
             check_pulses("func core OCC gate", core_gate.pulses, core_port.pulses);
             check_pulses("func core OCC mux", core_mux.pulses, core_port.pulses);
             check_pulses("func core register", core_leaf.pulses, core_port.pulses);
@@ -226,6 +372,13 @@ module occ_pulse_tb;
             end
             $display("occ: func window: core %0d, tx %0d, rx %0d, axi %0d pulses",
                 core_mux.pulses, tx_mux.pulses, rx_mux.pulses, axi_mux.pulses);
+`ifdef OCC_TIMING
+            // measure the delay from a core_clk edge to the axi mux output
+            axi_latency = axi_mux.last_rise - core_port.last_rise;
+            while (axi_latency < 0.0)
+                axi_latency = axi_latency + CORE_PERIOD;
+            $display("occ: axi mux output %0.3f ps after core_clk", axi_latency);
+`endif
         end
     endtask
 
@@ -385,10 +538,18 @@ module occ_pulse_tb;
             occ_pulses = 2'd1;
 
             // find a core_clk edge that is also an axi_clk edge
+`ifdef OCC_TIMING
+            // With routed delays axi_phase settles after the falling edge, so
+            // it is read at the rising edge, before that edge's change arrives.
+            @(posedge core_clk);
+            while (axi_phase !== 1'b1)
+                @(posedge core_clk);
+`else
             @(negedge core_clk);
             while (axi_phase !== 1'b1)
                 @(negedge core_clk);
             @(posedge core_clk);
+`endif
 
             // raise test_mode at the set phase
             #((setting + 0.5) * CORE_PERIOD / 2.0);
@@ -396,6 +557,8 @@ module occ_pulse_tb;
             test_mode = 1'b1;
             $display("occ: test_mode raised with core_clk %0s in core cycle %0d of the axi_clk period",
                 (setting % 2 == 0) ? "high" : "low", (setting / 2) % 2 + 1);
+            // read the axi mux one clock latency after test_mode rises
+            #(axi_latency);
             if (`AXI_MUX === axi_high) begin
                 passed = passed + 1;
             end else begin
@@ -406,7 +569,7 @@ module occ_pulse_tb;
 
             // Raise and drop scan_en within one low phase of scan_clk, so the
             // chains take no shift edge and the OCCs still see a shift end.
-            #(TEST_MODE_SETTLE);
+            #(TEST_MODE_SETTLE - axi_latency);
             scan_low;
             start_windows;
             check_clocks_low("before scan_en rises");
@@ -420,6 +583,19 @@ module occ_pulse_tb;
             // leave test mode and let the gates reopen
             test_mode = 1'b0;
             repeat (8) @(posedge core_clk);
+        end
+    endtask
+
+    // report the width of a full pulse of each source at a point
+    task widths;
+        input [8*40-1:0] what;
+        input real fast_width;
+        input real slow_width;
+        begin
+            if (TIMED && slow_width < 0.0)
+                $display("occ: %0s: fast clock high %0.3f ps", what, fast_width);
+            else if (TIMED)
+                $display("occ: %0s: fast clock high %0.3f ps, scan clock high %0.3f ps", what, fast_width, slow_width);
         end
     endtask
 
@@ -522,19 +698,37 @@ module occ_pulse_tb;
 
         // report every monitor over the whole run
         shortest_phase = 1.0e12;
-        summary("core OCC gate", core_gate.total_pulses, core_gate.shortest_high, core_gate.shortest_low, CORE_PERIOD / 2.0, core_gate.faults);
-        summary("core OCC mux", core_mux.total_pulses, core_mux.shortest_high, core_mux.shortest_low, CORE_PERIOD / 2.0, core_mux.faults);
-        summary("core register", core_leaf.total_pulses, core_leaf.shortest_high, core_leaf.shortest_low, CORE_PERIOD / 2.0, core_leaf.faults);
-        summary("tx OCC gate", tx_gate.total_pulses, tx_gate.shortest_high, tx_gate.shortest_low, TX_PERIOD / 2.0, tx_gate.faults);
-        summary("tx OCC mux", tx_mux.total_pulses, tx_mux.shortest_high, tx_mux.shortest_low, TX_PERIOD / 2.0, tx_mux.faults);
-        summary("tx register", tx_leaf.total_pulses, tx_leaf.shortest_high, tx_leaf.shortest_low, TX_PERIOD / 2.0, tx_leaf.faults);
-        summary("axi gate", axi_gate.total_pulses, axi_gate.shortest_high, axi_gate.shortest_low, CORE_PERIOD / 2.0, axi_gate.faults);
-        summary("axi mux", axi_mux.total_pulses, axi_mux.shortest_high, axi_mux.shortest_low, CORE_PERIOD / 2.0, axi_mux.faults);
-        summary("axi register", axi_leaf.total_pulses, axi_leaf.shortest_high, axi_leaf.shortest_low, CORE_PERIOD / 2.0, axi_leaf.faults);
-        summary("rx gate", rx_gate.total_pulses, rx_gate.shortest_high, rx_gate.shortest_low, RX_PERIOD / 2.0, rx_gate.faults);
-        summary("rx mux", rx_mux.total_pulses, rx_mux.shortest_high, rx_mux.shortest_low, RX_PERIOD / 2.0, rx_mux.faults);
-        summary("rx register", rx_leaf.total_pulses, rx_leaf.shortest_high, rx_leaf.shortest_low, RX_PERIOD / 2.0, rx_leaf.faults);
+        summary("core OCC gate", core_gate.total_pulses, core_gate.shortest_high, core_gate.shortest_low, core_gate.limit, core_gate.faults);
+        widths("core OCC gate", core_gate.fast_width, core_gate.slow_width);
+        summary("core OCC mux", core_mux.total_pulses, core_mux.shortest_high, core_mux.shortest_low, core_mux.limit, core_mux.faults);
+        widths("core OCC mux", core_mux.fast_width, core_mux.slow_width);
+        summary("core register", core_leaf.total_pulses, core_leaf.shortest_high, core_leaf.shortest_low, core_leaf.limit, core_leaf.faults);
+        widths("core register", core_leaf.fast_width, core_leaf.slow_width);
+        summary("tx OCC gate", tx_gate.total_pulses, tx_gate.shortest_high, tx_gate.shortest_low, tx_gate.limit, tx_gate.faults);
+        widths("tx OCC gate", tx_gate.fast_width, tx_gate.slow_width);
+        summary("tx OCC mux", tx_mux.total_pulses, tx_mux.shortest_high, tx_mux.shortest_low, tx_mux.limit, tx_mux.faults);
+        widths("tx OCC mux", tx_mux.fast_width, tx_mux.slow_width);
+        summary("tx register", tx_leaf.total_pulses, tx_leaf.shortest_high, tx_leaf.shortest_low, tx_leaf.limit, tx_leaf.faults);
+        widths("tx register", tx_leaf.fast_width, tx_leaf.slow_width);
+        summary("axi gate", axi_gate.total_pulses, axi_gate.shortest_high, axi_gate.shortest_low, axi_gate.limit, axi_gate.faults);
+        widths("axi gate", axi_gate.fast_width, axi_gate.slow_width);
+        summary("axi mux", axi_mux.total_pulses, axi_mux.shortest_high, axi_mux.shortest_low, axi_mux.limit, axi_mux.faults);
+        widths("axi mux", axi_mux.fast_width, axi_mux.slow_width);
+        summary("axi register", axi_leaf.total_pulses, axi_leaf.shortest_high, axi_leaf.shortest_low, axi_leaf.limit, axi_leaf.faults);
+        widths("axi register", axi_leaf.fast_width, axi_leaf.slow_width);
+        summary("rx gate", rx_gate.total_pulses, rx_gate.shortest_high, rx_gate.shortest_low, rx_gate.limit, rx_gate.faults);
+        widths("rx gate", rx_gate.fast_width, rx_gate.slow_width);
+        summary("rx mux", rx_mux.total_pulses, rx_mux.shortest_high, rx_mux.shortest_low, rx_mux.limit, rx_mux.faults);
+        widths("rx mux", rx_mux.fast_width, rx_mux.slow_width);
+        summary("rx register", rx_leaf.total_pulses, rx_leaf.shortest_high, rx_leaf.shortest_low, rx_leaf.limit, rx_leaf.faults);
+        widths("rx register", rx_leaf.fast_width, rx_leaf.slow_width);
         $display("occ: shortest phase of any domain clock %0.3f ps", shortest_phase);
+`ifdef OCC_TIMING
+        select_summary("core OCC mux select", core_select.changes, core_select.faults);
+        select_summary("tx OCC mux select", tx_select.changes, tx_select.faults);
+        select_summary("axi mux select", axi_select.changes, axi_select.faults);
+        select_summary("rx mux select", rx_select.changes, rx_select.faults);
+`endif
 
         $display("occ: %0d passed, %0d failed", passed, failed);
         $finish;
