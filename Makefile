@@ -199,13 +199,14 @@ scan-shift:
 early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-# Sign-off: the level from the sources to GDS and its ECO, the sign-off command, then the
-# project's own checks
+# Sign-off: the level from the sources to GDS and its ECO, the hand-off views, the sign-off
+# command, which writes its figures to runs/signoff.csv, then the project's own checks
 # Every step runs even when one before it fails, and the target fails if any did.
 .PHONY: signoff
 signoff: eco
 	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tamarillo_spg || failed=1; \
+	$(MAKE) --no-print-directory views || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/tamarillo_spg || failed=1; \
 	$(MAKE) --no-print-directory check-physical || failed=1; \
 	$(MAKE) --no-print-directory occ-sim NETLIST=$(RESULTS)/6_final.v || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \

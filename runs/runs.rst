@@ -413,3 +413,58 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 92,059
      - 12,203 (cells after the ECO)
      - 2026-12-25-last-step
+   * - clock-tree-a1
+     - working copy on clock-tree-5's placement (RTL aaadb48)
+     - clock tree and repair: SLVT tree and trunks
+     - +5.6
+     - not read
+     - +15.0
+     - not run
+     - not run
+     - not read
+     - not read
+     - 2026-12-25-clock-structure
+   * - clock-tree-a2
+     - working copy on clock-tree-5's placement (RTL aaadb48)
+     - clock tree and repair: BUFx24 trunks, scan trunk
+     - +4.5
+     - not read
+     - +15.0
+     - not run
+     - not run
+     - not read
+     - not read
+     - 2026-12-25-clock-structure
+   * - clock-tree-a3
+     - working copy on a new placement (RTL 60ad3e5, density 0.55)
+     - clock tree and repair: trees on the trunks' last nets only
+     - +3.9
+     - not read
+     - +15.0
+     - not run
+     - not run
+     - 79,211
+     - not read
+     - 2026-12-25-clock-structure
+   * - clock-tree-a4
+     - working copy on the same placement
+     - clock tree and repair: clusters of 60, macros from two levels up
+     - +6.9
+     - not read
+     - +15.0
+     - not run
+     - not run
+     - not read
+     - not read
+     - 2026-12-25-clock-structure
+   * - clock-tree-a5
+     - working copy, placement on the scaled wire estimate
+     - clock tree and repair: clusters of 30 again
+     - +3.3
+     - not read
+     - +15.0
+     - not run
+     - not run
+     - 80,353
+     - not read
+     - 2026-12-25-clock-structure
