@@ -24,7 +24,7 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
    * - Eight lane FIFOs with their own pointers can start one tx cycle apart (64 UI at 64 GT/s, 8 ns at 8 GT/s), so the common jitter sample lands on different words.
      - high
      - One FIFO control serves all eight macros, with one pointer pair, one synchronizer pair and one empty and threshold decision, registered out to each lane with equal delay.
-     - bench runs ``rate64`` and ``rate32``, which check each lane in every slot from the start, and ``reset_core`` and ``reset_tx``, which check the lanes again after the FIFO restarts. A restart after an underrun has no run of its own yet.
+     - bench runs ``rate64`` and ``rate32``, which check each lane in every slot from the start, and ``reset_core`` and ``reset_tx``, which check the lanes again after the FIFO restarts; ``rate64`` and ``slip64`` also let the FIFO run empty in mid-stream and check that all eight lanes restart together with the right words
    * - In capture, with the AXI and rx domains on ``scan_clk``, paths are timed at 8000 ps against 941 ps clocks, or crossings are left unbounded, or registers unclocked.
      - high
      - In capture the AXI mux passes the divided clock after the core OCC, held by its gate, and ``rx_clk`` stays defined and held by its gate. The ``core_clk`` to ``tx_clk`` crossings keep their func bounds, with the reason that the OCCs never pulse together.
@@ -48,11 +48,11 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
    * - ``scan_clk`` entered on the east and crossed the die twice in shift mode, for 370 to 445 ps of insertion against 350 ps.
      - medium
      - ``scan_clk`` enters on the west beside ``core_clk``, with an M7 trunk to the tx OCC.
-     - ``scripts/check_physical`` at SS and FF on the routed database of run route-7: ``scan_clk`` in shift reaches 767 ps at SS (431 ps of skew); after the ECO of run eco-7, 815 ps (547 ps of skew, the divider register on the core root net), after run eco-10, 811 ps (545 ps), after run eco-12, 795 ps (529 ps), after run eco-13, 794 ps (529 ps), after run eco-14, 786 ps (520 ps), and after runs eco-15 to eco-19 the same, so the case is still open (``signoff/pending``)
+     - ``scripts/check_physical`` at SS and FF on the routed database of run route-7: ``scan_clk`` in shift reaches 767 ps at SS (431 ps of skew); after the ECO of run eco-7, 815 ps (547 ps of skew, the divider register on the core root net), after run eco-10, 811 ps (545 ps), after run eco-12, 795 ps (529 ps), after run eco-13, 794 ps (529 ps), after run eco-14, 786 ps (520 ps), and after runs eco-15 to eco-19 the same; on the second flow's trees (run clean-1, clock-tree stage) ``scan_clk`` enters each domain once, through that domain's mux, and reaches the core, AXI, tx and rx domains at up to 364.5, 318.3, 416.0 and 275.3 ps at SS with at most 69.8 ps of skew in each, and within both targets at FF, so the case stays open at SS for the core and tx domains (``signoff/pending``)
    * - A divider balanced as an ordinary core sink gives ``axi_clk`` 455 to 570 ps of insertion against 420 ps.
      - medium
      - The AXI clock gate is clocked from the core OCC output ahead of the core tree and passes every second core pulse, enabled by a divider on the core tree. Its own tree is built below the AXI mux.
-     - ``scripts/check_physical`` on the routed database of run route-7: ``axi_clk`` reaches 628 ps at SS and 387 ps at FF; after the ECO of run eco-7, 600 ps at SS and 379 ps at FF, after run eco-10, 637 ps at SS and 414 ps at FF, after run eco-12, 563 ps at SS and 331 ps at FF, and after runs eco-13 to eco-15 the same (eco-16 to eco-19: 566 ps at SS), so the case is still open at SS (``signoff/pending``)
+     - ``scripts/check_physical`` on the routed database of run route-7: ``axi_clk`` reaches 628 ps at SS and 387 ps at FF; after the ECO of run eco-7, 600 ps at SS and 379 ps at FF, after run eco-10, 637 ps at SS and 414 ps at FF, after run eco-12, 563 ps at SS and 331 ps at FF, and after runs eco-13 to eco-15 the same (eco-16 to eco-19: 566 ps at SS); on the second flow's trees (run clean-1, clock-tree stage) ``axi_clk`` reaches 312.5 to 382.2 ps at SS and 207.4 to 266.9 ps at FF, within 420 ps, with its mean 7.8 ps after the core tree's at SS
    * - A stage budget of 911 ps left out the 5% OCV, and the FEC of the last beat over the CRC bytes in the CRC stage took about 1,065 ps.
      - low
      - Stages are budgeted at 850 ps, and the CRC is registered before the FEC of the last beat.
@@ -124,7 +124,7 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
    * - The 850 ps stage budget assumes 150 ps of unshared clock branch, but core to core branches are about 195 ps and core to AXI about 260 ps, which the 5% derate turns into 20 to 28 ps more.
      - medium
      - None in the plan's budget, which stays a planning figure. Sign-off times every path with OCV on its real common point.
-     - sign-off slack in every mode
+     - sign-off slack in every mode (run clean-1)
    * - Macros hooked up after the tree is built are never balanced again.
      - medium
      - Each far macro's buffer is driven from two levels above its leaf, and the repair after the tree times the macros' inputs with their new latency.
@@ -138,4 +138,4 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
      - None needed. Every bounded crossing also has a hold-only false path with its written reason.
      - sign-off exceptions and constrained checks
 
-All twelve bench runs pass on the RTL (the signoff bench check passed 18 of 18 items), and the four-state run passes 12 of 12 control outputs. The early sign-off run on the placed database passed the sdc, constrained and exceptions checks in all three modes, which is the constraint side of the capture-mode case, and placed timing at SS with OCV is in ``runs/`` (run placement-w64-regfix: func and capture WNS -31.9 ps, within the 5% aimed at). The full sign-off run of run route-7 gives the IR figure (0.93%, within the 1% budget), the clock-tree figures for the ``scan_clk`` and ``axi_clk`` insertion cases (both still missed at SS), and the capture-mode slack, which misses like func (setup -287 ps at SS, hold -117 ps at FF; ``signoff/pending``). The restart of the lanes together after an underrun has no run of its own.
+All twelve bench runs pass on the RTL (the signoff bench check passed 18 of 18 items in CI at commit 548b800), and the four-state run passes 12 of 12 control outputs. The early sign-off run on the placed database passes the sdc, constrained and exceptions checks in all three modes, which is the constraint side of the capture-mode case. The clock-structure cases are measured in the run record of the clock structure and in run clean-1, the first build of the second flow from a clean checkout; the sign-off figures of the first flow (IR 0.93%, capture slack like func) are in the records of runs route-7 to eco-19.
