@@ -68,7 +68,9 @@ proc ::spg_build_trunk {name source loads target_x target_y master step} {
       set x $target_x
       set y [expr {int($start_y + ($target_y > $start_y ? 1 : -1) * ($along - $across))}]
     }
-    set buffer [odb::dbInst_create $block $master clk_trunk_${name}_$index]
+    # The buffer and its net take different names: an extraction's internal node net:index
+    # of a net that shares an instance's name reads as that instance's pin.
+    set buffer [odb::dbInst_create $block $master clkbuf_trunk_${name}_$index]
     set trunk_net [odb::dbNet_create $block clk_trunk_${name}_$index]
     $trunk_net setSigType CLOCK
     [$buffer findITerm A] connect $net

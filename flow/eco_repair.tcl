@@ -45,13 +45,24 @@ foreach inst [$block getInsts] {
 }
 close $record
 
-# Repair on the extraction
+# Repair setup and hold on the extraction
 # New and changed nets are timed on the scaled estimate of flow/set_rc.tcl, the others on
 # their routed wires.
 remove_fillers
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Repair slew, capacitance and long wires on the placement estimate
+# With the extraction read, repair_design finds no parasitics of its own and sees no wire
+# (EST-0027), so on run clean-1 it left the mux selects at 1,052 ps and scan_out ports at
+# 428 ps. A 148 um routed wire gave 428 ps, so wires over ECO_MAX_WIRE_UM are buffered.
+# The test controls are freed first, because repair_design skips the nets that case
+# analysis holds constant, the mux selects among them.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM) -slew_margin $::env(ECO_SLEW_MARGIN) \
+  -cap_margin $::env(ECO_CAP_MARGIN)
 
 # Legalize the new and resized cells around the others
 set locked {}
@@ -69,7 +80,7 @@ foreach inst $locked {
 }
 check_placement
 
-puts "eco: after the functional repair"
+puts "eco: after the functional repair, on the placement estimate"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
