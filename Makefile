@@ -80,12 +80,13 @@ route: cts
 # both corners on the route's extraction; flow/eco_finish.tcl repairs hold in the shift
 # mode, routes the nets whose pins changed and places the fill. The flow's final report and
 # GDS follow from its 6_1_fill.odb.
-ECO_INPUTS = flow/eco_repair.tcl flow/eco_finish.tcl constraints/shift.sdc $(wildcard constraints/*.tcl)
-ECO_STEPS = $(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair && \
-	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish
+ECO_ORFS = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
+ECO_INPUTS = flow/eco.mk flow/eco_repair.tcl flow/eco_finish.tcl constraints/shift.sdc $(wildcard constraints/*.tcl)
+ECO_STEPS = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair && \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish
 
 eco: route
-	$(call run_stage,eco,route,$(ECO_INPUTS),do-6_report do-gds,$(ECO_STEPS),$(ROUTE_ORFS))
+	$(call run_stage,eco,route,$(ECO_INPUTS),do-6_report do-gds,$(ECO_STEPS),$(ECO_ORFS))
 
 # Checks of the placed design
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb

@@ -46,7 +46,8 @@ check_placement
 puts "eco: shift mode after its hold repair"
 report_worst_slack -min -digits 1
 
-# Take out the wires of the nets whose pins changed in the stage
+# Take out the wires of the nets whose pins changed in the stage, or of every signal net
+set changed_only $::env(ECO_ROUTE_CHANGED_ONLY)
 set record [open $::env(RESULTS_DIR)/eco_record.txt r]
 set pins_before [dict create]
 set places_before [dict create]
@@ -78,14 +79,15 @@ foreach net [$block getNets] {
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
   }
-  if {$moved || ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
+  if {!$changed_only || $moved || ![dict exists $pins_before [$net getName]]
+      || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
     odb::dbWire_destroy [$net getWire]
     incr changed
   } else {
     incr kept
   }
 }
-puts "eco: wires of $changed changed nets taken out, $kept kept"
+puts "eco: wires of $changed nets taken out, $kept kept"
 
 # Route the nets without wires
 # The global route covers every net, and the detailed router keeps the wires that are there.

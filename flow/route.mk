@@ -16,16 +16,3 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # leaves no global route behind for the parasitics that follow it (EST-0005).
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-
-# ECO margins, in ps
-# The ECO times the functional mode at both corners on the route's own extraction, which
-# read what sign-off read on the last ECO of the first flow, except on AXI paths.
-export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN  = 10
-export ECO_SLEW_MARGIN  = 20
-export ECO_CAP_MARGIN   = 10
-
-# Longest wire left unbuffered by the ECO, in um
-# Routed slew grows with the square of the length, and 148 um gave 428 ps at SS against
-# the 250 ps limit, so about 110 um would reach it.
-export ECO_MAX_WIRE_UM  = 100

@@ -468,3 +468,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 80,353
      - not read
      - 2026-12-25-clock-structure
+   * - clean-1
+     - b05546f (RTL 60ad3e5), clean checkout, 12 threads
+     - ECO, stopped in the detailed route of its changed nets (2.5 million violations)
+     - -33.2 (the routed extraction before the ECO)
+     - -707
+     - -49.3 (FF, before the ECO)
+     - none
+     - 0 (the flow's route)
+     - 87,066 (after the route's repair)
+     - not read
+     - 2026-12-25-clean-build

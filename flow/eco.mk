@@ -1,0 +1,23 @@
+# ECO settings
+# The ECO stage reads this file, which takes every other setting from route.mk.
+include $(dir $(lastword $(MAKEFILE_LIST)))route.mk
+
+# ECO margins, in ps
+# The ECO times the functional mode at both corners on the route's own extraction, which
+# read what sign-off read on the last ECO of the first flow, except on AXI paths.
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN  = 10
+export ECO_SLEW_MARGIN  = 20
+export ECO_CAP_MARGIN   = 10
+
+# Longest wire left unbuffered by the ECO, in um
+# Routed slew grows with the square of the length, and 148 um gave 428 ps at SS against
+# the 250 ps limit, so about 110 um would reach it.
+export ECO_MAX_WIRE_UM  = 100
+
+# Route every signal net again after the repairs
+# A detailed route of the changed nets alone, among the kept wires of the flow's route, did
+# not converge (run clean-1: 2.5 million violations at 60% of its first pass, as in the first
+# flow's run eco-1), so the ECO takes out every signal wire and routes the design again.
+# ECO_ROUTE_CHANGED_ONLY = 1 routes the changed nets alone.
+export ECO_ROUTE_CHANGED_ONLY ?= 0

@@ -2,74 +2,71 @@
 
 tamarillo-spg is the x8 PCIe stressed-pattern generator of a protocol-aware BERT ASIC. It streams 256-byte flits from a flit buffer, or ordered sets from a script table, adds CRC and interleaved FEC, stripes the bytes over eight lanes, scrambles each lane and frames it in 128b/130b blocks below 64 GT/s. A two-clock FIFO carries the lanes into the PHY clock, where a slip unit delays each lane by whole UI along a jitter profile and hands the sub-UI rest to the PHY interpolator. A training sequencer plays link partner over a TS link, walking the device under test through equalization presets into loopback. Control is AXI4-Lite. It is one flat ASAP7 block at 1.0625 GHz with 20 SRAM macros, closed in three modes (func, shift, capture).
 
-![Routed layout of run eco-19](runs/final.png)
+![Routed layout of run clean-1](runs/clean-1-route.png)
 
-The picture shows the routed database of run eco-19 (standard cells in blue, macros in green): the flit buffer's four mirrored macro pairs along the north edge, the two script-table macros stacked against the upper east edge with their pins facing west, the lane FIFO macros in PHY lane order along the south edge, with the jitter profile macro between lanes 3 and 4, and the preset macro in the west strip. The picture after the clock tree of run clock-tree-3 is runs/clock-tree.png.
+The picture shows the routed database of run clean-1 before the ECO (standard cells in blue, macros in green): the flit buffer's four mirrored macro pairs along the north edge, the two script-table macros stacked against the upper east edge with their pins facing west, the lane FIFO macros in PHY lane order along the south edge, with the jitter profile macro between lanes 3 and 4, and the preset macro in the west strip. runs/final.png is the final database of run eco-19, the first flow's.
 
 ## Status
 
-The flow has been rebuilt so that the clock-tree stage builds the trees to their targets, the route keeps the placed timing and one ECO stage finishes the routed database (`make eco`); the RTL now keeps one `phy_tx_phase` register set per lane. The eight ECO rounds of the first flow are gone from this commit (their records stay in runs/). The first build of the new flow from a clean checkout is under way, and until it is recorded here the figures below are those of the first flow.
+The block is built by the second form of its flow from this commit on: the clock-tree stage builds the trees to the plan's structure (SLVT trunks from each root to the middle of its domain, SLVT trees below them), placement, the tree's repair and the route's repair time the design on a wire estimate scaled to routed wires, global routing ends without overflow, and one ECO stage repairs the routed database on its own extraction in the functional and shift modes (`make eco`). The RTL keeps one `phy_tx_phase` register set per lane beside its pins. The eight ECO rounds of the first flow are gone (their records stay in runs/).
 
-The sign-off command's verdict on the final database of run eco-19 (commit 816c0c7, RTL aaadb48) is **SIGNOFF PASS** (28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record). Setup is met in every mode and corner (+6.9 ps at SS, at the output `phy_tx_phase[44]`), hold is met at +8.8 ps at FF in every mode, and no pin is over its slew limit. Two of the project's own targets, which the command does not measure, are missed and stay open in signoff/pending: the clock trees' insertion and skew at SS (core_clk 664 ps of insertion and 520 ps of skew against 350 and 80 ps; axi_clk, tx_clk and `scan_clk` in shift miss too), so `scripts/check_physical` fails, and the cell count (70,464 synthesized cells against the planned 50,000, with SLIP_WINDOW at its smallest).
+The first build of this flow from a clean checkout, run clean-1 (commit b05546f, an empty build folder, twelve threads), is recorded in runs/2026-12-25-clean-build.rst. It went from the sources through global routing without overflow and a detailed route with no violation, and its routed database read -33.2 ps of setup and -49.3 ps of hold on its own extraction, against -287 and -117 ps for the first flow's route. The ECO then repaired setup and hold in its view (+9.6 and +10.0 ps), but missed the long select and scan-out nets, and its detailed route of the 1,776 nets whose pins had changed, among the kept wires, did not converge: 2.5 million violations at 60% of its first pass, as the first flow's first ECO (run eco-1) had found. That route was stopped, so clean-1 has no final database and no sign-off verdict. The fix for the slew repair and a rename that the extraction needed are in the flow (commit f32c86b), and the ECO now routes every signal net again, as the first flow did; whether a route of the changed nets alone can converge is the open problem of the second flow. That ECO is running on clean-1's routed database (clean-1-eco2, not a clean build), with the sign-off command after it.
 
-The way there: the ECO stage reworks the clock network of the routed database (run route-8, which rebuilt route-7 exactly from the committed files), repairs it on extracted parasitics, mends hold from the scan inputs in the shift mode and routes it again (run eco-7). Eight repair rounds then repair the routed design on its own extraction, mend hold in the shift mode within each endpoint's functional setup slack, and route only the nets that they changed, keeping every other wire (runs eco-8 to eco-18): among other things they time changed nets on a wire estimate scaled to routed nets, split slow clock nets, take hold buffers that both modes can spare off failing paths, delay or advance register clocks (useful skew), and give slow critical nets a buffer on their own route guides. Each round changes many nets and times them on estimates that their routes do not bear out, and the eighth left -62.4 ps of setup at 6 endpoints and one pin 1.5 ps over the slew limit (eco-18). The last step (run eco-19) works on the route's own extraction, on which the ECO's view and sign-off agreed exactly: it moves two delay cells off the failing reset path onto the read-pointer input that needs them, swaps 21 cells to SLVT within 10 ps of hold in both modes, and routes the 6 nets whose pins changed. The figures below come from the runs named in the last column; the run records in runs/ give the history.
+The last database that the sign-off command passed is that of the first flow, run eco-19 (commit 816c0c7, RTL aaadb48): **SIGNOFF PASS** (28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record), with setup +6.9 ps at SS and hold +8.8 ps at FF in every mode. Its figures stay in the runs table and the run records. It is not the design of this commit, whose RTL differs in the phase registers, and a database built from this commit has not yet been signed off.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Cells | about 50,000 (ceiling 100,000) | 70,464 synthesized, 92,059 after the ECO | eco-19, scripts/check_physical |
-| SLIP_WINDOW | 64 to 256 UI, nearest 50,000 cells | 64 UI | first-synthesis |
-| Throughput | tx_rate_pct 100 | 100.00 | bench run workload |
-| Bench | every run passes | 12 of 12 (signoff bench: 18 of 18 items) | bench |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 | eco-12 sign-off (eco-13 to eco-19: passes, the same two survivors), and in CI |
-| Coverage | 90% of lines and branches | 99.8% and 99.8% | signoff coverage, in CI |
-| Gate-level simulation | every run, from random starts | passes on the synthesized and final netlists | route-7, eco-5, eco-7, eco-10, eco-12 and eco-13 to eco-19, signoff gatesim |
-| Four-state: control outputs known after reset | all | 12 of 12 outputs | tests/xprop/run.sh |
-| OCC pulses, no runt | exact pulse counts | 922 of 922 on the RTL, the synthesized netlist and the final netlists of route-7, eco-5, eco-7, eco-10, eco-12 and eco-13 to eco-19 | scripts/occ_pulse_sim |
-| Setup at global placement, SS, ideal clocks (func, capture, shift) | within about 5% of each period | +23.0, +23.0, +234.4 ps; hold +31.4 ps | placement-grid |
-| Setup / hold after the clock tree, SS and FF | no violation | +0.8 ps / +15.0 ps (the repair margin) | clock-tree-5 |
-| Setup after routing, SS (func, capture, shift) | no violation | met: +6.9, +6.9, +230.8 ps (the output `phy_tx_phase[44]`; +12.5 ps at registers); met at TT and FF; eco-18: -62.4, -62.4 ps, met (6 endpoints); eco-17: -25.3, -25.3, met (26 endpoints); eco-16: -16.5, -16.5, met (4 endpoints); eco-15: -32.4, -32.4, met (9 endpoints); eco-14: -59.5, -59.5, met (26 endpoints); eco-13: -89, -89, met (21 endpoints); eco-12: -98, -98, met (64 endpoints); eco-10: -108, -108, met and -11; eco-7: -131, -131, -137 and -64; route-7 before the ECO: -287, -287, -344 | eco-19, signoff slack |
-| Hold after routing, FF (func, capture, shift) | no violation | met: +8.8, +8.8, +8.8 ps (eco-18 the same); eco-17: -17.6, -17.6, -8.6 (26, 26 and 5 endpoints); eco-16: met, +10.1, +10.1, +0.3; eco-15: met, +7.7, +7.7, +1.0; eco-14: +6.8, +6.8, -0.2 (one endpoint in shift); eco-13: met, +2.2, +2.2, +0.1; eco-12: -57, -57, -57 (17, 17 and 26 endpoints); eco-10: -23, -23, -57 (18, 18 and 48); eco-7: -41, -41, -116; route-7: -117, -117, -396 at SS in shift | eco-19, signoff slack |
-| Clock slew at TT; signal slew | 60 ps; 250 ps | met at every clock pin (eco-17: one pin at 99 ps); met at every corner, worst 239.9 ps at SS (eco-18: 1 pin over at SS, 251.5 ps; eco-17: 3 and 2; eco-16: 41 and 25; eco-15: 48 and 30; eco-14: 50 and 31; eco-13: 55 and 37; eco-12: 143 and 85; eco-10: 454 and 229) | eco-19, signoff clocks and electrical |
-| Clock insertion at SS (core, axi, tx, rx) | 350 ps (420 ps axi_clk) | 664, 566, 475, 209 ps | eco-19, scripts/check_physical |
-| Clock skew at SS (core, axi, tx, rx) | 80 ps | 520 (the divider register on the root net), 136, 127, 7.4 ps | eco-19, scripts/check_physical |
-| scan_clk in shift at SS | 350 ps / 80 ps | 786 ps / 520 ps | eco-19, scripts/check_physical |
-| SLVT share | at most 25% of cells | 18.5% | eco-19, scripts/check_physical |
-| Utilization | 54%, 2:1 rectangle | 56.1%, core 324.0 x 162.0 um | eco-19, scripts/check_physical |
-| Scan chains | at most 600 flops, one domain each | 32 chains, longest 355, all 32 shift in simulation on the final netlist | eco-19, scripts/scan_shift_sim |
-| Global route overflow | none | none in the last step's route of 6 nets (eco-19), in the eighth (both runs), seventh and sixth rounds' routes of the changed nets, 1 gcell in the fifth's, 18 in the fourth's, 28 in the third's (eco-11: 45), none in the first two rounds'; 193 gcells in eco-8's route of the whole design and 142 in eco-7's (route-7 and route-8: 72), left to the detailed router | eco-7 to eco-19 |
-| Detailed routing and DRC | no violation | 0 router violations and none in the command's routing check; the kit's deck finds nothing in the rules that it judges on the command's sample of the die's windows | eco-19, signoff routing and drc |
-| LVS, equivalence, gate-level simulation | pass | pass (LVS traces the GDS's metal to the pins: the kit has no LVS deck) | eco-19, signoff lvs, equiv, gatesim |
-| Power on the bench workload | | 159.1 mW (126.4 mW of it the macros' Liberty figures) | eco-19, signoff power |
-| Static IR drop | 3% per rail (the block's own grid: 1%) | 0.93% (6.5 mV), fed at the block's M7 pins | eco-19, signoff ir |
+Targets and measured figures. The column of run clean-1 gives the figures that its build has reached; eco-19's are the first flow's.
 
-Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. `.ci/run` passed in a fresh clone of commit be61de9 with an empty HOME in 1,174 s (19.6 minutes, within the 20 aimed at, with the machine otherwise idle but for a two-thread probe; 23 minutes at 4dcfc6a beside an ECO route, 24 at 279696e, 23 at 314a8d9, 17 at da3123a, with the flow on eight threads as now) (model, function checks with coverage and mutants, four-state run, flow through global placement with its checks, OCC pulse simulation on the RTL and the synthesized netlist, early sign-off). Two mutants survive (see Known weaknesses).
+| Target | Specification | clean-1 (commit b05546f) | eco-19 (first flow) | Source |
+|---|---|---|---|---|
+| Cells | about 50,000 first planned; 70,500 after synthesis (ceiling 100,000) | 70,585 synthesized; 87,066 after the route's repair | 70,464 synthesized, 92,059 after the ECO | clean-1 synthesis and route stage |
+| SLIP_WINDOW | 64 to 256 UI | 64 UI | 64 UI | design plan, Sizing parameter |
+| Throughput | tx_rate_pct 100 | 100.00 | 100.00 | bench run workload (CI at 548b800) |
+| Bench | every run passes | 12 of 12 (signoff bench: 18 of 18 items) | 12 of 12 | CI at 548b800 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the same two survivors) | 29 of 30, 19 of 20 | CI at 548b800 |
+| Coverage | 90% of lines and branches | 99.8% and 99.8% | 99.8% and 99.8% | CI at 548b800 |
+| Four-state: control outputs known after reset | all | 12 of 12 | 12 of 12 | tests/xprop/run.sh (CI) |
+| OCC pulses without delays | exact pulse counts, no runt | 922 of 922 on the RTL and the synthesized netlist (CI at 548b800) | 922 of 922 on the RTL and every netlist | scripts/occ_pulse_sim |
+| OCC pulses with routed delays, SS and FF | exact pulse counts, no runt | not run on clean-1 (it has no final database) | 926 of 926 at SS and at FF | scripts/occ_timing_sim |
+| Setup / hold after the clock tree (placement estimate) | no violation | +3.3 ps / +15.0 ps (the repair margin) | +0.8 ps / +15.0 ps (clock-tree-5) | clean-1 clock-tree stage |
+| Global route overflow | none | none (13 congestion rounds) | 72 gcells left to the detailed router (route-7) | clean-1 route stage |
+| Setup / hold on the global route's parasitics |  | -115.5 / -117.9 ps before the route's repair, +0.6 / -55.5 ps after it | not read | clean-1 route stage |
+| Setup / hold on the routed extraction before the ECO | within about 30 ps of closure | -33.2 ps / -49.3 ps (TNS -706.8 ps), both corners on the route's extraction | -287 / -117 ps (route-7) | clean-1, the ECO's first report |
+| Setup after the ECO, SS (func, capture, shift) | no violation | not reached: the ECO's route of its changed nets was stopped (2.5 million violations at 60% of the first pass); the ECO's view before that route: +9.6 ps | +6.9, +6.9, +230.8 ps | clean-1 |
+| Hold after the ECO, FF (func, capture, shift) | no violation | not reached (the ECO's view before its route: +10.0 ps in func and in shift) | +8.8, +8.8, +8.8 ps | clean-1 |
+| Clock slew at TT; signal slew | 60 ps; 250 ps | missed on the routed extraction: 1,052 ps at the clock muxes' select pins, up to 428 ps at seven scan_out ports | met; worst 239.9 ps at SS | clean-1 |
+| Clock insertion at SS (core, axi, tx, rx) | 350 ps (420 ps axi_clk) | 380.6, 382.2, 299.1, 158.0 ps | 664, 566, 475, 209 ps | clean-1 clock-tree stage, placement estimate, scripts/check_physical |
+| Clock skew at SS (core, axi, tx, rx) | 80 ps | 56.9, 69.8, 64.1, 5.0 ps | 520, 136, 127, 7.4 ps | clean-1 clock-tree stage, placement estimate, scripts/check_physical |
+| Clock trees at FF | 350 ps (420) / 80 ps | met by every tree (core 221.6 to 267.0 ps) | not read | clean-1 clock-tree stage, placement estimate, scripts/check_physical |
+| scan_clk in shift at SS, per domain (core, axi, tx, rx) | 350 ps / 80 ps | 364.5, 318.3, 416.0, 275.3 ps; skew 56.9, 69.8, 64.1, 5.0 ps | 786 ps / 520 ps over all domains | clean-1 clock-tree stage, placement estimate, scripts/check_physical |
+| SLVT share | at most 25% of cells | 11.2% | 18.5% | clean-1 clock-tree stage, placement estimate, scripts/check_physical |
+| Utilization | 54%, 2:1 rectangle | 54.2% after the tree, core 324.0 x 162.0 um | 56.1%, core 324.0 x 162.0 um | clean-1 clock-tree stage, placement estimate, scripts/check_physical |
+| Die area | 50,000 to 54,000 um2 (goal) | 53,542 um2 (326.16 x 164.16 um) | 53,542 um2 | floorplan |
+| Scan chains | at most 600 flops, one domain each | 32 chains, longest 364 | 32 chains, longest 355, all 32 shift | clean-1 scan stitch |
+| Detailed routing and DRC | no violation | 0 router violations in the flow's route (8 iterations) | 0; none in the deck's sample | clean-1 |
+| LVS, equivalence, gate-level simulation | pass | not reached | pass | clean-1 |
+| Power on the bench workload |  | not reached | 159.1 mW | clean-1 |
+| Static IR drop | 3% per rail (the block's own grid: 1%) | not reached | 0.93% | clean-1 |
+
+Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. `.ci/run` passed in a fresh clone of commit 548b800 with an empty HOME in 1,377 s (23 minutes, at reduced priority beside the clean build's route): model, function checks with coverage and mutants, four-state run, flow through global placement with its checks, OCC pulse simulation on the RTL and the synthesized netlist, early sign-off. Two mutants survive (see Known weaknesses).
 
 ## Known weaknesses
 
-- The clock insertion and skew targets are missed at SS (see the table). The core tree is about 570 ps deep on average, and the ECO balances the AXI tree and each domain's `scan_clk` branch against it rather than shortening it.
-- The nets that the ECO's rounds route again among the kept wires come out longer than the placement estimate, and than the same connections did in the route before: in eco-11, up to twice as long (14.6 to 27.9 fF, 20.9 to 41.8 fF), more than the third round's scaled estimate (1.7 times the platform's capacitance) allows. On eco-12's route the 60 nets over the slew limit were routed at about three times their pins' span, and their global-route guides already detour round the congested centre-east of the core, where the kept wires leave no tracks. The third round therefore leaves the wires of paths under 80 ps of setup slack alone and only swaps threshold voltages on them. The fourth round opened the critical nets over 250 ps of slew to the halfway split, and the one AXI read-data net that it split that way went from -1 to -62 ps of setup at sign-off. A timing-driven route of the changed nets has not been tried.
-- The threshold-voltage repair of the third and fourth rounds stops short of what the routed wires need: the fourth round read -53.5 ps after its repair and -85.0 ps once the extraction of the kept nets was read again (the third: -57.3 and -97.5 ps). The likely cause, read from the figures and not checked in the tool's code, is that the timer estimates the nets of each swapped cell again, in place of their routed extraction. The fifth round (eco-14) reads the extraction again between three passes: each pass started from -79.7 ps on the kept nets' extraction and ended at -53.9 ps on the scaled estimate, since the worst path (the table row register into a script macro's address) has no cell whose threshold voltage makes up the difference.
-- The fourth round's trim of hold buffers weighs hold slack only. Where it took out `hold27669`, the `BUFx2` in front of it (`hold24752`) was left driving the whole 52.5 fF wire to the flit buffer macro, which gave eco-13's worst setup path; that path now passes, and the pin after it was still over the slew limit in eco-14 (500 ps at SS) and eco-15 (392 ps), since the net is critical and later rounds keep it closed to the slew repairs; in eco-16 it is no longer among the slew misses, and which round's change brought it under was not looked into. From the fifth round on, a hold buffer whose removal would join pins over 20 um apart stays. The fifth round moved the late trunk copy `clock_trunk3_3` beside its level's buffer; two other copies, 51.8 and 56.4 ps late, lie over 40 um from theirs and stay.
-- The sixth round's useful skew plans on the ECO's own view, whose AXI clock reads differently from the sign-off's: it delayed the clocks of five AXI read-data registers by eleven buffers, although eco-14's sign-off already passed them (by 3.5 ps and more), and took their hold margin at FF down by the buffers' delay. Its hold figure for each data input was meant to leave out the register's own paths, which a clock delay does not change, but the code compares the path's first pin, the clock's source, so it takes every path (the safe side, and fewer buffers than the inputs would allow). It is limited by hold at inputs that it does not aim at: script macro 0, the worst endpoint of eco-15, got no clock buffer because a few of its write-data inputs have 15.8 ps of hold slack in the ECO's view; the seventh round, which leaves such inputs to the hold repair, gave it one (it misses by 12.2 ps in eco-16). The delayed registers widen the core tree's spread, which the project's clock-tree targets already miss.
-- The eighth round's buffers on the old route of slow critical nets are timed on the scaled placement estimate of their two halves, which reads these detouring nets far faster than routed: the split of the reset-tree net `net13535` put the reset handshake's paths at +88 ps and more in the ECO's view. At sign-off the 20 and 22 nets split in eco-17 and eco-18 went under the slew limit; the one pin left over it in eco-18, `script_stage2`'s D (251.5 ps at SS), is on the last net of that path, which the split left at -90.7 ps in its view; the last step (eco-19) gave that net's driver its SLVT cell, and no pin is over the limit (worst 239.9 ps at SS, 10 ps under it).
-- The eighth round's clock move plans on the ECO's view, which after the round's repairs reads `next_script`'s path into script macro 0 at +49 ps where sign-off read -12.2 ps, so sign-off's failing starts are listed by hand in flow/eco_signoff_starts8.txt from eco-16's sign-off report and a ten-path report into the macro's address pin. In eco-17 it moved `next_script` onto a level-4 net of the core tree (18 loads), whose new route had more resistance (10.2 against 6.5 kohm summed over the extraction's resistors): the branch was clocked later, the flit macros lost hold from the AXI table registers and the register's clock pin broke the 60 ps clock slew limit. Since eco-18 such moves are refused, and `next_script` and `in_unit`, whose leaf hangs from that net, keep their clocks (script macro 0's address misses by 10.7 ps in eco-18; the last step's SLVT swaps on that path give +15.1 ps in eco-19).
-- The first ECO route routes the whole design again (48 minutes of detailed routing), because a detailed route of the changed nets among the kept wires of the flow's route did not converge (run eco-1). The later routes keep every wire that their steps leave.
-- The shift step mends hold only within each endpoint's functional setup slack less 40 ps. In eco-15, eco-16 and eco-18 the shift mode's hold is met, by +1.0, +0.3 and +8.8 ps at FF; in eco-14 it missed by 0.2 ps at one read-pointer synchronizer's first stage, which the shift step had left because its delay cell (90 to 150 ps at SS) was larger than the endpoint's functional setup slack (87.2 ps) less the guard allowed, and from the sixth round on the step puts a buffer there instead. Two first stages (1.0 and 1.9 ps in the seventh round's view) have 13 ps of functional setup slack, under the guard, and stay; first stage 6, which took a delay cell in the sixth round, misses setup by 16.5 ps in eco-16, so setup and shift hold pull against each other on these inputs. Before that, crossings and other paths that the functional mode bounds rather than times missed hold in shift at the TS link's output data registers and the lane FIFO's read-pointer synchronizers, with every domain on `scan_clk` through trees balanced on their mean arrival only, and the shift step left 13 of 101 endpoints unmended in eco-13's own view (-2.3 ps). In eco-18 the functional setup slack that the step reads came from the ECO's view after the eighth round's split of a reset-tree net, which times the split's two halves on the placement estimate: it read the reset handshake's paths at +88 to +203 ps (sign-off on eco-16: -16.5), and the step put a 104 ps delay cell on each of first stages 0 and 1, which the route gave -62.4 and -60.7 ps of setup at sign-off. The last step (eco-19) moved both cells onto the read-pointer input of the gate before them, which keeps the shift mode's hold and takes them off the reset path.
-- The last step (eco-19) reads the ECO's view, which times the AXI read-data paths 82 ps worse than sign-off: it swapped cells and took two hold buffers off paths that sign-off already passed, and its route's report read -8.5 ps at one of them (`access_rdata[27]`), which sign-off passes. After its first swap pass its report read -823.9 ps of setup in the same session, although each printed swap had sped its endpoint, the next pass's path query found no endpoint under 0 ps and a fresh session on the written database read +6.9 ps. A later probe that repeats the step read the timer's worst slack at -1,200 ps right after the first swap while its path report in the same state showed nothing worse than -19.2 ps, which points to the timer's summary of the worst slack going stale after the swap; the timer's code was not read. The step decides on path queries and pin slacks, not on that figure.
-- The margins left at sign-off are small: setup +6.9 ps at SS (the output `phy_tx_phase[44]`; +12.5 ps at registers), hold +8.8 ps at FF, and signal slew 239.9 ps against 250 ps at SS.
-- In shift, the AXI clock gate's enable from `core_clk` is bounded by the core period rather than timed, because the gate's only load is the clock mux input that the mode disables.
-- Synthesis merged the eight lanes' equal `phy_tx_phase` registers into lane 3's, so each of six registers drives eight ports along the south edge. The ECO gives them the kit's strongest scan flop and a clock buffer of their own one stage below the level above their old leaf, which trades their output slack against the port registers' skew; cloning them per lane has not been tried.
-- The divider register, moved onto the core root net, launches into its scan-chain neighbour about 300 ps before that register's clock, which takes a chain of hold buffers; in eco-8, 17 of them lay on the part of the net that also reaches the AXI gate's enable.
-- The delay chains of the ECO are sized at 24.5 ps a stage at SS, from the tree builder's own chain in route-7, and their effect at FF follows from the cells alone.
-- The ECO's build stamps for the steps that eco-8 to eco-18 took from eco-7, eco-9, eco-10 and eco-12 to eco-16 were written by hand, after changes that leave those steps' products unchanged: for the shift step, whose constraints changed, its database was shown byte for byte equal; for the others the changes are file names, messages, comments and code that their round does not run (the stamps of all three rounds were written again after a comment in flow/eco_edits.tcl changed once eco-12 had run, and the stamps of rounds 1 to 3 again when the fourth round's code was added, which runs from round 4 on, those of rounds 1 to 4 again for the fifth round's code, those of rounds 1 to 5 for the sixth's, and those of rounds 1 to 6 after comments in the sixth round's code were corrected once eco-15 had run and the seventh round's code was added, and those of rounds 1 to 7 and of `eco_budget8` after each of the seven changes of the eighth round's code; eco-17 and eco-18 both start from the same `eco_route8` and `eco_budget8`; the stamps of `eco_budget4` to `eco_route9` after flow/eco_hold_budget.tcl gained code that runs from round 9 on). The third round's start (`eco_route3`) is eco-10's last route, the fourth's (`eco_route4`) eco-12's, the fifth's (`eco_route5`) eco-13's, the sixth's (`eco_route6`) eco-14's, the seventh's (`eco_route7`) eco-15's the eighth's (`eco_route8`) eco-16's, and the last step's (`eco_route9`) eco-18's, copied under the new steps' names: each step runs the same script on the same input, but that a new run repeats it byte for byte was not checked. A build from an empty folder runs every step.
+- The clock trees miss the specification's insertion at SS on the core tree (registers up to 380.6 ps against 350 ps at the clock-tree stage) and, in shift, on the core and tx domains (364.5 and 416.0 ps). Every skew is within 80 ps, and every tree meets both targets at FF. The run record of the clock structure derives the floor from the stage delays and gives the six attempts: one level less below the trunk took the skew of two trees over 80 ps, and the tx domain's shift path starts at a `scan_clk` pin 243 um away on the west edge. `scripts/check_physical` therefore fails on these figures.
+- Timing after the clock tree reads better than after global routing: setup went from +3.3 ps at the clock-tree stage to -115.5 ps on the global route's parasitics, and hold from +15.0 to -117.9 ps at FF, before the route's repair. The scaled signal estimate does not cover the clock nets' routed layers, so the trees' latencies move once the route is known.
+- The ECO's `repair_design` ran on the extraction and saw no wire (EST-0027), and it skips nets that case analysis holds constant, so on clean-1 it left the clock muxes' select net at 1,052 ps of slew and seven `scan_out` ports at up to 428 ps. The stage now repairs slew on the placement estimate with the test controls free and buffers wires over 100 um (commit f32c86b), which no build has run yet.
+- The repair after global routing is slow on hold: in clean-1 it took 81 minutes for 2,752 endpoints, and left `u_flit_encoder.stage1_data[281]` at -55.5 ps in its view (TNS -164 ps), to the ECO.
+- The ECO stage repairs the shift mode's hold in a session of its own, after the functional repair, with only the shift mode loaded, so its hold buffers are not weighed against functional setup. Inside a domain the two modes share the tree below the mux, and the shift mode's own paths are the scan ports' and the crossings between trees; the final report and sign-off time every mode.
+- The ECO's detailed route of the nets whose pins changed, among the kept wires of the flow's route, does not converge: on run clean-1 it counted 1.6 million violations at 30% of its first pass and 2.5 million at 60%, and was stopped, as the first flow's first ECO (eco-1) was at 3.7 million. The first flow routed every net again instead, which costs a second full detailed route (about 55 minutes). The markers name a few nets on M2 over and over; the cause was not found. Global routing of the 1,776 changed nets took 57 seconds without overflow.
 - While both resets are asserted, `axi_clk` runs at the core rate. Paths between AXI registers are not timed at that rate, and every AXI register then loads its reset value whatever they carry.
-- The OCC pulse simulation has no delays, so a runt from unequal path delays through a clock mux would not show. It loads the chains in full before it leaves test mode, as a tester would; a run that leaves unread registers unknown in the reset synchronizers' scan path shows an unknown AXI clock for two cycles (see tests/occ/README.rst).
-- The sign-off DRC ran the kit's deck on the command's sample of the die's windows, not on the whole die.
-- Two mutants survive and change nothing at the ports: a flit bank's read enable stuck on (the extra reads land after the wanted data has moved on) and a guard on the core busy flag whose case the acknowledge flags already block (the next table read is only faster). The restart of the lanes together after an underrun has no bench run of its own.
+- The OCC pulse simulation with routed delays (`make occ-timing`) ran on eco-19's database only. Icarus checks no setup, hold or width, drops pulses shorter than their path delay, and leaves the macros' delays out (runs/2026-12-25-occ-timing.rst).
+- The hand-off views' Liberty models are nominal (no OCV derates), and their AXI arcs count from `core_clk` edges, since a timing model takes only clocks on ports.
+- The sign-off DRC runs the kit's deck on the command's sample of the die's windows, not on the whole die.
+- Two mutants survive and change nothing at the ports: a flit bank's read enable stuck on (the extra reads land after the wanted data has moved on) and a guard on the core busy flag whose case no input sequence reaches (tb/README.rst argues both). No port check can catch them, and the bench may not reach inside the design.
+- The lanes' restart after an underrun has a bench run at 64 GT/s only, made by stopping `core_clk`, because nothing over AXI empties the FIFO in mid-stream.
 
 ## RTL freeze
 
-The RTL is frozen at commit aaadb48 ("Let the AXI clock run at the core rate while the divider is cleared"). The clock-tree and gate-level runs called for its last two changes, both in `clock_reset`: the AXI clock gate is clocked by the core OCC output (a stuck-high `axi_clk` in test mode, and an AXI tree one core tree late), and it passes every core pulse while the divider is cleared (AXI registers that missed their reset). A later RTL change needs a reason from a report, a review or a failing test, named in its commit message. Coverage (90% of lines and branches) and mutants run in CI from this commit on.
+The RTL was frozen at commit aaadb48 ("Let the AXI clock run at the core rate while the divider is cleared"). One change followed, at commit 60ad3e5, for the reason that run eco-19's sign-off report gave: synthesis had merged the eight slip units' equal phase registers into lane 3's, so six registers drove all 48 `phy_tx_phase` pins along the south edge, and the worst endpoint of that report was `phy_tx_phase[44]`. Both phase registers of each slip unit now carry keep. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message. Coverage (90% of lines and branches) and mutants run in CI.
 
 ## Layout of the repository
 
@@ -85,7 +82,8 @@ The RTL is frozen at commit aaadb48 ("Let the AXI clock run at the core rate whi
 | scripts/ | the project's own checks: floorplan and scan targets, clock trees, SLVT share and chains (`check_physical`), scan shift and OCC pulse simulations |
 | signoff/ | the sign-off configuration and the specification's limits |
 | doc/ | interface specification, design plan, design review, integration notes, pin order |
-| runs/ | the runs table, run records and the layout picture |
+| runs/ | the runs table, run records, the sign-off command's recorded figures and the layout picture |
+| views/ | the committed hand-off views: LEF abstract, Liberty models at SS and FF, pin table |
 
 ## Tools
 
@@ -102,9 +100,10 @@ It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mu
 | Target | Does |
 |---|---|
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco` | the flow's stages into build/flow/, each redone only when the content of its inputs changed; `eco` repairs the routed database on its extraction in the functional and shift modes, routes the nets that it changed and writes the final report and GDS |
-| `make signoff` | the level from the sources to GDS, then `signoff run signoff/tamarillo_spg.toml` and the project's own checks on the final database and netlist |
+| `make signoff` | the level from the sources to GDS, the hand-off views, then `signoff run signoff/tamarillo_spg.toml --record` and the project's own checks on the final database and netlist |
+| `make views`, `make views-update`, `make views-bad` | the hand-off views from the final database into build/views/ (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, the three modes' SDC, the pin table) with their checks; `views-update` copies the abstract, the models and the pin table into views/; `views-bad` shows the checks failing on spoiled copies |
 | `make check-physical`, `make check-physical-bad` | clock trees, SLVT share, chains and floorplan on a database (`PHYSICAL_ODB=`), and the same checks on the spoiled databases, which must fail |
-| `make occ-sim`, `make scan-shift` | the OCC pulse simulation (`NETLIST=`) and the scan shift simulation |
+| `make occ-sim`, `make occ-timing`, `make scan-shift` | the OCC pulse simulation without delays (`NETLIST=`), with the final database's routed delays at SS and FF (`make occ-timing-bad` shows it failing on a runt), and the scan shift simulation |
 | `make check-placed`, `make check-floorplan` | the checks of the placed design |
 | `make bench`, `make model`, `make xprop` | the bench, the model's self-test and the four-state run |
 
