@@ -51,7 +51,7 @@ Clocks
 
 The clock frequencies are given under Clocks in the Interface specification. A latency counts from the clock edge at the block's port, through the OCC or gate and the clock mux at the root, the trunk and the tree, to the clock pins of the registers and macros behind the mux. ``axi_clk`` counts from the ``core_clk`` port through the core OCC, the AXI gate and the AXI mux, and in shift ``scan_clk`` counts from its port through each domain's mux. The OCC control and gate-enable registers ahead of the muxes are left out.
 
-The figures come from the clock-tree stage of the new flow, placement estimate (``4_cts.odb`` read by ``scripts/check_physical``, without OCV derates). The routed figures of the final database will replace them. At this stage the latest core register (380.6 ps at SS) and the tx domain in shift (429.2 ps) are over the specification's 350 ps, and the tx skew (99.3 ps at SS) is over its 80 ps, so the figures can still move.
+The figures come from the clock-tree stage of run clean-1, the first build of the second flow (``4_cts.odb`` read by ``scripts/check_physical`` on the placement estimate, without OCV derates). The routed figures of a signed-off final database will replace them. At this stage the latest core register (380.6 ps at SS) and the tx domain in shift (416.0 ps) are over the specification's 350 ps, and every skew is within 80 ps.
 
 .. list-table::
    :header-rows: 1
@@ -83,12 +83,12 @@ The figures come from the clock-tree stage of the new flow, placement estimate (
      - 266.9
    * - ``tx_clk``
      - ``tx_clk``
-     - 212.9
-     - 265.5
-     - 312.2
-     - 138.0
-     - 177.9
-     - 220.6
+     - 235.0
+     - 258.3
+     - 299.1
+     - 151.4
+     - 172.0
+     - 210.6
    * - ``rx_clk``
      - ``rx_clk``
      - 153.1
@@ -115,12 +115,12 @@ The figures come from the clock-tree stage of the new flow, placement estimate (
      - 227.7
    * - ``scan_clk``, tx (shift)
      - ``scan_clk``
-     - 329.9
-     - 382.4
-     - 429.2
-     - 223.3
-     - 263.2
-     - 305.9
+     - 351.9
+     - 375.2
+     - 416.0
+     - 236.7
+     - 257.3
+     - 295.9
    * - ``scan_clk``, rx (shift)
      - ``scan_clk``
      - 270.3
