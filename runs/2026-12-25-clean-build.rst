@@ -24,7 +24,7 @@ Stages
    * - placement
      - 12:10
      - 12.6
-     - 54.2% utilization after the tree
+     - 53.0% utilization (73,857 cells); 54.2% after the tree
    * - clock tree
      - 12:17
      - 7.2

@@ -39,7 +39,7 @@ Targets and measured figures. The column of run clean-1 gives the figures that i
 | Clock trees at FF | 350 ps (420) / 80 ps | met by every tree (core 221.6 to 267.0 ps) | not read | clean-1 clock-tree stage, placement estimate, scripts/check_physical |
 | scan_clk in shift at SS, per domain (core, axi, tx, rx) | 350 ps / 80 ps | 364.5, 318.3, 416.0, 275.3 ps; skew 56.9, 69.8, 64.1, 5.0 ps | 786 ps / 520 ps over all domains | clean-1 clock-tree stage, placement estimate, scripts/check_physical |
 | SLVT share | at most 25% of cells | 11.2% | 18.5% | clean-1 clock-tree stage, placement estimate, scripts/check_physical |
-| Utilization | 54%, 2:1 rectangle | 54.2% after the tree, core 324.0 x 162.0 um | 56.1%, core 324.0 x 162.0 um | clean-1 clock-tree stage, placement estimate, scripts/check_physical |
+| Utilization | 54%, 2:1 rectangle | 53.0% at placement, 54.2% after the tree; core 324.0 x 162.0 um | 56.1%, core 324.0 x 162.0 um | clean-1 clock-tree stage, placement estimate, scripts/check_physical |
 | Die area | 50,000 to 54,000 um2 (goal) | 53,542 um2 (326.16 x 164.16 um) | 53,542 um2 | floorplan |
 | Scan chains | at most 600 flops, one domain each | 32 chains, longest 364 | 32 chains, longest 355, all 32 shift | clean-1 scan stitch |
 | Detailed routing and DRC | no violation | 0 router violations in the flow's route (8 iterations) | 0; none in the deck's sample | clean-1 |
