@@ -47,9 +47,10 @@ close $record
 
 # Repair setup and hold on the extraction
 # New and changed nets are timed on the scaled estimate of flow/set_rc.tcl, the others on
-# their routed wires.
+# their routed wires. Buffer removal stays off: on clean-1's route its move crashed the
+# setup repair (a segmentation fault in UnbufferMove).
 remove_fillers
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Repair slew, capacitance and long wires on the placement estimate
