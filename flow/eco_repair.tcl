@@ -48,8 +48,11 @@ close $record
 # Repair setup and hold on the extraction
 # New and changed nets are timed on the scaled estimate of flow/set_rc.tcl, the others on
 # their routed wires. Buffer removal stays off: on clean-1's route its move crashed the
-# setup repair (a segmentation fault in UnbufferMove).
+# setup repair (a segmentation fault in UnbufferMove). The first repair_design sees the
+# pins' loads only, but without it the setup repair crashed in the global router's
+# callback (GlobalRouter::addDirtyNet) on its first swap.
 remove_fillers
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
