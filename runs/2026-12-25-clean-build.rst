@@ -101,3 +101,5 @@ The ECO again, on clean-1's route
 
 The flow's ECO now routes every signal net again after its repairs (``ECO_ROUTE_CHANGED_ONLY = 0`` in ``flow/eco.mk``), as the first flow did after eco-1, and repairs slew on the placement estimate. To see what the sign-off command makes of the second flow's route, this ECO was run on clean-1's routed database from 15:52, with the ORFS ``run`` target and the working copy's ``flow/eco.mk``, ``flow/eco_repair.tcl`` and ``flow/eco_finish.tcl`` (``/var/cache`` chain script, not committed), then the final report, the GDS and ``signoff run --record`` in clean-1's clone. This is not a build from a clean checkout, and its figures are named clean-1-eco2.
 
+Its first two tries stopped in the setup repair with a segmentation fault, first in the buffer-removal move (``UnbufferMove``) and then, with buffer removal off, in the global router's callback on the first cell swap (``GlobalRouter::addDirtyNet``), both times when the stage's first ``repair_design``, which clean-1 had run, had been left out. With it back ahead of the timing repair and buffer removal off (commit bd60251), the third try's repair put 369 buffers on 443 nets for slew on the extraction, repaired setup and 102 hold endpoints (180 buffers), and then, on the placement estimate with the test controls free, 336 buffers on 270 long or slow nets. On that estimate the functional setup read -117.6 ps, a figure of the estimate and not of the route, which the ECO's own route and the final report replace.
+
