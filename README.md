@@ -59,6 +59,7 @@ Run names refer to the records in runs/. What is open, and why, is listed in sig
 - The ECO's detailed route of the nets whose pins changed, among the kept wires of the flow's route, does not converge: on run clean-1 it counted 1.6 million violations at 30% of its first pass and 2.5 million at 60%, and was stopped, as the first flow's first ECO (eco-1) was at 3.7 million. The first flow routed every net again instead, which costs a second full detailed route (about 55 minutes). The markers name a few nets on M2 over and over; the cause was not found. Global routing of the 1,776 changed nets took 57 seconds without overflow.
 - While both resets are asserted, `axi_clk` runs at the core rate. Paths between AXI registers are not timed at that rate, and every AXI register then loads its reset value whatever they carry.
 - The OCC pulse simulation with routed delays (`make occ-timing`) ran on eco-19's database only. Icarus checks no setup, hold or width, drops pulses shorter than their path delay, and leaves the macros' delays out (runs/2026-12-25-occ-timing.rst).
+- views/ holds no committed views yet, and signoff/tamarillo_spg.toml lists no [[rebuilt]] entry: `make views` and its checks have run on eco-19's final database only (19 of 19 checks passed; the sign-off command's rebuilt check passed 4 of 4 on those views), and a final database of this RTL has not been built.
 - The hand-off views' Liberty models are nominal (no OCV derates), and their AXI arcs count from `core_clk` edges, since a timing model takes only clocks on ports.
 - The sign-off DRC runs the kit's deck on the command's sample of the die's windows, not on the whole die.
 - Two mutants survive and change nothing at the ports: a flit bank's read enable stuck on (the extra reads land after the wanted data has moved on) and a guard on the core busy flag whose case no input sequence reaches (tb/README.rst argues both). No port check can catch them, and the bench may not reach inside the design.
