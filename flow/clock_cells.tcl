@@ -29,7 +29,19 @@ proc clock_cell_row {insts x y} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set y [expr {[$core yMin] + int(($y - [$core yMin]) / $row_height) * $row_height}]
   set x [expr {[$core xMin] + int(($x - [$core xMin]) / $site_width) * $site_width}]
+
+  # Take the row's orientation, so that the cells' rails meet the row's
+  # Placed again at the clock-tree stage, after detailed placement, the cells kept R0 in
+  # flipped rows and their supply pins missed the rails (PSM-0069 on run clean-1).
+  set orient R0
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      set orient [$row getOrient]
+      break
+    }
+  }
   foreach inst $insts {
+    $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     puts [format "clock cells: %-50s at %8.3f %8.3f" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
