@@ -23,8 +23,11 @@ if {$upsized != 8} {
   error "cts_pre: expected 8 root clock cells (four gates, four muxes)"
 }
 
-# Place the upsized cells in their rows again
+# Place the upsized cells in their rows again, and legalize them
+# Held without legalization, the ten root cells of run clean-1 kept spots and orientations
+# whose supply pins reached no rail (PSM-0069 in the final report).
 source [file join [file dirname [info script]] clock_cells.tcl]
+detailed_placement
 
 # Hold the clock gates and muxes where the placement put them, beside their pins
 # The tree builder otherwise moves each root driver to the middle of its sinks.
