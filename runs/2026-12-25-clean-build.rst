@@ -103,3 +103,10 @@ The flow's ECO now routes every signal net again after its repairs (``ECO_ROUTE_
 
 Its first two tries stopped in the setup repair with a segmentation fault, first in the buffer-removal move (``UnbufferMove``) and then, with buffer removal off, in the global router's callback on the first cell swap (``GlobalRouter::addDirtyNet``), both times when the stage's first ``repair_design``, which clean-1 had run, had been left out. With it back ahead of the timing repair and buffer removal off (commit bd60251), the third try's repair put 369 buffers on 443 nets for slew on the extraction, repaired setup and 102 hold endpoints (180 buffers), and then, on the placement estimate with the test controls free, 336 buffers on 270 long or slow nets. On that estimate the functional setup read -117.6 ps, a figure of the estimate and not of the route, which the ECO's own route and the final report replace.
 
+Its shift step put 2,502 hold buffers on 601 endpoints (-362.5 to +10.0 ps). It then took out every signal wire (89,335 nets) and routed the design again: global routing without overflow in 10 minutes, and a detailed route that ended with no violation after 34,488 in its first pass, from 16:35 to 17:30. The final report then stopped on the supply check::
+
+    [WARNING PSM-0039] Unconnected instance u_clock_reset.u_core_occ.u_mux.u_cell/VDD at location (4.644um, 74.790um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+for the ten root clock cells that the clock-tree stage places again after detailed placement and holds: two stood in rows of the other orientation, and none was legalized, so the GDS was not written. The clock-tree stage now legalizes them before it holds them (commit 15b1ab4). A partial sign-off of its 6_final.odb (slack, electrical, clocks, parasitics and corners; no GDS, so no layout checks) was started at 17:35.
+
