@@ -108,5 +108,18 @@ Its shift step put 2,502 hold buffers on 601 endpoints (-362.5 to +10.0 ps). It 
     [WARNING PSM-0039] Unconnected instance u_clock_reset.u_core_occ.u_mux.u_cell/VDD at location (4.644um, 74.790um).
     [ERROR PSM-0069] Check connectivity failed on VDD.
 
-for the ten root clock cells that the clock-tree stage places again after detailed placement and holds: two stood in rows of the other orientation, and none was legalized, so the GDS was not written. The clock-tree stage now legalizes them before it holds them (commit 15b1ab4). A partial sign-off of its 6_final.odb (slack, electrical, clocks, parasitics and corners; no GDS, so no layout checks) was started at 17:35.
+for the ten root clock cells that the clock-tree stage places again after detailed placement and holds: two stood in rows of the other orientation, and none was legalized, so the GDS was not written. The clock-tree stage now legalizes them before it holds them (commit 15b1ab4). A partial sign-off of its 6_final.odb (``signoff run --only slack,electrical,clocks,parasitics,corners``, 15 jobs, 17:35 to 17:51; no GDS, so no layout check) gave::
+
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 26 of 93371 loaded nets have no or partial parasitics (unrouted or open?): clk_trunk_core_0, clk_trunk_core_2, clk_trunk_axi_0, ...
+    FAIL  electrical   19 of 28 items passed
+            fail slew/func/SS: 215 pins over; worst clkbuf_leaf_17_clk_trunk_axi_3/A 0.5581 ns (at most 0.25)
+    PASS  corners      14 of 14 items passed
+    FAIL  slack        42 of 54 items passed
+            fail setup/func/SS: -0.33871 ns (at least 0), ts_valid to u_ts_link_rx.storage[6][24]$_DFFE_PP_/D; 496 of 24476 endpoints miss
+            fail output_setup/func/SS: -0.12898 ns (at least 0), u_ts_link_rx.u_reset_handshake.a_side_reset$_DFF_P_/QN to ts_ready
+            fail hold/func/FF: -0.068212 ns (at least 0), u_axi_slave.access_wdata[13]$_DFFE_PP_/QN to u_reg_file.staging[141]$_DFFE_PP_/D; 146 of 24362 endpoints miss
+
+The 26 nets without parasitics are the trunk nets, whose internal nodes the extraction names like the trunk buffers' pins; the rename of commit f32c86b came after clean-1. The capture mode fails like func, and shift only on hold (-68.2 ps at FF). The slow pins start at the AXI tree's leaf buffers behind those trunk nets, and the worst setup paths come in from the TS link's ``ts_valid`` port, neither of which was looked into further in this session. The clocks check had not reported when these lines were read. The second flow has therefore not reached sign-off: its next build needs the fixes made since (trunk names, slew repair, clock cells legalized) and a look at the TS input paths.
+
 
