@@ -55,7 +55,7 @@ Run names refer to the records in runs/. What is open, and why, is listed in sig
 - Timing after the clock tree reads better than after global routing: setup went from +3.3 ps at the clock-tree stage to -115.5 ps on the global route's parasitics, and hold from +15.0 to -117.9 ps at FF, before the route's repair. The scaled signal estimate does not cover the clock nets' routed layers, so the trees' latencies move once the route is known.
 - The ECO's `repair_design` ran on the extraction and saw no wire (EST-0027), and it skips nets that case analysis holds constant, so on clean-1 it left the clock muxes' select net at 1,052 ps of slew and seven `scan_out` ports at up to 428 ps. The stage now repairs slew on the placement estimate with the test controls free and buffers wires over 100 um (commit f32c86b), which no build has run yet.
 - The repair after global routing is slow on hold: in clean-1 it took 81 minutes for 2,752 endpoints, and left `u_flit_encoder.stage1_data[281]` at -55.5 ps in its view (TNS -164 ps), to the ECO.
-- The ECO stage repairs the shift mode's hold in a session of its own, after the functional repair, with only the shift mode loaded, so its hold buffers are not weighed against functional setup. Inside a domain the two modes share the tree below the mux, and the shift mode's own paths are the scan ports' and the crossings between trees; the final report and sign-off time every mode.
+- The ECO stage repairs the shift mode's hold in a session of its own, after the functional repair, with only the shift mode loaded, so its hold buffers are not weighed against functional setup. On clean-1-eco2 this broke the TS link's input: 17 hold buffers on the paths from `ts_valid` (about 600 ps at SS) gave the worst functional setup path, -338.7 ps at sign-off. The repair must weigh both modes at once.
 - The ECO's detailed route of the nets whose pins changed, among the kept wires of the flow's route, does not converge: on run clean-1 it counted 1.6 million violations at 30% of its first pass and 2.5 million at 60%, and was stopped, as the first flow's first ECO (eco-1) was at 3.7 million. The first flow routed every net again instead, which costs a second full detailed route (about 55 minutes). The markers name a few nets on M2 over and over; the cause was not found. Global routing of the 1,776 changed nets took 57 seconds without overflow.
 - While both resets are asserted, `axi_clk` runs at the core rate. Paths between AXI registers are not timed at that rate, and every AXI register then loads its reset value whatever they carry.
 - The OCC pulse simulation with routed delays (`make occ-timing`) ran on eco-19's database only. Icarus checks no setup, hold or width, drops pulses shorter than their path delay, and leaves the macros' delays out (runs/2026-12-25-occ-timing.rst).
