@@ -120,6 +120,12 @@ for the ten root clock cells that the clock-tree stage places again after detail
             fail output_setup/func/SS: -0.12898 ns (at least 0), u_ts_link_rx.u_reset_handshake.a_side_reset$_DFF_P_/QN to ts_ready
             fail hold/func/FF: -0.068212 ns (at least 0), u_axi_slave.access_wdata[13]$_DFFE_PP_/QN to u_reg_file.staging[141]$_DFFE_PP_/D; 146 of 24362 endpoints miss
 
-The 26 nets without parasitics are the trunk nets, whose internal nodes the extraction names like the trunk buffers' pins; the rename of commit f32c86b came after clean-1. The capture mode fails like func, and shift only on hold (-68.2 ps at FF). The slow pins start at the AXI tree's leaf buffers behind those trunk nets. The worst setup path shows what the ECO's shift step did: from ``ts_valid`` it runs through 17 hold buffers (``hold35068`` to ``hold36025``, about 600 ps at SS) that the shift step put on the port's paths, which the shift mode times against ``scan_clk`` and the functional mode against ``rx_clk``. The shift step's repair weighs hold in the shift mode alone and does not see the functional setup that it takes away, as the README's weaknesses warned; the next ECO must weigh both modes in one repair. The clocks check had not reported when these lines were read. The second flow has therefore not reached sign-off: its next build needs the fixes made since (trunk names, slew repair, clock cells legalized) and a look at the TS input paths.
+The 26 nets without parasitics are the trunk nets, whose internal nodes the extraction names like the trunk buffers' pins; the rename of commit f32c86b came after clean-1. The capture mode fails like func, and shift only on hold (-68.2 ps at FF). The slow pins start at the AXI tree's leaf buffers behind those trunk nets. The worst setup path shows what the ECO's shift step did: from ``ts_valid`` it runs through 17 hold buffers (``hold35068`` to ``hold36025``, about 600 ps at SS) that the shift step put on the port's paths, which the shift mode times against ``scan_clk`` and the functional mode against ``rx_clk``. The shift step's repair weighs hold in the shift mode alone and does not see the functional setup that it takes away, as the README's weaknesses warned; the next ECO must weigh both modes in one repair. The clocks check reported last::
+
+    FAIL  clocks       30 of 33 items passed
+            fail slew/func/TT: 207.45 ps (at most 60), u_flit_source.g_bank[1].g_flit_mem[3].u_flit_mem.read_data[51]$_DFF_P_/CLK; 136 of 11092 pins over
+    SIGNOFF FAIL tamarillo_spg (not signed off): 1 passed; failed: parasitics, slack, clocks, electrical
+
+Its other 30 items, the port registers' skew among them, passed in all three modes; the clock slew misses come from the clock nets that the ECO routed again as signals. The second flow has therefore not reached sign-off: its next build needs the fixes made since (trunk names, slew repair, clock cells legalized) and a look at the TS input paths.
 
 
