@@ -10,7 +10,7 @@ The picture shows the routed database of run clean-1 before the ECO (standard ce
 
 The block is built by the second form of its flow from this commit on: the clock-tree stage builds the trees to the plan's structure (SLVT trunks from each root to the middle of its domain, SLVT trees below them), placement, the tree's repair and the route's repair time the design on a wire estimate scaled to routed wires, global routing ends without overflow, and one ECO stage repairs the routed database on its own extraction in the functional and shift modes (`make eco`). The RTL keeps one `phy_tx_phase` register set per lane beside its pins. The eight ECO rounds of the first flow are gone (their records stay in runs/).
 
-The first build of this flow from a clean checkout, run clean-1 (commit b05546f, an empty build folder, twelve threads), is recorded in runs/2026-12-25-clean-build.rst. It went from the sources through global routing without overflow and a detailed route with no violation, and its routed database read -33.2 ps of setup and -49.3 ps of hold on its own extraction, against -287 and -117 ps for the first flow's route. The ECO then repaired setup and hold in its view (+9.6 and +10.0 ps), but missed the long select and scan-out nets, and its detailed route of the 1,776 nets whose pins had changed, among the kept wires, did not converge: 2.5 million violations at 60% of its first pass, as the first flow's first ECO (run eco-1) had found. That route was stopped, so clean-1 has no final database and no sign-off verdict. The fix for the slew repair and a rename that the extraction needed are in the flow (commit f32c86b), and the ECO now routes every signal net again, as the first flow did; whether a route of the changed nets alone can converge is the open problem of the second flow. That ECO, run on clean-1's routed database (clean-1-eco2, not a clean build), routed every net again without overflow or violation, but the final report stopped on ten root clock cells whose supply pins reached no rail (fixed in the flow since), and a partial sign-off of its database failed parasitics (the trunk nets, renamed since), electrical (215 pins over the slew limit at SS, worst 558 ps) slack (setup -338.7 ps at SS from the `ts_valid` port, hold -68.2 ps at FF at 146 endpoints) and clocks (136 clock pins over 60 ps at TT, worst 207 ps; the port registers' skew passed). The second flow has not reached sign-off.
+The first build of this flow from a clean checkout, run clean-1 (commit b05546f, an empty build folder, twelve threads), is recorded in runs/2026-12-25-clean-build.rst. It went from the sources through global routing without overflow and a detailed route with no violation, and its routed database read -33.2 ps of setup and -49.3 ps of hold on its own extraction, against -287 and -117 ps for the first flow's route. The ECO then repaired setup and hold in its view (+9.6 and +10.0 ps), but missed the long select and scan-out nets, and its detailed route of the 1,776 nets whose pins had changed, among the kept wires, did not converge: 2.5 million violations at 60% of its first pass, as the first flow's first ECO (run eco-1) had found. That route was stopped, so clean-1 has no final database and no sign-off verdict. The fix for the slew repair and a rename that the extraction needed are in the flow (commit f32c86b), and the ECO now routes every signal net again, as the first flow did; whether a route of the changed nets alone can converge is the open problem of the second flow. That ECO, run on clean-1's routed database (clean-1-eco2, not a clean build), routed every net again without overflow or violation, but the final report stopped on ten root clock cells whose supply pins reached no rail (fixed in the flow since), and a partial sign-off of its database failed parasitics (the trunk nets, renamed since), electrical (215 pins over the slew limit at SS, worst 558 ps), slack (setup -338.7 ps at SS from the `ts_valid` port, hold -68.2 ps at FF at 146 endpoints) and clocks (136 clock pins over 60 ps at TT, worst 207 ps; the port registers' skew passed). The second flow has not reached sign-off.
 
 The last database that the sign-off command passed is that of the first flow, run eco-19 (commit 816c0c7, RTL aaadb48): **SIGNOFF PASS** (28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record), with setup +6.9 ps at SS and hold +8.8 ps at FF in every mode. Its figures stay in the runs table and the run records. It is not the design of this commit, whose RTL differs in the phase registers, and a database built from this commit has not yet been signed off.
 
