@@ -29,3 +29,16 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_clock_reset.u_a
 
 source constraints/electrical.tcl
 source constraints/interfaces.tcl
+
+# The functional data input of every scan flop is not sampled in shift
+# The scan flops' next state is (SE * SI) + (!SE * D) (the library's next_state, written for
+# QN), and scan_en, held at 1 above, drives every SE pin through buffers only, so D has no
+# effect on any flop in this mode. The library's own D checks are conditioned on !SE, but
+# it also gives D an unconditioned setup and hold check, which would time every functional
+# path, the crossings between domains among them, as a path on scan_clk. The proof is the
+# cell function; the scan shift simulation (scripts/scan_shift_sim) shifts every chain with
+# the functional logic behind the D pins running.
+set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops] > 0} {
+  set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+}

@@ -288,6 +288,8 @@ Among the exceptions, capture differs from func only in the reason for one pair.
 
 The paths between the two fast domains (``core_clk`` and ``tx_clk``) are therefore the only ones that capture excludes for a reason of its own, and they keep the func bound. The sign-off command checks that every exception matches its paths and carries a reason, and times capture at SS and FF beside func.
 
+In shift, ``scan_en`` is held at 1 and reaches every scan flop's ``SE`` pin through buffers only, so each scan flop takes ``SI``: its next state is ``(SE * SI) + (!SE * D)`` by the library's function. The library's checks on ``D`` are conditioned on ``!SE``, but it also carries an unconditioned setup and hold check on ``D``, which would time every functional path, the crossings among them, as a path on ``scan_clk``. ``constraints/shift.sdc`` therefore makes the scan flops' ``D`` pins a false path in shift, with that reason beside it. Timed with the exception on the route of run clean-1, the shift mode missed hold at 102 endpoints (the scan chains' heads behind the ``scan_in`` ports, the OCC control registers, which run on the free ``core_clk``, and the macros' write inputs), where clean-1's ECO had read 627 without it on its repaired netlist, and every one of the 11,020 ``SE`` pins read a constant 1 in the timer. The paths that the exception removes are functional paths that func and capture time.
+
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
@@ -326,7 +328,7 @@ The cells and their sizes:
 
 - The OCC and root gates and the clock muxes are the SLVT twins of the RTL's cells, the gates one size up (``ICGx2``). In the first tree the RVT ``AO22x2`` mux took 65 ps at SS to drive the unbuffered wire to the tree's root.
 - Each trunk is a chain of SLVT ``BUFx24`` at most 80 um apart, from the mux to the middle of the span of its loads. A step costs about 30 ps at SS. The tree builder skips a net with one sink, so it starts its H-tree below the last trunk buffer and leaves the trunk alone.
-- The tree is SLVT ``BUFx16f`` throughout, with leaf clusters of at most 30 registers within 50 um. An SLVT ``BUFx16f`` stage takes about 21 ps at SS where the LVT ``BUFx12`` of the first tree took 30. Clock wires are estimated on M5 (19 ohm/um, 0.17 fF/um) and routed from M4 up.
+- The tree is SLVT ``BUFx16f`` throughout. The tree builder chooses the leaf clusters of each tree (10 to 30 registers within 50 um): with 30 within 50 um imposed, it left leaf nets spanning up to 168 um, whose sinks had up to 182 ps of slew on the route of run clean-1. An SLVT ``BUFx16f`` stage takes about 21 ps at SS where the LVT ``BUFx12`` of the first tree took 30. Clock wires are estimated on M5 (19 ohm/um, 0.17 fF/um) and routed from M4 up.
 - The tree builder's balancing between the small trees of one clock (the OCC control registers on the port net against the domain's tree) is turned off, because those registers only enable the gates at the roots.
 
 The macros' clock pins are taken off before the tree is built, since the tree builder would give them a tree of their own and clock them 150 ps away from the registers around them. Each is then hung on the nearest register leaf, or on a leaf buffer of its own beside its pin, driven from the net above that leaf, where the nearest leaf is more than 20 um away.

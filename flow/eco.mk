@@ -4,9 +4,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))route.mk
 
 # ECO margins, in ps
 # The ECO times the functional mode at both corners on the route's own extraction, which
-# read what sign-off read on the last ECO of the first flow, except on AXI paths.
+# read what sign-off read on the last ECO of the first flow, except on AXI paths. The ECO
+# routes every signal net again after its repair, and on run clean-1-eco2 hold at FF moved
+# by up to 78 ps between the repair's view (+10 ps) and sign-off (-68 ps), with the clock
+# nets routed again too, so hold is repaired to 20 ps.
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN  = 10
+export ECO_HOLD_MARGIN  = 20
 export ECO_SLEW_MARGIN  = 20
 export ECO_CAP_MARGIN   = 10
 
