@@ -479,3 +479,36 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 87,066 (after the route's repair)
      - not read
      - 2026-12-25-clean-build
+   * - clock-tree-a6
+     - working copy (6cb526a) on clean-1's placement, 4 threads
+     - clock tree and repair: leaf clusters chosen by the tree builder
+     - +5.6
+     - not read
+     - +15.0
+     - not run
+     - not run
+     - not read
+     - not read
+     - 2026-12-25-clock-leaves
+   * - clock-tree-a7
+     - working copy (6cb526a) on clean-1's placement, 4 threads
+     - clock tree and repair: clusters of 20 within 30 um
+     - +4.4
+     - not read
+     - +15.0
+     - not run
+     - not run
+     - not read
+     - not read
+     - 2026-12-25-clock-leaves
+   * - clock-tree-a8
+     - working copy (6cb526a) on clean-1's placement, 4 threads
+     - clock tree and repair: clusters of 30 within 50 um, two levels
+     - +1.7
+     - not read
+     - +15.0
+     - not run
+     - not run
+     - not read
+     - not read
+     - 2026-12-25-clock-leaves
