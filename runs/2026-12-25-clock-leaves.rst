@@ -78,7 +78,11 @@ clock-tree-a6's database was then routed globally (the route stage's layer setti
     grtprobe: sinks 11096 over 60 15 over 80 6 mean 24.2
     grtprobe: 135.2 {u_clock_reset.occ_axi_enable$_DFF_P_/CLK}
 
-The 15 pins are the OCC control registers on the 110 um net, a reset synchronizer and the jitter sequencer's synchronizers. The same probe on clock-tree-a8 was stopped to free the cores for the clean build. The flow now lets the tree builder choose its clusters (``flow/cts.mk``, commit 9d84826). Its cost is the AXI tree: 113.6 ps of skew on the estimate against 80, where the imposed clusters gave 72.6, and the core tree's insertion rises from 376.6 to 384.3 ps. Both stay open against the targets of the design plan.
+The 15 pins are the OCC control registers on the 110 um net, a reset synchronizer and the jitter sequencer's synchronizers. The same probe on clock-tree-a8 was stopped to free the cores for the clean build. The flow now lets the tree builder choose its clusters (``flow/cts.mk``, commit 9d84826). Its cost is the AXI tree: 113.6 ps of skew on the estimate against 80, where the imposed clusters gave 72.6, and the core tree's insertion rises from 376.6 to 384.3 ps. Both stay open against the targets of the design plan. A ninth try (clock-tree-a9) built the AXI tree alone first, with 30 registers within 50 um imposed, and left the other trees to the builder's own clusters, in a second call of the tree builder in the same session; the second call stopped::
+
+    [ERROR CTS-0065] Normalized values in the LUT should be in the range [1, 1023
+
+so the tree builder takes one set of clustering options for all trees in a session, and the flow keeps the builder's choice for all of them.
 
 The shift mode's D checks
 -------------------------

@@ -512,3 +512,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - not read
      - not read
      - 2026-12-25-clock-leaves
+   * - clock-tree-a9
+     - working copy (9d84826) on clean-1's placement, 3 threads
+     - clock tree, stopped: a second call of the tree builder for the AXI tree (CTS-0065)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+     - 2026-12-25-clock-leaves
