@@ -48,11 +48,11 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
    * - ``scan_clk`` entered on the east and crossed the die twice in shift mode, for 370 to 445 ps of insertion against 350 ps.
      - medium
      - ``scan_clk`` enters on the west beside ``core_clk``, with an M7 trunk to the tx OCC.
-     - ``scripts/check_physical`` at SS and FF on the routed database of run route-7: ``scan_clk`` in shift reaches 767 ps at SS (431 ps of skew); after the ECO of run eco-7, 815 ps (547 ps of skew, the divider register on the core root net), after run eco-10, 811 ps (545 ps), after run eco-12, 795 ps (529 ps), after run eco-13, 794 ps (529 ps), after run eco-14, 786 ps (520 ps), and after runs eco-15 to eco-19 the same; on the second flow's trees (run clean-1, clock-tree stage) ``scan_clk`` enters each domain once, through that domain's mux, and reaches the core, AXI, tx and rx domains at up to 364.5, 318.3, 416.0 and 275.3 ps at SS with at most 69.8 ps of skew in each, and within both targets at FF, so the case stays open at SS for the core and tx domains (``signoff/pending``)
+     - ``scripts/check_physical`` at SS and FF on the routed database of run route-7: ``scan_clk`` in shift reaches 767 ps at SS (431 ps of skew); after the ECO of run eco-7, 815 ps (547 ps of skew, the divider register on the core root net), after run eco-10, 811 ps (545 ps), after run eco-12, 795 ps (529 ps), after run eco-13, 794 ps (529 ps), after run eco-14, 786 ps (520 ps), and after runs eco-15 to eco-19 the same; on the second flow's trees (run clean-1, clock-tree stage) ``scan_clk`` enters each domain once, through that domain's mux, and reaches the core, AXI, tx and rx domains at up to 364.5, 318.3, 416.0 and 275.3 ps at SS with at most 69.8 ps of skew in each, and within both targets at FF, so the case stays open at SS for the core and tx domains (``signoff/pending``); on run clean-2's trees (clock-tree stage, the leaf clusters chosen by the tree builder) the four domains reach 367.5, 351.1, 405.5 and 278.1 ps at SS, the AXI domain with 113.6 ps of skew, and at FF the AXI domain's skew, 92.7 ps, is the one figure over its target
    * - A divider balanced as an ordinary core sink gives ``axi_clk`` 455 to 570 ps of insertion against 420 ps.
      - medium
      - The AXI clock gate is clocked from the core OCC output ahead of the core tree and passes every second core pulse, enabled by a divider on the core tree. Its own tree is built below the AXI mux.
-     - ``scripts/check_physical`` on the routed database of run route-7: ``axi_clk`` reaches 628 ps at SS and 387 ps at FF; after the ECO of run eco-7, 600 ps at SS and 379 ps at FF, after run eco-10, 637 ps at SS and 414 ps at FF, after run eco-12, 563 ps at SS and 331 ps at FF, and after runs eco-13 to eco-15 the same (eco-16 to eco-19: 566 ps at SS); on the second flow's trees (run clean-1, clock-tree stage) ``axi_clk`` reaches 312.5 to 382.2 ps at SS and 207.4 to 266.9 ps at FF, within 420 ps, with its mean 7.8 ps after the core tree's at SS
+     - ``scripts/check_physical`` on the routed database of run route-7: ``axi_clk`` reaches 628 ps at SS and 387 ps at FF; after the ECO of run eco-7, 600 ps at SS and 379 ps at FF, after run eco-10, 637 ps at SS and 414 ps at FF, after run eco-12, 563 ps at SS and 331 ps at FF, and after runs eco-13 to eco-15 the same (eco-16 to eco-19: 566 ps at SS); on the second flow's trees (run clean-1, clock-tree stage) ``axi_clk`` reaches 312.5 to 382.2 ps at SS and 207.4 to 266.9 ps at FF, within 420 ps, with its mean 7.8 ps after the core tree's at SS; on run clean-2's trees (clock-tree stage) 301.6 to 415.2 ps at SS and 200.2 to 292.9 ps at FF, within 420 ps, with its mean 8.2 ps after the core tree's at SS and 113.6 ps of skew
    * - A stage budget of 911 ps left out the 5% OCV, and the FEC of the last beat over the CRC bytes in the CRC stage took about 1,065 ps.
      - low
      - Stages are budgeted at 850 ps, and the CRC is registered before the FEC of the last beat.
