@@ -38,9 +38,17 @@ Stages
      - 79.5
      - no overflow; setup +0.6 ps and hold +15.0 ps on the global route's parasitics
    * - detailed route and fill
+     - 21:36
+     - 44.8
+     - no violation after four optimization passes; 129,739 fill cells
+   * - ECO, functional repair
+     - 21:45
+     - 8
+     - setup +11.4 ps and hold +20.0 ps in its view on the extraction; 343 + 342 buffers for slew and long wires, 5,821 for hold
+   * - ECO, shift hold and full route
      -
      -
-     -
+     - 2,397 hold buffers in shift; every signal wire taken out (87,674 nets) and routed again
 
 Global routing
 --------------
@@ -55,3 +63,22 @@ The repair ahead of global routing put 1,227 buffers on 31 nets (``scan_en`` amo
     [INFO GRT-0018] Total wirelength: 1061810 um
 
 The repair that follows put 481 buffers on 299 nets for slew, took setup from -93.8 ps at 38 endpoints to +0.6 ps in a minute, and hold from -79.7 ps at 1,764 endpoints (TNS -27.5 ns) to its margin of +15.0 ps with 1,312 buffers in 43 minutes. On clean-1 the same repair had started from -115.5 ps at 104 endpoints and -117.9 ps at 2,752, and stopped after 81 minutes at -55.5 ps. The worst hold endpoints at the start were the flit buffer macros' write data (``wd_in``), whose clock pins stand 66 to 91 um from the nearest register leaf (the clock-tree stage's report); the cause was not examined further.
+
+The routed database before the ECO
+----------------------------------
+
+The ECO's first report, on the route's own extraction at both corners::
+
+    eco: routed design on its extraction
+    worst slack max -65.8
+    worst slack min -15.3
+    tns max -1069.1
+
+Hold is 15 ps from closure, against -49.3 ps on clean-1's route, and setup 66 ps, against -33.2 ps: the route kept the hold that the repair after global routing made, and lost setup that it had closed on the global route's parasitics. The report's slew list still opened with the clock muxes' select net (1,065 ps at SS) and nine ``scan_out`` ports at 320 to 481 ps, as on clean-1.
+
+The ECO
+-------
+
+``flow/eco_repair.tcl`` took 8 minutes. Its first ``repair_design``, on the extraction, put 343 buffers on 422 nets; the setup repair took 57 endpoints from -78.0 ps to +11.4 ps by resizing 45 cells; the hold repair found 6,241 endpoints under its 20 ps margin, where the misses below zero came to -484.7 ps (worst -50.0 ps), and put 5,821 hold buffers on them (area +1.6%). With the test controls free, ``repair_design`` on the placement estimate then buffered 284 nets (99 slew violations and 273 wires over 100 um) with 342 buffers.
+
+``flow/eco_finish.tcl`` read the shift mode at -468.5 ps of hold and put 2,397 hold buffers on 800 endpoints. A probe of the same database and extraction (an OpenROAD session with the flow's settings, not committed) sorted those endpoints: 32 chain heads behind the ``scan_in`` ports (worst -468.5 ps), 17 OCC control registers on the free ``core_clk`` (worst -210.7 ps) and 751 macro inputs, most of them within the margin and the worst at -177.0 ps on a write input of a 256-word macro; which paths those are was not read. No scan flop's functional input was among them. The stage then took out the wires of all 87,674 signal nets and routed the design again: global routing without overflow in 21 minutes (1,104,395 um), and a detailed route that counted 36,544 violations after its first pass (22:33), 7,229 after the second and 5,708 after the third.

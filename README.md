@@ -10,7 +10,9 @@ The picture shows the routed database of run clean-1 before the ECO (standard ce
 
 The block is built by the second form of its flow from this commit on: the clock-tree stage builds the trees to the plan's structure (SLVT trunks from each root to the middle of its domain, SLVT trees below them), placement, the tree's repair and the route's repair time the design on a wire estimate scaled to routed wires, global routing ends without overflow, and one ECO stage repairs the routed database on its own extraction in the functional and shift modes (`make eco`). The RTL keeps one `phy_tx_phase` register set per lane beside its pins. The eight ECO rounds of the first flow are gone (their records stay in runs/).
 
-The first build of this flow from a clean checkout, run clean-1 (commit b05546f, an empty build folder, twelve threads), is recorded in runs/2026-12-25-clean-build.rst. It went from the sources through global routing without overflow and a detailed route with no violation, and its routed database read -33.2 ps of setup and -49.3 ps of hold on its own extraction, against -287 and -117 ps for the first flow's route. The ECO then repaired setup and hold in its view (+9.6 and +10.0 ps), but missed the long select and scan-out nets, and its detailed route of the 1,776 nets whose pins had changed, among the kept wires, did not converge: 2.5 million violations at 60% of its first pass, as the first flow's first ECO (run eco-1) had found. That route was stopped, so clean-1 has no final database and no sign-off verdict. The fix for the slew repair and a rename that the extraction needed are in the flow (commit f32c86b), and the ECO now routes every signal net again, as the first flow did; whether a route of the changed nets alone can converge is the open problem of the second flow. That ECO, run on clean-1's routed database (clean-1-eco2, not a clean build), routed every net again without overflow or violation, but the final report stopped on ten root clock cells whose supply pins reached no rail (fixed in the flow since), and a partial sign-off of its database failed parasitics (the trunk nets, renamed since), electrical (215 pins over the slew limit at SS, worst 558 ps), slack (setup -338.7 ps at SS from the `ts_valid` port, hold -68.2 ps at FF at 146 endpoints) and clocks (136 clock pins over 60 ps at TT, worst 207 ps; the port registers' skew passed). The second flow has not reached sign-off.
+The first build of this flow from a clean checkout, run clean-1 (commit b05546f), reached the ECO and stopped there in a detailed route of the changed nets that did not converge; its ECO, run again with a full route on its database (clean-1-eco2, not a clean build), failed sign-off on clock slew, signal slew, setup (-338.7 ps at SS, from 17 hold buffers that the ECO's shift step had put on the `ts_valid` paths) and hold (-68.2 ps at FF) (runs/2026-12-25-clean-build.rst). Two causes were found on its databases (runs/2026-12-25-clock-leaves.rst): the tree builder, given leaf clusters of 30 within 50 um, had left leaf nets spanning up to 168 um, and the library's unconditioned check on the scan flops' `D` pins timed every functional path in shift. Commit 9d84826 lets the tree builder choose its clusters, makes `D` false in shift with the cell function as its reason, and repairs hold in the ECO to 20 ps.
+
+Run clean-2 is `make signoff` in a fresh clone of commit 9d84826 (runs/2026-12-25-clean-2.rst). Its global route ended without overflow, the repair there closed setup and hold on the global route's parasitics in 80 minutes, and the flow's detailed route ended with no violation. Its routed extraction read -65.8 ps of setup and -15.3 ps of hold before the ECO. The ECO's repairs and its second full route followed; the sign-off verdict of clean-2 is given in its run record once it is known, and until then the second flow has not reached sign-off.
 
 The last database that the sign-off command passed is that of the first flow, run eco-19 (commit 816c0c7, RTL aaadb48): **SIGNOFF PASS** (28 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults, record), with setup +6.9 ps at SS and hold +8.8 ps at FF in every mode. Its figures stay in the runs table and the run records. It is not the design of this commit, whose RTL differs in the phase registers, and a database built from this commit has not yet been signed off.
 
@@ -51,15 +53,14 @@ Run names refer to the records in runs/. What is open, and why, is listed in sig
 
 ## Known weaknesses
 
-- The clock trees miss the specification's insertion at SS on the core tree (registers up to 380.6 ps against 350 ps at the clock-tree stage) and, in shift, on the core and tx domains (364.5 and 416.0 ps). Every skew is within 80 ps, and every tree meets both targets at FF. The run record of the clock structure derives the floor from the stage delays and gives the six attempts: one level less below the trunk took the skew of two trees over 80 ps, and the tx domain's shift path starts at a `scan_clk` pin 243 um away on the west edge. `scripts/check_physical` therefore fails on these figures.
-- Timing after the clock tree reads better than after global routing: setup went from +3.3 ps at the clock-tree stage to -115.5 ps on the global route's parasitics, and hold from +15.0 to -117.9 ps at FF, before the route's repair. The scaled signal estimate does not cover the clock nets' routed layers, so the trees' latencies move once the route is known.
-- The ECO's `repair_design` ran on the extraction and saw no wire (EST-0027), and it skips nets that case analysis holds constant, so on clean-1 it left the clock muxes' select net at 1,052 ps of slew and seven `scan_out` ports at up to 428 ps. The stage now repairs slew on the placement estimate with the test controls free and buffers wires over 100 um (commit f32c86b), which no build has run yet.
-- The repair after global routing is slow on hold: in clean-1 it took 81 minutes for 2,752 endpoints, and left `u_flit_encoder.stage1_data[281]` at -55.5 ps in its view (TNS -164 ps), to the ECO.
-- The ECO stage repairs the shift mode's hold in a session of its own, after the functional repair, with only the shift mode loaded, so its hold buffers are not weighed against functional setup. On clean-1-eco2 this broke the TS link's input: 17 hold buffers on the paths from `ts_valid` (about 600 ps at SS) gave the worst functional setup path, -338.7 ps at sign-off. The repair must weigh both modes at once.
-- The ECO's detailed route of the nets whose pins changed, among the kept wires of the flow's route, does not converge: on run clean-1 it counted 1.6 million violations at 30% of its first pass and 2.5 million at 60%, and was stopped, as the first flow's first ECO (eco-1) was at 3.7 million. The first flow routed every net again instead, which costs a second full detailed route (about 55 minutes). The markers name a few nets on M2 over and over; the cause was not found. Global routing of the 1,776 changed nets took 57 seconds without overflow.
+- The clock trees miss the specification's insertion at SS on the core tree and, in shift, on the core, AXI and tx domains. On run clean-2's trees (clock-tree stage, placement estimate) the core registers and macros reach 384.3 ps against 350 ps, and in shift the core, AXI and tx domains 367.5, 351.1 and 405.5 ps. The AXI tree's skew is 113.6 ps at SS and 92.7 ps at FF against 80 ps: with the leaf clusters that the tree builder chooses, which removed the 168 um leaves behind clean-1's clock slew, the AXI tree lost the 72.6 ps that imposed clusters gave it (runs/2026-12-25-clock-leaves.rst), and the tree builder takes one set of clustering options for all trees in a session. The run record of the clock structure derives the floor of the core tree from the stage delays and gives six attempts. `scripts/check_physical` therefore fails on these figures.
+- Timing drifts between the stages. On clean-2, setup read +5.6 ps after the clock tree, -93.8 ps on the global route's parasitics before the repair there (+0.6 ps after it), and -65.8 ps on the routed extraction before the ECO; hold read +15.0, -79.7, +15.0 and -15.3 ps. The routed database is thus 66 ps from setup closure, against the aim of about 30 ps, and the repair after global routing closes on parasitics that the route does not keep.
+- The repair after global routing closed hold on clean-2 in 43 minutes with 1,312 buffers, most of them on the flit buffer macros' write inputs, whose clock pins stand 66 to 91 um from the nearest register leaf.
+- The ECO repairs hold to a 20 ps margin: on clean-2 that put 5,821 hold buffers on 6,241 endpoints in the functional mode, where 484.7 ps of negative slack in all (worst -50.0 ps) was all that missed zero, and its shift step 2,397 more on 800 endpoints, of which about 750 are macro inputs. The shift step's buffers are still not weighed against functional setup: the scan flops' functional inputs are now false in shift (commit 9d84826), but the macros' inputs, which func also times, are repaired in shift alone. In shift the macros are outside the chains and their contents are not observed, and whether their inputs need a hold check in that mode was not decided.
+- The ECO's detailed route of the nets whose pins changed, among the kept wires of the flow's route, does not converge (run clean-1: 2.5 million violations at 60% of its first pass), so the ECO takes out every signal wire and routes the design again, a second full detailed route. The cause was not found.
 - While both resets are asserted, `axi_clk` runs at the core rate. Paths between AXI registers are not timed at that rate, and every AXI register then loads its reset value whatever they carry.
 - The OCC pulse simulation with routed delays (`make occ-timing`) ran on eco-19's database only. Icarus checks no setup, hold or width, drops pulses shorter than their path delay, and leaves the macros' delays out (runs/2026-12-25-occ-timing.rst).
-- views/ holds no committed views yet, and signoff/tamarillo_spg.toml lists no [[rebuilt]] entry: `make views` and its checks have run on eco-19's final database only (19 of 19 checks passed; the sign-off command's rebuilt check passed 4 of 4 on those views), and a final database of this RTL has not been built.
+- views/ holds no committed views yet, and signoff/tamarillo_spg.toml lists no [[rebuilt]] entry: `make views` and its checks have run on eco-19's final database only (19 of 19 checks passed; the sign-off command's rebuilt check passed 4 of 4 on those views).
 - The hand-off views' Liberty models are nominal (no OCV derates), and their AXI arcs count from `core_clk` edges, since a timing model takes only clocks on ports.
 - The sign-off DRC runs the kit's deck on the command's sample of the die's windows, not on the whole die.
 - Two mutants survive and change nothing at the ports: a flit bank's read enable stuck on (the extra reads land after the wanted data has moved on) and a guard on the core busy flag whose case no input sequence reaches (tb/README.rst argues both). No port check can catch them, and the bench may not reach inside the design.
