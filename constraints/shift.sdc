@@ -42,3 +42,24 @@ set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops] > 0} {
   set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 }
+
+# The data, address and enable inputs of every memory macro are not timed in shift
+# Shift moves the scan chains only. No macro is in a chain, and a macro's outputs reach
+# registers only through their D pins, which are false above, so no bit that a chain shifts
+# depends on what a macro holds or reads in this mode. The write inputs come from registers
+# that shift pattern bits, so what a macro stores during shift is undefined for the test
+# whatever its timing; the capture mode times these inputs on the functional clocks. In
+# shift every domain's registers run on scan_clk through their own trees, so the paths into
+# a macro from another domain's registers, crossings in the functional mode, become paths on
+# one clock here, and their hold checks would put delay on functional paths. The clock pins
+# (clk, wclk, rclk) stay timed.
+set memory_macros [get_cells -hierarchical -quiet -filter "ref_name =~ fake*"]
+set memory_inputs {}
+foreach pin [get_pins -quiet -of_objects $memory_macros -filter "direction == input"] {
+  if {![regexp {clk$} [get_property $pin lib_pin_name]]} {
+    lappend memory_inputs $pin
+  }
+}
+if {[llength $memory_inputs] > 0} {
+  set_false_path -to $memory_inputs
+}

@@ -290,6 +290,8 @@ The paths between the two fast domains (``core_clk`` and ``tx_clk``) are therefo
 
 In shift, ``scan_en`` is held at 1 and reaches every scan flop's ``SE`` pin through buffers only, so each scan flop takes ``SI``: its next state is ``(SE * SI) + (!SE * D)`` by the library's function. The library's checks on ``D`` are conditioned on ``!SE``, but it also carries an unconditioned setup and hold check on ``D``, which would time every functional path, the crossings among them, as a path on ``scan_clk``. ``constraints/shift.sdc`` therefore makes the scan flops' ``D`` pins a false path in shift, with that reason beside it. Timed with the exception on the route of run clean-1, the shift mode missed hold at 102 endpoints (the scan chains' heads behind the ``scan_in`` ports, the OCC control registers, which run on the free ``core_clk``, and the macros' write inputs), where clean-1's ECO had read 627 without it on its repaired netlist, and every one of the 11,020 ``SE`` pins read a constant 1 in the timer. The paths that the exception removes are functional paths that func and capture time.
 
+The memory macros' data, address and enable inputs are a second false path in shift. No macro is in a chain, and a macro's outputs reach registers only through the ``D`` pins made false above, so no shifted bit depends on what a macro holds; the write inputs come from registers that shift pattern bits, so what a macro stores during shift is undefined for the test whatever its timing, and the capture mode times the same inputs on the functional clocks. In shift every domain's registers run on ``scan_clk`` through their own trees, so paths into a macro from another domain's registers, crossings in the functional mode, become paths on one clock: on run clean-2's repaired netlist the ECO's shift step counted 751 macro inputs among its 800 hold endpoints (worst -177.0 ps), and the 2,397 hold buffers it placed for them and the rest sit on functional paths too. The clock pins stay timed. The exception is in ``constraints/shift.sdc`` with this reason.
+
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
