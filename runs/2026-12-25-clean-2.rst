@@ -46,9 +46,9 @@ Stages
      - 8
      - setup +11.4 ps and hold +20.0 ps in its view on the extraction; 343 + 342 buffers for slew and long wires, 5,821 for hold
    * - ECO, shift hold and full route
-     -
-     -
-     - 2,397 hold buffers in shift; every signal wire taken out (87,674 nets) and routed again
+     - 23:12
+     - 87
+     - 2,397 hold buffers in shift; every signal wire taken out (87,674 nets) and routed again, no violation; final report and GDS
 
 Global routing
 --------------
@@ -82,3 +82,15 @@ The ECO
 ``flow/eco_repair.tcl`` took 8 minutes. Its first ``repair_design``, on the extraction, put 343 buffers on 422 nets; the setup repair took 57 endpoints from -78.0 ps to +11.4 ps by resizing 45 cells; the hold repair found 6,241 endpoints under its 20 ps margin, where the misses below zero came to -484.7 ps (worst -50.0 ps), and put 5,821 hold buffers on them (area +1.6%). With the test controls free, ``repair_design`` on the placement estimate then buffered 284 nets (99 slew violations and 273 wires over 100 um) with 342 buffers.
 
 ``flow/eco_finish.tcl`` read the shift mode at -468.5 ps of hold and put 2,397 hold buffers on 800 endpoints. A probe of the same database and extraction (an OpenROAD session with the flow's settings, not committed) sorted those endpoints: 32 chain heads behind the ``scan_in`` ports (worst -468.5 ps), 17 OCC control registers on the free ``core_clk`` (worst -210.7 ps) and 751 macro inputs, most of them within the margin and the worst at -177.0 ps on a write input of a 256-word macro; which paths those are was not read. No scan flop's functional input was among them. The stage then took out the wires of all 87,674 signal nets and routed the design again: global routing without overflow in 21 minutes (1,104,395 um), and a detailed route that counted 36,544 violations after its first pass (22:33), 7,229 after the second and 5,708 after the third.
+The detailed route reached no violation at 23:05, the final report ended at 23:06 (the flow's own drop estimate 2.26%; 232,151 instances, of them 129,865 fill cells and 7,082 taps) and the GDS was written at 23:12. ``runs/clean-2-final.png`` is that final database.
+
+No verdict
+----------
+
+The machine that ran clean-2 was replaced at about 23:20, while ``make signoff`` was writing the hand-off views, and its build folder went with it. clean-2 therefore has no sign-off verdict, no ``scripts/check_physical`` on the routed database, no OCC or scan shift simulation of its final netlist, and no views. Only the figures above, read from the run's log while it ran, remain.
+
+What clean-2 decided
+--------------------
+
+- The builder's own leaf clusters and the shift mode's ``D`` exception held through the route: global routing without overflow, a detailed route without violations, and hold 15.3 ps from closure on the routed extraction before the ECO.
+- The ECO's shift step spent 751 of its 800 hold endpoints on memory macro inputs, which the shift mode timed against ``scan_clk`` from registers of every domain. The next build (clean-3, commit be64508) makes those inputs false in shift, with the reason in ``constraints/shift.sdc`` and the design plan's constraints section.

@@ -523,3 +523,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - not read
      - not read
      - 2026-12-25-clock-leaves
+   * - clean-2
+     - 9d84826 (RTL 60ad3e5), clean checkout, 12 threads
+     - final database and GDS; no sign-off (the machine was replaced during the views)
+     - -65.8 (the routed extraction before the ECO)
+     - -1,069
+     - -15.3 (before the ECO)
+     - none
+     - 0
+     - 95,204 without fill and taps (final)
+     - not read
+     - 2026-12-25-clean-2
