@@ -534,3 +534,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 95,204 without fill and taps (final)
      - not read
      - 2026-12-25-clean-2
+   * - swap-1
+     - probe script (not committed) on clean-3's clock-tree database, 2 threads
+     - threshold-voltage swaps on the placement estimate; dropped
+     - +8.2 before, -19,513.7 in its own session after
+     - not read
+     - +11.3 before, -58.2 after
+     - not run
+     - not run
+     - not read
+     - not read
+     - 2026-12-26-swap-probe
