@@ -545,3 +545,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - not read
      - not read
      - 2026-12-26-swap-probe
+   * - clean-3
+     - be64508 (RTL 60ad3e5), clean checkout, 12 threads
+     - sign-off: FAIL on slack, clocks and electrical
+     - -124.5 (sign-off, SS)
+     - -3,451
+     - +1.3 (sign-off, FF)
+     - none
+     - 0
+     - 93,769 without fill and taps (final)
+     - 12,382 (sign-off cell area)
+     - 2026-12-25-clean-3
