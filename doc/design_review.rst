@@ -48,11 +48,11 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
    * - ``scan_clk`` entered on the east and crossed the die twice in shift mode, for 370 to 445 ps of insertion against 350 ps.
      - medium
      - ``scan_clk`` enters on the west beside ``core_clk``, with an M7 trunk to the tx OCC.
-     - ``scripts/check_physical`` at SS and FF on the routed database of run route-7: ``scan_clk`` in shift reaches 767 ps at SS (431 ps of skew); after the ECO of run eco-7, 815 ps (547 ps of skew, the divider register on the core root net), after run eco-10, 811 ps (545 ps), after run eco-12, 795 ps (529 ps), after run eco-13, 794 ps (529 ps), after run eco-14, 786 ps (520 ps), and after runs eco-15 to eco-19 the same; on the second flow's trees (run clean-1, clock-tree stage) ``scan_clk`` enters each domain once, through that domain's mux, and reaches the core, AXI, tx and rx domains at up to 364.5, 318.3, 416.0 and 275.3 ps at SS with at most 69.8 ps of skew in each, and within both targets at FF, so the case stays open at SS for the core and tx domains (``signoff/pending``); on run clean-2's trees (clock-tree stage, the leaf clusters chosen by the tree builder) the four domains reach 367.5, 351.1, 405.5 and 278.1 ps at SS, the AXI domain with 113.6 ps of skew, and at FF the AXI domain's skew, 92.7 ps, is the one figure over its target
+     - ``scripts/check_physical`` at SS and FF on the routed database of run route-7: ``scan_clk`` in shift reaches 767 ps at SS (431 ps of skew); after the ECO of run eco-7, 815 ps (547 ps of skew, the divider register on the core root net), after run eco-10, 811 ps (545 ps), after run eco-12, 795 ps (529 ps), after run eco-13, 794 ps (529 ps), after run eco-14, 786 ps (520 ps), and after runs eco-15 to eco-19 the same; on the second flow's trees (run clean-1, clock-tree stage) ``scan_clk`` enters each domain once, through that domain's mux, and reaches the core, AXI, tx and rx domains at up to 364.5, 318.3, 416.0 and 275.3 ps at SS with at most 69.8 ps of skew in each, and within both targets at FF, so the case stays open at SS for the core and tx domains (``signoff/pending``); on run clean-2's trees (clock-tree stage, the leaf clusters chosen by the tree builder) the four domains reach 367.5, 351.1, 405.5 and 278.1 ps at SS, the AXI domain with 113.6 ps of skew, and at FF the AXI domain's skew, 92.7 ps, is the one figure over its target; on run clean-3's final database and extraction the four domains reach 448.8, 346.4, 470.4 and 322.2 ps at SS (skew 90.6, 124.5, 52.7 and 10.2 ps) and 336.7, 255.7, 337.7 and 228.4 ps at FF, so the case stays open for the core and tx domains at SS and for the skew of the core and AXI domains (``signoff/pending``)
    * - A divider balanced as an ordinary core sink gives ``axi_clk`` 455 to 570 ps of insertion against 420 ps.
      - medium
      - The AXI clock gate is clocked from the core OCC output ahead of the core tree and passes every second core pulse, enabled by a divider on the core tree. Its own tree is built below the AXI mux.
-     - ``scripts/check_physical`` on the routed database of run route-7: ``axi_clk`` reaches 628 ps at SS and 387 ps at FF; after the ECO of run eco-7, 600 ps at SS and 379 ps at FF, after run eco-10, 637 ps at SS and 414 ps at FF, after run eco-12, 563 ps at SS and 331 ps at FF, and after runs eco-13 to eco-15 the same (eco-16 to eco-19: 566 ps at SS); on the second flow's trees (run clean-1, clock-tree stage) ``axi_clk`` reaches 312.5 to 382.2 ps at SS and 207.4 to 266.9 ps at FF, within 420 ps, with its mean 7.8 ps after the core tree's at SS; on run clean-2's trees (clock-tree stage) 301.6 to 415.2 ps at SS and 200.2 to 292.9 ps at FF, within 420 ps, with its mean 8.2 ps after the core tree's at SS and 113.6 ps of skew
+     - ``scripts/check_physical`` on the routed database of run route-7: ``axi_clk`` reaches 628 ps at SS and 387 ps at FF; after the ECO of run eco-7, 600 ps at SS and 379 ps at FF, after run eco-10, 637 ps at SS and 414 ps at FF, after run eco-12, 563 ps at SS and 331 ps at FF, and after runs eco-13 to eco-15 the same (eco-16 to eco-19: 566 ps at SS); on the second flow's trees (run clean-1, clock-tree stage) ``axi_clk`` reaches 312.5 to 382.2 ps at SS and 207.4 to 266.9 ps at FF, within 420 ps, with its mean 7.8 ps after the core tree's at SS; on run clean-2's trees (clock-tree stage) 301.6 to 415.2 ps at SS and 200.2 to 292.9 ps at FF, within 420 ps, with its mean 8.2 ps after the core tree's at SS and 113.6 ps of skew; on run clean-3's final database 282.3 to 406.8 ps at SS and 189.0 to 292.6 ps at FF, within 420 ps, with 124.5 and 103.6 ps of skew against 80
    * - A stage budget of 911 ps left out the 5% OCV, and the FEC of the last beat over the CRC bytes in the CRC stage took about 1,065 ps.
      - low
      - Stages are budgeted at 850 ps, and the CRC is registered before the FEC of the last beat.
@@ -60,7 +60,7 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
    * - The block took the whole 3% IR-drop limit, while the chip grid above it drops 1.3 to 2.7% by itself at this power density.
      - low
      - The block's own grid is designed for at most 1% from its M7 pins.
-     - sign-off ir on run route-7: 0.93% (6.5 mV) from the M7 pins on the bench workload (``runs/2026-12-23-signoff.rst``), and the same on runs eco-7, eco-10, eco-12, eco-13, eco-14, eco-15, eco-16, eco-17, eco-18 and eco-19 (``runs/2026-12-24-eco-steps.rst``, ``runs/2026-12-24-eco-rounds.rst``, ``runs/2026-12-24-round3.rst``, ``runs/2026-12-24-round4.rst``, ``runs/2026-12-24-round5.rst``, ``runs/2026-12-24-round6.rst``, ``runs/2026-12-24-round7.rst``, ``runs/2026-12-25-round8.rst``, ``runs/2026-12-25-last-step.rst``)
+     - sign-off ir on run route-7: 0.93% (6.5 mV) from the M7 pins on the bench workload (``runs/2026-12-23-signoff.rst``), and the same on runs eco-7, eco-10, eco-12, eco-13, eco-14, eco-15, eco-16, eco-17, eco-18 and eco-19 (``runs/2026-12-24-eco-steps.rst``, ``runs/2026-12-24-eco-rounds.rst``, ``runs/2026-12-24-round3.rst``, ``runs/2026-12-24-round4.rst``, ``runs/2026-12-24-round5.rst``, ``runs/2026-12-24-round6.rst``, ``runs/2026-12-24-round7.rst``, ``runs/2026-12-25-round8.rst``, ``runs/2026-12-25-last-step.rst``); on the second flow, sign-off ir on run clean-3: 0.93% (6.52 mV) on ``VSS`` and 0.85% on ``VDD`` at 164.0 mW (``runs/2026-12-25-clean-3.rst``)
    * - ``axi_phase`` as a two-cycle path gives the master the opposite phase at fast corners, where the value arrives within one cycle and is sampled a cycle early.
      - high
      - ``axi_phase`` is an ordinary single-cycle ``core_clk`` output with the default 40% budget, and the chip carries it through its own ``core_clk`` registers. No multicycle exception is used.
@@ -92,7 +92,7 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
    * - With the divider cleared while both resets were asserted, ``axi_clk`` stopped before the AXI registers had seen their synchronous reset, so from a random power-up state the AXI ready and valid outputs stayed high through the reset. Found by the sign-off gate-level simulation from random starts.
      - high
      - While the divider is cleared, the AXI gate passes every core pulse, so the AXI registers reset with the core ones. The reset registers reach the AXI registers on one-core-cycle paths, which the constraints time anyway. Paths between AXI registers are not timed at the core rate, but while both domains are in reset each AXI register loads its reset value whatever those paths carry.
-     - sign-off gatesim on the synthesized netlist from three random starts and from all ones and, in the full sign-off runs of route-7, eco-7, eco-10, eco-12 and eco-13 to eco-19, on the final netlist
+     - sign-off gatesim on the synthesized netlist from three random starts and from all ones and, in the full sign-off runs of route-7, eco-7, eco-10, eco-12 and eco-13 to eco-19, on the final netlist; on the second flow, in the sign-off of run clean-3, on its synthesized and final netlists (24 of 24)
    * - The core tree misses 350 ps at SS by the plan's own figures once the trunk is counted by stages (three ``BUFx24`` steps, 90 ps) and the flit macros hang on their own buffers 80 um from the nearest leaf (352 to 384 ps).
      - high
      - The trunk, the tree's depth and the macros' hookup were reworked over five attempts at the clock-tree stage, each measured. The core tree still misses 350 ps at SS. The floor and the attempts are recorded, and the target stays open.
@@ -124,7 +124,7 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
    * - The 850 ps stage budget assumes 150 ps of unshared clock branch, but core to core branches are about 195 ps and core to AXI about 260 ps, which the 5% derate turns into 20 to 28 ps more.
      - medium
      - None in the plan's budget, which stays a planning figure. Sign-off times every path with OCV on its real common point.
-     - sign-off slack in every mode (run clean-1)
+     - sign-off slack in every mode: run clean-3 fails setup at SS by 124.5 ps in func and capture (82 endpoints), from slow nets that the ECO's final route leaves unrepaired (``runs/2026-12-25-clean-3.rst``)
    * - Macros hooked up after the tree is built are never balanced again.
      - medium
      - Each far macro's buffer is driven from two levels above its leaf, and the repair after the tree times the macros' inputs with their new latency.
@@ -138,4 +138,4 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
      - None needed. Every bounded crossing also has a hold-only false path with its written reason.
      - sign-off exceptions and constrained checks
 
-All twelve bench runs pass on the RTL (the signoff bench check passed 18 of 18 items in CI at commit 548b800), and the four-state run passes 12 of 12 control outputs. The early sign-off run on the placed database passes the sdc, constrained and exceptions checks in all three modes, which is the constraint side of the capture-mode case. The clock-structure cases are measured in the run record of the clock structure and in run clean-1, the first build of the second flow from a clean checkout; the sign-off figures of the first flow (IR 0.93%, capture slack like func) are in the records of runs route-7 to eco-19.
+All twelve bench runs pass on the RTL and on the synthesized and final netlists of run clean-3 (its sign-off bench check passed 18 of 18 items, and gate-level simulation 24 of 24), and the four-state run passes 12 of 12 control outputs (CI at commit 033d5a8). The early sign-off run on the placed database passes the sdc, constrained and exceptions checks in all three modes, which is the constraint side of the capture-mode case; clean-3's full sign-off times capture like func (setup -124.5 ps at SS in both, hold +1.3 ps at FF in both). The clock-structure cases are measured in the run record of the clock structure and on run clean-3's final database, the build of commit be64508 from a clean checkout; the sign-off figures of the first flow are in the records of runs route-7 to eco-19.

@@ -44,14 +44,14 @@ IR drop
 
 The specification's limit of 3% static drop per rail covers the chip grid and the block's grid together, because their drops add. The block's grid is designed for at most 1% (7 mV at the typical 0.7 V) measured from its M7 pins (see Power grid in the design plan). The chip grid must therefore keep its drop to those pins within the other 2%.
 
-The last measured figure is from the sign-off of run eco-19, on the first flow's final database: 0.93% on ``VSS`` (6.5 mV) and 0.85% on ``VDD``, with 159.1 mW drawn on the bench workload. The macros' Liberty is typical only, so the power is an estimate. The sign-off of the new flow's final database will replace these figures.
+The last measured figure is from the sign-off of run clean-3, on the second flow's final database: 0.93% on ``VSS`` (6.52 mV) and 0.85% on ``VDD``, with 164.0 mW drawn on the bench workload at TT. The macros' Liberty is typical only, so the power is an estimate. That database fails sign-off on setup, slew and clock slew (see the README's status), and a signed-off database may move these figures.
 
 Clocks
 ------
 
 The clock frequencies are given under Clocks in the Interface specification. A latency counts from the clock edge at the block's port, through the OCC or gate and the clock mux at the root, the trunk and the tree, to the clock pins of the registers and macros behind the mux. ``axi_clk`` counts from the ``core_clk`` port through the core OCC, the AXI gate and the AXI mux, and in shift ``scan_clk`` counts from its port through each domain's mux. The OCC control and gate-enable registers ahead of the muxes are left out.
 
-The figures come from the clock-tree stage of run clean-1, the first build of the second flow (``4_cts.odb`` read by ``scripts/check_physical`` on the placement estimate, without OCV derates). The routed figures of a signed-off final database will replace them. At this stage the latest core register (380.6 ps at SS) and the tx domain in shift (416.0 ps) are over the specification's 350 ps, and every skew is within 80 ps.
+The figures come from the final database of run clean-3 (commit be64508), read by ``scripts/check_physical`` with the flow's final extraction, without OCV derates. The sign-off command's clocks check on the same database gives mean arrivals at the port registers' clocks within 12 ps of these means (core_clk 398.7 ps at SS and 285.9 ps at FF, axi_clk 345.5 and 242.3, tx_clk 266.6 and 177.4, rx_clk 149.1 and 94.6). The database is not signed off, and the core tree (465.6 ps at SS), the tx domain in shift (470.4 ps) and the core and AXI skews are over the specification's targets, so a later database may move these figures.
 
 .. list-table::
    :header-rows: 1
@@ -67,68 +67,68 @@ The figures come from the clock-tree stage of run clean-1, the first build of th
      - FF max
    * - ``core_clk``
      - ``core_clk``
-     - 323.7
-     - 347.2
-     - 380.6
-     - 221.6
-     - 236.5
-     - 267.0
+     - 375.0
+     - 409.9
+     - 465.6
+     - 263.4
+     - 293.1
+     - 347.0
    * - ``axi_clk``
      - ``core_clk``
-     - 312.5
-     - 355.0
-     - 382.2
-     - 207.4
-     - 242.4
-     - 266.9
+     - 282.3
+     - 356.6
+     - 406.8
+     - 189.0
+     - 249.5
+     - 292.6
    * - ``tx_clk``
      - ``tx_clk``
-     - 235.0
-     - 258.3
-     - 299.1
-     - 151.4
-     - 172.0
-     - 210.6
+     - 256.0
+     - 274.7
+     - 308.7
+     - 163.5
+     - 182.4
+     - 213.0
    * - ``rx_clk``
      - ``rx_clk``
-     - 153.1
-     - 155.6
-     - 158.0
-     - 94.3
-     - 97.3
-     - 99.7
+     - 150.1
+     - 155.2
+     - 160.4
+     - 92.8
+     - 97.9
+     - 103.6
    * - ``scan_clk``, core (shift)
      - ``scan_clk``
-     - 307.6
-     - 331.2
-     - 364.5
-     - 211.5
-     - 226.4
-     - 256.9
+     - 358.2
+     - 393.1
+     - 448.8
+     - 253.1
+     - 282.8
+     - 336.7
    * - ``scan_clk``, AXI (shift)
      - ``scan_clk``
-     - 248.5
-     - 291.1
-     - 318.3
-     - 168.2
-     - 203.2
-     - 227.7
+     - 221.9
+     - 296.2
+     - 346.4
+     - 152.2
+     - 212.6
+     - 255.7
    * - ``scan_clk``, tx (shift)
      - ``scan_clk``
-     - 351.9
-     - 375.2
-     - 416.0
-     - 236.7
-     - 257.3
-     - 295.9
+     - 417.7
+     - 436.4
+     - 470.4
+     - 288.2
+     - 307.1
+     - 337.7
    * - ``scan_clk``, rx (shift)
      - ``scan_clk``
-     - 270.3
-     - 272.9
-     - 275.3
-     - 179.7
-     - 182.7
-     - 185.1
+     - 311.9
+     - 317.0
+     - 322.2
+     - 217.6
+     - 222.7
+     - 228.4
 
 In capture the clocks take the same paths as in func. Balance the clock of every chip register that talks to the block against the mean latency of that clock in the block, because the port budgets below count from it. The PHY outputs are the exception, since their budget counts from the ``tx_clk`` pin.
 
