@@ -1,5 +1,5 @@
 Run clean-2: the second flow from a clean checkout, with the builder's own leaf clusters
-======================================================================================
+========================================================================================
 
 Run clean-2 is ``make signoff`` in a fresh clone of commit 9d84826, with an empty build folder and the flow's pinned twelve threads, started at 19:11. Beside it ran only one-to-four-thread probes and checks at reduced priority. Against clean-1 it builds the clock trees with the leaf clusters that the tree builder chooses (runs clock-tree-a6 to a9), times the shift mode without the scan flops' ``D`` checks, and repairs hold in its ECO to 20 ps.
 

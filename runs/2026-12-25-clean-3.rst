@@ -1,5 +1,5 @@
 Run clean-3: the second flow from a clean checkout, with the memory inputs false in shift
-======================================================================================
+=========================================================================================
 
 Run clean-3 is ``make signoff`` in a fresh clone of commit be64508, with an empty build folder and the flow's pinned twelve threads, on a new machine (15 cores, 48 GB), started at 23:37. Against clean-2 (commit 9d84826) it changes only the shift mode's constraints: the memory macros' data, address and enable inputs are false in shift (``constraints/shift.sdc``, reason beside it). Every stage before the ECO has the same inputs as clean-2, and read the same figures. Beside it ran, at reduced priority, the CI run of commit 033d5a8 (00:12 to 00:29) and the two-thread probe swap-1 (23:58 to 00:11).
 

@@ -1,5 +1,5 @@
 Probe swap-1: threshold-voltage swaps after the ECO's route, tried and dropped
-=============================================================================
+==============================================================================
 
 The ECO stage repairs the routed database on its extraction, then routes every signal net again, so what sign-off reads is a route that no repair has seen (runs clean-1-eco2 and clean-2). A last step was written that would extract that final route and repair what misses there by swapping cells between the library's threshold voltages (``_R``, ``_L`` and ``_SL``), which have the same outline and pins in the kit's LEF files (a ``diff`` of ``BUFx2`` in the R and SL files differs only in the implant layers), so that no wire changes. ``repair_timing -sequence vt_swap`` ran no move in this OpenROAD version (its move list printed empty, and with ``unbuffer,sizeup,swap,vt_swap`` it listed only the first three), so the step walked each missing path itself: from the endpoint back to the launching register, the cell with the most slack of the other kind at its output was made one flavour faster (setup) or slower (hold), and the swap was kept only if its endpoint improved and the other slack stayed above a floor. The script was not committed; it is described here because its probe decided against it.
 
