@@ -98,7 +98,7 @@ What the failures show
 
 A probe of the final database (an OpenROAD session at SS with the func constraints and the flow's final extraction, not committed) counted 304 input pins over 250 ps, 105 of them driven by the ``wire*`` buffers that the ECO's ``repair_design -max_wire_length`` placed on the placement estimate. On the worst AXI read path (``u_flit_source.table_rdata[377]`` to ``u_reg_file.access_rdata[25]``, -113.8 ps in the probe), ``wire32254`` (``BUFx2``) drives 42.7 fF at a 285.7 ps slew and the ``BUFx3`` after it takes 210 ps. The ECO repairs slew, long wires, setup and hold on the flow route's extraction and on the placement estimate, and then routes every signal net again; that final route is timed by nothing until sign-off, and its nets come out heavier than the estimate that sized the buffers. Setup at SS fails on the same paths. Hold, which the ECO repairs to 20 ps, kept its margin through the route (+1.3 ps at FF is the least).
 
-The next ECO must repair on the extraction of its own final route: the drivers of the slow nets sized up in place and the changed nets routed again, or the long-wire buffers sized for the routed wire. The tx leaf buffers' fanout and the 15 slow clock pins are separate causes that were not read.
+The next ECO must repair on the extraction of its own final route: the drivers of the slow nets sized up in place and the changed nets routed again, or the long-wire buffers sized for the routed wire. Two clock causes were read on the final database with an odb script (not committed). ``clknet_leaf_124_clk_trunk_tx_0`` and ``clknet_leaf_74_clk_trunk_tx_0`` carry 35 and 34 scan flops and nothing else, the lane slices' output registers in rows 1 to 3.5 um above the south edge (x 69 to 80 um and 289 to 311 um): the leaf clusters that the tree builder chooses (commit 9d84826) are not held to the fanout limit of 32, and no macro is on them. The slowest clock pin, ``u_reg_file.u_rx_reset_sync.q`` (133.2 ps at TT), is one of 14 sinks of the AXI leaf ``clknet_leaf_34_clk_trunk_axi_3``, which spans 47.5 um (x 141.8 to 189.3 um) from a driver at (153.4, 50.2) um and carries a clock inverter (``CKINVDCx5p33``) among its sinks; the other 14 slow pins were not read.
 
 The project's checks on the final database
 ------------------------------------------
