@@ -93,7 +93,7 @@ The RTL was frozen at commit aaadb48 ("Let the AXI clock run at the core rate wh
 | signoff/ | the sign-off configuration and the specification's limits |
 | doc/ | interface specification, design plan, design review, integration notes, pin order |
 | runs/ | the runs table, run records, the sign-off command's recorded figures and the layout picture |
-| views/ | the committed hand-off views: LEF abstract, Liberty models at SS and FF, pin table |
+| views/ | the hand-off views to be committed from a signed-off database (LEF abstract, Liberty models at SS and FF, pin table); not yet present |
 
 ## Tools
 
