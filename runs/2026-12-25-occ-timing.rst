@@ -115,3 +115,29 @@ What was not checked
 - One register per domain is watched behind the tree, and the TT corner was not run.
 
 The target runs again on a new final database, from the ``RESULTS`` folder of the Makefile. It needs ``6_final.odb``, ``6_final.v`` and ``6_final.spef`` from one final stage, and fails if the netlist or extraction is older than the database.
+
+The same run on clean-3
+-----------------------
+
+``make occ-timing`` ran on run clean-3's final database (commit be64508, ``6_final.odb`` with ``6_final.spef``) from 04:22 to 04:36, beside other single-thread work. Both corners passed: 926 of 926 checks at SS and 926 of 926 at FF, with the programmed pulse counts on each OCC and none on the held domains. The narrowest pulses at the clock gate and mux outputs, against the bench's limit of 440.6 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - SS shortest high / low (ps)
+     - FF shortest high / low (ps)
+   * - core OCC gate
+     - 472.0 / 469.2
+     - 471.0 / 470.2
+   * - core OCC mux
+     - 475.2 / 465.9
+     - 472.2 / 469.0
+   * - AXI gate
+     - 477.1 / 464.1
+     - 472.6 / 468.6
+   * - AXI mux
+     - 480.8 / 460.4
+     - 473.7 / 467.4
+
+The first capture pulse came 5.49 to 5.99 fast cycles after ``scan_en`` fell on the core OCC at SS and 5.69 on the tx OCC (5.47 to 5.97 and 5.66 at FF). clean-3's database is not signed off (runs/2026-12-25-clean-3.rst).

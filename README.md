@@ -33,7 +33,7 @@ Targets and measured figures. The clean-3 column is the sign-off run of that bui
 | Coverage | 90% of lines and branches | 99.8% and 99.8% | 99.8% and 99.8% | sign-off coverage on clean-3 |
 | Four-state: control outputs known after reset | all | 12 of 12 | 12 of 12 | tests/xprop/run.sh (CI at 033d5a8) |
 | OCC pulses without delays | exact pulse counts, no runt | 922 of 922 on the RTL and the synthesized netlist (CI at 033d5a8) and on clean-3's final netlist; the run inside `make signoff` stopped on the missing model of the SLVT clock gate, since added |  922 of 922 on the RTL and every netlist | scripts/occ_pulse_sim |
-| OCC pulses with routed delays, SS and FF | exact pulse counts, no runt | OCC_TIMING | 926 of 926 at SS and at FF | scripts/occ_timing_sim |
+| OCC pulses with routed delays, SS and FF | exact pulse counts, no runt | 926 of 926 at SS and at FF on clean-3's final database; narrowest pulse at a gate or mux output 460.4 ps against the bench's 440.6 ps |  926 of 926 at SS and at FF | scripts/occ_timing_sim |
 | Setup / hold after the clock tree (placement estimate) | no violation | +8.1 ps / +15.0 ps (the repair margin) | +0.8 ps / +15.0 ps (clock-tree-5) | clean-3 clock-tree stage |
 | Global route overflow | none | none (1,061,810 um) | 72 gcells left to the detailed router (route-7) | clean-3 route stage |
 | Setup / hold on the routed extraction before the ECO | within about 30 ps of closure | -65.8 ps / -15.3 ps (TNS -1,069.1 ps), both corners in one session | -287 / -117 ps (route-7) | clean-3, the ECO's first report |
