@@ -142,3 +142,8 @@ The project's checks on the final database
 The routed core tree is about 80 ps later at SS than clean-2's clock-tree stage read on the placement estimate (384.3 ps).
 
 The scan shift simulation passed on all 32 chains of the final netlist. The OCC pulse simulation on the final netlist stopped at its start (``occ_pulse_sim: no model for ICGx2_ASAP7_75t_SL``): the clock-cell stage puts SLVT x2 clock gates at the roots, and the bench's latch model had only the synthesized ``ICGx1_ASAP7_75t_R``. With the same model added for ``ICGx2_ASAP7_75t_SL`` (``tests/occ/icg_cell.v``), the simulation on clean-3's final netlist passed 922 of 922 checks.
+
+A probe of the repair the ECO lacks
+-----------------------------------
+
+To see whether a repair on the final route's own extraction could close it, an OpenROAD session (the flow's settings, both corners loaded, the flow's SDC, ``6_final.spef`` at both corners, four threads; not committed, nothing written back) ran on clean-3's final database from 04:40 to 04:44. It read setup at -149.2 ps (TNS -3,972.5 ps) and 334 pins over the slew limit at SS, the sign-off's count. ``repair_design`` found 164 nets over the slew limit, put 88 buffers on them and resized 5 cells, after which 151 pins still read over the limit (the new nets on the placement estimate, the rest on the extraction) and setup -90.3 ps; ``repair_timing -setup`` then resized 97 cells (68 of them by threshold voltage) and swapped pins on 6, and read +0.4 ps of setup and -1.9 ps of hold. The changes were not routed. A repair of this size on the final route, with only its changed nets routed again, is the next ECO step to try; whether such a route converges, where the route of clean-1's thousands of changed nets did not, was not tried.
