@@ -8,7 +8,7 @@ The picture shows the final database of run clean-3 (standard cells in blue, mac
 
 ## Status
 
-Release 1.0 has not been made: the clean build of this flow, run clean-3 (`make signoff` in a fresh clone of commit be64508, runs/2026-12-25-clean-3.rst), gives **SIGNOFF FAIL** (24 checks passed; failed: slack, clocks, electrical). Those three checks, and the clock-tree targets of the project's own check, are open in signoff/pending with their figures and causes, so a sign-off run of this commit reads SIGNOFF OPEN, not PASS. `signoff run --release` was not run, since its bars need nothing open.
+Release 1.0 has not been made: the clean build of this flow, run clean-3 (`make signoff` in a fresh clone of commit be64508, runs/2026-12-25-clean-3.rst), gives **SIGNOFF FAIL** (24 checks passed; failed: slack, clocks, electrical). Those three checks, and the clock-tree targets of the project's own check, are now listed as open in signoff/pending with their figures and causes, so a sign-off run of this commit's build would read SIGNOFF OPEN rather than PASS (no such run was made after the list was written). `signoff run --release` was not run, since its bars need nothing open.
 
 What clean-3 closed: the build runs from sources to GDS in 3 hours 56 minutes on twelve threads and to the end of sign-off in 4 hours 41 minutes; global routing ends without overflow and both detailed routes without violations; hold passes in every mode at every corner but one port (func and capture +1.3 ps at FF); setup passes at TT and FF and in shift; the port registers' skew, LVS, equivalence with the synthesized netlist, gate-level simulation of all twelve runs on both netlists, the bench, coverage, mutants, crossings, routing, the DRC deck, power and IR drop pass.
 
