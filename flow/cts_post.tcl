@@ -136,6 +136,54 @@ foreach entry $::spg_root_gates {
   puts "cts_post: [[$clock_pin getInst] getName]/CLK moved from $from to $net_name"
 }
 
+# Split leaf nets over the fanout limit of 32
+# The tree builder picks its own leaf clusters, and two tx leaves of run clean-3 drove 35
+# and 34 registers. A twin of the leaf buffer, driven from the same net, takes the sinks
+# east of the middle and stands at their centre, so both halves keep the leaf's latency.
+set leaf_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    lappend leaf_nets $net
+  }
+}
+set split 0
+foreach net $leaf_nets {
+  set driver [$net getFirstOutput]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks [list [lindex [$iterm getAvgXY] 1] $iterm]
+    }
+  }
+  if {[llength $sinks] <= 32} {
+    continue
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set east [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set leaf [$driver getInst]
+  set twin [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_split]
+  set twin_net [odb::dbNet_create $block [$net getName]_split]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  set x_sum 0
+  set y_sum 0
+  foreach entry $east {
+    set iterm [lindex $entry 1]
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    incr x_sum [expr {int($x)}]
+    incr y_sum [expr {int($y)}]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $twin setLocation [expr {$x_sum / [llength $east]}] [expr {$y_sum / [llength $east]}]
+  $twin setPlacementStatus PLACED
+  incr split
+  puts "cts_post: [$net getName] split, [llength $east] of [llength $sinks] sinks to [$twin_net getName]"
+}
+puts "cts_post: $split leaf nets split"
+
 # Constraints with the tree built: port budgets count from the registers' mean arrival.
 set ::clock_tree_built 1
 source $::env(SPG_CTS_SDC_FILE)

@@ -105,5 +105,4 @@ check_placement
 # Write the database before any extraction
 # An extraction reorders each net's wire, and a database written after it held violations
 # that the router had not made (run eco-5).
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route.odb

@@ -1,0 +1,212 @@
+# ECO repair on the ECO's own route
+#
+# The first ECO round repairs on the flow's route and then routes every signal net again,
+# which moves slew and setup by up to 150 ps. This round extracts that last route, repairs
+# what it shows in one mode (ECO_FINAL_MODE, func or shift) and routes the changed nets
+# alone among the kept wires.
+
+set mode $::env(ECO_FINAL_MODE)
+set input $::env(ECO_FINAL_INPUT)
+set output $::env(ECO_FINAL_OUTPUT)
+
+# Load the design in the mode's constraints
+if {$mode eq "func"} {
+  set sdc_file 5_route.sdc
+} else {
+  set sdc_file 6_0_eco_shift.sdc
+}
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $input $sdc_file
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+source [file join [file dirname [file normalize [info script]]] set_rc.tcl]
+
+# Extract the route, one set of rules for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_final_$mode.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_final_$mode.spef
+}
+puts "eco_final: $mode mode on the extraction of $input"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Record every net's pins and every cell's master and place
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  dict set pins_before [$net getName] [lsort $pins]
+}
+set places_before [dict create]
+set widths [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
+  dict set widths [$inst getName] [$master getWidth]
+  dict set places_before [$inst getName] [list [$master getName] [$inst getLocation]]
+}
+
+# Start the incremental global route ahead of the repairs
+# Without it, the resizer's first move on this routed database crashed in the global
+# router's callback (GlobalRouter::addDirtyNet). Its buffering moves build their trees
+# from the kept routes and stop on one that misses a pin (RSZ-0074), so the repairs below
+# resize and add hold buffers only.
+remove_fillers
+global_route -start_incremental
+
+# Upsize the drivers of the pins over the slew limit
+# repair_design sees the pins' loads but not the extracted wires (EST-0027), and it buffers,
+# so a driver whose routed wire is slow is given a size that scales with the slew it has
+# to cut.
+proc ::spg_upsize_slow_drivers {} {
+  set report [with_output_to_variable report_check_types -max_slew -violators]
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    lassign $line pin limit slew
+    if {![string is double -strict $limit] || ![string is double -strict $slew]} {
+      error "eco_final: unparsed slew line '$line'"
+    }
+    set pin_object [get_pins -quiet $pin]
+    if {$pin_object eq ""} continue
+    set net [get_nets -quiet -of_objects $pin_object]
+    if {$net eq "" || [[ord::get_db_block] findNet [get_full_name $net]] eq "NULL"
+        || [[[ord::get_db_block] findNet [get_full_name $net]] getSigType] eq "CLOCK"} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [get_full_name [get_cells -of_objects $driver]]
+      set ratio [expr {$slew / (0.9 * $limit)}]
+      if {![dict exists $drivers $inst] || [dict get $drivers $inst] < $ratio} {
+        dict set drivers $inst $ratio
+      }
+    }
+  }
+  set resized 0
+  dict for {inst ratio} $drivers {
+    set cell [get_cells $inst]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function drive fast vt]} {
+      continue
+    }
+    set sizes {}
+    foreach lib_cell [get_lib_cells */${function}x*_ASAP7_75t_$vt] {
+      set name [get_property $lib_cell name]
+      if {![regexp "^${function}x(\\d+)(f?)_ASAP7_75t_$vt\$" $name -> other_drive]} continue
+      if {$other_drive <= $drive} continue
+      set allowed 1
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set allowed 0
+        }
+      }
+      if {$allowed} {
+        lappend sizes [list $other_drive $name]
+      }
+    }
+    set best ""
+    foreach size [lsort -unique -integer -index 0 $sizes] {
+      set best [lindex $size 1]
+      if {[lindex $size 0] >= $drive * $ratio} break
+    }
+    if {$best ne ""} {
+      replace_cell $cell $best
+      incr resized
+    }
+  }
+  return $resized
+}
+
+# Repair the functional mode: slew, setup, then hold
+if {$mode eq "func"} {
+  for {set round 1} {$round <= 2} {incr round} {
+    puts "eco_final: slew round $round, [::spg_upsize_slow_drivers] drivers upsized"
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence sizeup
+}
+repair_timing -hold -hold_margin $::env(ECO_FINAL_HOLD_MARGIN)
+
+# Legalize the new and resized cells around the others
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $widths $name]
+      && [dict get $widths $name] == [[$inst getMaster] getWidth]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+puts "eco_final: $mode mode after the repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Take out the wires of the nets whose pins changed or moved
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    set before {}
+    if {[dict exists $places_before [$inst getName]]} {
+      set before [dict get $places_before [$inst getName]]
+    }
+    if {$before ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      set moved 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  if {$moved || ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    # Reconnect one pin so that the incremental global route takes the net
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr changed
+  }
+}
+puts "eco_final: $changed nets to route again"
+
+# Route the changed nets among the kept wires
+# Pin access is computed again first, since the resized cells keep their old masters' points.
+pin_access
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_final_${mode}_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_${mode}_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_final_${mode}_maze.log -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "eco_final: the design has unrouted nets"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Write the database before any extraction
+orfs_write_db $::env(RESULTS_DIR)/$output
+if {[string match 6_1_fill* $output]} {
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
