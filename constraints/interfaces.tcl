@@ -45,6 +45,14 @@ if {$constraint_mode eq "shift"} {
   set_output_delay {*}$outside -max 1000 $axi_outputs
   set_output_delay {*}$outside -min 0 $axi_outputs
 
+  # The AXI enable reaches the ready and valid outputs in one axi_clk period
+  # occ_axi_enable runs on the free core_clk, and the outputs are the AND of it and the slave's
+  # registers. It changes only on the core_clk edges that start an axi_clk cycle, so its paths to
+  # them have the whole axi_clk period from those edges, and the hold check stays on the same edge.
+  set axi_enable_register [get_cells u_clock_reset.occ_axi_enable*]
+  set_multicycle_path -setup -start 2 -from $axi_enable_register -to $axi_outputs
+  set_multicycle_path -hold -start 1 -from $axi_enable_register -to $axi_outputs
+
   # AXI sideband, 40% of the period of its clock
   set outside [at_mean_arrival core_clk]
   set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports axi_phase]

@@ -30,6 +30,35 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_clock_reset.u_a
 source constraints/electrical.tcl
 source constraints/interfaces.tcl
 
+# The tx and rx gate enables reach phy_tx_valid and ts_ready, bounded rather than timed
+# Both ports are the AND of a port register and the enable register of the domain's clock gate,
+# which runs on the free tx_clk or rx_clk. In shift both enable registers hold 0, so the two ports
+# stay low. Their paths from tx_clk and rx_clk, which this mode times against scan_clk, are
+# bounded by one scan_clk period, as the scan outputs are in func.
+set gate_enable_ports [get_ports {phy_tx_valid ts_ready}]
+set_max_delay -ignore_clock_latency -from [get_clocks {tx_clk rx_clk}] -to $gate_enable_ports $scan_period
+# The enable registers hold 0 in shift, so these ports have no hold requirement from tx_clk or rx_clk.
+set_false_path -hold -from [get_clocks {tx_clk rx_clk}] -to $gate_enable_ports
+
+# The AXI enable reaches the AXI ready and valid outputs, bounded rather than timed
+# Each is the AND of a slave register and occ_axi_enable, which runs on the free core_clk and
+# holds 0 in shift, so the outputs stay low. Their paths from core_clk are bounded by one
+# scan_clk period, as the tx and rx ones above are.
+set axi_enable_ports [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $axi_enable_ports $scan_period
+# occ_axi_enable holds 0 in shift, so these ports have no hold requirement from core_clk.
+set_false_path -hold -from [get_clocks core_clk] -to $axi_enable_ports
+
+# The divider's paths into occ_axi_enable are bounded, not timed
+# occ_axi_enable takes a new value only where an axi_clk cycle starts, which it finds from the
+# divider and the reset synchronizers. These run on scan_clk in shift, while the enable runs on
+# core_clk and only loads the synchronized test mode, which is 0. The paths are bounded by the
+# core clock's period, as a crossing is.
+set axi_enable_register [get_cells u_clock_reset.occ_axi_enable*]
+set_max_delay -ignore_clock_latency -from [get_clocks scan_clk] -to $axi_enable_register $core_period
+# The enable stays 0 whatever it loads in shift, so these paths have no hold requirement.
+set_false_path -hold -from [get_clocks scan_clk] -to $axi_enable_register
+
 # The functional data input of every scan flop is not sampled in shift
 # The scan flops' next state is (SE * SI) + (!SE * D) (the library's next_state, written for
 # QN), and scan_en, held at 1 above, drives every SE pin through buffers only, so D has no

@@ -184,7 +184,7 @@ In func and capture the ports have the budgets below outside the block, with a m
 
 The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives every input and that every output drives 10 fF (``constraints/electrical.tcl``). If the chip drives a port more weakly or loads it more heavily, time that port again with the chip's own drive and load.
 
-The PHY has 400 ps of the cycle for its wire and setup, with its clock taken at the block's ``tx_clk`` pin, and the outputs never change before that edge. It takes ``phy_tx_data`` and ``phy_tx_phase`` only in cycles with ``phy_tx_valid`` high, and it must add ``phy_tx_phase`` as a delay (see PHY slots and Slip and jitter in the Interface specification). The error detector holds ``ts_valid`` and ``ts_data`` until ``ts_ready`` takes the word, or drops the word by its own rule.
+The PHY has 400 ps of the cycle for its wire and setup, with its clock taken at the block's ``tx_clk`` pin, and the outputs never change before that edge. It takes ``phy_tx_data`` and ``phy_tx_phase`` only in cycles with ``phy_tx_valid`` high, and it must add ``phy_tx_phase`` as a delay (see PHY slots and Slip and jitter in the Interface specification). The error detector holds ``ts_valid`` and ``ts_data`` until ``ts_ready`` takes the word, or drops the word by its own rule. Both rules hold in test mode as well, because ``phy_tx_valid`` and ``ts_ready`` are high only in cycles that end on an edge at which their domain moves (see Modes in the Interface specification). The AXI ready and valid outputs follow the same rule on ``axi_clk``. Each is the AND of a slave register and an enable register on the free ``core_clk``, which changes only on the ``core_clk`` edges that start an ``axi_clk`` cycle, so the master keeps its 1,000 ps in test mode too.
 
 Resets
 ------
@@ -224,7 +224,7 @@ Within 8 cycles of the domain's clock after its reset port asserts (``core_clk``
    * - core
      - ``phy_tx_valid`` and ``ts_ready`` fall, since both FIFOs are reset. Accesses to the core tables answer SLVERR. ``axi_clk`` and ``axi_phase`` keep running. Streaming restarts from ``FIRST`` with fresh scrambler seeds.
    * - AXI
-     - An access under way is dropped without a response. The registers return to their reset values, so streaming and training stop.
+     - An access under way is dropped without a response. The registers return to their reset values, so streaming stops, and training stops and returns to idle.
    * - tx
      - ``phy_tx_valid`` falls and accesses to the jitter profile answer SLVERR. The flit source restarts from ``FIRST``.
    * - rx
@@ -240,6 +240,8 @@ The AXI master sits across the die on ``core_clk``, while the block's AXI ports 
 ``axi_phase`` is an ordinary ``core_clk`` output, high in the cycle that ends on a rising edge of ``axi_clk``. Carry it to the master through k ``core_clk`` registers, as many as the distance needs. Because the value repeats every two cycles, the master's copy equals ``axi_phase`` when k is even and is its inverse when k is odd. On the edge that closes a cycle in which the corrected copy is high, the master updates its AXI outputs and samples the block's.
 
 A reset of the core or the AXI domain alone leaves ``axi_clk`` and ``axi_phase`` running. While both resets are asserted, ``axi_phase`` stays high and ``axi_clk`` runs at the ``core_clk`` rate. After ``s_axi_aresetn`` rises, the master must wait k ``core_clk`` cycles, until its copy has followed the restarted divider, before it asserts a valid.
+
+While test mode holds the core domain, ``axi_phase`` holds its value, and the divider resumes where it stopped. A copy that lags by k cycles is therefore wrong for up to k cycles after the domain moves again. Such a master must have no access under way from before ``test_mode`` rises until k ``core_clk`` cycles after the core domain moves again.
 
 The Liberty views relate the AXI ports to ``core_clk``, because ``axi_clk`` is generated inside the block and a timing model takes its clocks from ports. Time the AXI paths with the block's netlist, SPEF and func SDC, in which ``axi_clk`` is a clock generated from ``core_clk``.
 

@@ -158,14 +158,14 @@ Each OCC output changes between ``scan_clk`` and the fast clock only while both 
 - ``scan_en`` changes only while ``scan_clk`` is low.
 - A capture, from the fall of ``scan_en`` to its rise, lasts at least 40 ns.
 
-``test_mode`` can rise and fall while the block streams, and captures can be taken meanwhile, as long as ``scan_clk`` is held low for as long as ``scan_en`` is high, so that the chains do not shift. While ``test_mode`` is high, the core and tx domains move only on capture pulses, and a tx pulse acts as an ordinary ``tx_clk`` cycle. The outputs hold their values between pulses. When ``test_mode`` falls, streaming carries on where it stopped, and no word is lost or repeated. Note that ``phy_tx_valid`` holds its value too, so the PHY must not take words while ``test_mode`` is high.
+``test_mode`` can rise and fall while the block streams, and captures can be taken meanwhile, as long as ``scan_clk`` is held low for as long as ``scan_en`` is high, so that the chains do not shift. While ``test_mode`` is high, the core and tx domains move only on capture pulses, a tx pulse acts as an ordinary ``tx_clk`` cycle, and the AXI and rx domains do not move. After ``test_mode`` rises, the tx and rx domains take at most four more edges of their clocks. The core domain takes at most five, because it runs on to the end of the ``axi_clk`` cycle under way, and the AXI domain at most three more ``axi_clk`` edges. After ``test_mode`` falls, the core, tx and rx domains move again from the fourth or fifth edge of their clocks, and the AXI domain from the fifth to the seventh ``core_clk`` edge, always with a whole ``axi_clk`` cycle. ``phy_tx_valid`` and ``ts_ready`` are high only in cycles that end on an edge at which their domain moves. The AXI ready and valid outputs (``awready``, ``wready``, ``bvalid``, ``arready``, ``rvalid``) are high only in ``axi_clk`` cycles that end on an ``axi_clk`` edge, and they change only where an ``axi_clk`` cycle starts. The PHY and the error detector can therefore keep their usual rules throughout, and so can the AXI master, within the limit that AXI master on core_clk in the Integration notes sets for a master whose copy of ``axi_phase`` lags. While a domain is held these outputs are low, and a word offered in the cycle before a tx pulse is taken on that pulse. ``axi_phase`` is a ``core_clk`` output like the others. It holds its value while the core domain is held and turns over on each core capture pulse, although ``axi_clk`` stays off in capture. The other outputs hold their values between pulses. When ``test_mode`` falls, streaming carries on where it stopped, and no word is lost or repeated.
 
 A scan shift leaves the ``axi_clk`` divider and every register in an arbitrary state. After a shift, reset the block before normal use. Assert ``core_rst_n`` and ``s_axi_aresetn`` together for at least four ``core_clk`` cycles, which clears the divider, and assert ``tx_rst_n`` and ``rx_rst_n``. Until the reset has cleared the divider, ``axi_clk`` gives whole pulses only, in a pattern that the scanned-in state sets, and two of them can come in consecutive ``core_clk`` cycles, as they do anyway while the reset holds the divider cleared.
 
 Resets
 ------
 
-Each reset port passes a two-flop synchronizer into its domain, and every flip-flop resets synchronously. A reset therefore takes effect some cycles after its port asserts: at most 8 cycles of the domain's own clock for ``ts_ready``, ``phy_tx_valid`` and the AXI ready and valid outputs (``core_clk`` cycles for the AXI ports), counted from power-up too, since the rx clock gate and the synchronizers start unknown. After that and until the reset ends, these outputs stay low. ``s_axi_aresetn`` is synchronized on ``core_clk`` and held for four more ``core_clk`` cycles after it is released, so the AXI domain sees it on at least two ``axi_clk`` edges even when the divider has just started. What each reset alone does to the rest of the block is given under Resets of one domain.
+Each reset port passes a two-flop synchronizer into its domain, and every flip-flop resets synchronously. A reset therefore takes effect some cycles after its port asserts: at most 8 cycles of the domain's own clock for ``ts_ready``, ``phy_tx_valid`` and the AXI ready and valid outputs (``core_clk`` cycles for the AXI ports), counted from power-up too, since the rx clock gate and the synchronizers start unknown. After that and until the reset ends, these outputs stay low. After ``core_rst_n`` asserts, ``phy_tx_valid`` falls within 8 ``core_clk`` cycles plus 8 ``tx_clk`` cycles, and ``ts_ready`` within 8 ``core_clk`` cycles plus 8 ``rx_clk`` cycles. ``s_axi_aresetn`` is synchronized on ``core_clk`` and held for four more ``core_clk`` cycles after it is released, so the AXI domain sees it on at least two ``axi_clk`` edges even when the divider has just started. What each reset alone does to the rest of the block is given under Resets of one domain.
 
 Data path
 ---------
@@ -176,6 +176,8 @@ Flits and beats
 A beat is 512 bits, byte j of a beat in bits 8j+7:8j. A flit is four beats, beats 0 to 3, so flit byte 64k+j is byte j of beat k. The flit buffer holds 128 flits as 512 beats: beat b of the buffer is flit b/4, beat b mod 4. The script table holds 64 rows of one beat each.
 
 The flit source sends one beat per ``core_clk`` cycle while ``CONTROL.STREAM_ENABLE`` is set and the lane FIFO has room (see Flow control). It sends flits ``FLIT_RANGE.FIRST`` to ``FLIT_RANGE.LAST`` and then starts again at ``FIRST``. Where ``LAST`` is below ``FIRST`` the range passes flit 127 to flit 0. From the script table it sends rows ``SCRIPT_RANGE.FIRST`` to ``SCRIPT_RANGE.LAST`` in the same way, with bit 0 of ``FIRST`` taken as 0 and bit 0 of ``LAST`` taken as 1, so rows always go in pairs. A row pair is one 128b/130b block on each lane. The source changes between the flit buffer and the script table, starts and stops only at a flit boundary (after beat 3) or a row pair boundary.
+
+A range written while the source streams acts from the next unit (flit or row pair). The source counts on from the last unit that it sent until it reaches the new ``LAST``, passing from the end of the table to its start where needed, and then starts again at the new ``FIRST``. After a change of source, whether by SOURCE_SELECT or by training, the new source starts at its ``FIRST``.
 
 CRC and FEC
 ~~~~~~~~~~~
@@ -217,12 +219,14 @@ Each lane has a 23-bit Galois LFSR with polynomial x^23 + x^21 + x^16 + x^8 + x^
      - 0x0277CE
      - 0x1BB807
 
-Beats from the script table are sent unscrambled, and the LFSR does not step during them. The scramblers and the 128b/130b framing restart only when the lane FIFO is reset (by a core or tx reset). When ``STREAM_ENABLE`` is cleared and set again, the flit source starts again at ``FIRST``, while the scramblers and framing carry on from where they stopped.
+Beats from the script table are sent unscrambled, and the LFSR does not step during them. The scramblers restart only when the lane FIFO is reset (by a core or tx reset). When ``STREAM_ENABLE`` is cleared and set again, the flit source starts again at ``FIRST``, while the scramblers carry on from where they stopped. The 128b/130b framing carries on too, unless beats have been sent at 64 GT/s in between (see 128b/130b framing).
 
 128b/130b framing
 ~~~~~~~~~~~~~~~~~
 
-At 64 GT/s (``RATE`` = 0) every lane word goes to the FIFO as it is. At the other rates each pair of beats (beats 0 and 1, and 2 and 3, of a flit, or a script row pair) makes one 128-bit block per lane, the earlier beat's lane word first, preceded by a 2-bit sync header that is not scrambled: the bits 0 then 1 for a flit-buffer block, and 1 then 0 for a script-table block. The gearbox packs the 130-bit blocks into 64-bit words, the first bit in bit 0. 32 blocks make exactly 65 words. The framing restarts at a word boundary with the first block after each reset of the lane FIFO.
+At 64 GT/s (``RATE`` = 0) every lane word goes to the FIFO as it is. At the other rates each pair of beats (beats 0 and 1, and 2 and 3, of a flit, or a script row pair) makes one 128-bit block per lane, the earlier beat's lane word first, preceded by a 2-bit sync header that is not scrambled: the bits 0 then 1 for a flit-buffer block, and 1 then 0 for a script-table block. The gearbox packs the 130-bit blocks into 64-bit words, the first bit in bit 0. 32 blocks make exactly 65 words. The framing starts at a word boundary with the first block after each reset of the lane FIFO, and with the first block after beats sent at 64 GT/s.
+
+When the first beat at 64 GT/s follows framed blocks, the bits of the last block that do not fill a whole word are sent in one more word, ahead of the first 64 GT/s word. The rest of that word is filled with zero bits, which are not scrambled.
 
 Flow control
 ~~~~~~~~~~~~
@@ -232,7 +236,7 @@ Nothing after the flit source stalls. The lane FIFO holds 64 words per lane, and
 PHY slots
 ~~~~~~~~~
 
-A word slot comes every ``tx_clk`` cycle at 64 GT/s, every 2 cycles at 32 GT/s, every 4 at 16 GT/s and every 8 at 8 GT/s. The tx side starts to read the FIFO when it first holds 32 words, and then reads one word per slot. ``phy_tx_valid`` is high in each slot in which every lane sends a word. If the FIFO is empty at a slot, ``phy_tx_valid`` stays low in that slot, ``STATUS.UNDERRUN`` is set, and reading starts again once the FIFO holds 32 words. A stop of the stream that empties the FIFO sets UNDERRUN as well. At 64 GT/s one UI is two bits (PAM4). Below 64 GT/s one UI is one bit.
+A word slot comes every ``tx_clk`` cycle at 64 GT/s, every 2 cycles at 32 GT/s, every 4 at 16 GT/s and every 8 at 8 GT/s. Where the slots of the new rate start after the tx side takes a new RATE is free. The tx side starts to read the FIFO when it first holds 32 words, and then reads one word per slot. ``phy_tx_valid`` is high in each slot in which every lane sends a word, and low in a slot that finds the FIFO empty. ``STATUS.UNDERRUN`` is set at the first slot that finds the FIFO empty after reading has started. Reading then stops until the FIFO holds 32 words again, and no slot sets UNDERRUN again until reading has started once more. A stop of the stream that empties the FIFO sets UNDERRUN as well. At 64 GT/s one UI is two bits (PAM4). Below 64 GT/s one UI is one bit.
 
 Slip and jitter
 ~~~~~~~~~~~~~~~
@@ -241,12 +245,12 @@ The jitter profile holds 256 entries of 64 bits. Each entry holds four 16-bit sa
 
 The largest whole-UI delay is SLIP_WINDOW (64 UI in this design). A sample whose whole-UI part (bits 15:6) is above it is sent as exactly SLIP_WINDOW UI with phase 0, and sets ``STATUS.JITTER_SATURATED`` when it is applied to a word. A sample of SLIP_WINDOW UI and a fraction keeps its phase.
 
-The sequencer steps through the profile while ``CONTROL.SLIP_ENABLE`` is set: sample 0 of entry 0, then samples 1, 2 and 3, then entry 1, up to entry ``JITTER_CONFIG.LAST_ENTRY``, and then entry 0 again. Each sample lasts ``JITTER_CONFIG.SAMPLE_SLOTS`` words sent (0 counts as 1), so word n gets sample number n / SAMPLE_SLOTS modulo 4 × (LAST_ENTRY + 1), rounded down. Slots without a word do not advance it. A tx-side reset restarts the sequencer at entry 0, restarts the count n and clears the stream history, so the bits before the first word are 0 again. Every lane applies the same sample to the same slot. With ``SLIP_ENABLE`` clear, every lane has delay 0 and phase 0. Set the profile and ``JITTER_CONFIG`` before you set ``SLIP_ENABLE`` and ``STREAM_ENABLE``.
+The sequencer steps through the profile while ``CONTROL.SLIP_ENABLE`` is set: sample 0 of entry 0, then samples 1, 2 and 3, then entry 1, up to entry ``JITTER_CONFIG.LAST_ENTRY``, and then entry 0 again. Each sample lasts ``JITTER_CONFIG.SAMPLE_SLOTS`` words sent (0 counts as 1), so a word gets sample number m / SAMPLE_SLOTS modulo 4 × (LAST_ENTRY + 1), rounded down, where m counts the words sent before it since the tx side took SLIP_ENABLE set, or since the last core or tx reset if that is later. Slots without a word do not advance it. The words of the first five ``tx_clk`` cycles after the tx side takes SLIP_ENABLE set are sent with delay 0 and phase 0 while entry 0 is read, and m does not count them. A tx-side reset restarts the sequencer at entry 0, restarts the counts n and m and clears the stream history, so the bits before the first word are 0 again. Every lane applies the same sample to the same slot. With ``SLIP_ENABLE`` clear, every lane has delay 0 and phase 0. Write ``JITTER_CONFIG`` only while ``SLIP_ENABLE`` is clear, and set the profile before you set ``SLIP_ENABLE``.
 
 Registers
 ---------
 
-Registers are 32 bits wide and lie at byte addresses 0x0000 to 0x001C. Bits not named read as 0 and ignore writes. A write applies ``s_axi_wstrb`` bytewise. An access to an address that no register or table occupies answers SLVERR and has no effect.
+Registers are 32 bits wide and lie at byte addresses 0x0000 to 0x001C. Bits not named read as 0 and ignore writes. A write to ``ID``, or to ``STATUS`` bits other than the W1C bits, answers OKAY and changes nothing. A write applies ``s_axi_wstrb`` bytewise. An access to an address that no register or table occupies answers SLVERR and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -298,11 +302,11 @@ Registers are 32 bits wide and lie at byte addresses 0x0000 to 0x001C. Bits not 
      - 0
      - [0], [1], [6] and [7] enable the ``STATUS`` bits of the same number onto ``irq``
 
-A write to ``CONTROL`` that changes RATE while STREAM_ENABLE is set, before or after the write, answers SLVERR and changes nothing. You can change RATE in the next write after the one that clears STREAM_ENABLE. The flit that the source is still issuing then keeps the old framing, as do the words already in the lane FIFO, and they are all sent in order. Words that the tx side reads after it has taken the new RATE go out in the slots of the new rate. ``JITTER_CONFIG``, ``CONTROL.RATE``, ``CONTROL.SLIP_ENABLE`` and the W1C bits of ``STATUS`` act in the tx domain: the write response comes once the tx side has taken the new value. While the tx side is in reset the write completes at once, and the tx side takes the register values when it leaves reset. A write that is already waiting for the tx side when a tx reset asserts also completes with OKAY, and ``JITTER_CONFIG`` and ``CONTROL`` read back the written value.
+A write to ``CONTROL`` that changes RATE while STREAM_ENABLE is set, before or after the write, answers SLVERR and changes nothing. You can change RATE in the next write after the one that clears STREAM_ENABLE. The flit that the source is still issuing then keeps the old framing, as do the words already in the lane FIFO, and they are all sent in order. Words that the tx side reads after it has taken the new RATE go out in the slots of the new rate. ``JITTER_CONFIG``, ``CONTROL.RATE``, ``CONTROL.SLIP_ENABLE`` and the W1C bits of ``STATUS`` act in the tx domain: the write response comes once the tx side has taken the new value. While ``tx_clk`` is stopped outside a tx reset, a write that changes one of these values or writes 1 to a W1C bit waits until the clock runs again, and so do reads of the jitter profile, writes of its word at +4 and every access after them. While the tx side is in reset the write completes at once, and the tx side takes the register values when it leaves reset. ``STATUS.TX_IN_RESET`` is set from the start of each tx reset until the tx side has taken the register values after it. A write that is already waiting for the tx side when a tx reset asserts also completes with OKAY, and ``JITTER_CONFIG`` and ``CONTROL`` read back the written value.
 
-``irq`` is high while any of ``STATUS`` bits 0, 1, 6 and 7 is set together with its ``IRQ_ENABLE`` bit.
+``irq`` is high while any of ``STATUS`` bits 0, 1, 6 and 7 is set together with its ``IRQ_ENABLE`` bit. JITTER_SATURATED and UNDERRUN are cleared by writing 1 and by a tx reset, and keep their values through core and AXI resets.
 
-TRAIN_STATE: 0 idle, 1 reading a preset, 2 equalization, 3 loopback, 4 done, 5 failed.
+TRAIN_STATE: 0 idle, 1 reading a preset, 2 equalization, 3 loopback, 4 done, 5 failed. TRAIN_DONE is 1 in state 4 and TRAIN_FAILED in state 5, so both clear when TRAIN_START starts a new training or a reset returns training to idle.
 
 Tables
 ------
@@ -371,12 +375,14 @@ The TS link carries the fields of each TS1 or TS2 that the error detector sees f
 
 A preset entry gives the equalization symbols that the block sends: bits 7:0 are symbol 6, bits 13:8 are symbol 7 bits 5:0, bits 19:14 symbol 8 bits 5:0, bits 25:20 symbol 9 bits 5:0 and bit 26 symbol 9 bit 6. Bit 27 is stored and not used. Symbols 7 and 8 bits 7:6 are sent as 0, and symbol 9 bit 7 as the even parity of symbols 6, 7, 8 and symbol 9 bits 6:0.
 
-Writing 1 to ``CONTROL.TRAIN_START`` starts training at preset FIRST_PRESET, and restarts it if it is running. In each preset step the sequencer reads the entry and then has every TS1 that the flit source sends from the script table carry it: in each script row pair whose lane symbol 0 (beat 0, byte l on lane l) is 0x1E, symbols 6 to 9 of that lane are replaced as above. The step ends when MATCH_COUNT TS1 words in a row arrive on the TS link whose bytes for symbols 6, 7, 8 and 9 bits 6:0 equal those that are sent. A TS1 that differs starts the count again, and TS2 words are ignored. After LAST_PRESET the sequencer goes to loopback: every TS1 sent has training control bit 2 (loopback) set as well, and training is done when a TS1 word arrives with that bit set. Training fails when no step ends within TIMEOUT × 1024 ``core_clk`` cycles. While training runs (states 1 to 3), the flit source reads the script table whatever SOURCE_SELECT says, and it still needs STREAM_ENABLE. TS words that arrive while the sequencer is idle, done or failed are taken and dropped.
+Writing 1 to ``CONTROL.TRAIN_START`` starts training at preset FIRST_PRESET, and restarts it if it is running. Write ``TRAIN_CONFIG`` only while no training runs (TRAIN_STATE 0, 4 or 5). In each preset step the sequencer reads the entry and then has every TS1 that the flit source sends from the script table carry it: in each script row pair whose lane symbol 0 (beat 0, byte l on lane l) is 0x1E, symbols 6 to 9 of that lane are replaced as above. From TRAIN_START until the first entry has been read, TS1s are sent as the script table holds them, and while a later entry is read they keep the previous one. The step ends when MATCH_COUNT TS1 words in a row arrive on the TS link whose symbols 6, 7 and 8, and bits 6:0 of symbol 9, equal those that are sent. A TS1 that differs starts the count again, and TS2 words are ignored. Where LAST_PRESET is below FIRST_PRESET, the steps pass preset 63 to preset 0.
+
+After LAST_PRESET the sequencer goes to loopback: every TS1 sent keeps LAST_PRESET's symbols 6 to 9 and has training control bit 2 (loopback) set, and training is done when a TS1 word arrives with that bit set. Training fails when no step, and no wait in loopback, ends within TIMEOUT × 1024 ``core_clk`` cycles. While training runs (states 1 to 3), the flit source reads the script table whatever SOURCE_SELECT says, and it still needs STREAM_ENABLE. TS words that arrive while the sequencer is idle, done or failed are taken and dropped.
 
 AXI4-Lite
 ---------
 
-The slave serves one access at a time. It takes a write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, raising ``awready`` and ``wready`` together. When a write and a read are both waiting while the slave is idle, the write goes first. Responses are OKAY or SLVERR (``resp`` = 2). ``bvalid`` and ``rvalid`` stay high until taken. An access whose valid falls before its handshake, because the master has entered reset, is not taken and has no effect. In the cycles in which the AXI domain is in reset, every ready and valid output is low.
+The slave serves one access at a time. It takes a write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, raising ``awready`` and ``wready`` together. When a write and a read are both waiting while the slave is idle, the write goes first. The slave chooses from the valids that it sees on one ``axi_clk`` edge and raises its ready outputs in the next cycle, so a write whose valids rise after a read has been chosen waits for that read. Responses are OKAY or SLVERR (``resp`` = 2). ``bvalid`` and ``rvalid`` stay high until taken. An access whose valid falls before its handshake, because the master has entered reset, is not taken and has no effect. In the cycles in which the AXI domain is in reset, every ready and valid output is low.
 
 Resets of one domain
 --------------------
@@ -392,7 +398,7 @@ Each two-clock FIFO (the lane FIFO and the TS FIFO) is reset as a unit. A reset 
    * - core
      - Core units, the lane FIFO and the TS FIFO are reset. The tx side of the lane FIFO is reset with them: ``phy_tx_valid`` falls, the slip units are cleared and the jitter sequencer restarts at entry 0. ``ts_ready`` falls until the TS FIFO is out of reset. Registers keep their values, and accesses to the core tables answer SLVERR. ``axi_clk`` keeps running. After the reset, streaming restarts from ``FIRST`` if STREAM_ENABLE is set, with fresh scrambler seeds, and training is idle.
    * - AXI
-     - The AXI slave and registers return to their reset values, so streaming and training stop. An access under way is dropped without a response. A table row whose handshake had started may or may not be written. The tx side takes the reset values of its registers once the AXI domain is out of reset.
+     - The AXI slave and registers return to their reset values, so streaming stops. The training sequencer is reset with them and returns to idle, with TRAIN_STATE, TRAIN_PRESET, TRAIN_DONE and TRAIN_FAILED at 0, so the flit source follows SOURCE_SELECT again. After the unit under way, the flit source may send one more unit, chosen with the reset FLIT_RANGE or SCRIPT_RANGE, before it stops. An access under way is dropped without a response. A table row whose handshake had started may or may not be written, and a write that was waiting for the tx side may or may not take effect there. The tx side otherwise keeps its values until the AXI domain is out of reset, and then takes the reset values of its registers.
    * - tx
      - The tx side and the lane FIFO are reset. The core side of the lane FIFO is reset with it: beats under way are dropped, and the flit source restarts from ``FIRST`` with fresh scrambler seeds once the FIFO is ready. Accesses to the jitter profile answer SLVERR. The tx side takes the register values when it leaves reset.
    * - rx

@@ -218,6 +218,10 @@ Port budgets count from the mean clock arrival at the port registers, except tho
 
 The PHY outputs are the tight case. Of their 570 ps the tx tree with its OCC is planned at 300 ps, 315 ps with the late derate. The kit's SS Liberty gives about 145 ps from clock to output for a DFFHQNx2 driving 11.5 fF from a 40 ps clock slew, 152 ps derated. About 100 ps remains for the wire to the pin. Each output register therefore stands within 15 um of its pin, with no logic after it. The registers of one port bus are also balanced to one arrival, because sign-off holds the registers on port paths to a narrow window around their mean clock arrival.
 
+``phy_tx_valid`` and ``ts_ready`` are the exceptions. Each is the AND of its port register and the enable register of its domain's clock gate, so that neither is high while test mode holds the domain. The enable registers run on the free ``tx_clk`` and ``rx_clk`` ahead of the gates, about one tree latency earlier than the port registers, and are listed as offsets in the sign-off configuration. At SS an AND2x2 driving 11.5 fF takes about 70 ps, and a register that drives only the gate's input is about 35 ps faster than one that drives the pin, so ``phy_tx_valid`` uses about 35 ps of the 100 ps left for the wire. The TS link budget leaves ``ts_ready`` more room.
+
+The AXI ready and valid outputs are built the same way from ``occ_axi_enable``, the AXI gate's enable register on the free ``core_clk``. That register changes only on the ``core_clk`` edges that start an ``axi_clk`` cycle, so its paths to the outputs are given the whole ``axi_clk`` period as a two-cycle path on ``core_clk``. It launches about one tree latency ahead of the mean ``axi_clk`` arrival (242 ps at FF in clean-3), so the hold check against the 0 ps minimum needs up to about 150 ps of delay on these paths, which the hold repair adds from the setup room.
+
 ``axi_phase`` is an ordinary single-cycle ``core_clk`` output with the default 40% budget. It carries no multicycle exception, and the chip carries it to the AXI master through its own ``core_clk`` registers.
 
 Clocks

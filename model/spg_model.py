@@ -219,6 +219,13 @@ class Gearbox:
             self.count -= 64
         return words
 
+    def finish(self):
+        """The zero-filled last word before 64 GT/s, after which framing restarts."""
+        assert self.held is None, "framing ends inside a block"
+        words = [self.bits] if self.count else []
+        self.restart()
+        return words
+
 
 # lane path from encoded beats to FIFO rows
 

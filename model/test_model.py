@@ -232,6 +232,23 @@ def check_gearbox_headers():
 
 
 @check
+def check_gearbox_tail():
+    words = gearbox_words(3)
+    gearbox = model.Gearbox(block_mode=True)
+    output = []
+    for word in words:
+        output.extend(gearbox.push(word))
+    tail = gearbox.finish()
+    expect(len(output) == 6, "3 blocks made %d whole words" % len(output))
+    expect(tail == [words[5] >> 58], "tail %s is not the last 6 bits, zero-filled" % tail)
+
+    # the next block starts at bit 0 of a word
+    restart = gearbox.push(words[0]) + gearbox.push(words[1])
+    expect(len(restart) == 2 and restart[0] & 3 == 0b10, "no header at bit 0 after the tail")
+    expect(gearbox.finish() == [words[1] >> 62], "one block left the wrong tail")
+
+
+@check
 def check_gearbox_bypass():
     gearbox = model.Gearbox(block_mode=False)
     expect(gearbox.push(0x55) == [0x55], "64 GT/s word changed")

@@ -21,6 +21,9 @@ module clock_reset (
     output wire       axi_reset,
     output wire       tx_reset,
     output wire       rx_reset,
+    output wire       tx_clock_enable,
+    output wire       rx_clock_enable,
+    output wire       axi_clock_enable,
     output wire       axi_phase
 );
 
@@ -33,6 +36,8 @@ module clock_reset (
     reg        axi_phase_q;
     wire       axi_mode_sync;
     reg        occ_axi_enable;
+    wire       core_gate_open;
+    wire       axi_cycle_start;
     wire       axi_enable;
     wire       axi_gated;
     wire       rx_mode_sync;
@@ -43,23 +48,27 @@ module clock_reset (
 
     // core and tx OCCs
     occ u_core_occ (
-        .fast_clock (core_clk),
-        .scan_clock (scan_clk),
-        .test_mode  (test_mode),
-        .scan_en    (scan_en),
-        .selected   (~occ_domain),
-        .pulses     (occ_pulses),
-        .clock_out  (core_clock)
+        .fast_clock  (core_clk),
+        .scan_clock  (scan_clk),
+        .test_mode   (test_mode),
+        .scan_en     (scan_en),
+        .selected    (~occ_domain),
+        .pulses      (occ_pulses),
+        .keep_open   (occ_axi_enable),
+        .clock_out   (core_clock),
+        .gate_enable (core_gate_open)
     );
 
     occ u_tx_occ (
-        .fast_clock (tx_clk),
-        .scan_clock (scan_clk),
-        .test_mode  (test_mode),
-        .scan_en    (scan_en),
-        .selected   (occ_domain),
-        .pulses     (occ_pulses),
-        .clock_out  (tx_clock)
+        .fast_clock  (tx_clk),
+        .scan_clock  (scan_clk),
+        .test_mode   (test_mode),
+        .scan_en     (scan_en),
+        .selected    (occ_domain),
+        .pulses      (occ_pulses),
+        .keep_open   (1'b0),
+        .clock_out   (tx_clock),
+        .gate_enable (tx_clock_enable)
     );
 
     // synchronize the resets
@@ -136,9 +145,18 @@ module clock_reset (
         .q     (axi_mode_sync)
     );
 
+    // The AXI enable changes only where an axi_clk cycle starts, and while it
+    // is high the core OCC gate stays open, so every axi_clk cycle that starts
+    // with it high ends on an edge. A cycle starts at each core_clk edge after
+    // which the divider is high, and at every edge while it is cleared.
+    assign axi_cycle_start = divider_clear | (core_gate_open ^ divider_q);
+
     always @(posedge core_clk) begin
-        occ_axi_enable <= axi_mode_sync;
+        if (axi_cycle_start)
+            occ_axi_enable <= axi_mode_sync;
     end
+
+    assign axi_clock_enable = occ_axi_enable;
 
     // Pass every second core_clock pulse as the AXI clock
     // The gate is clocked by core_clock itself and enabled in the cycles that end on an
@@ -178,6 +196,8 @@ module clock_reset (
         .enable      (occ_rx_enable),
         .gated_clock (rx_gated)
     );
+
+    assign rx_clock_enable = occ_rx_enable;
 
     clock_mux u_rx_mux (
         .a      (rx_gated),

@@ -4,6 +4,7 @@ module fifo_reset_handshake (
     input  wire a_clock,
     input  wire a_reset,
     output reg  a_side_reset,
+    output wire a_side_reset_next,
     output wire a_ready,
     input  wire b_clock,
     input  wire b_reset,
@@ -44,9 +45,11 @@ module fifo_reset_handshake (
             a_pending <= 1'b0;
     end
 
+    assign a_side_reset_next = a_reset | a_pending | a_sees_b_request;
+
     always @(posedge a_clock) begin
         a_request <= a_reset | a_pending;
-        a_side_reset <= a_reset | a_pending | a_sees_b_request;
+        a_side_reset <= a_side_reset_next;
     end
 
     always @(posedge b_clock) begin

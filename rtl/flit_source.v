@@ -19,6 +19,7 @@ module flit_source (
     output wire         beat_issue,
     output wire         extra_word,
     output wire         block_mode,
+    output reg          tail_word,
     input  wire         table_request,
     input  wire         table_write,
     input  wire [1:0]   table_select,
@@ -189,6 +190,8 @@ module flit_source (
     wire issue_block;
     wire [5:0] issue_count;
     wire unit_last_beat;
+    wire group_end;
+    wire block_tail;
 
     assign issue = source_wants & ~(access_go & access_clash);
     // The 64-beat group runs on across a stop and a restart at the same
@@ -198,8 +201,13 @@ module flit_source (
     assign issue_count = (running | block_mode_q) ? group_count : 6'd0;
     assign unit_last_beat = target_script ? (target_beat == 2'd1) : (target_beat == 2'd3);
 
+    // The first 64 GT/s beat after a group cut short reserves one more
+    // word, which carries the rest of the last block from each gearbox.
+    assign group_end = issue & issue_block & (issue_count == 6'd63);
+    assign block_tail = issue & block_mode_q & ~issue_block & (group_count != 6'd0);
+
     assign beat_issue = issue;
-    assign extra_word = issue & issue_block & (issue_count == 6'd63);
+    assign extra_word = group_end | block_tail;
     assign block_mode = block_mode_q;
 
     always @(posedge clock) begin
@@ -212,8 +220,10 @@ module flit_source (
             block_mode_q <= 1'b0;
             group_count <= 6'd0;
             idle_next <= 1'b0;
+            tail_word <= 1'b0;
         end else begin
-            idle_next <= extra_word;
+            idle_next <= group_end;
+            tail_word <= block_tail;
 
             // stop at a boundary once streaming is disabled
             if (~in_unit & ~enable_q) begin

@@ -10,6 +10,7 @@ module jitter_sequencer #(
     input  wire                    config_request,
     input  wire [28:0]             config_data,
     output reg                     config_ack,
+    output reg                     config_stale,
     input  wire                    table_request,
     input  wire                    table_write,
     input  wire [7:0]              table_row,
@@ -44,7 +45,9 @@ module jitter_sequencer #(
         end
     endfunction
 
-    // configuration from the AXI side, taken on the rising request
+    // Configuration from the AXI side, taken on the rising request.
+    // config_stale stays set from a tx reset until a configuration is
+    // taken, so the AXI side sees a level however short the reset was.
     wire        config_synced;
     wire        config_capture = config_synced & ~config_ack;
     reg         slip_enable;
@@ -68,9 +71,11 @@ module jitter_sequencer #(
             rate_setting <= 2'd0;
             last_entry <= 8'd0;
             sample_last <= 16'd0;
+            config_stale <= 1'b1;
         end else begin
             config_ack <= config_synced;
             if (config_capture) begin
+                config_stale <= 1'b0;
                 slip_enable <= config_data[26];
                 rate_setting <= config_data[25:24];
                 last_entry <= config_data[23:16];

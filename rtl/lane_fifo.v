@@ -57,6 +57,7 @@ module lane_fifo (
         .a_clock      (write_clock),
         .a_reset      (write_reset),
         .a_side_reset (write_side_reset),
+        .a_side_reset_next (),
         .a_ready      (ready),
         .b_clock      (read_clock),
         .b_reset      (read_reset),

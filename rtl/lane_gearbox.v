@@ -4,6 +4,7 @@ module lane_gearbox (
     input  wire        clock,
     input  wire        reset,
     input  wire        block_mode,
+    input  wire        tail_word,
     input  wire        in_valid,
     input  wire [63:0] in_data,
     input  wire        in_ordered_set,
@@ -85,11 +86,13 @@ module lane_gearbox (
 
     // The 65th word of a group leaves in the idle cycle that the source
     // inserts after the 64th beat, so a beat is never due in that cycle.
+    // tail_word comes with the fall of block_mode, several cycles ahead of
+    // the first 64 GT/s beat, and sends the residue of a group cut short.
     always @(posedge clock) begin
         if (reset)
             out_valid <= 1'b0;
         else
-            out_valid <= in_valid | extra_pending;
+            out_valid <= in_valid | extra_pending | tail_word;
     end
 
     always @(posedge clock) begin

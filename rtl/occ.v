@@ -7,7 +7,9 @@ module occ (
     input  wire       scan_en,
     input  wire       selected,
     input  wire [1:0] pulses,
-    output wire       clock_out
+    input  wire       keep_open,
+    output wire       clock_out,
+    output wire       gate_enable
 );
 
     localparam IDLE  = 2'd0;
@@ -23,6 +25,7 @@ module occ (
     reg  [1:0] occ_state_next;
     reg  [1:0] occ_count_next;
     reg        occ_enable;
+    wire       gate_open;
     wire       gated_clock;
 
     // synchronize the test controls
@@ -87,12 +90,18 @@ module occ (
         occ_enable <= ~occ_test_mode | (occ_state_next == PULSE);
     end
 
+    // Keep the gate open while keep_open asks for it, which must come from
+    // a flop on the fast clock because the gate latches it.
+    assign gate_open = occ_enable | keep_open;
+
     // gate the fast clock
     clock_gate u_gate (
         .clock       (fast_clock),
-        .enable      (occ_enable),
+        .enable      (gate_open),
         .gated_clock (gated_clock)
     );
+
+    assign gate_enable = gate_open;
 
     // Select scan_clk in shift only. Both inputs are low when scan_en
     // changes, because the gate is off in test mode outside the pulses.

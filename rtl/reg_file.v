@@ -58,6 +58,7 @@ module reg_file (
     output reg          tx_config_request,
     output reg  [28:0]  tx_config_data,
     input  wire         tx_config_ack,
+    input  wire         tx_config_stale,
     input  wire         tx_saturated,
     input  wire         tx_underrun
 );
@@ -102,7 +103,7 @@ module reg_file (
 
     // synchronized tx and rx levels
     wire         tx_in_reset;
-    reg          tx_in_reset_previous;
+    wire         config_stale;
     wire         rx_in_reset;
     wire         saturated;
     wire         underrun;
@@ -152,6 +153,13 @@ module reg_file (
         .q     (config_ack)
     );
 
+    sync_2ff u_config_stale_sync (
+        .clock (clock),
+        .clear (1'b0),
+        .d     (tx_config_stale),
+        .q     (config_stale)
+    );
+
     // decode the address
     wire [15:0] address = access_address;
     wire [2:0]  register_index = address[4:2];
@@ -183,7 +191,9 @@ module reg_file (
         preset_ack_seen <= preset_table_ack;
     end
 
-    wire [31:0] status_value = {10'd0, train_preset, 4'd0, train_state, train_failed, train_done, lane_fifo_ready, rx_in_reset, tx_in_reset, core_in_reset, underrun, saturated};
+    // show a tx reset until the tx side has taken the registers again
+    wire        tx_reset_shown = tx_in_reset | config_stale;
+    wire [31:0] status_value = {10'd0, train_preset, 4'd0, train_state, train_failed, train_done, lane_fifo_ready, rx_in_reset, tx_reset_shown, core_in_reset, underrun, saturated};
     wire [31:0] irq_enable_value = {24'd0, irq_enable[3], irq_enable[2], 4'd0, irq_enable[1], irq_enable[0]};
 
     reg  [31:0] register_value;
@@ -239,7 +249,6 @@ module reg_file (
     // pick the word of a core table row
     wire [31:0] source_word = source_table_rdata[32 * address[5:2] +: 32];
     wire        core_ack = (table_select == SELECT_PRESET) ? preset_ack_seen : source_ack_seen;
-    wire        tx_reset_falls = tx_in_reset_previous & ~tx_in_reset;
     wire        send_idle = (send_state == SEND_IDLE);
 
     // step through an access
@@ -382,12 +391,10 @@ module reg_file (
 
     assign table_wdata = {staging[511:28], (table_select == SELECT_PRESET) ? preset_word : staging[27:0]};
 
-    // latch the jitter table command
+    // Latch the jitter table command. It has no reset, because the tx side
+    // may still take a request that an AXI reset withdrew.
     always @(posedge clock) begin
-        if (reset) begin
-            jitter_table_write <= 1'b0;
-            jitter_table_row <= 8'd0;
-        end else if (jitter_start) begin
+        if (jitter_start) begin
             jitter_table_write <= access_write;
             jitter_table_row <= address[10:3];
         end
@@ -484,26 +491,23 @@ module reg_file (
             irq <= (saturated & irq_enable[0]) | (underrun & irq_enable[1]) | (train_done & irq_enable[2]) | (train_failed & irq_enable[3]);
     end
 
-    // Collect tx configuration changes. A change, an AXI reset and the end of
-    // a tx reset each ask for a new copy, because the tx side restarts from
-    // its reset values.
-    always @(posedge clock) begin
-        if (reset)
-            tx_in_reset_previous <= 1'b0;
-        else
-            tx_in_reset_previous <= tx_in_reset;
-    end
-
+    // Collect tx configuration changes. A change and an AXI reset each ask
+    // for a new copy, and so does config_stale after a tx reset. The flag is
+    // looked at only between handshakes. It falls as the copy that clears
+    // it is acknowledged, well before that handshake ends, so one tx reset
+    // never asks twice.
     wire send_start = send_idle & config_pending & ~tx_in_reset & ~config_ack & guard_done;
     wire send_abort = (send_state == SEND_REQUEST) & tx_in_reset;
 
     always @(posedge clock) begin
         if (reset)
             config_pending <= 1'b1;
-        else if (config_write | tx_reset_falls | send_abort)
+        else if (config_write | send_abort)
             config_pending <= 1'b1;
         else if (send_start)
             config_pending <= 1'b0;
+        else if (config_stale & send_idle)
+            config_pending <= 1'b1;
     end
 
     always @(posedge clock) begin
@@ -549,11 +553,11 @@ module reg_file (
         end
     end
 
-    // hold the data stable from the request until the acknowledge falls
+    // Hold the data from the request until the acknowledge falls. Like the
+    // jitter table command it has no reset, and it changes only with the
+    // next request.
     always @(posedge clock) begin
-        if (reset)
-            tx_config_data <= {1'b0, 1'b0, 1'b0, 2'd0, 8'd0, 16'd1};
-        else if (send_start)
+        if (send_start)
             tx_config_data <= {clear_underrun_pending, clear_saturated_pending, slip_enable, core_rate, last_entry, sample_slots};
     end
 

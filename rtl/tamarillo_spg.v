@@ -69,6 +69,10 @@ module tamarillo_spg #(
     wire axi_reset;
     wire tx_reset;
     wire rx_reset;
+    wire tx_clock_enable;
+    wire rx_clock_enable;
+    wire axi_clock_enable;
+    wire train_reset;
 
     // register file to core units
     wire         stream_enable;
@@ -105,6 +109,7 @@ module tamarillo_spg #(
     wire         tx_config_request;
     wire [28:0]  tx_config_data;
     wire         tx_config_ack;
+    wire         tx_config_stale;
     wire         tx_saturated;
     wire         tx_underrun;
     wire         tx_underrun_event;
@@ -133,6 +138,7 @@ module tamarillo_spg #(
     wire         extra_word;
     wire         credit_ok;
     wire         block_mode;
+    wire         tail_word;
 
     // encoder to lanes
     wire         encoded_valid;
@@ -187,6 +193,9 @@ module tamarillo_spg #(
         .axi_reset     (axi_reset),
         .tx_reset      (tx_reset),
         .rx_reset      (rx_reset),
+        .tx_clock_enable (tx_clock_enable),
+        .rx_clock_enable (rx_clock_enable),
+        .axi_clock_enable (axi_clock_enable),
         .axi_phase     (axi_phase)
     );
 
@@ -199,6 +208,11 @@ module tamarillo_spg #(
     wire         access_done;
     wire         access_error;
     wire [31:0]  access_rdata;
+    wire         slave_awready;
+    wire         slave_wready;
+    wire         slave_bvalid;
+    wire         slave_arready;
+    wire         slave_rvalid;
 
     axi_slave u_axi_slave (
         .clock          (axi_clock),
@@ -206,21 +220,21 @@ module tamarillo_spg #(
         .s_axi_awaddr   (s_axi_awaddr),
         .s_axi_awprot   (s_axi_awprot),
         .s_axi_awvalid  (s_axi_awvalid),
-        .s_axi_awready  (s_axi_awready),
+        .s_axi_awready  (slave_awready),
         .s_axi_wdata    (s_axi_wdata),
         .s_axi_wstrb    (s_axi_wstrb),
         .s_axi_wvalid   (s_axi_wvalid),
-        .s_axi_wready   (s_axi_wready),
+        .s_axi_wready   (slave_wready),
         .s_axi_bresp    (s_axi_bresp),
-        .s_axi_bvalid   (s_axi_bvalid),
+        .s_axi_bvalid   (slave_bvalid),
         .s_axi_bready   (s_axi_bready),
         .s_axi_araddr   (s_axi_araddr),
         .s_axi_arprot   (s_axi_arprot),
         .s_axi_arvalid  (s_axi_arvalid),
-        .s_axi_arready  (s_axi_arready),
+        .s_axi_arready  (slave_arready),
         .s_axi_rdata    (s_axi_rdata),
         .s_axi_rresp    (s_axi_rresp),
-        .s_axi_rvalid   (s_axi_rvalid),
+        .s_axi_rvalid   (slave_rvalid),
         .s_axi_rready   (s_axi_rready),
         .access_valid   (access_valid),
         .access_write   (access_write),
@@ -231,6 +245,15 @@ module tamarillo_spg #(
         .access_error   (access_error),
         .access_rdata   (access_rdata)
     );
+
+    // The AXI enable runs on the free core_clk and changes only where an
+    // axi_clk cycle starts. It is high in exactly the axi_clk cycles that end
+    // on an edge, so no handshake is offered while test mode holds the domain.
+    assign s_axi_awready = slave_awready & axi_clock_enable;
+    assign s_axi_wready = slave_wready & axi_clock_enable;
+    assign s_axi_bvalid = slave_bvalid & axi_clock_enable;
+    assign s_axi_arready = slave_arready & axi_clock_enable;
+    assign s_axi_rvalid = slave_rvalid & axi_clock_enable;
 
     reg_file u_reg_file (
         .clock                (axi_clock),
@@ -282,6 +305,7 @@ module tamarillo_spg #(
         .tx_config_request    (tx_config_request),
         .tx_config_data       (tx_config_data),
         .tx_config_ack        (tx_config_ack),
+        .tx_config_stale      (tx_config_stale),
         .tx_saturated         (tx_saturated),
         .tx_underrun          (tx_underrun)
     );
@@ -306,6 +330,7 @@ module tamarillo_spg #(
         .beat_issue         (beat_issue),
         .extra_word         (extra_word),
         .block_mode         (block_mode),
+        .tail_word          (tail_word),
         .table_request      (table_request),
         .table_write        (table_write),
         .table_select       (table_select),
@@ -355,6 +380,7 @@ module tamarillo_spg #(
                 .clock           (core_clock),
                 .reset           (core_side_reset),
                 .block_mode      (block_mode),
+                .tail_word       (tail_word),
                 .in_valid        (scrambled_valid[lane]),
                 .in_data         (scrambled_data[64*lane +: 64]),
                 .in_ordered_set  (scrambled_ordered_set[lane]),
@@ -376,8 +402,10 @@ module tamarillo_spg #(
         end
     endgenerate
 
-    // lane 4 sits beside the valid pin
-    assign phy_tx_valid = lane_out_valid[4];
+    // Lane 4 sits beside the valid pin. The tx gate's enable register runs
+    // on the free tx_clk and is high only in cycles that end on a tx_clock
+    // edge, so no word is offered while test mode holds the tx domain.
+    assign phy_tx_valid = lane_out_valid[4] & tx_clock_enable;
 
     // lane FIFO, one control for all eight macros
     lane_fifo u_lane_fifo (
@@ -408,6 +436,7 @@ module tamarillo_spg #(
         .config_request     (tx_config_request),
         .config_data        (tx_config_data),
         .config_ack         (tx_config_ack),
+        .config_stale       (tx_config_stale),
         .table_request      (jitter_table_request),
         .table_write        (jitter_table_write),
         .table_row          (jitter_table_row),
@@ -433,14 +462,18 @@ module tamarillo_spg #(
         .ts_data      (ts_data),
         .ts_valid     (ts_valid),
         .ts_ready     (ts_ready),
+        .rx_clock_enable (rx_clock_enable),
         .out_valid    (ts_word_valid),
         .out_data     (ts_word),
         .out_pop      (ts_word_pop)
     );
 
+    // stop training on an AXI reset as well
+    assign train_reset = core_reset | axi_reset;
+
     training_sequencer u_training_sequencer (
         .clock             (core_clock),
-        .reset             (core_reset),
+        .reset             (train_reset),
         .start             (train_start),
         .preset_first      (preset_first),
         .preset_last       (preset_last),

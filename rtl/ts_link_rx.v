@@ -8,12 +8,14 @@ module ts_link_rx (
     input  wire [63:0] ts_data,
     input  wire        ts_valid,
     output wire        ts_ready,
+    input  wire        rx_clock_enable,
     output reg         out_valid,
     output reg  [63:0] out_data,
     input  wire        out_pop
 );
 
     wire        rx_side_reset;
+    wire        rx_side_reset_next;
     wire        rx_ready;
     wire        core_side_reset;
     wire        core_ready;
@@ -32,6 +34,7 @@ module ts_link_rx (
         .a_clock      (rx_clock),
         .a_reset      (rx_reset),
         .a_side_reset (rx_side_reset),
+        .a_side_reset_next (rx_side_reset_next),
         .a_ready      (rx_ready),
         .b_clock      (core_clock),
         .b_reset      (core_reset),
@@ -54,8 +57,10 @@ module ts_link_rx (
         .q     (write_gray_core)
     );
 
-    // write side
-    wire       write_enable = ts_valid & ts_ready;
+    // Write on space alone. The rx domain takes an edge only at the end of
+    // a cycle in which the gate's enable is high, so this matches the port
+    // handshake and keeps the free-running enable register off these paths.
+    wire       write_enable = ts_valid & space;
     wire [3:0] write_binary_next = write_binary + {3'd0, write_enable};
     wire [3:0] write_gray_next = write_binary_next ^ (write_binary_next >> 1);
     wire       full_next = (write_gray_next == {~read_gray_rx[3:2], read_gray_rx[1:0]});
@@ -75,16 +80,18 @@ module ts_link_rx (
             storage[write_binary[2:0]] <= ts_data;
     end
 
-    // The ready output is a flop for the port budget, and the side reset
-    // takes it down at once when the other side starts a reset.
+    // The ready output is two flops for the port budget. space takes the
+    // side reset's next value, so it falls in the same cycle as the reset,
+    // and the rx gate's enable register holds ts_ready low while test mode
+    // holds the rx domain.
     always @(posedge rx_clock) begin
         if (rx_side_reset)
             space <= 1'b0;
         else
-            space <= rx_ready & ~full_next;
+            space <= rx_ready & ~rx_side_reset_next & ~full_next;
     end
 
-    assign ts_ready = space & ~rx_side_reset;
+    assign ts_ready = space & rx_clock_enable;
 
     // read side, with the head held in an output register
     wire       fifo_empty = (read_gray == write_gray_core);

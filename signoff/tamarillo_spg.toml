@@ -68,7 +68,12 @@ reason = "registers are 32-bit words, so the byte offset is ignored, and the sla
 [[allow]]
 what = "unread_input"
 names = ["ts_data[8]", "ts_data[9]", "ts_data[11]", "ts_data[12]", "ts_data[13]", "ts_data[14]", "ts_data[15]", "ts_data[47]", "ts_data[48]", "ts_data[49]", "ts_data[50]", "ts_data[51]", "ts_data[52]", "ts_data[53]", "ts_data[54]", "ts_data[55]", "ts_data[56]", "ts_data[57]", "ts_data[58]", "ts_data[59]", "ts_data[60]", "ts_data[61]", "ts_data[62]", "ts_data[63]"]
-reason = "training reads only the ordered-set identifier, the loopback bit and bits 6:0 of symbols 6 to 9 of a TS word"
+reason = "training reads only the ordered-set identifier, the loopback bit, symbols 6, 7 and 8, and bits 6:0 of symbol 9 of a TS word"
+
+# Port registers off the mean clock arrival
+[[timing.offset]]
+name = ["u_clock_reset.u_tx_occ.occ_enable*", "u_clock_reset.occ_rx_enable*", "u_clock_reset.occ_axi_enable*"]
+reason = "the tx, rx and AXI clock gate enable registers stand at the root of their trees on the free port clocks, because they must change while the gate is closed; they qualify phy_tx_valid, ts_ready and the AXI ready and valid outputs, whose paths are timed from that root latency in every mode"
 
 # Crossings
 [[crossing]]
@@ -85,7 +90,7 @@ reason = "each asynchronous reset enters its domain through its own reset synchr
 [[crossing]]
 scheme = "reset"
 from = ["u_clock_reset.u_tx_reset_sync.q", "u_clock_reset.u_rx_reset_sync.q"]
-reason = "the tx and rx domain resets are read as status in the core domain through synchronizers"
+reason = "the tx and rx domain resets enter the AXI domain only through two-flop synchronizers, where both are read as status and the tx reset also ends or refuses the accesses that wait for the tx side"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -100,8 +105,8 @@ reason = "requests and acknowledges of the reset handshake that resets each two-
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_file.tx_config_request", "u_reg_file.jitter_table_request", "u_jitter_sequencer.config_ack", "u_jitter_sequencer.table_ack", "u_jitter_sequencer.underrun", "u_jitter_sequencer.saturated"]
-reason = "four-phase request and acknowledge of the tx configuration and jitter table accesses, and the tx status flags"
+from = ["u_reg_file.tx_config_request", "u_reg_file.jitter_table_request", "u_jitter_sequencer.config_ack", "u_jitter_sequencer.table_ack", "u_jitter_sequencer.underrun", "u_jitter_sequencer.saturated", "u_jitter_sequencer.config_stale"]
+reason = "four-phase request and acknowledge of the tx configuration and jitter table accesses, the tx status flags, and the level that asks for the tx configuration again after a tx reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -111,7 +116,7 @@ reason = "TS FIFO words, read only behind the synchronized write pointer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_file.tx_config_data", "u_reg_file.staging", "u_reg_file.jitter_table_row", "u_reg_file.jitter_table_write"]
-reason = "held from the request until the acknowledge, and taken in the tx domain only behind the synchronized request"
+reason = "held from the request until the acknowledge falls and, having no reset, through an AXI reset that withdraws the request; the tx domain takes them only behind the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
