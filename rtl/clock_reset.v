@@ -22,8 +22,8 @@ module clock_reset (
     output wire       tx_reset,
     output wire       rx_reset,
     output wire       tx_clock_enable,
-    output wire       rx_clock_enable,
-    output wire       axi_clock_enable,
+    output reg        occ_rx_enable,
+    output reg        occ_axi_enable,
     output wire       axi_phase
 );
 
@@ -35,13 +35,11 @@ module clock_reset (
     reg        divider_q;
     reg        axi_phase_q;
     wire       axi_mode_sync;
-    reg        occ_axi_enable;
     wire       core_gate_open;
     wire       axi_cycle_start;
     wire       axi_enable;
     wire       axi_gated;
     wire       rx_mode_sync;
-    reg        occ_rx_enable;
     wire       rx_gated;
 
     assign shift_select = test_mode & scan_en;
@@ -156,8 +154,6 @@ module clock_reset (
             occ_axi_enable <= axi_mode_sync;
     end
 
-    assign axi_clock_enable = occ_axi_enable;
-
     // Pass every second core_clock pulse as the AXI clock
     // The gate is clocked by core_clock itself and enabled in the cycles that end on an
     // AXI edge, so that it closes while its clock is low whenever test mode stops the
@@ -196,8 +192,6 @@ module clock_reset (
         .enable      (occ_rx_enable),
         .gated_clock (rx_gated)
     );
-
-    assign rx_clock_enable = occ_rx_enable;
 
     clock_mux u_rx_mux (
         .a      (rx_gated),

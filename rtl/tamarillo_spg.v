@@ -194,8 +194,8 @@ module tamarillo_spg #(
         .tx_reset      (tx_reset),
         .rx_reset      (rx_reset),
         .tx_clock_enable (tx_clock_enable),
-        .rx_clock_enable (rx_clock_enable),
-        .axi_clock_enable (axi_clock_enable),
+        .occ_rx_enable   (rx_clock_enable),
+        .occ_axi_enable  (axi_clock_enable),
         .axi_phase     (axi_phase)
     );
 
