@@ -743,6 +743,14 @@ module tamarillo_spg_tb;
     bit change_only = 1'b0;
     logic [511:0] last_taken_data = 512'h0;
 
+    // word spacing, fixed phase and recorded words
+    bit spacing_on = 1'b0;
+    int spacing_period = 1;
+    bit phase_fixed_on = 1'b0;
+    logic [5:0] phase_fixed = 6'd0;
+    bit record_on = 1'b0;
+    logic [511:0] recorded_words [$];
+
     function automatic void restart_stream();
         next_expected = 0;
         words_since_restart = 0;
@@ -1075,6 +1083,17 @@ module tamarillo_spg_tb;
     endfunction
 
     function automatic void take_word(input logic [511:0] data, input logic [47:0] phase);
+        if (spacing_on && last_valid_cycle >= 0 && tx_cycle - last_valid_cycle < 64
+                && tx_cycle - last_valid_cycle != spacing_period) begin
+            fail($sformatf("word %0d came %0d tx cycles after the one before, expected %0d", total_words,
+                tx_cycle - last_valid_cycle, spacing_period));
+        end
+        if (phase_fixed_on && phase !== {8{phase_fixed}}) begin
+            fail($sformatf("word %0d: phase is %h, expected %0d/64 on every lane", total_words, phase, phase_fixed));
+        end
+        if (record_on) begin
+            recorded_words.push_back(data);
+        end
         if (first_valid_cycle < 0) begin
             first_valid_cycle = tx_cycle;
         end
@@ -1302,14 +1321,14 @@ module tamarillo_spg_tb;
     // the selected domain must see exactly the programmed pulses (each core
     // pulse turns axi_phase over, each tx pulse sends the next word) and the
     // other domain none.
-    task automatic capture(input bit tx_domain, input int pulses);
+    task automatic capture(input bit tx_domain, input int pulses, input bit every_cycle = 1'b0);
         longint phase_before;
         longint words_before;
         longint core_pulses;
         longint tx_pulses;
         occ_domain = tx_domain;
         occ_pulses = 2'(pulses);
-        change_only = 1'b1;
+        change_only = !every_cycle;
         phase_check_on = 1'b0;
         @(posedge core_clk);
         #(DRIVE_DELAY);
@@ -2710,6 +2729,443 @@ module tamarillo_spg_tb;
         $display("FIGURE tx_rate_pct %0.2f", rate);
     endtask
 
+    // Encoded flits and framed rounds
+
+    // The rate64 vectors start from the seeds with flits 0 to 15, so
+    // descrambling their first 64 words gives every beat with its CRC and FEC
+    logic [511:0] encoded_words [0:63];
+    logic [22:0] tail_lfsr [8];
+
+    task automatic derive_encoded_words();
+        logic [22:0] state;
+        logic output_bit;
+        logic [63:0] table_word;
+        for (int lane = 0; lane < lane_count; lane++) begin
+            state = LANE_SEEDS[lane];
+            for (int beat = 0; beat < 64; beat++) begin
+                for (int index = 0; index < word_bits; index++) begin
+                    output_bit = state[22];
+                    encoded_words[beat][64 * lane + index] = expected_data[beat][64 * lane + index] ^ output_bit;
+                    state = {state[21:0], output_bit} ^ (output_bit ? LFSR_TAPS : 23'h0);
+                end
+                table_word = lane_word(flit_beats[beat], lane);
+                for (int symbol = 0; symbol < word_bytes; symbol++) begin
+                    if (64 * (beat % 4) + 8 * symbol + lane < 242
+                            && encoded_words[beat][64 * lane + 8 * symbol +: 8] !== table_word[8 * symbol +: 8]) begin
+                        fail($sformatf("rate64 vector %0d lane %0d does not descramble to flit buffer beat %0d", beat, lane, beat));
+                    end
+                end
+            end
+            tail_lfsr[lane] = LANE_SEEDS[lane];
+        end
+    endtask
+
+    function automatic logic recorded_bit(input int lane, input longint position);
+        return recorded_words[position / 64][64 * lane + int'(position % 64)];
+    endfunction
+
+    // Check a round of 130-bit blocks, its fill and the 64 GT/s words after
+    // it. The words before the gap hold a whole number of flits, with the
+    // word that carries the end of the last block either among them or first
+    // after the gap.
+    function automatic void check_framed_round(input int rate, input int gap_words);
+        int flits;
+        int framed_words;
+        int beat;
+        longint position;
+        logic [22:0] state;
+        logic output_bit;
+        logic seen;
+        logic expected;
+
+        // count the flits
+        flits = 0;
+        for (int count = 1; count <= gap_words; count++) begin
+            if ((260 * count) / 64 == gap_words || (260 * count + 63) / 64 == gap_words) begin
+                flits = count;
+                break;
+            end
+        end
+        if (flits == 0) begin
+            fail($sformatf("RATE %0d: %0d words before the gap hold no whole number of flits", rate, gap_words));
+        end
+        framed_words = (260 * flits + 63) / 64;
+        if (recorded_words.size() < framed_words + 64) begin
+            fail($sformatf("RATE %0d: only %0d words recorded for %0d framed words", rate, recorded_words.size(),
+                framed_words));
+        end
+        note($sformatf("RATE %0d: %0d words before the gap, %0d flits, %0d bits of the last block in word %0d",
+            rate, gap_words, flits, (260 * flits - 1) % 64 + 1, framed_words - 1));
+
+        for (int lane = 0; lane < lane_count; lane++) begin
+            state = tail_lfsr[lane];
+
+            // check the blocks of the framed flits
+            for (int block = 0; block < 2 * flits; block++) begin
+                position = 130 * block;
+                if (recorded_bit(lane, position) !== 1'b0 || recorded_bit(lane, position + 1) !== 1'b1) begin
+                    fail($sformatf("RATE %0d lane %0d: block %0d of %0d has sync header %b%b, expected 01", rate, lane,
+                        block, 2 * flits, recorded_bit(lane, position), recorded_bit(lane, position + 1)));
+                end
+                for (int index = 0; index < 128; index++) begin
+                    beat = range_first_beat + (2 * block + index / 64) % range_beats;
+                    output_bit = state[22];
+                    seen = recorded_bit(lane, position + 2 + index) ^ output_bit;
+                    state = {state[21:0], output_bit} ^ (output_bit ? LFSR_TAPS : 23'h0);
+                    expected = encoded_words[beat][64 * lane + index % 64];
+                    if (seen !== expected) begin
+                        fail($sformatf("RATE %0d lane %0d: bit %0d of block %0d of %0d (flit buffer beat %0d) is %b after descrambling, expected %b",
+                            rate, lane, index, block, 2 * flits, beat, seen, expected));
+                    end
+                end
+            end
+
+            // check the fill up to the word boundary
+            for (position = 260 * flits; position < 64 * framed_words; position++) begin
+                if (recorded_bit(lane, position) !== 1'b0) begin
+                    fail($sformatf("RATE %0d lane %0d: fill bit %0d after the last block is %b, expected 0", rate, lane,
+                        position - 260 * flits, recorded_bit(lane, position)));
+                end
+            end
+
+            // check the 64 GT/s words from FIRST
+            for (int word = framed_words; word < recorded_words.size(); word++) begin
+                beat = range_first_beat + (word - framed_words) % range_beats;
+                for (int index = 0; index < word_bits; index++) begin
+                    output_bit = state[22];
+                    seen = recorded_words[word][64 * lane + index] ^ output_bit;
+                    state = {state[21:0], output_bit} ^ (output_bit ? LFSR_TAPS : 23'h0);
+                    if (seen !== encoded_words[beat][64 * lane + index]) begin
+                        fail($sformatf("RATE %0d lane %0d: 64 GT/s word %0d (flit buffer beat %0d) differs after descrambling in bit %0d",
+                            rate, lane, word - framed_words, beat, index));
+                    end
+                end
+            end
+            tail_lfsr[lane] = state;
+        end
+        note($sformatf("RATE %0d: every bit of %0d flits, the fill and %0d words at 64 GT/s in order", rate, flits,
+            recorded_words.size() - framed_words));
+    endfunction
+
+    task automatic wait_quiet(input int cycles, input string what);
+        longint deadline;
+        deadline = tx_cycle + cycles + 1000;
+        while (tx_cycle - last_valid_cycle < cycles) begin
+            @(negedge tx_clk);
+            if (tx_cycle > deadline) begin
+                fail($sformatf("%s: phy_tx_valid still high 1000 cycles later", what));
+            end
+        end
+    endtask
+
+    task automatic load_flit_rows(input int first_flit, input int flits);
+        note($sformatf("writing flits %0d to %0d into the flit buffer", first_flit, first_flit + flits - 1));
+        for (int beat = 4 * first_flit; beat < 4 * (first_flit + flits); beat++) begin
+            table_write_row(FLIT_BASE, beat, flit_beats[beat]);
+        end
+    endtask
+
+    task automatic run_rate_tail();
+        logic [1:0] rates [2] = '{2'd3, 2'd1};
+        int stream_ns [2] = '{300, 150};
+        int gap_words;
+        startup();
+        derive_encoded_words();
+        load_flit_rows(4, 4);
+        write_word(FLIT_RANGE_ADDRESS, 32'h00070004);
+        range_first_beat = 16;
+        range_beats = 16;
+
+        for (int round = 0; round < 2; round++) begin
+            // stream framed flits, then stop
+            recorded_words.delete();
+            record_on = 1'b1;
+            write_word(CONTROL_ADDRESS, rate_field(rates[round]));
+            write_word(CONTROL_ADDRESS, rate_field(rates[round]) | STREAM_ENABLE);
+            note($sformatf("streaming flits 4 to 7 at RATE %0d", rates[round]));
+            #(stream_ns[round]);
+            write_word(CONTROL_ADDRESS, rate_field(rates[round]));
+            wait_quiet(1500, "stop of the framed stream");
+            gap_words = recorded_words.size();
+
+            // change to 64 GT/s and stream again
+            write_word(CONTROL_ADDRESS, rate_field(2'd0));
+            write_word(CONTROL_ADDRESS, STREAM_ENABLE);
+            while (recorded_words.size() < gap_words + 96) begin
+                @(negedge tx_clk);
+            end
+            write_word(CONTROL_ADDRESS, 32'h0);
+            wait_quiet(200, "stop at 64 GT/s");
+            record_on = 1'b0;
+            check_framed_round(int'(rates[round]), gap_words);
+        end
+    endtask
+
+    task automatic run_reset_axi_training();
+        logic [31:0] status;
+        startup();
+        load_flit_rows(0, 4);
+        load_training(32'h00010505);
+        write_word(SCRIPT_RANGE_ADDRESS, 32'h00030000);
+        write_word(FLIT_RANGE_ADDRESS, 32'h00030000);
+
+        write_word(CONTROL_ADDRESS, STREAM_ENABLE | TRAIN_START);
+        note("training started with no TS words, flit buffer selected");
+        #(1000.0);
+        check_training_state(2, 5, "training before the AXI reset");
+
+        // reset the AXI domain alone
+        axi_claim_aligned();
+        s_axi_aresetn = 1'b0;
+        #(20.0);
+        s_axi_aresetn = 1'b1;
+        axi_busy = 1'b0;
+        note("AXI reset for 20 ns during equalization");
+        #(300.0);
+        read_status(status);
+        if ((status & 32'h003F0FC0) != 0) begin
+            fail($sformatf("STATUS %h 300 ns after the AXI reset: TRAIN_STATE %0d TRAIN_PRESET %0d TRAIN_DONE %0d TRAIN_FAILED %0d, expected training idle",
+                status, status[11:8], status[21:16], status[6], status[7]));
+        end
+        wait_stream_stop("stop after the AXI reset");
+
+        // Restart the scramblers with a tx reset before the flits are
+        // checked, because the source may send one more unit after the AXI
+        // reset.
+        pulse_tx_reset();
+        restart_stream();
+        lanes_on = 1'b1;
+        block_mode = 1'b0;
+        range_first_beat = 0;
+        range_beats = 16;
+        write_word(FLIT_RANGE_ADDRESS, 32'h00030000);
+        write_word(CONTROL_ADDRESS, STREAM_ENABLE);
+        wait_words(128, 2000.0, "flit stream after the AXI reset");
+        check_training_state(0, 0, "training after the restart");
+        note("training idle after the AXI reset, 128 words of flits 0 to 3 sent");
+    endtask
+
+    // Hold test_mode between tx edges. The tx domain stops within 4 edges and
+    // moves again on the fourth or fifth edge after the fall, and
+    // phy_tx_valid must be low in every cycle that ends on a held edge.
+    task automatic hold_test_mode(input int cycles);
+        phase_check_on = 1'b0;
+        @(posedge tx_clk);
+        #(TX_PERIOD / 4.0);
+        test_mode = 1'b1;
+        for (int edge_count = 1; edge_count <= cycles + 3; edge_count++) begin
+            @(negedge tx_clk);
+            if (edge_count > 4 && phy_tx_valid !== 1'b0) begin
+                fail($sformatf("phy_tx_valid is %b in the cycle that ends on tx edge %0d after test_mode %s", phy_tx_valid,
+                    edge_count > cycles ? edge_count - cycles : edge_count, edge_count > cycles ? "fell" : "rose"));
+            end
+            @(posedge tx_clk);
+            if (edge_count == cycles) begin
+                #(TX_PERIOD / 4.0);
+                test_mode = 1'b0;
+            end
+        end
+        repeat (16) @(posedge core_clk);
+        phase_check_on = 1'b1;
+    endtask
+
+    task automatic run_test_mode_ports();
+        logic [31:0] status;
+        longint taken_before;
+        int held_ready_edges;
+
+        // stream to a PHY that takes a word in every cycle with phy_tx_valid high
+        startup();
+        monitor_flits(1'b0);
+        load_flits();
+        start_flits(2'd0, 1'b0);
+        wait_words(200, 2000.0, "stream before test mode");
+        for (int hold = 0; hold < 2; hold++) begin
+            hold_test_mode(40);
+            note("test_mode held for 40 tx cycles");
+            wait_words(words_since_restart + 100, 1000.0, "stream after test mode");
+        end
+        for (int pulses = 1; pulses < 3; pulses++) begin
+            capture(1'b1, pulses, 1'b1);
+            wait_words(words_since_restart + 100, 1000.0, "stream after a tx capture");
+        end
+        note("no word lost or repeated across test mode and tx captures");
+        write_word(CONTROL_ADDRESS, 32'h0);
+        wait_stream_stop("stop before training");
+
+        // start equalization at preset 3
+        compare_on = 1'b0;
+        lanes_on = 1'b0;
+        load_training(32'h00010303);
+        start_script_stream();
+        decode_on = 1'b0;
+        write_word(CONTROL_ADDRESS, SOURCE_SELECT | STREAM_ENABLE | TRAIN_START);
+        wait_status(32'hF00, 32'h200, 2000.0, "equalization");
+        check_training_state(2, 3, "training before test mode");
+
+        // hand over the matching TS1 while test_mode holds the clocks
+        phase_check_on = 1'b0;
+        @(posedge rx_clk);
+        #(RX_PERIOD / 4.0);
+        test_mode = 1'b1;
+        held_ready_edges = 0;
+        for (int edge_count = 1; edge_count <= 230; edge_count++) begin
+            @(negedge rx_clk);
+            if (edge_count > 4 && ts_ready !== 1'b0) begin
+                held_ready_edges = held_ready_edges + 1;
+            end
+            @(posedge rx_clk);
+            if (edge_count == 30) begin
+                taken_before = ts_taken;
+                ts_queue.push_back(matching_ts1(3, 1'b0));
+                ts_due.push_back($realtime);
+            end
+        end
+        note($sformatf("matching TS1 offered in test mode, %0d taken", ts_taken - taken_before));
+        #(RX_PERIOD / 4.0);
+        test_mode = 1'b0;
+        for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+            @(negedge rx_clk);
+            if (ts_ready !== 1'b0) begin
+                held_ready_edges = held_ready_edges + 1;
+            end
+            @(posedge rx_clk);
+        end
+        repeat (16) @(posedge core_clk);
+        phase_check_on = 1'b1;
+        #(300.0);
+        if (ts_taken == taken_before) begin
+            fail("the matching TS1 was not taken 300 ns after test_mode fell");
+        end
+        read_status(status);
+        if (status[11:8] != 4'd3) begin
+            fail($sformatf("TRAIN_STATE %0d TRAIN_PRESET %0d after test_mode fell, expected 3 (loopback): the TS1 handed over was lost",
+                status[11:8], status[21:16]));
+        end
+
+        if (held_ready_edges != 0) begin
+            fail($sformatf("ts_ready high in %0d cycles that end on rx edges at which test_mode holds the rx domain",
+                held_ready_edges));
+        end
+
+        // confirm loopback
+        ts_send(ts_word(TS1_SYMBOL, 8'h04, equalization_symbols(preset_entries[3]), 8'h00, 8'h1E));
+        wait_status(32'hFC0, TRAIN_DONE | 32'h400, 1000.0, "training done after loopback");
+        note("TS1 taken across test mode, training done");
+    endtask
+
+    // A tx reset of two cycles can reach the synchronizer as one low sample
+    // when its release lands on the second edge. The release is placed 1 ps
+    // before that edge to take that outcome in every step of the sweep.
+    task automatic run_tx_reset_min();
+        realtime axi_edge;
+        real axi_period;
+        real phase;
+        startup();
+        load_flit_rows(0, 4);
+        table_write_jitter(0, 64'h0025002500250025);
+        write_word(JITTER_CONFIG_ADDRESS, 32'h00010000);
+        write_word(FLIT_RANGE_ADDRESS, 32'h00030000);
+        write_word(CONTROL_ADDRESS, rate_field(2'd3) | SLIP_ENABLE);
+        write_word(CONTROL_ADDRESS, rate_field(2'd3) | SLIP_ENABLE | STREAM_ENABLE);
+        lanes_on = 1'b1;
+        block_mode = 1'b1;
+        range_first_beat = 0;
+        range_beats = 16;
+        phase_fixed_on = 1'b1;
+        phase_fixed = 6'd37;
+        cadence_on = 1'b1;
+        cadence_period = 8;
+        cadence_words = 24;
+        wait_words(24, 2000.0, "stream at 8 GT/s");
+
+        // find an axi_clk edge
+        do begin
+            @(negedge core_clk);
+        end while (axi_phase !== 1'b1);
+        @(posedge core_clk);
+        axi_edge = $realtime;
+        axi_period = 2.0 * core_period;
+
+        for (int step = 0; step < 32; step++) begin
+            // pick the tx edge in this 1/32 of the axi_clk period
+            do begin
+                @(posedge tx_clk);
+                phase = $realtime - axi_edge;
+                phase = phase - axi_period * $floor(phase / axi_period);
+            end while (int'($floor(32.0 * phase / axi_period)) != step);
+
+            note($sformatf("tx reset %0.0f ps after an axi_clk edge", 1000.0 * phase));
+            monitor_on = 1'b0;
+            #(0.001);
+            tx_rst_n = 1'b0;
+            @(posedge tx_clk);
+            #(TX_PERIOD - 0.001);
+            tx_rst_n = 1'b1;
+            repeat (12) @(posedge tx_clk);
+            restart_stream();
+            monitor_on = 1'b1;
+            wait_words(24, 2000.0, "stream after the tx reset");
+        end
+        note("24 words at 8 GT/s with slip after each of 32 tx resets");
+    endtask
+
+    task automatic run_reset_axi_tx_data();
+        longint words_before;
+        startup();
+        load_flit_rows(0, 4);
+        table_write_jitter(0, 64'h0);
+        phase_fixed_on = 1'b1;
+        phase_fixed = 6'd0;
+        spacing_on = 1'b1;
+
+        for (int step = 0; step < 24; step++) begin
+            // fill the lane FIFO at 8 GT/s
+            spacing_period = 8;
+            write_word(FLIT_RANGE_ADDRESS, 32'h00030000);
+            write_word(CONTROL_ADDRESS, rate_field(2'd3));
+            write_word(CONTROL_ADDRESS, rate_field(2'd3) | STREAM_ENABLE);
+            restart_source();
+            wait_words(16, 2000.0, "stream at 8 GT/s");
+
+            // write SLIP_ENABLE and reset the AXI domain after the handshake
+            axi_claim_aligned();
+            s_axi_awaddr = CONTROL_ADDRESS;
+            s_axi_wdata = rate_field(2'd3) | SLIP_ENABLE | STREAM_ENABLE;
+            s_axi_wstrb = 4'hF;
+            s_axi_awvalid = 1'b1;
+            s_axi_wvalid = 1'b1;
+            s_axi_bready = 1'b0;
+            do begin
+                axi_step();
+            end while (!(sample_awready && sample_wready));
+            s_axi_awvalid = 1'b0;
+            s_axi_wvalid = 1'b0;
+            #(0.2 * step);
+            s_axi_aresetn = 1'b0;
+            words_before = total_words;
+            #(600.0);
+            s_axi_aresetn = 1'b1;
+            axi_busy = 1'b0;
+            if (total_words - words_before < 8) begin
+                fail($sformatf("only %0d words left during the AXI reset", total_words - words_before));
+            end
+            note($sformatf("AXI reset %0.1f ns after the handshake: %0d words left at 8 GT/s during it",
+                DRIVE_DELAY + 0.2 * step, total_words - words_before));
+
+            // stream from the reset values
+            check_word(CONTROL_ADDRESS, 32'h0, "CONTROL after the AXI reset");
+            wait_quiet(100, "drain during the AXI reset");
+            spacing_period = 1;
+            write_word(FLIT_RANGE_ADDRESS, 32'h00030000);
+            write_word(CONTROL_ADDRESS, STREAM_ENABLE);
+            restart_source();
+            wait_words(64, 2000.0, "stream at 64 GT/s after the AXI reset");
+            write_word(CONTROL_ADDRESS, 32'h0);
+            wait_quiet(100, "stop at 64 GT/s");
+        end
+    endtask
+
     // Watchdog
     initial begin : watchdog
         #(60000.0);
@@ -2749,6 +3205,11 @@ module tamarillo_spg_tb;
             "reset_rx": run_reset_rx();
             "short_resets": run_short_resets();
             "workload": run_workload();
+            "rate_tail": run_rate_tail();
+            "reset_axi_training": run_reset_axi_training();
+            "test_mode_ports": run_test_mode_ports();
+            "tx_reset_min": run_tx_reset_min();
+            "reset_axi_tx_data": run_reset_axi_tx_data();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         $display("BENCH PASS");
