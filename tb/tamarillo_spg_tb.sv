@@ -17,6 +17,9 @@ module tamarillo_spg_tb;
     // changed in the edge's own time step would race those clocks.
     localparam real DRIVE_DELAY = 0.1;
 
+    // scan_en rises only after every clock gate has closed
+    localparam real SCAN_ENABLE_DELAY = 20.0;
+
     // design constants
     localparam int SLIP_WINDOW = 64;
     localparam logic [31:0] BLOCK_ID = 32'h53504701;
@@ -269,7 +272,70 @@ module tamarillo_spg_tb;
     logic [1:0] previous_rresp = 2'b00;
     logic [31:0] previous_rdata = 32'h0;
 
+    // AXI handshake outputs around test mode
+    bit handshake_check_on = 1'b1;
+    logic mode_seen = 1'b0;
+    int mode_edges = 1000;
+    int mode_axi_edges = 1000;
+    logic [4:0] handshake_before [2] = '{5'b00000, 5'b00000};
+    logic phase_before [2] = '{1'b1, 1'b1};
+
+    // count core and axi_clk edges since test_mode last changed
+    always @(posedge core_clk) begin
+        if (test_mode !== mode_seen) begin
+            mode_seen = test_mode;
+            mode_edges = 0;
+            mode_axi_edges = 0;
+        end
+        mode_edges = (mode_edges < 1000) ? mode_edges + 1 : mode_edges;
+        if (previous_phase === 1'b1 && mode_axi_edges < 1000) begin
+            mode_axi_edges = mode_axi_edges + 1;
+        end
+    end
+
+    // The AXI domain moves on at most three axi_clk edges (six core_clk
+    // edges) after test_mode rises, and again from the fifth core_clk edge
+    // after it falls. While the core domain is held, axi_phase holds too, so
+    // an output change after a low axi_phase counts as the start of an
+    // axi_clk cycle only when axi_phase is low in the next cycle and high in
+    // the one after it.
+    function automatic void check_handshake_outputs();
+        logic [4:0] handshake;
+        int edges;
+        int axi_edges;
+        int closing_edge;
+        handshake = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid};
+        edges = (test_mode !== mode_seen) ? 0 : mode_edges;
+        axi_edges = (test_mode !== mode_seen) ? 0 : mode_axi_edges;
+        closing_edge = (axi_phase === 1'b1) ? edges + 1 : edges + 2;
+
+        // high only in axi_clk cycles that end on a moving edge
+        if (handshake !== 5'b00000 && test_mode === 1'b1 && (axi_edges + 1 > 3 || closing_edge > 6)) begin
+            fail($sformatf("AXI ready or valid %b in the axi_clk cycle that ends on core_clk edge %0d (axi_clk edge %0d) after test_mode rose",
+                handshake, closing_edge, axi_edges + 1));
+        end
+        if (handshake !== 5'b00000 && test_mode === 1'b0 && closing_edge < 5) begin
+            fail($sformatf("AXI ready or valid %b in the axi_clk cycle that ends on core_clk edge %0d after test_mode fell",
+                handshake, closing_edge));
+        end
+
+        // change only where an axi_clk cycle starts
+        if (handshake_before[1] !== handshake_before[0] && phase_before[0] !== 1'b1
+                && (phase_before[1] === 1'b1 || axi_phase !== 1'b1)) begin
+            fail($sformatf("AXI ready or valid went from %b to %b on a core_clk edge in the middle of an axi_clk cycle",
+                handshake_before[0], handshake_before[1]));
+        end
+        handshake_before[0] = handshake_before[1];
+        handshake_before[1] = handshake;
+        phase_before[0] = phase_before[1];
+        phase_before[1] = axi_phase;
+    endfunction
+
     always @(negedge core_clk) begin
+        if (startup_done && handshake_check_on) begin
+            check_handshake_outputs();
+        end
+
         if (startup_done && phase_check_on && axi_phase === previous_phase) begin
             fail($sformatf("axi_phase stayed %b for two core cycles", axi_phase));
         end
@@ -1333,7 +1399,7 @@ module tamarillo_spg_tb;
         @(posedge core_clk);
         #(DRIVE_DELAY);
         test_mode = 1'b1;
-        repeat (10) @(posedge core_clk);
+        #(SCAN_ENABLE_DELAY);
         phase_before = phase_changes;
         words_before = total_words;
 
@@ -1375,10 +1441,11 @@ module tamarillo_spg_tb;
         int cycles;
         monitor_on = 1'b0;
         phase_check_on = 1'b0;
+        handshake_check_on = 1'b0;
         @(posedge core_clk);
         #(DRIVE_DELAY);
         test_mode = 1'b1;
-        repeat (10) @(posedge core_clk);
+        #(SCAN_ENABLE_DELAY);
         @(negedge scan_clk);
         #(DRIVE_DELAY);
         scan_en = 1'b1;
@@ -1787,6 +1854,17 @@ module tamarillo_spg_tb;
         underrun_restart(40);
         wait_vectors(4000.0);
         stop_and_restart(6);
+
+        // restart the vectors from a tx reset
+        write_word(CONTROL_ADDRESS, 32'h0);
+        wait_stream_stop("stop before test mode");
+        pulse_tx_reset();
+        restart_stream();
+        monitor_flits(1'b0);
+        start_flits(2'd0, 1'b0);
+        test_mode_stream();
+        test_mode_accesses();
+        test_mode_training();
         shift_clocks();
     endtask
 
@@ -1836,6 +1914,14 @@ module tamarillo_spg_tb;
             wait_stream_stop("stop at 8 GT/s");
             note($sformatf("%0d framed words in order across a stop and the change to 64 GT/s", words_since_restart));
         end
+
+        // restart scramblers and framing for the tail checks
+        cadence_on = 1'b0;
+        compare_on = 1'b0;
+        lanes_on = 1'b0;
+        pulse_tx_reset();
+        restart_stream();
+        rate_tail();
     endtask
 
     task automatic run_slip64();
@@ -2426,6 +2512,16 @@ module tamarillo_spg_tb;
             check_word(FLIT_BASE + 16'h4, flit_beats[0][63:32], "flit buffer read first after an AXI reset");
         end
         note("flit buffer reads 0 and 1 axi_clk cycles after the AXI reset served");
+
+        // training, then tx data, through an AXI reset
+        wait_stream_stop("stop after the AXI resets");
+        compare_on = 1'b0;
+        lanes_on = 1'b0;
+        reset_axi_training();
+        write_word(CONTROL_ADDRESS, 32'h0);
+        wait_stream_stop("stop before the AXI resets under a CONTROL write");
+        lanes_on = 1'b0;
+        reset_axi_tx_data();
     endtask
 
     task automatic run_reset_tx();
@@ -2516,6 +2612,15 @@ module tamarillo_spg_tb;
         reset_held = 1'b0;
         wait_words(200, 2000.0, "stream after the tx reset under a write");
         note("JITTER_CONFIG write across the tx reset answered OKAY");
+
+        // two-cycle tx resets from fresh scramblers and framing
+        write_word(CONTROL_ADDRESS, 32'h0);
+        wait_stream_stop("stop before the two-cycle tx resets");
+        compare_on = 1'b0;
+        lanes_on = 1'b0;
+        pulse_tx_reset();
+        restart_stream();
+        tx_reset_min();
     endtask
 
     task automatic run_reset_rx();
@@ -2732,7 +2837,8 @@ module tamarillo_spg_tb;
     // Encoded flits and framed rounds
 
     // The rate64 vectors start from the seeds with flits 0 to 15, so
-    // descrambling their first 64 words gives every beat with its CRC and FEC
+    // descrambling their first 64 words gives every beat with its CRC and FEC.
+    // They are read as the reference words, beside the run's own vectors.
     logic [511:0] encoded_words [0:63];
     logic [22:0] tail_lfsr [8];
 
@@ -2740,12 +2846,14 @@ module tamarillo_spg_tb;
         logic [22:0] state;
         logic output_bit;
         logic [63:0] table_word;
+        require_lines("tests/cases/rate64/expected_data.hex", 1024, 1024);
+        $readmemh("tests/cases/rate64/expected_data.hex", reference_data);
         for (int lane = 0; lane < lane_count; lane++) begin
             state = LANE_SEEDS[lane];
             for (int beat = 0; beat < 64; beat++) begin
                 for (int index = 0; index < word_bits; index++) begin
                     output_bit = state[22];
-                    encoded_words[beat][64 * lane + index] = expected_data[beat][64 * lane + index] ^ output_bit;
+                    encoded_words[beat][64 * lane + index] = reference_data[beat][64 * lane + index] ^ output_bit;
                     state = {state[21:0], output_bit} ^ (output_bit ? LFSR_TAPS : 23'h0);
                 end
                 table_word = lane_word(flit_beats[beat], lane);
@@ -2858,20 +2966,12 @@ module tamarillo_spg_tb;
         end
     endtask
 
-    task automatic load_flit_rows(input int first_flit, input int flits);
-        note($sformatf("writing flits %0d to %0d into the flit buffer", first_flit, first_flit + flits - 1));
-        for (int beat = 4 * first_flit; beat < 4 * (first_flit + flits); beat++) begin
-            table_write_row(FLIT_BASE, beat, flit_beats[beat]);
-        end
-    endtask
-
-    task automatic run_rate_tail();
+    // Stop framed streams at 8 and 32 GT/s and change to 64 GT/s
+    task automatic rate_tail();
         logic [1:0] rates [2] = '{2'd3, 2'd1};
         int stream_ns [2] = '{300, 150};
         int gap_words;
-        startup();
         derive_encoded_words();
-        load_flit_rows(4, 4);
         write_word(FLIT_RANGE_ADDRESS, 32'h00070004);
         range_first_beat = 16;
         range_beats = 16;
@@ -2901,10 +3001,9 @@ module tamarillo_spg_tb;
         end
     endtask
 
-    task automatic run_reset_axi_training();
+    // Reset the AXI domain alone during equalization
+    task automatic reset_axi_training();
         logic [31:0] status;
-        startup();
-        load_flit_rows(0, 4);
         load_training(32'h00010505);
         write_word(SCRIPT_RANGE_ADDRESS, 32'h00030000);
         write_word(FLIT_RANGE_ADDRESS, 32'h00030000);
@@ -2969,16 +3068,8 @@ module tamarillo_spg_tb;
         phase_check_on = 1'b1;
     endtask
 
-    task automatic run_test_mode_ports();
-        logic [31:0] status;
-        longint taken_before;
-        int held_ready_edges;
-
-        // stream to a PHY that takes a word in every cycle with phy_tx_valid high
-        startup();
-        monitor_flits(1'b0);
-        load_flits();
-        start_flits(2'd0, 1'b0);
+    // Stream to a PHY that takes a word in every cycle with phy_tx_valid high
+    task automatic test_mode_stream();
         wait_words(200, 2000.0, "stream before test mode");
         for (int hold = 0; hold < 2; hold++) begin
             hold_test_mode(40);
@@ -2990,6 +3081,62 @@ module tamarillo_spg_tb;
             wait_words(words_since_restart + 100, 1000.0, "stream after a tx capture");
         end
         note("no word lost or repeated across test mode and tx captures");
+    endtask
+
+    // Keep the AXI master busy while test_mode rises and falls and while
+    // the core OCC pulses. A write is read back only after a write to another
+    // register and a read of ID, so a lost write reads back wrong, and a
+    // repeated response comes before the next access is taken.
+    task automatic test_mode_accesses();
+        bit traffic_done;
+        longint accesses;
+        traffic_done = 1'b0;
+        accesses = 0;
+        fork
+            begin
+                logic [31:0] train_config;
+                logic [31:0] script_range;
+                while (!traffic_done) begin
+                    train_config = next_random() & 32'hFF0F3F3F;
+                    script_range = next_random() & 32'h003F003F;
+                    write_word(TRAIN_CONFIG_ADDRESS, train_config);
+                    write_word(SCRIPT_RANGE_ADDRESS, script_range);
+                    check_word(TRAIN_CONFIG_ADDRESS, train_config, "TRAIN_CONFIG written across test mode");
+                    check_word(ID_ADDRESS, BLOCK_ID, "ID across test mode");
+                    check_word(SCRIPT_RANGE_ADDRESS, script_range, "SCRIPT_RANGE written across test mode");
+                    accesses = accesses + 5;
+                end
+            end
+            begin
+                // hold test_mode from every core_clk phase of an access
+                for (int hold = 0; hold < 16; hold++) begin
+                    repeat (5 + hold) @(posedge core_clk);
+                    #(DRIVE_DELAY);
+                    phase_check_on = 1'b0;
+                    test_mode = 1'b1;
+                    repeat (24 + 3 * hold) @(posedge core_clk);
+                    #(DRIVE_DELAY);
+                    test_mode = 1'b0;
+                    repeat (16) @(posedge core_clk);
+                    phase_check_on = 1'b1;
+                end
+
+                // capture with the core OCC, leaving the divider on either phase
+                for (int pulses = 1; pulses < 4; pulses++) begin
+                    repeat (3 + pulses) @(posedge core_clk);
+                    capture(1'b0, pulses);
+                end
+                capture(1'b1, 1);
+                traffic_done = 1'b1;
+            end
+        join
+        note($sformatf("%0d AXI accesses answered once each across 16 test_mode holds and 4 captures", accesses));
+    endtask
+
+    task automatic test_mode_training();
+        logic [31:0] status;
+        longint taken_before;
+        int held_ready_edges;
         write_word(CONTROL_ADDRESS, 32'h0);
         wait_stream_stop("stop before training");
 
@@ -3057,12 +3204,10 @@ module tamarillo_spg_tb;
     // A tx reset of two cycles can reach the synchronizer as one low sample
     // when its release lands on the second edge. The release is placed 1 ps
     // before that edge to take that outcome in every step of the sweep.
-    task automatic run_tx_reset_min();
+    task automatic tx_reset_min();
         realtime axi_edge;
         real axi_period;
         real phase;
-        startup();
-        load_flit_rows(0, 4);
         table_write_jitter(0, 64'h0025002500250025);
         write_word(JITTER_CONFIG_ADDRESS, 32'h00010000);
         write_word(FLIT_RANGE_ADDRESS, 32'h00030000);
@@ -3110,10 +3255,9 @@ module tamarillo_spg_tb;
         note("24 words at 8 GT/s with slip after each of 32 tx resets");
     endtask
 
-    task automatic run_reset_axi_tx_data();
+    // Reset the AXI domain while a CONTROL write waits for the tx side
+    task automatic reset_axi_tx_data();
         longint words_before;
-        startup();
-        load_flit_rows(0, 4);
         table_write_jitter(0, 64'h0);
         phase_fixed_on = 1'b1;
         phase_fixed = 6'd0;
@@ -3168,8 +3312,8 @@ module tamarillo_spg_tb;
 
     // Watchdog
     initial begin : watchdog
-        #(60000.0);
-        fail("watchdog: the run did not finish in 60 us");
+        #(100000.0);
+        fail("watchdog: the run did not finish in 100 us");
     end
 
     initial begin : main
@@ -3205,11 +3349,6 @@ module tamarillo_spg_tb;
             "reset_rx": run_reset_rx();
             "short_resets": run_short_resets();
             "workload": run_workload();
-            "rate_tail": run_rate_tail();
-            "reset_axi_training": run_reset_axi_training();
-            "test_mode_ports": run_test_mode_ports();
-            "tx_reset_min": run_tx_reset_min();
-            "reset_axi_tx_data": run_reset_axi_tx_data();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         $display("BENCH PASS");
