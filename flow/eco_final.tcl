@@ -70,7 +70,7 @@ global_route -start_incremental
 # so a driver whose routed wire is slow is given a size that scales with the slew it has
 # to cut.
 proc ::spg_upsize_slow_drivers {} {
-  set report [with_output_to_variable report_check_types -max_slew -violators]
+  with_output_to_variable report { report_check_types -max_slew -violators }
   set drivers [dict create]
   foreach line [split $report "\n"] {
     if {![string match *VIOLATED* $line]} continue
