@@ -23,9 +23,12 @@ set block [ord::get_db_block]
 source [file join [file dirname [file normalize [info script]]] set_rc.tcl]
 
 # Extract the route, one set of rules for both corners
+# The placement estimate goes first, so that the nets that the repairs change are timed on
+# it, and the extraction on every other net.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_final_$mode.spef
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_final_$mode.spef
 }
@@ -59,16 +62,16 @@ foreach inst [$block getInsts] {
 
 # Start the incremental global route ahead of the repairs
 # Without it, the resizer's first move on this routed database crashed in the global
-# router's callback (GlobalRouter::addDirtyNet). Its buffering moves build their trees
-# from the kept routes and stop on one that misses a pin (RSZ-0074), so the repairs below
-# resize and add hold buffers only.
+# router's callback (GlobalRouter::addDirtyNet). The setup repair's buffering moves build
+# their trees from the kept routes and stopped on one that missed a pin (RSZ-0074), so setup
+# is repaired by resizing alone.
 remove_fillers
 global_route -start_incremental
 
 # Upsize the drivers of the pins over the slew limit
-# repair_design sees the pins' loads but not the extracted wires (EST-0027), and it buffers,
-# so a driver whose routed wire is slow is given a size that scales with the slew it has
-# to cut.
+# repair_design sees the pins' loads but not the extracted wires of the nets that it leaves
+# alone (EST-0027), so a driver whose routed wire is slow is given a size that scales with
+# the slew it has to cut.
 proc ::spg_upsize_slow_drivers {} {
   with_output_to_variable report { report_check_types -max_slew -violators }
   set drivers [dict create]
@@ -126,14 +129,87 @@ proc ::spg_upsize_slow_drivers {} {
   return $resized
 }
 
-# Repair the functional mode: slew, setup, then hold
+# Split the clock leaves whose sinks are over 55 ps of slew
+# The clocks check holds register clock pins to 60 ps at TT. On the routed leaves the wire
+# makes the slew, so SS and TT read alike (111.2 and 107.5 ps at u_reg_file.u_rx_reset_sync.q
+# on the flow route of the current trees), and the slow pins sit on leaves that span 60 to
+# 110 um. A twin of the leaf buffer, driven from the same net, takes the sinks of the far
+# half along the leaf's longer side and stands at their centre.
+proc ::spg_split_slow_leaves {limit} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUFx16f* [[[$driver getInst] getMaster] getName]]} {
+      dict set leaves [$net getName] $net
+    }
+  }
+  dict for {name net} $leaves {
+    set sinks {}
+    set x_min 1e12
+    set x_max -1e12
+    set y_min 1e12
+    set y_max -1e12
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      lappend sinks [list $x $y $iterm]
+      set x_min [expr {min($x_min, $x)}]
+      set x_max [expr {max($x_max, $x)}]
+      set y_min [expr {min($y_min, $y)}]
+      set y_max [expr {max($y_max, $y)}]
+    }
+    set axis [expr {($x_max - $x_min) >= ($y_max - $y_min) ? 0 : 1}]
+    set sinks [lsort -real -index $axis $sinks]
+    set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    set leaf [[$net getFirstOutput] getInst]
+    set twin [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_eco]
+    set twin_net [odb::dbNet_create $block ${name}_eco]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    set x_sum 0
+    set y_sum 0
+    foreach entry $far {
+      lassign $entry x y iterm
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation [expr {int($x_sum / [llength $far])}] [expr {int($y_sum / [llength $far])}]
+    $twin setPlacementStatus PLACED
+    puts [format "eco_final: %s split, %d of %d sinks to %s, %.1f by %.1f um" $name [llength $far] \
+      [llength $sinks] [$twin_net getName] [expr {($x_max - $x_min) / 1000.0}] [expr {($y_max - $y_min) / 1000.0}]]
+  }
+  return [dict size $leaves]
+}
+
+# Repair the functional mode: clock leaves, slew and long wires, setup, then hold
+# repair_design buffers the long wires on the placement estimate of the nets that it
+# changes, and the upsizing then takes the drivers whose extracted wires are still slow.
 if {$mode eq "func"} {
+  puts "eco_final: [::spg_split_slow_leaves 55] clock leaves split"
+  repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM) -slew_margin $::env(ECO_SLEW_MARGIN) \
+    -cap_margin $::env(ECO_CAP_MARGIN)
   for {set round 1} {$round <= 2} {incr round} {
     puts "eco_final: slew round $round, [::spg_upsize_slow_drivers] drivers upsized"
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence sizeup
 }
 repair_timing -hold -hold_margin $::env(ECO_FINAL_HOLD_MARGIN)
+
+# Repair the nets that case analysis holds in the functional mode
+# repair_design skips them, the clock mux selects and the scan outputs among them (842 ps at
+# the AXI mux select on the flow route of the current commit), so the test controls are freed.
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
+  repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM) -slew_margin $::env(ECO_SLEW_MARGIN) \
+    -cap_margin $::env(ECO_CAP_MARGIN)
+}
 
 # Legalize the new and resized cells around the others
 set locked {}
