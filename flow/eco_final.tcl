@@ -129,69 +129,10 @@ proc ::spg_upsize_slow_drivers {} {
   return $resized
 }
 
-# Split the clock leaves whose sinks are over 55 ps of slew
-# The clocks check holds register clock pins to 60 ps at TT. On the routed leaves the wire
-# makes the slew, so SS and TT read alike (111.2 and 107.5 ps at u_reg_file.u_rx_reset_sync.q
-# on the flow route of the current trees), and the slow pins sit on leaves that span 60 to
-# 110 um. A twin of the leaf buffer, driven from the same net, takes the sinks of the far
-# half along the leaf's longer side and stands at their centre.
-proc ::spg_split_slow_leaves {limit} {
-  set block [ord::get_db_block]
-  set leaves [dict create]
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $limit} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match BUFx16f* [[[$driver getInst] getMaster] getName]]} {
-      dict set leaves [$net getName] $net
-    }
-  }
-  dict for {name net} $leaves {
-    set sinks {}
-    set x_min 1e12
-    set x_max -1e12
-    set y_min 1e12
-    set y_max -1e12
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lassign [lrange [$iterm getAvgXY] 1 2] x y
-      lappend sinks [list $x $y $iterm]
-      set x_min [expr {min($x_min, $x)}]
-      set x_max [expr {max($x_max, $x)}]
-      set y_min [expr {min($y_min, $y)}]
-      set y_max [expr {max($y_max, $y)}]
-    }
-    set axis [expr {($x_max - $x_min) >= ($y_max - $y_min) ? 0 : 1}]
-    set sinks [lsort -real -index $axis $sinks]
-    set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-    set leaf [[$net getFirstOutput] getInst]
-    set twin [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_eco]
-    set twin_net [odb::dbNet_create $block ${name}_eco]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$leaf findITerm A] getNet]
-    [$twin findITerm Y] connect $twin_net
-    set x_sum 0
-    set y_sum 0
-    foreach entry $far {
-      lassign $entry x y iterm
-      set x_sum [expr {$x_sum + $x}]
-      set y_sum [expr {$y_sum + $y}]
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
-    $twin setLocation [expr {int($x_sum / [llength $far])}] [expr {int($y_sum / [llength $far])}]
-    $twin setPlacementStatus PLACED
-    puts [format "eco_final: %s split, %d of %d sinks to %s, %.1f by %.1f um" $name [llength $far] \
-      [llength $sinks] [$twin_net getName] [expr {($x_max - $x_min) / 1000.0}] [expr {($y_max - $y_min) / 1000.0}]]
-  }
-  return [dict size $leaves]
-}
-
-# Repair the functional mode: clock leaves, slew and long wires, setup, then hold
+# Repair the functional mode: slew and long wires, setup, then hold
 # repair_design buffers the long wires on the placement estimate of the nets that it
 # changes, and the upsizing then takes the drivers whose extracted wires are still slow.
 if {$mode eq "func"} {
-  puts "eco_final: [::spg_split_slow_leaves 55] clock leaves split"
   repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM) -slew_margin $::env(ECO_SLEW_MARGIN) \
     -cap_margin $::env(ECO_CAP_MARGIN)
   for {set round 1} {$round <= 2} {incr round} {
