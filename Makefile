@@ -78,18 +78,18 @@ route: cts
 # ECO on the routed database
 # flow/eco_repair.tcl repairs electrical rules, setup and hold in the functional mode at
 # both corners on the route's extraction; flow/eco_finish.tcl repairs hold in the shift
-# mode and routes every signal net again. flow/eco_final.tcl then extracts that route and
-# repairs it, once in each mode, routing only the nets that it changes. The flow's final
-# report and GDS follow from its 6_1_fill.odb.
+# mode and routes every signal net again. flow/eco_final.tcl then extracts that route,
+# repairs it in the functional mode and routes the nets that it changes along the kept
+# guides. Its shift mode (ECO_FINAL_MODE=shift) is left out of the stage: the detailed route
+# of each round took about as long as the flow's (30 minutes on twelve threads), which a
+# second round would add. The flow's final report and GDS follow from its 6_1_fill.odb.
 ECO_ORFS = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
 ECO_INPUTS = flow/eco.mk flow/eco_repair.tcl flow/eco_finish.tcl flow/eco_final.tcl constraints/shift.sdc \
 	$(wildcard constraints/*.tcl)
 ECO_STEPS = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=6_0_eco_final_func \
-	  ECO_FINAL_MODE=func ECO_FINAL_INPUT=6_0_eco_route.odb ECO_FINAL_OUTPUT=6_0_eco_final_func.odb && \
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=6_0_eco_final_shift \
-	  ECO_FINAL_MODE=shift ECO_FINAL_INPUT=6_0_eco_final_func.odb ECO_FINAL_OUTPUT=6_1_fill.odb
+	  ECO_FINAL_MODE=func ECO_FINAL_INPUT=6_0_eco_route.odb ECO_FINAL_OUTPUT=6_1_fill.odb
 
 eco: route
 	$(call run_stage,eco,route,$(ECO_INPUTS),do-6_report do-gds,$(ECO_STEPS),$(ECO_ORFS))
