@@ -8,6 +8,8 @@ The picture shows the final database of run clean-3 (standard cells in blue, mac
 
 ## Status
 
+The RTL changed after clean-3 for five faults at the ports (RTL freeze, below), so clean-3's figures below are those of the RTL before the mends. The mended RTL is being laid out in run clean-4 (runs/2026-12-26-clean-4.rst), and no sign-off run of it has finished yet. On the RTL, the bench, coverage (99.8% of lines and branches), mutants (29 of 30, 19 of 20 in control logic, the same two survivors), the four-state run (12 of 12) and the early sign-off of clean-4's placed database pass.
+
 Release 1.0 has not been made: the clean build of this flow, run clean-3 (`make signoff` in a fresh clone of commit be64508, runs/2026-12-25-clean-3.rst), gives **SIGNOFF FAIL** (24 checks passed; failed: slack, clocks, electrical). Those three checks, and the clock-tree targets of the project's own check, are now listed as open in signoff/pending with their figures and causes, so a sign-off run of this commit's build would read SIGNOFF OPEN rather than PASS (no such run was made after the list was written). `signoff run --release` was not run, since its bars need nothing open.
 
 What clean-3 closed: the build runs from sources to GDS in 3 hours 56 minutes on twelve threads and to the end of sign-off in 4 hours 41 minutes; global routing ends without overflow and both detailed routes without violations; hold passes in every mode at every corner but one port (func and capture +1.3 ps at FF); setup passes at TT and FF and in shift; the port registers' skew, LVS, equivalence with the synthesized netlist, gate-level simulation of all twelve runs on both netlists, the bench, coverage, mutants, crossings, routing, the DRC deck, power and IR drop pass.
@@ -72,11 +74,16 @@ Run names refer to the records in runs/. What is open, and why, is listed in sig
 - The hand-off views' Liberty models are nominal (no OCV derates), and their AXI arcs count from `core_clk` edges, since a timing model takes only clocks on ports.
 - The sign-off DRC runs the kit's deck on the command's sample of the die's windows (113 of 561 on clean-3), not on the whole die.
 - Two mutants survive and change nothing at the ports: a flit bank's read enable stuck on (the extra reads land after the wanted data has moved on) and a guard on the core busy flag whose case no input sequence reaches (tb/README.rst argues both). No port check can catch them, and the bench may not reach inside the design.
+- If STREAM_ENABLE is set again at a new RATE while the last flit of the old rate still waits for lane FIFO credit, that flit can come out in the wrong framing: the old framing carries on under the new rate, or up to four of its beats are packed without framing. The Interface specification's order of writes does not forbid it, the bench does not make it (rate32 waits for the stream to drain), and it was found by reading the RTL, not by a run. A counter in the flit source that holds off a change of framing for about seven cycles would close it; it is not in this design.
+- In test mode the AXI outputs are offered only in cycles that the AXI domain takes, but `axi_phase` holds its value while the core domain is held. A master that follows a delayed copy of `axi_phase` must therefore have no access under way across a test-mode hold (Integration notes, AXI master on core_clk).
+- The bench's minimum tx reset lasts 1,998 ps rather than 2,000 ps: in a simulation without delays a release exactly on the second edge is never taken at that edge, which is the case that the run must reach.
 - The lanes' restart after an underrun has a bench run at 64 GT/s only, made by stopping `core_clk`, because nothing over AXI empties the FIFO in mid-stream.
 
 ## RTL freeze
 
-The RTL was frozen at commit aaadb48 ("Let the AXI clock run at the core rate while the divider is cleared"). One change followed, at commit 60ad3e5, for the reason that run eco-19's sign-off report gave: synthesis had merged the eight slip units' equal phase registers into lane 3's, so six registers drove all 48 `phy_tx_phase` pins along the south edge, and the worst endpoint of that report was `phy_tx_phase[44]`. Both phase registers of each slip unit now carry keep. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message. Coverage (90% of lines and branches) and mutants run in CI.
+The RTL was frozen at commit aaadb48 ("Let the AXI clock run at the core rate while the divider is cleared"). One change followed, at commit 60ad3e5, for the reason that run eco-19's sign-off report gave: synthesis had merged the eight slip units' equal phase registers into lane 3's, so six registers drove all 48 `phy_tx_phase` pins along the south edge, and the worst endpoint of that report was `phy_tx_phase[44]`. Both phase registers of each slip unit now carry keep. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+
+Five faults seen at the ports against the Interface specification followed, each with a bench run that fails on the RTL before its mend (commit 27c6fd3 lists the messages): the tail of the last 128b/130b block lost at a change to 64 GT/s, training going on through an AXI reset, `phy_tx_valid`, `ts_ready` and the AXI ready and valid outputs staying high while test mode holds their domain, a tx reset of the minimum width leaving the tx side at its reset configuration, and an AXI reset changing data held for the tx handshakes. The mends are in commits 49f0f4c and e8bbfb4, and the layout was built again for them. Coverage (90% of lines and branches) and mutants run in CI.
 
 ## Layout of the repository
 
