@@ -23,12 +23,9 @@ set block [ord::get_db_block]
 source [file join [file dirname [file normalize [info script]]] set_rc.tcl]
 
 # Extract the route, one set of rules for both corners
-# The placement estimate goes first, so that the nets that the repairs change are timed on
-# it, and the extraction on every other net.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_final_$mode.spef
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_final_$mode.spef
 }
@@ -67,6 +64,15 @@ foreach inst [$block getInsts] {
 # is repaired by resizing alone.
 remove_fillers
 global_route -start_incremental
+
+# Time the changed nets on the placement estimate and the others on the extraction
+# The estimate comes after the incremental global route has started and the extraction is
+# read again over it. Made ahead of the global route, on the ECO's route of run clean-4, it
+# left a state in which repair_design stopped with EST-0104 (inconsistent parasitics state).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_final_$mode.spef
+}
 
 # Upsize the drivers of the pins over the slew limit
 # repair_design sees the pins' loads but not the extracted wires of the nets that it leaves
