@@ -11,3 +11,63 @@ Changes to the flow
 - ``flow/eco_final.tcl`` is a last round on the ECO's own route: it extracts the route, buffers long wires and slow nets (``repair_design``), upsizes the drivers of pins still over the slew limit on the extraction, repairs setup by resizing and hold by buffers, repairs the nets that case analysis holds with the test controls freed, and routes the changed nets along the kept guides after an incremental global route. Its shift-mode round is not in the stage, because each round's detailed route takes as long as the flow's.
 
 On the flow route of the test placement, the round took setup from -57.3 to +10.8 ps and hold from -9.1 to +7.1 ps in its own view, and the pins over the slew limit from 255 to 6, with 679 buffers from ``repair_design``, 15 drivers upsized and 1,680 nets to route again (``test3``); a version without ``repair_design`` had taken 255 pins to 118. The first detailed-route pass of such a round counted 25,598 violations over the die, as the flow's first pass does (23,725).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Minutes
+     - What it left
+   * - synthesis
+     - 18:59
+     - 2.5
+     - the enable registers under their own names (``u_clock_reset.occ_rx_enable``, ``occ_axi_enable``); the first try, at commit 49f0f4c, stopped at scan stitching on the two registers named after new ports, and commit e8bbfb4 renamed the ports
+   * - floorplan
+     - 19:01
+     - 1.5
+     - as clean-3
+   * - global placement
+     - 19:07
+     - 6.6
+     - 32 scan chains
+   * - placement
+     - 19:10
+     - 2.2
+     -
+   * - clock tree
+     - 19:14
+     - 4.0
+     - two tx leaves of 33 sinks split; setup +0.9 ps, hold +15.0 ps (the repair margin; 5,480 hold buffers) on the placement estimate
+   * - global route and its repair
+     - 20:33
+     - 79.4
+     - no overflow, 1,066,676 um; setup -42.2 to +1.0 ps at 18 endpoints, hold at 2,400 endpoints from -76.0 ps to -12.3 ps
+   * - detailed route and fill
+     - 21:03
+     - 30.3
+     - no violation; 130,836 fill cells; 55% utilization (28,958 um2)
+   * - ECO, functional repair
+     - 21:34
+     - 4
+     - on the extraction: setup -63.2 ps, hold -16.9 ps, TNS -788.4 ps before; 390 + 339 buffers for slew and long wires, 49 cells resized, 6,145 hold buffers; nine clock leaves split
+   * - ECO, shift hold and full route
+     - 22:27
+     - 53
+     - shift hold -489.1 ps at 80 endpoints, 1,098 hold buffers, then +20.0 ps; every signal wire taken out (87,500 nets) and routed again, 1,094,252 um, no violation
+   * - ECO, last round (functional mode)
+     - see below
+     -
+     - on the extraction of the ECO's route: setup -187.2 ps, hold -75.8 ps, TNS -3,681.1 ps, 394 pins over the slew limit; 270 buffers on 392 nets, 15 drivers upsized, 348 cells resized for setup, 932 hold buffers; in its own view setup +10.2 ps, hold +5.0 ps; 4,401 nets to route again
+
+How the ECO stage ran
+---------------------
+
+The ECO stage was started three times. The first start (21:07, commit 0c8bcca) was stopped in the global route of its first round, because the leaf split in the last round stopped ``repair_design`` with EST-0104 on the test placement; the second (21:25, commit cd3f98f) was stopped in its first step when the shift round was taken out of the stage. The third (21:30, commit 93dff9d) ran the first round to its full route, and its last round stopped at its first ``repair_design`` with EST-0104 on this database. After the fix (commit cd42c2c) the last round was run again by hand, at 22:31, with the stage's own command for that step (the ORFS ``run`` target with ``flow/eco.mk``, ``ECO_FINAL_MODE=func``, ``ECO_FINAL_INPUT=6_0_eco_route.odb`` and ``ECO_FINAL_OUTPUT=6_1_fill.odb``) on the first round's outputs, whose scripts had not changed. A build from a clean checkout of cd42c2c runs the same three steps in order.
+
+The first round's full route made the timing worse than on clean-3: the ECO's route read setup -187.2 ps and hold -75.8 ps, where clean-3's final route read -124.5 ps and +1.3 ps at sign-off. Part of it is the nine split clock leaves, which the first round made after its own hold repair, so that only the last round repaired the paths that they moved.
+
+During the full route, a ``make check-placed NUM_CORES=1`` started in the same folder began the synthesis stage again (a different thread count changes every stage's input hash) and was stopped within a minute. It had removed the synthesis stamp and written the canonicalized RTL again from the same inputs; the stamp was written back with the hash that the Makefile computes, which reproduces the floorplan stamp that follows from it, and no later result was touched.

@@ -8,7 +8,7 @@ The picture shows the final database of run clean-3 (standard cells in blue, mac
 
 ## Status
 
-The RTL changed after clean-3 for five faults at the ports (RTL freeze, below), so clean-3's figures below are those of the RTL before the mends. The mended RTL is being laid out in run clean-4 (runs/2026-12-26-clean-4.rst), and no sign-off run of it has finished yet. On the RTL, the bench, coverage (99.8% of lines and branches), mutants (29 of 30, 19 of 20 in control logic, the same two survivors), the four-state run (12 of 12) and the early sign-off of clean-4's placed database pass.
+The RTL changed after clean-3 for five faults at the ports (RTL freeze, below), so clean-3's figures below are those of the RTL before the mends. The mended RTL is being laid out in run clean-4 (runs/2026-12-26-clean-4.rst): its stages to the route, and the ECO's first round, have run, and no sign-off run of it has finished yet. On the RTL, the bench, coverage (99.8% of lines and branches), mutants (29 of 30, 19 of 20 in control logic, the same two survivors), the four-state run (12 of 12) and the early sign-off of clean-4's placed database pass.
 
 Release 1.0 has not been made: the clean build of this flow, run clean-3 (`make signoff` in a fresh clone of commit be64508, runs/2026-12-25-clean-3.rst), gives **SIGNOFF FAIL** (24 checks passed; failed: slack, clocks, electrical). Those three checks, and the clock-tree targets of the project's own check, are now listed as open in signoff/pending with their figures and causes, so a sign-off run of this commit's build would read SIGNOFF OPEN rather than PASS (no such run was made after the list was written). `signoff run --release` was not run, since its bars need nothing open.
 
@@ -59,7 +59,7 @@ Targets and measured figures. The clean-3 column is the sign-off run of that bui
 | Static IR drop | 3% per rail (the block's own grid: 1%) | 0.93% (VSS), 0.85% (VDD) | 0.93% | clean-3 sign-off |
 | Build time from a clean checkout | well inside one session (about five hours) | 3 h 56 min to GDS, 4 h 41 min to the end of sign-off (12 threads) | not built from a clean checkout | clean-3 |
 
-Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. `.ci/run` passed in a fresh clone of commit 033d5a8 with an empty HOME in 990 s (16.5 minutes, at reduced priority beside clean-3's route): model, function checks with coverage and mutants, four-state run, flow through global placement with its checks, OCC pulse simulation on the RTL and the synthesized netlist, early sign-off.
+Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. `.ci/run` passed in a fresh clone of commit cd42c2c with an empty HOME in 976 s (16.3 minutes, at reduced priority beside clean-4's ECO): model, function checks with coverage and mutants, four-state run, flow through global placement with its checks, OCC pulse simulation on the RTL and the synthesized netlist, early sign-off.
 
 ## Known weaknesses
 
