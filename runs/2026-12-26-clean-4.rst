@@ -1,7 +1,7 @@
 Run clean-4: the port-fault mends laid out, with a last ECO round on the ECO's own route
 =======================================================================================
 
-Run clean-4 builds the RTL that mends the five port faults (commits 49f0f4c and e8bbfb4) from a clean checkout, with the flow's pinned twelve threads, on a machine with 15 cores and 48 GB. The stages up to the route are ``make route`` of commit e8bbfb4 in a fresh clone, started at 18:56. The ECO stage and sign-off are ``make signoff`` in the same clone at commit 93dff9d, started at 21:30, after the ECO scripts had changed (the changes below); a stage is redone only when the content of its inputs changes, and the stages before the ECO kept theirs. Beside it ran, at reduced priority, the eight-thread route of the current trees on the RTL of 33a6de2 (the test placement below) and its ECO probes, and the CI function checks of commit 186bcd0.
+Run clean-4 builds the RTL that mends the five port faults (commits 49f0f4c and e8bbfb4) from a clean checkout, with the flow's pinned twelve threads, on a machine with 15 cores and 48 GB. The stages up to the route are ``make route`` of commit e8bbfb4 in a fresh clone, started at 18:56. The ECO stage and sign-off are ``make signoff`` in the same clone at commit 93dff9d, started at 21:26, after the ECO scripts had changed (the changes below); a stage is redone only when the content of its inputs changes, and the stages before the ECO kept theirs. Beside it ran, at reduced priority, the eight-thread route of the current trees on the RTL of 33a6de2 (the test placement below) and its ECO probes, and the CI function checks of commit 186bcd0.
 
 Changes to the flow
 -------------------
@@ -51,12 +51,12 @@ Stages
      - 30.3
      - no violation; 130,836 fill cells; 55% utilization (28,958 um2)
    * - ECO, functional repair
-     - 21:34
+     - 21:30
      - 4
      - on the extraction: setup -63.2 ps, hold -16.9 ps, TNS -788.4 ps before; 390 + 339 buffers for slew and long wires, 49 cells resized, 6,145 hold buffers; nine clock leaves split
    * - ECO, shift hold and full route
-     - 22:27
-     - 53
+     - 22:18
+     - 48
      - shift hold -489.1 ps at 80 endpoints, 1,098 hold buffers, then +20.0 ps; every signal wire taken out (87,500 nets) and routed again, 1,094,252 um, no violation
    * - ECO, last round (functional mode)
      - see below
@@ -66,8 +66,10 @@ Stages
 How the ECO stage ran
 ---------------------
 
-The ECO stage was started three times. The first start (21:07, commit 0c8bcca) was stopped in the global route of its first round, because the leaf split in the last round stopped ``repair_design`` with EST-0104 on the test placement; the second (21:25, commit cd3f98f) was stopped in its first step when the shift round was taken out of the stage. The third (21:30, commit 93dff9d) ran the first round to its full route, and its last round stopped at its first ``repair_design`` with EST-0104 on this database. After the fix (commit cd42c2c) the last round was run again by hand, at 22:31, with the stage's own command for that step (the ORFS ``run`` target with ``flow/eco.mk``, ``ECO_FINAL_MODE=func``, ``ECO_FINAL_INPUT=6_0_eco_route.odb`` and ``ECO_FINAL_OUTPUT=6_1_fill.odb``) on the first round's outputs, whose scripts had not changed. A build from a clean checkout of cd42c2c runs the same three steps in order.
+The ECO stage was started three times. The first start (21:07, commit 0c8bcca) was stopped in the global route of its first round, because the leaf split in the last round stopped ``repair_design`` with EST-0104 on the test placement; the second (21:22, commit cd3f98f) was stopped in its first step when the shift round was taken out of the stage. The third (21:26, commit 93dff9d) ran the first round to its full route, and its last round stopped at its first ``repair_design`` with EST-0104 on this database. After the fix (commit cd42c2c) the last round was run again by hand, at 22:31, with the stage's own command for that step (the ORFS ``run`` target with ``flow/eco.mk``, ``ECO_FINAL_MODE=func``, ``ECO_FINAL_INPUT=6_0_eco_route.odb`` and ``ECO_FINAL_OUTPUT=6_1_fill.odb``) on the first round's outputs, whose scripts had not changed. A build from a clean checkout of cd42c2c runs the same three steps in order.
 
 The first round's full route made the timing worse than on clean-3: the ECO's route read setup -187.2 ps and hold -75.8 ps, where clean-3's final route read -124.5 ps and +1.3 ps at sign-off. Part of it is the nine split clock leaves, which the first round made after its own hold repair, so that only the last round repaired the paths that they moved.
 
 During the full route, a ``make check-placed NUM_CORES=1`` started in the same folder began the synthesis stage again (a different thread count changes every stage's input hash) and was stopped within a minute. It had removed the synthesis stamp and written the canonicalized RTL again from the same inputs; the stamp was written back with the hash that the Makefile computes, which reproduces the floorplan stamp that follows from it, and no later result was touched.
+
+The last round's detailed route converges more slowly than the flow's: 45,348 violations after its first pass, then 12,909, 10,978, 2,661, 1,609, 1,108, 839, 721, 609, 494, 215 and 93 after the eleventh (the flow's route: 33,268, 6,269, 4,816, 247, 17, then 0 after the ninth).

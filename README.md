@@ -63,7 +63,8 @@ Run names refer to the records in runs/. What is open, and why, is listed in sig
 
 ## Known weaknesses
 
-- The ECO stage repairs slew, long wires, setup and hold on the flow route's extraction and on the placement estimate, and then takes out every signal wire and routes the design again. Nothing repairs that final route: on clean-3 it left 334 pins over the slew limit and setup at -124.5 ps at SS. A detailed route of the changed nets alone, among the kept wires, did not converge (run clean-1), and the cause was not found.
+- The ECO's last round repairs the functional mode only, on the extraction of the first round's full route, and routes the nets that it changed along the kept guides. The shift mode's hold is repaired in the first round, on the view before that full route, and nothing repairs it on the final route. A shift round was written (`ECO_FINAL_MODE=shift` in flow/eco_final.tcl) but is not in the stage, because each round's detailed route makes a first pass over the whole die and takes about as long as the flow's.
+- The last round repairs setup by resizing alone: the resizer's buffering moves build their trees from the kept routes and stopped with RSZ-0074 on a test design. Its slew repair upsizes drivers by the ratio of the extracted slew to the limit, since `repair_design` does not see the extracted wires of the nets that it leaves alone.
 - The ECO and the route's repairs time both corners in one session. There the generated `axi_clk` carries slow-corner slews up to its source at the fast corner (probe swap-1), so some hold buffers on paths into AXI registers may answer misses that sign-off, one corner at a time, does not see. The ECO put 5,821 hold buffers on 6,241 endpoints under its 20 ps margin on clean-3, where 484.7 ps of negative slack in all was all that missed zero.
 - The clock trees miss the specification's insertion at SS on the core tree (465.6 ps against 350 ps on the final database), in shift on the core and tx domains (448.8 and 470.4 ps), and the skew target on the core and AXI trees at both corners (AXI 124.5 ps at SS). The routed trees are about 80 ps later than the clock-tree stage's estimate (384.3 ps for the core tree on clean-2's clock-tree database, whose stage inputs clean-3 shares). The floor and six attempts are in the clock structure's run record; `scripts/check_physical` therefore fails.
 - Two `tx_clk` leaf buffers drive 35 and 34 sinks against the fanout limit of 32, and 15 clock pins are over 60 ps of slew at TT; their nets were not read.
