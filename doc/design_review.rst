@@ -138,4 +138,4 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
      - None needed. Every bounded crossing also has a hold-only false path with its written reason.
      - sign-off exceptions and constrained checks
 
-All twelve bench runs pass on the RTL and on the synthesized and final netlists of run clean-3 (its sign-off bench check passed 18 of 18 items, and gate-level simulation 24 of 24), and the four-state run passes 12 of 12 control outputs (CI at commit 033d5a8). The early sign-off run on the placed database passes the sdc, constrained and exceptions checks in all three modes, which is the constraint side of the capture-mode case; clean-3's full sign-off times capture like func (setup -124.5 ps at SS in both, hold +1.3 ps at FF in both). The clock-structure cases are measured in the run record of the clock structure and on run clean-3's final database, the build of commit be64508 from a clean checkout; the sign-off figures of the first flow are in the records of runs route-7 to eco-19.
+All twelve bench runs pass on the RTL and on the synthesized and final netlists of run clean-3 (its sign-off bench check passed 18 of 18 items, and gate-level simulation 24 of 24). The RTL then changed for five faults at the ports (README, RTL freeze), and the twelve runs, which now also check those faults, pass on the mended RTL, as does the four-state run with 12 of 12 control outputs (CI at commit cd42c2c); their gate-level simulation on run clean-4's netlists is part of its sign-off. The early sign-off run on the placed database (clean-4's too) passes the sdc, constrained and exceptions checks in all three modes, which is the constraint side of the capture-mode case; clean-3's full sign-off times capture like func (setup -124.5 ps at SS in both, hold +1.3 ps at FF in both). The clock-structure cases are measured in the run record of the clock structure and on run clean-3's final database, the build of commit be64508 from a clean checkout; the sign-off figures of the first flow are in the records of runs route-7 to eco-19.

@@ -72,4 +72,33 @@ The first round's full route made the timing worse than on clean-3: the ECO's ro
 
 During the full route, a ``make check-placed NUM_CORES=1`` started in the same folder began the synthesis stage again (a different thread count changes every stage's input hash) and was stopped within a minute. It had removed the synthesis stamp and written the canonicalized RTL again from the same inputs; the stamp was written back with the hash that the Makefile computes, which reproduces the floorplan stamp that follows from it, and no later result was touched.
 
-The last round's detailed route converges more slowly than the flow's: 45,348 violations after its first pass, then 12,909, 10,978, 2,661, 1,609, 1,108, 839, 721, 609, 494, 215 and 93 after the eleventh (the flow's route: 33,268, 6,269, 4,816, 247, 17, then 0 after the ninth).
+The last round's detailed route converges more slowly than the flow's: 45,348 violations after its first pass, then 12,909, 10,978, 2,661, 1,609, 1,108, 839, 721, 609, 494, 215 93, 74, 73, 73, 73, 5, 5, 3, 3, 3 and 0 after the 22nd pass (the flow's route: 33,268, 6,269, 4,816, 247, 17, then 0 after the ninth). The round wrote ``6_1_fill.odb`` at 00:46, and its final report, GDS and sign-off run were started at 00:49; their figures were not read before this record was written.
+
+Sign-off of the first round's database (clean-4-eco1)
+-----------------------------------------------------
+
+While the last round's detailed route went on, the database of the ECO's first round (``6_0_eco_route.odb``, copied to ``6_1_fill.odb`` in a fresh clone of commit cd42c2c with clean-4's synthesized netlist) was taken through the flow's final report and GDS on four threads and through ``signoff run`` (00:18 to about 00:50). The verdict lines that were read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - clean-4-eco1
+     - clean-3
+   * - slack
+     - setup SS -152.0 ps (74 endpoints) in func and capture; hold FF -69.1 ps (624), TT -28.1 ps (129), SS -2.2 ps (1) in func and capture; shift hold FF -39.4 ps (39) and outputs -15.8 ps (36)
+     - setup SS -124.5 ps (82); shift output hold FF -1.2 ps
+   * - electrical
+     - slew over 250 ps at 255 pins at SS (427.2 ps), 128 at TT, 103 at FF; fanout met
+     - 334 pins at SS (506 ps); fanout 35 and 34
+   * - clocks
+     - 7 clock pins over 60 ps at TT (93.6 ps at ``u_reg_file.u_rx_reset_sync.first_stage``)
+     - 15 pins (133.2 ps)
+   * - bench, gatesim, equiv, rtl, lvs, crossings, coverage, mutants, drc, power, ir, macros, corners, sdc, exceptions, constrained, parasitics, placement, size, structure, grid, design
+     - pass (gatesim 24 of 24; mutants 29 of 30 and 19 of 20)
+     - pass
+
+The hold misses come from the first round: nine clock leaves were split after its hold repair, and its full route changed every signal wire after it. These figures are those that the last round starts from; in its own view it reached setup +10.2 ps and hold +5.0 ps with 932 hold buffers.
+
+Not run or not read on clean-4: the hand-off views, ``scripts/check_physical`` (clock insertion and skew, SLVT share), the OCC pulse simulations on its netlists and with routed delays, and the scan shift simulation.
+

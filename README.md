@@ -2,62 +2,44 @@
 
 tamarillo-spg is the x8 PCIe stressed-pattern generator of a protocol-aware BERT ASIC. It streams 256-byte flits from a flit buffer, or ordered sets from a script table, adds CRC and interleaved FEC, stripes the bytes over eight lanes, scrambles each lane and frames it in 128b/130b blocks below 64 GT/s. A two-clock FIFO carries the lanes into the PHY clock, where a slip unit delays each lane by whole UI along a jitter profile and hands the sub-UI rest to the PHY interpolator. A training sequencer plays link partner over a TS link, walking the device under test through equalization presets into loopback. Control is AXI4-Lite. It is one flat ASAP7 block at 1.0625 GHz with 20 SRAM macros, closed in three modes (func, shift, capture).
 
-![Final layout of run clean-3](runs/clean-3-final.png)
+![Layout of run clean-4-eco1](runs/clean-4-eco1.png)
 
-The picture shows the final database of run clean-3 (standard cells in blue, macros in green): the flit buffer's four mirrored macro pairs along the north edge, the two script-table macros stacked against the upper east edge with their pins facing west, the lane FIFO macros in PHY lane order along the south edge, with the jitter profile macro between lanes 3 and 4, and the preset macro in the west strip.
+The picture shows the database of the ECO's first round of run clean-4 (standard cells in blue, macros in green): the flit buffer's four mirrored macro pairs along the north edge, the two script-table macros stacked against the upper east edge with their pins facing west, the lane FIFO macros in PHY lane order along the south edge, with the jitter profile macro between lanes 3 and 4, and the preset macro in the west strip.
 
 ## Status
 
-The RTL changed after clean-3 for five faults at the ports (RTL freeze, below), so clean-3's figures below are those of the RTL before the mends. The mended RTL is being laid out in run clean-4 (runs/2026-12-26-clean-4.rst): its stages to the route, and the ECO's first round, have run, and no sign-off run of it has finished yet. On the RTL, the bench, coverage (99.8% of lines and branches), mutants (29 of 30, 19 of 20 in control logic, the same two survivors), the four-state run (12 of 12) and the early sign-off of clean-4's placed database pass.
+Release 1.0 has not been made, and the mended RTL is not signed off. The RTL changed after run clean-3 for five faults at the ports (RTL freeze, below), and run clean-4 lays it out from a clean checkout (runs/2026-12-26-clean-4.rst). Its stages through the route and the ECO's first round ran; the ECO's last round, which repairs the functional mode on the extraction of the first round's route, needed 22 passes of its detailed route to reach no violation (the flow's route needs nine) and wrote its database at 00:46, too late in the session for its sign-off run to be read before this was written. The sign-off command was therefore run on the database of the ECO's first round (run clean-4-eco1: that database through the flow's final report and GDS, commit cd42c2c), and it gives **SIGNOFF OPEN** on the rows of signoff/pending, which are still clean-3's: slack, electrical and clocks fail, every other check passes or has nothing to judge.
 
-Release 1.0 has not been made: the clean build of this flow, run clean-3 (`make signoff` in a fresh clone of commit be64508, runs/2026-12-25-clean-3.rst), gives **SIGNOFF FAIL** (24 checks passed; failed: slack, clocks, electrical). Those three checks, and the clock-tree targets of the project's own check, are now listed as open in signoff/pending with their figures and causes, so a sign-off run of this commit's build would read SIGNOFF OPEN rather than PASS (no such run was made after the list was written). `signoff run --release` was not run, since its bars need nothing open.
+On clean-4-eco1 the bench (12 runs, which now also check the five faults), gate-level simulation (24 of 24), equivalence, LVS, crossings (with the new waivers), coverage (99.8% of lines and branches), mutants (29 of 30, 19 of 20 in control logic), the DRC deck's sample, power and IR drop pass, and the fanout limit holds at every clock leaf. Setup at SS is -152.0 ps at 74 endpoints in func and capture, hold misses by up to 69.1 ps at FF in func and capture (624 endpoints) and by 39.4 ps in shift, 255 pins are over the slew limit at SS, and 7 clock pins over 60 ps at TT (worst 93.6 ps at `u_reg_file.u_rx_reset_sync.first_stage`). These are the figures before the last round, whose own view read setup +10.2 ps and hold +5.0 ps; the first round's full route had made them worse than clean-3's, partly through nine clock leaves that it split after its own hold repair.
 
-What clean-3 closed: the build runs from sources to GDS in 3 hours 56 minutes on twelve threads and to the end of sign-off in 4 hours 41 minutes; global routing ends without overflow and both detailed routes without violations; hold passes in every mode at every corner but one port (func and capture +1.3 ps at FF); setup passes at TT and FF and in shift; the port registers' skew, LVS, equivalence with the synthesized netlist, gate-level simulation of all twelve runs on both netlists, the bench, coverage, mutants, crossings, routing, the DRC deck, power and IR drop pass.
+Targets and measured figures. The clean-4-eco1 column is the sign-off run of the database of clean-4's first ECO round (mended RTL, commit cd42c2c) unless the source says otherwise; clean-3's is the build of commit be64508, with the RTL before the mends.
 
-What stays open, each with its cause in the run record:
-
-- setup at SS, -124.5 ps at 82 endpoints in func and capture, and signal slew over 250 ps at 334 pins at SS: the ECO repairs on the flow route's extraction and on the placement estimate, then routes every signal net again, and nothing repairs that final route, whose nets come out slower than the estimate that sized the ECO's long-wire buffers;
-- output hold in shift at FF, -1.2 ps at `s_axi_rdata[6]`;
-- fanout 35 and 34 against 32 at two `tx_clk` leaf buffers, and clock slew over 60 ps at TT at 15 clock pins (worst 133.2 ps);
-- the clock trees' insertion and skew targets (`scripts/check_physical` on the final database, below).
-
-The first flow's last database, run eco-19 (commit 816c0c7, RTL aaadb48), passed the sign-off command, but it is not the design of this commit, whose RTL differs in the phase registers, and its flow of nine ECO rounds is gone.
-
-Targets and measured figures. The clean-3 column is the sign-off run of that build unless the source says otherwise; eco-19's are the first flow's.
-
-| Target | Specification | clean-3 (commit be64508) | eco-19 (first flow) | Source |
+| Target | Specification | clean-4-eco1 (commit cd42c2c) | clean-3 (commit be64508) | Source |
 |---|---|---|---|---|
-| Cells | about 50,000 first planned; 70,500 after synthesis (ceiling 100,000) | 70,585 synthesized; 93,749 in the final database without fill, taps and macros | 70,464 synthesized, 92,059 after the ECO | clean-3 synthesis, scripts/check_physical |
-| SLIP_WINDOW | 64 to 256 UI | 64 UI | 64 UI | design plan, Sizing parameter |
-| Throughput | tx_rate_pct 100 | 100.00 | 100.00 | sign-off bench on clean-3 |
-| Bench | every run passes | 12 of 12 (bench: 18 of 18 items) | 12 of 12 | sign-off bench on clean-3 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (two survivors) | 29 of 30, 19 of 20 | sign-off mutants on clean-3 |
-| Coverage | 90% of lines and branches | 99.8% and 99.8% | 99.8% and 99.8% | sign-off coverage on clean-3 |
-| Four-state: control outputs known after reset | all | 12 of 12 | 12 of 12 | tests/xprop/run.sh (CI at 033d5a8) |
-| OCC pulses without delays | exact pulse counts, no runt | 922 of 922 on the RTL and the synthesized netlist (CI at 033d5a8) and on clean-3's final netlist; the run inside `make signoff` stopped on the missing model of the SLVT clock gate, since added |  922 of 922 on the RTL and every netlist | scripts/occ_pulse_sim |
-| OCC pulses with routed delays, SS and FF | exact pulse counts, no runt | 926 of 926 at SS and at FF on clean-3's final database; narrowest pulse at a gate or mux output 460.4 ps against the bench's 440.6 ps |  926 of 926 at SS and at FF | scripts/occ_timing_sim |
-| Setup / hold after the clock tree (placement estimate) | no violation | +8.1 ps / +15.0 ps (the repair margin) | +0.8 ps / +15.0 ps (clock-tree-5) | clean-3 clock-tree stage |
-| Global route overflow | none | none (1,061,810 um) | 72 gcells left to the detailed router (route-7) | clean-3 route stage |
-| Setup / hold on the routed extraction before the ECO | within about 30 ps of closure | -65.8 ps / -15.3 ps (TNS -1,069.1 ps), both corners in one session | -287 / -117 ps (route-7) | clean-3, the ECO's first report |
-| Setup, SS (func, capture, shift) | no violation | -124.5 ps (82 endpoints), -124.5 ps, +143.1 ps | +6.9, +6.9, +230.8 ps | clean-3 sign-off |
-| Setup, FF (func, capture, shift) | no violation | +267.1, +267.1, +378.5 ps | met | clean-3 sign-off |
-| Hold, FF (func, capture, shift) | no violation | +1.3, +1.3 ps; shift -1.2 ps at the output s_axi_rdata[6] (+1.3 ps at registers) | +8.8, +8.8, +8.8 ps | clean-3 sign-off |
-| Hold, SS (func, capture, shift) | no violation | +37.9 ps in each mode (in shift, +26.9 ps at the outputs) | met | clean-3 sign-off |
-| Clock slew at TT; signal slew; fanout | 60 ps; 250 ps; 32 | 15 clock pins over (133.2 ps); 334 pins over at SS (506 ps), 158 at TT, 116 at FF; 2 tx leaf buffers at 35 and 34 | met; worst 239.9 ps at SS | clean-3 sign-off |
-| Clock insertion at SS (core, axi, tx, rx) | 350 ps (420 ps axi_clk) | 465.6, 406.8, 308.7, 160.4 ps | 664, 566, 475, 209 ps | scripts/check_physical on clean-3's final database and extraction |
-| Clock skew at SS (core, axi, tx, rx) | 80 ps | 90.6, 124.5, 52.7, 10.2 ps | 520, 136, 127, 7.4 ps | scripts/check_physical, clean-3 final |
-| Clock trees at FF, insertion / skew (core, axi, tx, rx) | 350 ps (420) / 80 ps | 347.0 / 83.6, 292.6 / 103.6, 213.0 / 49.5, 103.6 / 10.8 ps | not read | scripts/check_physical, clean-3 final |
-| scan_clk in shift at SS, per domain (core, axi, tx, rx) | 350 ps / 80 ps | 448.8, 346.4, 470.4, 322.2 ps; skew 90.6, 124.5, 52.7, 10.2 ps | 786 ps / 520 ps over all domains | scripts/check_physical, clean-3 final |
-| Mean clock arrival at the registers, SS / FF (core, axi, tx, rx) | for the chip's balancing | 398.7 / 285.9, 345.5 / 242.3, 266.6 / 177.4, 149.1 / 94.6 ps | not read | clean-3 sign-off clocks check |
-| SLVT share | at most 25% of cells | 10.2% | 18.5% | scripts/check_physical, clean-3 final |
-| Utilization | 54%, 2:1 rectangle | 56.4% in the final database (55% after the flow's route); core 324.0 x 162.0 um | 56.1%, core 324.0 x 162.0 um | scripts/check_physical, clean-3 final |
-| Die area | 50,000 to 54,000 um2 (goal) | 53,542 um2 (326.16 x 164.16 um) | 53,542 um2 | sign-off goals |
-| Scan chains | at most 600 flops, one domain each | 32 chains of 11,020 flops, all 32 shift on the final netlist | 32 chains, longest 355, all 32 shift | scripts/check_physical, scan shift simulation |
-| Detailed routing and DRC | no violation | 0 router violations; 0 in the deck's sample (113 of 561 windows) | 0; none in the deck's sample | clean-3 sign-off |
-| LVS, equivalence, gate-level simulation | pass | pass | pass | clean-3 sign-off |
-| Power on the bench workload | | 164.0 mW at TT | 159.1 mW | clean-3 sign-off |
-| Static IR drop | 3% per rail (the block's own grid: 1%) | 0.93% (VSS), 0.85% (VDD) | 0.93% | clean-3 sign-off |
-| Build time from a clean checkout | well inside one session (about five hours) | 3 h 56 min to GDS, 4 h 41 min to the end of sign-off (12 threads) | not built from a clean checkout | clean-3 |
+| Cells | about 50,000 first planned; 70,500 after synthesis (ceiling 100,000) | size check passes (ceiling and ratio) | 70,585 synthesized; 93,749 in the final database | sign-off size; scripts/check_physical on clean-3 |
+| Throughput | tx_rate_pct 100 | 100.00 | 100.00 | sign-off bench |
+| Bench | every run passes | 12 of 12, with the five port-fault checks (bench: 18 of 18 items) | 12 of 12 | sign-off bench |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the same two survivors) | 29 of 30, 19 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | 99.8% and 99.8% | 99.8% and 99.8% | sign-off coverage |
+| Four-state: control outputs known after reset | all | 12 of 12 (CI at cd42c2c) | 12 of 12 | tests/xprop/run.sh |
+| OCC pulses without delays | exact pulse counts, no runt | 922 of 922 on the RTL and the synthesized netlist (CI at cd42c2c); not run on the final netlist | 922 of 922 on every netlist | scripts/occ_pulse_sim |
+| OCC pulses with routed delays, SS and FF | exact pulse counts, no runt | not run | 926 of 926 at SS and at FF | scripts/occ_timing_sim |
+| Setup / hold after the clock tree (placement estimate) | no violation | +0.9 ps / +15.0 ps | +8.1 ps / +15.0 ps | clock-tree stage |
+| Global route overflow | none | none (1,066,676 um) | none (1,061,810 um) | route stage |
+| Setup / hold on the routed extraction before the ECO | within about 30 ps of closure | -63.2 ps / -16.9 ps | -65.8 ps / -15.3 ps | the ECO's first report |
+| Setup, SS (func, capture, shift) | no violation | -152.0 ps (74 endpoints), -152.0 ps, met | -124.5 ps (82 endpoints), -124.5 ps, +143.1 ps | sign-off |
+| Setup, TT and FF | no violation | met | met | sign-off |
+| Hold, FF (func, capture, shift) | no violation | -69.1 ps (624 endpoints), -69.1 ps, -39.4 ps at 39 scan inputs and -15.8 ps at 36 outputs | +1.3, +1.3 ps; shift -1.2 ps at one output | sign-off |
+| Hold, TT and SS (func and capture) | no violation | -28.1 ps at TT (129 endpoints), -2.2 ps at SS (1) | met | sign-off |
+| Clock slew at TT; signal slew at SS; fanout | 60 ps; 250 ps; 32 | 7 clock pins over (93.6 ps); 255 pins over (427.2 ps); met | 15 clock pins over (133.2 ps); 334 pins over (506 ps); 2 leaf buffers at 35 and 34 | sign-off |
+| Clock insertion and skew | 350 ps (420 ps axi_clk) / 80 ps | not read | missed (core 465.6 ps, AXI skew 124.5 ps at SS) | scripts/check_physical |
+| Die area | 50,000 to 54,000 um2 (goal) | 53,542 um2 (326.16 x 164.16 um) | 53,542 um2 | floorplan |
+| Utilization | 54%, 2:1 rectangle | 55% after the flow's route (28,958 um2) | 55% after the flow's route, 56.4% final | route stage |
+| Scan chains | at most 600 flops, one domain each | 32 chains of 11,022 flops, at most 364 | 32 chains of 11,020 flops | scan stitching |
+| Detailed routing and DRC | no violation | 0 router violations; the DRC deck's sample passes | 0; the sample passes | sign-off |
+| LVS, equivalence, gate-level simulation, crossings | pass | pass (gate-level 24 of 24) | pass | sign-off |
+| Power and static IR drop | 3% per rail | pass | 164.0 mW at TT; 0.93% | sign-off |
+| Build time from a clean checkout | well inside one session (about five hours) | not measured: the stages ran across several starts (run record) | 3 h 56 min to GDS, 4 h 41 min to the end of sign-off | clean-3 |
 
 Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. `.ci/run` passed in a fresh clone of commit cd42c2c with an empty HOME in 976 s (16.3 minutes, at reduced priority beside clean-4's ECO): model, function checks with coverage and mutants, four-state run, flow through global placement with its checks, OCC pulse simulation on the RTL and the synthesized netlist, early sign-off.
 
@@ -66,9 +48,9 @@ Run names refer to the records in runs/. What is open, and why, is listed in sig
 - The ECO's last round repairs the functional mode only, on the extraction of the first round's full route, and routes the nets that it changed along the kept guides. The shift mode's hold is repaired in the first round, on the view before that full route, and nothing repairs it on the final route. A shift round was written (`ECO_FINAL_MODE=shift` in flow/eco_final.tcl) but is not in the stage, because each round's detailed route makes a first pass over the whole die and takes about as long as the flow's.
 - The last round repairs setup by resizing alone: the resizer's buffering moves build their trees from the kept routes and stopped with RSZ-0074 on a test design. Its slew repair upsizes drivers by the ratio of the extracted slew to the limit, since `repair_design` does not see the extracted wires of the nets that it leaves alone.
 - The ECO and the route's repairs time both corners in one session. There the generated `axi_clk` carries slow-corner slews up to its source at the fast corner (probe swap-1), so some hold buffers on paths into AXI registers may answer misses that sign-off, one corner at a time, does not see. The ECO put 5,821 hold buffers on 6,241 endpoints under its 20 ps margin on clean-3, where 484.7 ps of negative slack in all was all that missed zero.
-- The clock trees miss the specification's insertion at SS on the core tree (465.6 ps against 350 ps on the final database), in shift on the core and tx domains (448.8 and 470.4 ps), and the skew target on the core and AXI trees at both corners (AXI 124.5 ps at SS). The routed trees are about 80 ps later than the clock-tree stage's estimate (384.3 ps for the core tree on clean-2's clock-tree database, whose stage inputs clean-3 shares). The floor and six attempts are in the clock structure's run record; `scripts/check_physical` therefore fails.
-- Two `tx_clk` leaf buffers drive 35 and 34 sinks against the fanout limit of 32, and 15 clock pins are over 60 ps of slew at TT; their nets were not read.
-- Timing drifts between the stages: on clean-3 setup read +8.1 ps after the clock tree, -93.8 ps on the global route's parasitics before the repair there, -65.8 ps on the routed extraction before the ECO and -124.5 ps at sign-off.
+- On clean-3, the clock trees missed the specification's insertion at SS on the core tree (465.6 ps against 350 ps on the final database), in shift on the core and tx domains (448.8 and 470.4 ps), and the skew target on the core and AXI trees at both corners (AXI 124.5 ps at SS). The routed trees are about 80 ps later than the clock-tree stage's estimate (384.3 ps for the core tree on clean-2's clock-tree database, whose stage inputs clean-3 shares). The floor and six attempts are in the clock structure's run record; `scripts/check_physical` therefore failed; it was not run on clean-4.
+- Clock pins over 60 ps of slew at TT sit on leaves that span 45 to 135 um. The ECO's first round splits such leaves after its own hold repair, which left 7 pins over on clean-4-eco1 (93.6 ps) and moved hold on the paths through them; only the last round repairs those paths.
+- Timing drifts between the stages: on clean-4 setup read +0.9 ps after the clock tree, +1.0 ps after the route's repair on the global route, -63.2 ps on the routed extraction before the ECO, -187.2 ps on the extraction of the ECO's first-round route, and -152.0 ps at sign-off of that database.
 - While both resets are asserted, `axi_clk` runs at the core rate. Paths between AXI registers are not timed at that rate, and every AXI register then loads its reset value whatever they carry.
 - Icarus, which runs the OCC pulse simulation with routed delays, checks no setup, hold or width, drops pulses shorter than their path delay, and leaves the macros' delays out (runs/2026-12-25-occ-timing.rst).
 - views/ holds no committed views, and signoff/tamarillo_spg.toml lists no [[rebuilt]] entry: `make views` ran on clean-3's final database (runs/2026-12-25-clean-3.rst), but that database is not signed off, so its views were not committed as hand-off views.
