@@ -556,3 +556,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 93,769 without fill and taps (final)
      - 12,382 (sign-off cell area)
      - 2026-12-25-clean-3
+   * - clean-4-eco1
+     - cd42c2c (RTL e8bbfb4), clean checkout, 12 threads; the ECO's first round, its final report and GDS on 4 threads
+     - sign-off: slack, electrical and clocks fail (on the pending list); the verdict line not read
+     - -152.0 (sign-off, SS)
+     - -2,738
+     - -69.1 (sign-off, FF)
+     - none
+     - 0
+     - not read
+     - not read
+     - 2026-12-26-clean-4

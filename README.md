@@ -8,7 +8,7 @@ The picture shows the database of the ECO's first round of run clean-4 (standard
 
 ## Status
 
-Release 1.0 has not been made, and the mended RTL is not signed off. The RTL changed after run clean-3 for five faults at the ports (RTL freeze, below), and run clean-4 lays it out from a clean checkout (runs/2026-12-26-clean-4.rst). Its stages through the route and the ECO's first round ran; the ECO's last round, which repairs the functional mode on the extraction of the first round's route, needed 22 passes of its detailed route to reach no violation (the flow's route needs nine) and wrote its database at 00:46, too late in the session for its sign-off run to be read before this was written. The sign-off command was therefore run on the database of the ECO's first round (run clean-4-eco1: that database through the flow's final report and GDS, commit cd42c2c), and it gives **SIGNOFF OPEN** on the rows of signoff/pending, which are still clean-3's: slack, electrical and clocks fail, every other check passes or has nothing to judge.
+Release 1.0 has not been made, and the mended RTL is not signed off. The RTL changed after run clean-3 for five faults at the ports (RTL freeze, below), and run clean-4 lays it out from a clean checkout (runs/2026-12-26-clean-4.rst). Its stages through the route and the ECO's first round ran; the ECO's last round, which repairs the functional mode on the extraction of the first round's route, needed 22 passes of its detailed route to reach no violation (the flow's route needs nine) and wrote its database at 00:46, too late in the session for its sign-off run to be read before this was written. The sign-off command was therefore run on the database of the ECO's first round (run clean-4-eco1: that database through the flow's final report and GDS, commit cd42c2c), and of the checks that it had reported when this was written, slack, electrical and clocks fail (they are the rows of signoff/pending) and every other passes or has nothing to judge; its verdict line had not been printed.
 
 On clean-4-eco1 the bench (12 runs, which now also check the five faults), gate-level simulation (24 of 24), equivalence, LVS, crossings (with the new waivers), coverage (99.8% of lines and branches), mutants (29 of 30, 19 of 20 in control logic), the DRC deck's sample, power and IR drop pass, and the fanout limit holds at every clock leaf. Setup at SS is -152.0 ps at 74 endpoints in func and capture, hold misses by up to 69.1 ps at FF in func and capture (624 endpoints) and by 39.4 ps in shift, 255 pins are over the slew limit at SS, and 7 clock pins over 60 ps at TT (worst 93.6 ps at `u_reg_file.u_rx_reset_sync.first_stage`). These are the figures before the last round, whose own view read setup +10.2 ps and hold +5.0 ps; the first round's full route had made them worse than clean-3's, partly through nine clock leaves that it split after its own hold repair.
 
