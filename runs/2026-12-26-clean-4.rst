@@ -77,7 +77,7 @@ The last round's detailed route converges more slowly than the flow's: 45,348 vi
 Sign-off of the first round's database (clean-4-eco1)
 -----------------------------------------------------
 
-While the last round's detailed route went on, the database of the ECO's first round (``6_0_eco_route.odb``, copied to ``6_1_fill.odb`` in a fresh clone of commit cd42c2c with clean-4's synthesized netlist) was taken through the flow's final report and GDS on four threads and through ``signoff run`` (00:18 to about 00:50). The verdict lines that were read:
+While the last round's detailed route went on, the database of the ECO's first round (``6_0_eco_route.odb``, copied to ``6_1_fill.odb`` in a fresh clone of commit cd42c2c with clean-4's synthesized netlist) was taken through the flow's final report and GDS on four threads and through ``signoff run`` without ``--record`` (00:18 to 00:55). Its verdict is SIGNOFF FAIL (24 passed; open: slack, clocks, electrical; failed: record, since its figures were compared with clean-3's recorded ones; not applicable: lock, frozen, antenna, rebuilt, levels, faults), with 70,743 synthesized cells, 164.84 mW and 927,100 um of wire:
 
 .. list-table::
    :header-rows: 1

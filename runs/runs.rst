@@ -558,7 +558,7 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 2026-12-25-clean-3
    * - clean-4-eco1
      - cd42c2c (RTL e8bbfb4), clean checkout, 12 threads; the ECO's first round, its final report and GDS on 4 threads
-     - sign-off: slack, electrical and clocks fail (on the pending list); the verdict line not read
+     - sign-off: FAIL (24 passed; open: slack, clocks, electrical; failed: record, run without --record)
      - -152.0 (sign-off, SS)
      - -2,738
      - -69.1 (sign-off, FF)

@@ -8,7 +8,7 @@ The picture shows the database of the ECO's first round of run clean-4 (standard
 
 ## Status
 
-Release 1.0 has not been made, and the mended RTL is not signed off. The RTL changed after run clean-3 for five faults at the ports (RTL freeze, below), and run clean-4 lays it out from a clean checkout (runs/2026-12-26-clean-4.rst). Its stages through the route and the ECO's first round ran; the ECO's last round, which repairs the functional mode on the extraction of the first round's route, needed 22 passes of its detailed route to reach no violation (the flow's route needs nine) and wrote its database at 00:46, too late in the session for its sign-off run to be read before this was written. The sign-off command was therefore run on the database of the ECO's first round (run clean-4-eco1: that database through the flow's final report and GDS, commit cd42c2c), and of the checks that it had reported when this was written, slack, electrical and clocks fail (they are the rows of signoff/pending) and every other passes or has nothing to judge; its verdict line had not been printed.
+Release 1.0 has not been made, and the mended RTL is not signed off. The RTL changed after run clean-3 for five faults at the ports (RTL freeze, below), and run clean-4 lays it out from a clean checkout (runs/2026-12-26-clean-4.rst). Its stages through the route and the ECO's first round ran; the ECO's last round, which repairs the functional mode on the extraction of the first round's route, needed 22 passes of its detailed route to reach no violation (the flow's route needs nine) and wrote its database at 00:46, too late in the session for its sign-off run to be read before this was written. The sign-off command was therefore run on the database of the ECO's first round (run clean-4-eco1: that database through the flow's final report and GDS, commit cd42c2c), and it gives **SIGNOFF FAIL** (24 checks passed): slack, electrical and clocks are open (the rows of signoff/pending), and the record check failed, because that run was made without `--record` and so compared its figures with clean-3's in runs/signoff.csv (setup -152.0 against -124.5 ps, for one).
 
 On clean-4-eco1 the bench (12 runs, which now also check the five faults), gate-level simulation (24 of 24), equivalence, LVS, crossings (with the new waivers), coverage (99.8% of lines and branches), mutants (29 of 30, 19 of 20 in control logic), the DRC deck's sample, power and IR drop pass, and the fanout limit holds at every clock leaf. Setup at SS is -152.0 ps at 74 endpoints in func and capture, hold misses by up to 69.1 ps at FF in func and capture (624 endpoints) and by 39.4 ps in shift, 255 pins are over the slew limit at SS, and 7 clock pins over 60 ps at TT (worst 93.6 ps at `u_reg_file.u_rx_reset_sync.first_stage`). These are the figures before the last round, whose own view read setup +10.2 ps and hold +5.0 ps; the first round's full route had made them worse than clean-3's, partly through nine clock leaves that it split after its own hold repair.
 
@@ -16,7 +16,7 @@ Targets and measured figures. The clean-4-eco1 column is the sign-off run of the
 
 | Target | Specification | clean-4-eco1 (commit cd42c2c) | clean-3 (commit be64508) | Source |
 |---|---|---|---|---|
-| Cells | about 50,000 first planned; 70,500 after synthesis (ceiling 100,000) | size check passes (ceiling and ratio) | 70,585 synthesized; 93,749 in the final database | sign-off size; scripts/check_physical on clean-3 |
+| Cells | about 50,000 first planned; 70,500 after synthesis (ceiling 100,000) | 70,743 synthesized (size check passes) | 70,585 synthesized; 93,749 in the final database | sign-off size; scripts/check_physical on clean-3 |
 | Throughput | tx_rate_pct 100 | 100.00 | 100.00 | sign-off bench |
 | Bench | every run passes | 12 of 12, with the five port-fault checks (bench: 18 of 18 items) | 12 of 12 | sign-off bench |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the same two survivors) | 29 of 30, 19 of 20 | sign-off mutants |
@@ -38,7 +38,7 @@ Targets and measured figures. The clean-4-eco1 column is the sign-off run of the
 | Scan chains | at most 600 flops, one domain each | 32 chains of 11,022 flops, at most 364 | 32 chains of 11,020 flops | scan stitching |
 | Detailed routing and DRC | no violation | 0 router violations; the DRC deck's sample passes | 0; the sample passes | sign-off |
 | LVS, equivalence, gate-level simulation, crossings | pass | pass (gate-level 24 of 24) | pass | sign-off |
-| Power and static IR drop | 3% per rail | pass | 164.0 mW at TT; 0.93% | sign-off |
+| Power and static IR drop | 3% per rail | 164.8 mW at TT; IR check passes | 164.0 mW at TT; 0.93% | sign-off |
 | Build time from a clean checkout | well inside one session (about five hours) | not measured: the stages ran across several starts (run record) | 3 h 56 min to GDS, 4 h 41 min to the end of sign-off | clean-3 |
 
 Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. `.ci/run` passed in a fresh clone of commit cd42c2c with an empty HOME in 976 s (16.3 minutes, at reduced priority beside clean-4's ECO): model, function checks with coverage and mutants, four-state run, flow through global placement with its checks, OCC pulse simulation on the RTL and the synthesized netlist, early sign-off.
