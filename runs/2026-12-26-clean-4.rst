@@ -72,7 +72,37 @@ The first round's full route made the timing worse than on clean-3: the ECO's ro
 
 During the full route, a ``make check-placed NUM_CORES=1`` started in the same folder began the synthesis stage again (a different thread count changes every stage's input hash) and was stopped within a minute. It had removed the synthesis stamp and written the canonicalized RTL again from the same inputs; the stamp was written back with the hash that the Makefile computes, which reproduces the floorplan stamp that follows from it, and no later result was touched.
 
-The last round's detailed route converges more slowly than the flow's: 45,348 violations after its first pass, then 12,909, 10,978, 2,661, 1,609, 1,108, 839, 721, 609, 494, 215 93, 74, 73, 73, 73, 5, 5, 3, 3, 3 and 0 after the 22nd pass (the flow's route: 33,268, 6,269, 4,816, 247, 17, then 0 after the ninth). The round wrote ``6_1_fill.odb`` at 00:46, and its final report, GDS and sign-off run were started at 00:49; their figures were not read before this record was written.
+The last round's detailed route converges more slowly than the flow's: 45,348 violations after its first pass, then 12,909, 10,978, 2,661, 1,609, 1,108, 839, 721, 609, 494, 215 93, 74, 73, 73, 73, 5, 5, 3, 3, 3 and 0 after the 22nd pass (the flow's route: 33,268, 6,269, 4,816, 247, 17, then 0 after the ninth). The round wrote ``6_1_fill.odb`` at 00:46. Its final report and GDS followed at 00:49 with the stage's own command, the ECO stamp was written with the hash that the Makefile computes, and ``signoff run --record`` started at 00:56 beside ``make check-physical``.
+
+Sign-off of the final database
+------------------------------
+
+What the run had reported when this record was written (its last checks and its verdict line were not read):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - clean-4
+     - clean-3
+   * - slack
+     - setup SS -46.7 ps at 5 endpoints (func, capture); hold FF -4.7 ps at 2 (func, capture); shift hold FF -35.3 ps at 14 registers, -19.4 ps at 39 outputs; shift TT -8.7 ps
+     - setup SS -124.5 ps at 82; shift output hold FF -1.2 ps
+   * - electrical
+     - 8 pins over 250 ps at SS (258.9 ps), 3 at FF; fanout met
+     - 334 pins at SS (506 ps); fanout 35 and 34
+   * - clocks
+     - 8 clock pins over 60 ps at TT (94.8 ps)
+     - 15 pins (133.2 ps)
+   * - size, placement, structure, design, bench, grid, equiv, coverage, mutants, lvs, gatesim, rtl, crossings, power, parasitics, drc, corners, macros, constrained, exceptions, sdc, ir
+     - pass
+     - pass
+
+``scripts/check_physical`` on the final database and extraction, clock latency at SS in func (min, mean, max, skew in ps): core_clk 417.0, 467.3, 534.0, 116.9; axi_clk 308.9, 359.2, 409.0, 100.1; tx_clk 261.4, 282.7, 339.1, 77.7; rx_clk 156.0, 166.5, 178.2, 22.2. The core tree is about 70 ps later than on clean-3 and its skew 26 ps wider.
+
+The last round brought setup from -187.2 to -46.7 ps and the slow pins from 394 to 8, but its own view (+10.2 ps) was still 57 ps off the sign-off's: the 4,401 changed nets were repaired on the placement estimate and then routed. The shift mode's hold, repaired only before the first round's full route, misses at the FIFO reset handshakes' synchronizers and the AXI outputs; a shift round (``ECO_FINAL_MODE=shift``) would repair them at the cost of another detailed route.
+
+Not run on clean-4: the hand-off views, the OCC pulse simulations on its netlists and with routed delays, and the scan shift simulation.
 
 Sign-off of the first round's database (clean-4-eco1)
 -----------------------------------------------------
@@ -100,5 +130,4 @@ While the last round's detailed route went on, the database of the ECO's first r
 
 The hold misses come from the first round: nine clock leaves were split after its hold repair, and its full route changed every signal wire after it. These figures are those that the last round starts from; in its own view it reached setup +10.2 ps and hold +5.0 ps with 932 hold buffers.
 
-Not run or not read on clean-4: the hand-off views, ``scripts/check_physical`` (clock insertion and skew, SLVT share), the OCC pulse simulations on its netlists and with routed delays, and the scan shift simulation.
 

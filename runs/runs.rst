@@ -567,3 +567,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - not read
      - not read
      - 2026-12-26-clean-4
+   * - clean-4
+     - cd42c2c (RTL e8bbfb4), clean checkout, 12 threads; the ECO's last round run again by hand after a fix
+     - sign-off: slack, electrical and clocks fail (on the pending list); verdict line not read
+     - -46.7 (sign-off, SS)
+     - -74.8
+     - -4.7 (sign-off, FF); shift -35.3
+     - none
+     - 0 (22 passes in the last round)
+     - not read
+     - not read
+     - 2026-12-26-clean-4

@@ -2,19 +2,19 @@
 
 tamarillo-spg is the x8 PCIe stressed-pattern generator of a protocol-aware BERT ASIC. It streams 256-byte flits from a flit buffer, or ordered sets from a script table, adds CRC and interleaved FEC, stripes the bytes over eight lanes, scrambles each lane and frames it in 128b/130b blocks below 64 GT/s. A two-clock FIFO carries the lanes into the PHY clock, where a slip unit delays each lane by whole UI along a jitter profile and hands the sub-UI rest to the PHY interpolator. A training sequencer plays link partner over a TS link, walking the device under test through equalization presets into loopback. Control is AXI4-Lite. It is one flat ASAP7 block at 1.0625 GHz with 20 SRAM macros, closed in three modes (func, shift, capture).
 
-![Layout of run clean-4-eco1](runs/clean-4-eco1.png)
+![Final layout of run clean-4](runs/clean-4-final.png)
 
-The picture shows the database of the ECO's first round of run clean-4 (standard cells in blue, macros in green): the flit buffer's four mirrored macro pairs along the north edge, the two script-table macros stacked against the upper east edge with their pins facing west, the lane FIFO macros in PHY lane order along the south edge, with the jitter profile macro between lanes 3 and 4, and the preset macro in the west strip.
+The picture shows the final database of run clean-4 (standard cells in blue, macros in green): the flit buffer's four mirrored macro pairs along the north edge, the two script-table macros stacked against the upper east edge with their pins facing west, the lane FIFO macros in PHY lane order along the south edge, with the jitter profile macro between lanes 3 and 4, and the preset macro in the west strip.
 
 ## Status
 
-Release 1.0 has not been made, and the mended RTL is not signed off. The RTL changed after run clean-3 for five faults at the ports (RTL freeze, below), and run clean-4 lays it out from a clean checkout (runs/2026-12-26-clean-4.rst). Its stages through the route and the ECO's first round ran; the ECO's last round, which repairs the functional mode on the extraction of the first round's route, needed 22 passes of its detailed route to reach no violation (the flow's route needs nine) and wrote its database at 00:46, too late in the session for its sign-off run to be read before this was written. The sign-off command was therefore run on the database of the ECO's first round (run clean-4-eco1: that database through the flow's final report and GDS, commit cd42c2c), and it gives **SIGNOFF FAIL** (24 checks passed): slack, electrical and clocks are open (the rows of signoff/pending), and the record check failed, because that run was made without `--record` and so compared its figures with clean-3's in runs/signoff.csv (setup -152.0 against -124.5 ps, for one).
+Release 1.0 has not been made, and the mended RTL is not signed off. The RTL changed after run clean-3 for five faults at the ports (RTL freeze, below), and run clean-4 lays it out from a clean checkout (runs/2026-12-26-clean-4.rst): the stages through the route, the ECO's first round, and its last round, which repairs the functional mode on the extraction of the first round's route and needed 22 passes of its detailed route to reach no violation. Its sign-off run (`signoff run --record` on clean-4's final database, started at 00:56) had reported every check but its last ones when this was written: slack, electrical and clocks fail (the rows of signoff/pending), and every other check read passes or has nothing to judge; its verdict line was not read.
 
-On clean-4-eco1 the bench (12 runs, which now also check the five faults), gate-level simulation (24 of 24), equivalence, LVS, crossings (with the new waivers), coverage (99.8% of lines and branches), mutants (29 of 30, 19 of 20 in control logic), the DRC deck's sample, power and IR drop pass, and the fanout limit holds at every clock leaf. Setup at SS is -152.0 ps at 74 endpoints in func and capture, hold misses by up to 69.1 ps at FF in func and capture (624 endpoints) and by 39.4 ps in shift, 255 pins are over the slew limit at SS, and 7 clock pins over 60 ps at TT (worst 93.6 ps at `u_reg_file.u_rx_reset_sync.first_stage`). These are the figures before the last round, whose own view read setup +10.2 ps and hold +5.0 ps; the first round's full route had made them worse than clean-3's, partly through nine clock leaves that it split after its own hold repair.
+On clean-4's final database setup at SS misses by 46.7 ps at 5 endpoints in func and capture (clean-3: 124.5 ps at 82), hold at FF by 4.7 ps at 2 endpoints in func and capture, and in shift, which only the ECO's first round repairs, by 35.3 ps at 14 endpoints and 19.4 ps at 39 output ports at FF. 8 pins are over the slew limit at SS (worst 258.9 ps; clean-3: 334 pins, 506 ps), 8 clock pins over 60 ps at TT (94.8 ps at `u_reg_file.u_rx_reset_sync.first_stage`; clean-3: 15, 133.2 ps), and the fanout limit holds at every clock leaf. The bench (12 runs, which now also check the five faults), gate-level simulation (24 of 24), equivalence, LVS, crossings with the new waivers, coverage (99.8% of lines and branches), mutants (29 of 30, 19 of 20 in control logic), the DRC deck's sample, power and IR drop pass. The database of the ECO's first round alone (run clean-4-eco1) gave SIGNOFF FAIL with setup -152.0 ps and hold -69.1 ps, the figures that the last round started from.
 
-Targets and measured figures. The clean-4-eco1 column is the sign-off run of the database of clean-4's first ECO round (mended RTL, commit cd42c2c) unless the source says otherwise; clean-3's is the build of commit be64508, with the RTL before the mends.
+Targets and measured figures. The clean-4 column is the sign-off run of clean-4's final database (mended RTL, commit cd42c2c) where it had reported, and otherwise the run clean-4-eco1 on the first ECO round's database, as each cell says; clean-3's is the build of commit be64508, with the RTL before the mends.
 
-| Target | Specification | clean-4-eco1 (commit cd42c2c) | clean-3 (commit be64508) | Source |
+| Target | Specification | clean-4 (commit cd42c2c) | clean-3 (commit be64508) | Source |
 |---|---|---|---|---|
 | Cells | about 50,000 first planned; 70,500 after synthesis (ceiling 100,000) | 70,743 synthesized (size check passes) | 70,585 synthesized; 93,749 in the final database | sign-off size; scripts/check_physical on clean-3 |
 | Throughput | tx_rate_pct 100 | 100.00 | 100.00 | sign-off bench |
@@ -27,12 +27,12 @@ Targets and measured figures. The clean-4-eco1 column is the sign-off run of the
 | Setup / hold after the clock tree (placement estimate) | no violation | +0.9 ps / +15.0 ps | +8.1 ps / +15.0 ps | clock-tree stage |
 | Global route overflow | none | none (1,066,676 um) | none (1,061,810 um) | route stage |
 | Setup / hold on the routed extraction before the ECO | within about 30 ps of closure | -63.2 ps / -16.9 ps | -65.8 ps / -15.3 ps | the ECO's first report |
-| Setup, SS (func, capture, shift) | no violation | -152.0 ps (74 endpoints), -152.0 ps, met | -124.5 ps (82 endpoints), -124.5 ps, +143.1 ps | sign-off |
+| Setup, SS (func, capture, shift) | no violation | -46.7 ps (5 endpoints), -46.7 ps, met; first round alone -152.0 ps (74) | -124.5 ps (82 endpoints), -124.5 ps, +143.1 ps | sign-off |
 | Setup, TT and FF | no violation | met | met | sign-off |
-| Hold, FF (func, capture, shift) | no violation | -69.1 ps (624 endpoints), -69.1 ps, -39.4 ps at 39 scan inputs and -15.8 ps at 36 outputs | +1.3, +1.3 ps; shift -1.2 ps at one output | sign-off |
-| Hold, TT and SS (func and capture) | no violation | -28.1 ps at TT (129 endpoints), -2.2 ps at SS (1) | met | sign-off |
-| Clock slew at TT; signal slew at SS; fanout | 60 ps; 250 ps; 32 | 7 clock pins over (93.6 ps); 255 pins over (427.2 ps); met | 15 clock pins over (133.2 ps); 334 pins over (506 ps); 2 leaf buffers at 35 and 34 | sign-off |
-| Clock insertion and skew | 350 ps (420 ps axi_clk) / 80 ps | not read | missed (core 465.6 ps, AXI skew 124.5 ps at SS) | scripts/check_physical |
+| Hold, FF (func, capture, shift) | no violation | -4.7 ps (2 endpoints), -4.7 ps; shift -35.3 ps at 14 registers and -19.4 ps at 39 outputs; first round alone -69.1 ps (624) | +1.3, +1.3 ps; shift -1.2 ps at one output | sign-off |
+| Hold, TT and SS | no violation | met in func and capture; shift at TT -8.7 ps (2 registers) and -8.6 ps (14 outputs) | met | sign-off |
+| Clock slew at TT; signal slew at SS; fanout | 60 ps; 250 ps; 32 | 8 clock pins over (94.8 ps); 8 pins over (258.9 ps), 3 at FF; met | 15 clock pins over (133.2 ps); 334 pins over (506 ps); 2 leaf buffers at 35 and 34 | sign-off |
+| Clock insertion and skew at SS (core, axi, tx, rx) | 350 ps (420 ps axi_clk) / 80 ps | 534.0 / 116.9, 409.0 / 100.1, 339.1 / 77.7, 178.2 / 22.2 ps | 465.6 / 90.6, 406.8 / 124.5, 308.7 / 52.7, 160.4 / 10.2 ps | scripts/check_physical on the final database and extraction |
 | Die area | 50,000 to 54,000 um2 (goal) | 53,542 um2 (326.16 x 164.16 um) | 53,542 um2 | floorplan |
 | Utilization | 54%, 2:1 rectangle | 55% after the flow's route (28,958 um2) | 55% after the flow's route, 56.4% final | route stage |
 | Scan chains | at most 600 flops, one domain each | 32 chains of 11,022 flops, at most 364 | 32 chains of 11,020 flops | scan stitching |
@@ -49,8 +49,8 @@ Run names refer to the records in runs/. What is open, and why, is listed in sig
 - The last round repairs setup by resizing alone: the resizer's buffering moves build their trees from the kept routes and stopped with RSZ-0074 on a test design. Its slew repair upsizes drivers by the ratio of the extracted slew to the limit, since `repair_design` does not see the extracted wires of the nets that it leaves alone.
 - The ECO and the route's repairs time both corners in one session. There the generated `axi_clk` carries slow-corner slews up to its source at the fast corner (probe swap-1), so some hold buffers on paths into AXI registers may answer misses that sign-off, one corner at a time, does not see. The ECO put 5,821 hold buffers on 6,241 endpoints under its 20 ps margin on clean-3, where 484.7 ps of negative slack in all was all that missed zero.
 - On clean-3, the clock trees missed the specification's insertion at SS on the core tree (465.6 ps against 350 ps on the final database), in shift on the core and tx domains (448.8 and 470.4 ps), and the skew target on the core and AXI trees at both corners (AXI 124.5 ps at SS). The routed trees are about 80 ps later than the clock-tree stage's estimate (384.3 ps for the core tree on clean-2's clock-tree database, whose stage inputs clean-3 shares). The floor and six attempts are in the clock structure's run record; `scripts/check_physical` therefore failed; it was not run on clean-4.
-- Clock pins over 60 ps of slew at TT sit on leaves that span 45 to 135 um. The ECO's first round splits such leaves after its own hold repair, which left 7 pins over on clean-4-eco1 (93.6 ps) and moved hold on the paths through them; only the last round repairs those paths.
-- Timing drifts between the stages: on clean-4 setup read +0.9 ps after the clock tree, +1.0 ps after the route's repair on the global route, -63.2 ps on the routed extraction before the ECO, -187.2 ps on the extraction of the ECO's first-round route, and -152.0 ps at sign-off of that database.
+- Clock pins over 60 ps of slew at TT sit on leaves that span 45 to 135 um. The ECO's first round splits such leaves, which left 8 pins over on clean-4 (94.8 ps). The routed core tree reaches 534.0 ps at SS with 116.9 ps of skew on clean-4, later than clean-3's 465.6 ps: the first round routes the clock nets again with every signal net.
+- Timing drifts between the stages: on clean-4 setup read +0.9 ps after the clock tree, +1.0 ps after the route's repair on the global route, -63.2 ps on the routed extraction before the ECO, -187.2 ps on the extraction of the ECO's first-round route, +10.2 ps in the last round's own view, and -46.7 ps at sign-off.
 - While both resets are asserted, `axi_clk` runs at the core rate. Paths between AXI registers are not timed at that rate, and every AXI register then loads its reset value whatever they carry.
 - Icarus, which runs the OCC pulse simulation with routed delays, checks no setup, hold or width, drops pulses shorter than their path delay, and leaves the macros' delays out (runs/2026-12-25-occ-timing.rst).
 - views/ holds no committed views, and signoff/tamarillo_spg.toml lists no [[rebuilt]] entry: `make views` ran on clean-3's final database (runs/2026-12-25-clean-3.rst), but that database is not signed off, so its views were not committed as hand-off views.
