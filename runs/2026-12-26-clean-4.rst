@@ -77,7 +77,7 @@ The last round's detailed route converges more slowly than the flow's: 45,348 vi
 Sign-off of the final database
 ------------------------------
 
-What the run had reported when this record was written (its last checks and its verdict line were not read):
+The verdict is SIGNOFF OPEN: 24 checks passed; open: slack, clocks and electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults and record (15 figures written to runs/signoff.csv, 01:23). Cell area 12,547 um2, 914,790 um of wire, 164.84 mW.
 
 .. list-table::
    :header-rows: 1

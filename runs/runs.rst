@@ -569,7 +569,7 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 2026-12-26-clean-4
    * - clean-4
      - cd42c2c (RTL e8bbfb4), clean checkout, 12 threads; the ECO's last round run again by hand after a fix
-     - sign-off: slack, electrical and clocks fail (on the pending list); verdict line not read
+     - sign-off: OPEN (24 passed; open: slack, clocks, electrical)
      - -46.7 (sign-off, SS)
      - -74.8
      - -4.7 (sign-off, FF); shift -35.3

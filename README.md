@@ -8,11 +8,11 @@ The picture shows the final database of run clean-4 (standard cells in blue, mac
 
 ## Status
 
-Release 1.0 has not been made, and the mended RTL is not signed off. The RTL changed after run clean-3 for five faults at the ports (RTL freeze, below), and run clean-4 lays it out from a clean checkout (runs/2026-12-26-clean-4.rst): the stages through the route, the ECO's first round, and its last round, which repairs the functional mode on the extraction of the first round's route and needed 22 passes of its detailed route to reach no violation. Its sign-off run (`signoff run --record` on clean-4's final database, started at 00:56) had reported every check but its last ones when this was written: slack, electrical and clocks fail (the rows of signoff/pending), and every other check read passes or has nothing to judge; its verdict line was not read.
+Release 1.0 has not been made, and the mended RTL is not signed off. The RTL changed after run clean-3 for five faults at the ports (RTL freeze, below), and run clean-4 lays it out from a clean checkout (runs/2026-12-26-clean-4.rst): the stages through the route, the ECO's first round, and its last round, which repairs the functional mode on the extraction of the first round's route and needed 22 passes of its detailed route to reach no violation. Its sign-off run (`signoff run --record` on clean-4's final database, started at 00:56) gives **SIGNOFF OPEN** (24 checks passed; open: slack, clocks, electrical, the rows of signoff/pending; the rest have nothing to judge, and runs/signoff.csv holds its recorded figures). OPEN is not a sign-off.
 
 On clean-4's final database setup at SS misses by 46.7 ps at 5 endpoints in func and capture (clean-3: 124.5 ps at 82), hold at FF by 4.7 ps at 2 endpoints in func and capture, and in shift, which only the ECO's first round repairs, by 35.3 ps at 14 endpoints and 19.4 ps at 39 output ports at FF. 8 pins are over the slew limit at SS (worst 258.9 ps; clean-3: 334 pins, 506 ps), 8 clock pins over 60 ps at TT (94.8 ps at `u_reg_file.u_rx_reset_sync.first_stage`; clean-3: 15, 133.2 ps), and the fanout limit holds at every clock leaf. The bench (12 runs, which now also check the five faults), gate-level simulation (24 of 24), equivalence, LVS, crossings with the new waivers, coverage (99.8% of lines and branches), mutants (29 of 30, 19 of 20 in control logic), the DRC deck's sample, power and IR drop pass. The database of the ECO's first round alone (run clean-4-eco1) gave SIGNOFF FAIL with setup -152.0 ps and hold -69.1 ps, the figures that the last round started from.
 
-Targets and measured figures. The clean-4 column is the sign-off run of clean-4's final database (mended RTL, commit cd42c2c) where it had reported, and otherwise the run clean-4-eco1 on the first ECO round's database, as each cell says; clean-3's is the build of commit be64508, with the RTL before the mends.
+Targets and measured figures. The clean-4 column is the sign-off run of clean-4's final database (mended RTL, commit cd42c2c), and otherwise the run clean-4-eco1 on the first ECO round's database, as each cell says; clean-3's is the build of commit be64508, with the RTL before the mends.
 
 | Target | Specification | clean-4 (commit cd42c2c) | clean-3 (commit be64508) | Source |
 |---|---|---|---|---|
