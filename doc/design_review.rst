@@ -124,7 +124,7 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
    * - The 850 ps stage budget assumes 150 ps of unshared clock branch, but core to core branches are about 195 ps and core to AXI about 260 ps, which the 5% derate turns into 20 to 28 ps more.
      - medium
      - None in the plan's budget, which stays a planning figure. Sign-off times every path with OCV on its real common point.
-     - sign-off slack in every mode: run clean-3 fails setup at SS by 124.5 ps in func and capture (82 endpoints), from slow nets that the ECO's final route leaves unrepaired (``runs/2026-12-25-clean-3.rst``)
+     - sign-off slack in every mode: run clean-3 fails setup at SS by 124.5 ps in func and capture (82 endpoints) (``runs/2026-12-25-clean-3.rst``); run clean-4, on the mended RTL, by 46.7 ps (5 endpoints), with hold misses at FF of 4.7 ps in func and capture and 35.3 ps in shift, which stays open (``runs/2026-12-26-clean-4.rst``)
    * - Macros hooked up after the tree is built are never balanced again.
      - medium
      - Each far macro's buffer is driven from two levels above its leaf, and the repair after the tree times the macros' inputs with their new latency.
