@@ -81,6 +81,7 @@ module flit_source (
     reg       block_mode_q;
     reg [5:0] group_count;
     reg       idle_next;
+    reg [2:0] drain_count;
 
     // choose the next unit at a boundary
     wire       next_script;
@@ -126,6 +127,7 @@ module flit_source (
     reg       read_bank2;
 
     wire source_wants;
+    wire framing_wait;
     wire access_mine;
     wire access_pending;
     wire access_script;
@@ -141,7 +143,7 @@ module flit_source (
     // An access waits one cycle when the source reads the same macros, so
     // that the bank alternation of a flit stream leaves it a free slot, and
     // takes the macros ahead of the source after that.
-    assign source_wants = source_active & credit_ok & ~idle_next;
+    assign source_wants = source_active & credit_ok & ~idle_next & ~framing_wait;
     assign access_clash = source_wants & (target_script == access_script) & (access_script | (target_bank == access_bank));
     assign access_go = access_pending & (~access_clash | access_waited);
 
@@ -194,10 +196,21 @@ module flit_source (
     wire block_tail;
 
     assign issue = source_wants & ~(access_go & access_clash);
-    // The 64-beat group runs on across a stop and a restart at the same
-    // rate, as the gearbox's block count does, and restarts only with the
-    // stream reset or a stream in flit mode.
-    assign issue_block = running ? block_mode_q : block_wanted_q;
+    // A unit keeps the framing that it started with; each new unit takes
+    // the framing of the RATE in force. The 64-beat group runs on across a
+    // stop and a restart at the same rate, as the gearbox's block count
+    // does, and restarts only with the stream reset or a stream in flit mode.
+    assign issue_block = in_unit ? block_mode_q : block_wanted_q;
+
+    // block_mode reaches the gearboxes in the cycle after the issue, and a
+    // beat reaches them DRAIN_CYCLES cycles after its issue (two read
+    // stages, the beat register, three encoder stages and the scrambler).
+    // A unit whose framing differs from that of the last beat therefore
+    // waits until that beat has passed the gearboxes, so that every beat
+    // is packed in the framing of its own unit, and the tail word of a
+    // group cut short leaves ahead of the first beat of the new framing.
+    localparam [2:0] DRAIN_CYCLES = 3'd7;
+    assign framing_wait = ~in_unit & (block_wanted_q != block_mode_q) & (drain_count != 3'd0);
     assign issue_count = (running | block_mode_q) ? group_count : 6'd0;
     assign unit_last_beat = target_script ? (target_beat == 2'd1) : (target_beat == 2'd3);
 
@@ -221,17 +234,28 @@ module flit_source (
             group_count <= 6'd0;
             idle_next <= 1'b0;
             tail_word <= 1'b0;
+            drain_count <= 3'd0;
         end else begin
             idle_next <= group_end;
             tail_word <= block_tail;
 
-            // stop at a boundary once streaming is disabled
-            if (~in_unit & ~enable_q) begin
+            // count the cycles until the last beat issued has passed the gearboxes
+            if (issue) begin
+                drain_count <= DRAIN_CYCLES - 3'd1;
+            end else if (drain_count != 3'd0) begin
+                drain_count <= drain_count - 3'd1;
+            end
+
+            // End the range at every stop, also one that ends before the
+            // unit under way does, so that the next unit starts at FIRST.
+            if (~enable_q) begin
                 running <= 1'b0;
             end
 
             if (issue) begin
-                running <= 1'b1;
+                if (~in_unit) begin
+                    running <= 1'b1;
+                end
                 in_unit <= ~unit_last_beat;
                 unit_script <= target_script;
                 unit_index <= target_index;
