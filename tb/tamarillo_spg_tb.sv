@@ -202,12 +202,22 @@ module tamarillo_spg_tb;
         end
     end
 
+    // A hold stops tx_clk low, as the PHY does, and each pulse asked for
+    // while it is held gives one full cycle on the usual edge times.
+    bit tx_clock_held = 1'b0;
+    int tx_pulses_due = 0;
+
     initial begin : tx_clock_source
         real edge_time;
         edge_time = TX_START;
         forever begin
             #(edge_time - $realtime);
-            tx_clk = ~tx_clk;
+            if (!tx_clock_held || tx_clk == 1'b1) begin
+                tx_clk = ~tx_clk;
+            end else if (tx_pulses_due > 0) begin
+                tx_pulses_due = tx_pulses_due - 1;
+                tx_clk = 1'b1;
+            end
             edge_time = edge_time + TX_PERIOD / 2.0;
         end
     end
@@ -2873,18 +2883,88 @@ module tamarillo_spg_tb;
     endfunction
 
     // Check a round of 130-bit blocks, its fill and the 64 GT/s words after
-    // it. The words before the gap hold a whole number of flits, with the
-    // word that carries the end of the last block either among them or first
-    // after the gap.
-    function automatic void check_framed_round(input int rate, input int gap_words);
-        int flits;
+    // it, with the count of framed flits given. The scramblers move on to the
+    // end of the round only when every bit is right. An error returns its
+    // text and the bit of the lane stream at which it was found.
+    function automatic string framed_round_error(input int rate, input int flits, output longint reached);
         int framed_words;
         int beat;
         longint position;
         logic [22:0] state;
+        logic [22:0] end_state [8];
         logic output_bit;
         logic seen;
         logic expected;
+
+        reached = 0;
+        framed_words = (260 * flits + 63) / 64;
+        if (recorded_words.size() < framed_words + 64) begin
+            return $sformatf("RATE %0d: only %0d words recorded for %0d framed words and 64 more", rate,
+                recorded_words.size(), framed_words);
+        end
+
+        for (int lane = 0; lane < lane_count; lane++) begin
+            state = tail_lfsr[lane];
+
+            // check the blocks of the framed flits
+            for (int block = 0; block < 2 * flits; block++) begin
+                position = 130 * block;
+                reached = position;
+                if (recorded_bit(lane, position) !== 1'b0 || recorded_bit(lane, position + 1) !== 1'b1) begin
+                    return $sformatf("RATE %0d lane %0d: block %0d of %0d has sync header %b%b, expected 01", rate, lane,
+                        block, 2 * flits, recorded_bit(lane, position), recorded_bit(lane, position + 1));
+                end
+                for (int index = 0; index < 128; index++) begin
+                    beat = range_first_beat + (2 * block + index / 64) % range_beats;
+                    output_bit = state[22];
+                    seen = recorded_bit(lane, position + 2 + index) ^ output_bit;
+                    state = {state[21:0], output_bit} ^ (output_bit ? LFSR_TAPS : 23'h0);
+                    expected = encoded_words[beat][64 * lane + index % 64];
+                    if (seen !== expected) begin
+                        reached = position + 2 + index;
+                        return $sformatf("RATE %0d lane %0d: bit %0d of block %0d of %0d (flit buffer beat %0d) is %b after descrambling, expected %b",
+                            rate, lane, index, block, 2 * flits, beat, seen, expected);
+                    end
+                end
+            end
+
+            // check the fill up to the word boundary
+            for (position = 260 * flits; position < 64 * framed_words; position++) begin
+                reached = position;
+                if (recorded_bit(lane, position) !== 1'b0) begin
+                    return $sformatf("RATE %0d lane %0d: fill bit %0d after the last block is %b, expected 0", rate, lane,
+                        position - 260 * flits, recorded_bit(lane, position));
+                end
+            end
+
+            // check the 64 GT/s words from FIRST
+            for (int word = framed_words; word < recorded_words.size(); word++) begin
+                beat = range_first_beat + (word - framed_words) % range_beats;
+                for (int index = 0; index < word_bits; index++) begin
+                    output_bit = state[22];
+                    seen = recorded_words[word][64 * lane + index] ^ output_bit;
+                    state = {state[21:0], output_bit} ^ (output_bit ? LFSR_TAPS : 23'h0);
+                    if (seen !== encoded_words[beat][64 * lane + index]) begin
+                        reached = 64 * word + index;
+                        return $sformatf("RATE %0d lane %0d: 64 GT/s word %0d (flit buffer beat %0d) differs after descrambling in bit %0d",
+                            rate, lane, word - framed_words, beat, index);
+                    end
+                end
+            end
+            end_state[lane] = state;
+        end
+        tail_lfsr = end_state;
+        reached = 64 * recorded_words.size();
+        return "";
+    endfunction
+
+    // The words before the gap hold a whole number of flits, with the word
+    // that carries the end of the last block either among them or first after
+    // the gap.
+    function automatic void check_framed_round(input int rate, input int gap_words);
+        int flits;
+        longint reached;
+        string error;
 
         // count the flits
         flits = 0;
@@ -2897,62 +2977,15 @@ module tamarillo_spg_tb;
         if (flits == 0) begin
             fail($sformatf("RATE %0d: %0d words before the gap hold no whole number of flits", rate, gap_words));
         end
-        framed_words = (260 * flits + 63) / 64;
-        if (recorded_words.size() < framed_words + 64) begin
-            fail($sformatf("RATE %0d: only %0d words recorded for %0d framed words", rate, recorded_words.size(),
-                framed_words));
-        end
         note($sformatf("RATE %0d: %0d words before the gap, %0d flits, %0d bits of the last block in word %0d",
-            rate, gap_words, flits, (260 * flits - 1) % 64 + 1, framed_words - 1));
+            rate, gap_words, flits, (260 * flits - 1) % 64 + 1, (260 * flits + 63) / 64 - 1));
 
-        for (int lane = 0; lane < lane_count; lane++) begin
-            state = tail_lfsr[lane];
-
-            // check the blocks of the framed flits
-            for (int block = 0; block < 2 * flits; block++) begin
-                position = 130 * block;
-                if (recorded_bit(lane, position) !== 1'b0 || recorded_bit(lane, position + 1) !== 1'b1) begin
-                    fail($sformatf("RATE %0d lane %0d: block %0d of %0d has sync header %b%b, expected 01", rate, lane,
-                        block, 2 * flits, recorded_bit(lane, position), recorded_bit(lane, position + 1)));
-                end
-                for (int index = 0; index < 128; index++) begin
-                    beat = range_first_beat + (2 * block + index / 64) % range_beats;
-                    output_bit = state[22];
-                    seen = recorded_bit(lane, position + 2 + index) ^ output_bit;
-                    state = {state[21:0], output_bit} ^ (output_bit ? LFSR_TAPS : 23'h0);
-                    expected = encoded_words[beat][64 * lane + index % 64];
-                    if (seen !== expected) begin
-                        fail($sformatf("RATE %0d lane %0d: bit %0d of block %0d of %0d (flit buffer beat %0d) is %b after descrambling, expected %b",
-                            rate, lane, index, block, 2 * flits, beat, seen, expected));
-                    end
-                end
-            end
-
-            // check the fill up to the word boundary
-            for (position = 260 * flits; position < 64 * framed_words; position++) begin
-                if (recorded_bit(lane, position) !== 1'b0) begin
-                    fail($sformatf("RATE %0d lane %0d: fill bit %0d after the last block is %b, expected 0", rate, lane,
-                        position - 260 * flits, recorded_bit(lane, position)));
-                end
-            end
-
-            // check the 64 GT/s words from FIRST
-            for (int word = framed_words; word < recorded_words.size(); word++) begin
-                beat = range_first_beat + (word - framed_words) % range_beats;
-                for (int index = 0; index < word_bits; index++) begin
-                    output_bit = state[22];
-                    seen = recorded_words[word][64 * lane + index] ^ output_bit;
-                    state = {state[21:0], output_bit} ^ (output_bit ? LFSR_TAPS : 23'h0);
-                    if (seen !== encoded_words[beat][64 * lane + index]) begin
-                        fail($sformatf("RATE %0d lane %0d: 64 GT/s word %0d (flit buffer beat %0d) differs after descrambling in bit %0d",
-                            rate, lane, word - framed_words, beat, index));
-                    end
-                end
-            end
-            tail_lfsr[lane] = state;
+        error = framed_round_error(rate, flits, reached);
+        if (error != "") begin
+            fail(error);
         end
         note($sformatf("RATE %0d: every bit of %0d flits, the fill and %0d words at 64 GT/s in order", rate, flits,
-            recorded_words.size() - framed_words));
+            recorded_words.size() - (260 * flits + 63) / 64));
     endfunction
 
     task automatic wait_quiet(input int cycles, input string what);
@@ -2999,6 +3032,216 @@ module tamarillo_spg_tb;
             record_on = 1'b0;
             check_framed_round(int'(rates[round]), gap_words);
         end
+
+        // Change RATE with tx_clk stopped after four words in a row, so that
+        // one stop finds the source starting a flit. Restart tx_clk after
+        // STREAM_ENABLE is set, and two core cycles before it.
+        write_word(FLIT_RANGE_ADDRESS, 32'h000B0008);
+        range_first_beat = 32;
+        for (int stop = 56; stop < 60; stop++) begin
+            stalled_rate_change(2'd3, 2'd0, stop, RESTART_AFTER);
+            stalled_rate_change(2'd3, 2'd0, stop, 2);
+        end
+        stalled_rate_change(2'd0, 2'd3, 200, RESTART_AFTER);
+    endtask
+
+    // stalled change of RATE
+    localparam int RESTART_AFTER = -1;
+    logic [1:0] rate_changed_to = 2'd0;
+    bit rate_written = 1'b0;
+
+    // Check a round of 64 GT/s words followed by 130-bit blocks, with the
+    // count of unframed flits given. Only the whole blocks recorded are
+    // checked, because the last one stays in the gearbox.
+    function automatic string unframed_round_error(input int flits, output longint reached);
+        int beat;
+        int blocks;
+        longint position;
+        logic [22:0] state;
+        logic [22:0] end_state [8];
+        logic output_bit;
+        logic seen;
+
+        reached = 0;
+        blocks = int'((64 * longint'(recorded_words.size()) - 256 * flits) / 130);
+        if (blocks < 16) begin
+            return $sformatf("only %0d words recorded for %0d flits at 64 GT/s and 16 blocks", recorded_words.size(),
+                flits);
+        end
+
+        for (int lane = 0; lane < lane_count; lane++) begin
+            state = tail_lfsr[lane];
+
+            // check the 64 GT/s words from FIRST
+            for (int word = 0; word < 4 * flits; word++) begin
+                beat = range_first_beat + word % range_beats;
+                for (int index = 0; index < word_bits; index++) begin
+                    output_bit = state[22];
+                    seen = recorded_words[word][64 * lane + index] ^ output_bit;
+                    state = {state[21:0], output_bit} ^ (output_bit ? LFSR_TAPS : 23'h0);
+                    if (seen !== encoded_words[beat][64 * lane + index]) begin
+                        reached = 64 * word + index;
+                        return $sformatf("lane %0d: 64 GT/s word %0d of %0d (flit buffer beat %0d) differs after descrambling in bit %0d",
+                            lane, word, 4 * flits, beat, index);
+                    end
+                end
+            end
+
+            // check the blocks from FIRST, starting at a word boundary
+            for (int block = 0; block < blocks; block++) begin
+                position = 256 * flits + 130 * block;
+                reached = position;
+                if (recorded_bit(lane, position) !== 1'b0 || recorded_bit(lane, position + 1) !== 1'b1) begin
+                    return $sformatf("lane %0d: block %0d after the 64 GT/s words has sync header %b%b, expected 01", lane,
+                        block, recorded_bit(lane, position), recorded_bit(lane, position + 1));
+                end
+                for (int index = 0; index < 128; index++) begin
+                    beat = range_first_beat + (2 * block + index / 64) % range_beats;
+                    output_bit = state[22];
+                    seen = recorded_bit(lane, position + 2 + index) ^ output_bit;
+                    state = {state[21:0], output_bit} ^ (output_bit ? LFSR_TAPS : 23'h0);
+                    if (seen !== encoded_words[beat][64 * lane + index % 64]) begin
+                        reached = position + 2 + index;
+                        return $sformatf("lane %0d: bit %0d of block %0d after the 64 GT/s words (flit buffer beat %0d) differs after descrambling",
+                            lane, index, block, beat);
+                    end
+                end
+            end
+            end_state[lane] = state;
+        end
+        tail_lfsr = end_state;
+        reached = 64 * recorded_words.size();
+        return "";
+    endfunction
+
+    // Find the count of flits sent in the old framing. The flit under way at
+    // the stop had its first beat issued before the stop, when at most 64
+    // words per lane were in the lane FIFO or on their way, and its last word
+    // was not sent before the stop. Exactly one count in that range may fit.
+    function automatic void check_stalled_round(input logic [1:0] old_rate, input longint stop_words);
+        int flit_words;
+        int first_count;
+        int best_count;
+        longint reached;
+        longint best_reached;
+        string error;
+        string best_error;
+
+        flit_words = (old_rate == 2'd0) ? 256 : 260;
+        first_count = 0;
+        best_count = 0;
+        best_reached = -1;
+        for (int flits = 1; (flit_words * (flits - 1)) / 64 <= stop_words + 64; flits++) begin
+            if ((flit_words * flits + 63) / 64 <= stop_words) begin
+                continue;
+            end
+            if (first_count == 0) begin
+                first_count = flits;
+            end
+            if (old_rate == 2'd0) begin
+                error = unframed_round_error(flits, reached);
+            end else begin
+                error = framed_round_error(int'(old_rate), flits, reached);
+            end
+            if (error == "") begin
+                note($sformatf("RATE %0d to %0d: %0d words before the stop, %0d flits in the old framing, then %0d words in the new one, every bit in order",
+                    old_rate, rate_changed_to, stop_words, flits, recorded_words.size() - (flit_words * flits + 63) / 64));
+                return;
+            end
+            if (reached > best_reached) begin
+                best_reached = reached;
+                best_count = flits;
+                best_error = error;
+            end
+        end
+        fail($sformatf("RATE %0d to %0d after %0d words: no count of flits from %0d on fits the old framing followed by the new one from FIRST; with %0d flits, %s",
+            old_rate, rate_changed_to, stop_words, first_count, best_count, best_error));
+    endfunction
+
+    task automatic pulse_tx_clock();
+        tx_pulses_due = 1;
+        @(negedge tx_clk);
+    endtask
+
+    // Change RATE while tx_clk is stopped and a flit waits for credit. The
+    // write of the new RATE is answered only once tx_clk has given the tx side
+    // enough cycles to take it, so the clock is pulsed until it answers. With
+    // a restart lead, tx_clk restarts that many core cycles before STREAM_ENABLE
+    // is written, so that the flit under way ends just before the new stream
+    // starts, with its last beats still on their way to the lane FIFO.
+    task automatic stalled_rate_change(input logic [1:0] old_rate, input logic [1:0] new_rate, input int stop_at,
+                                      input int restart_lead);
+        longint stop_words;
+        int pulses;
+        int wanted_words;
+
+        // stream flits 8 to 11 until the lane FIFO is full
+        recorded_words.delete();
+        record_on = 1'b1;
+        rate_changed_to = new_rate;
+        write_word(CONTROL_ADDRESS, rate_field(old_rate));
+        write_word(CONTROL_ADDRESS, rate_field(old_rate) | STREAM_ENABLE);
+
+        // Stop tx_clk 5 ns after word stop_at is sampled. The credit of the
+        // next word read is then still on its way to the flit source, which
+        // may start a new flit with it just before the stream stops.
+        wait (recorded_words.size() >= stop_at);
+        #(5.0);
+        tx_clock_held = 1'b1;
+        while (tx_clk !== 1'b0) begin
+            @(negedge tx_clk);
+        end
+        stop_words = recorded_words.size();
+
+        // Clear STREAM_ENABLE. At 64 GT/s the lane FIFO fills only once
+        // tx_clk has stopped, so the write waits 100 ns there.
+        #((old_rate == 2'd0) ? 100.0 : 20.0);
+        write_word(CONTROL_ADDRESS, rate_field(old_rate));
+
+        // change RATE and pulse tx_clk until the write answers
+        rate_written = 1'b0;
+        fork
+            begin
+                write_word(CONTROL_ADDRESS, rate_field(new_rate));
+                rate_written = 1'b1;
+            end
+        join_none
+        #(30.0);
+        if (rate_written) begin
+            fail($sformatf("the write of RATE %0d answered while tx_clk was stopped", new_rate));
+        end
+        pulses = 0;
+        while (!rate_written) begin
+            if (pulses == 20) begin
+                fail($sformatf("the write of RATE %0d got no answer after 20 tx_clk cycles", new_rate));
+            end
+            pulse_tx_clock();
+            pulses = pulses + 1;
+            #(30.0);
+        end
+        note($sformatf("tx_clk stopped after %0d words at RATE %0d, RATE %0d taken after %0d single cycles, %0d words sent",
+            stop_words, old_rate, new_rate, pulses, recorded_words.size()));
+
+        // set STREAM_ENABLE and restart tx_clk
+        if (restart_lead == RESTART_AFTER) begin
+            write_word(CONTROL_ADDRESS, rate_field(new_rate) | STREAM_ENABLE);
+            #(100.0);
+            tx_clock_held = 1'b0;
+        end else begin
+            tx_clock_held = 1'b0;
+            repeat (restart_lead) @(posedge core_clk);
+            write_word(CONTROL_ADDRESS, rate_field(new_rate) | STREAM_ENABLE);
+        end
+
+        // let the new stream run, then stop it
+        wanted_words = int'(stop_words) + 64 + ((new_rate == 2'd0) ? 96 : 48);
+        while (recorded_words.size() < wanted_words) begin
+            @(negedge tx_clk);
+        end
+        write_word(CONTROL_ADDRESS, rate_field(new_rate));
+        wait_quiet(100, "stop after the change of RATE");
+        record_on = 1'b0;
+        check_stalled_round(old_rate, stop_words);
     endtask
 
     // Reset the AXI domain alone during equalization
