@@ -79,10 +79,9 @@ route: cts
 # flow/eco_repair.tcl repairs electrical rules, setup and hold in the functional mode at
 # both corners on the route's extraction; flow/eco_finish.tcl repairs hold in the shift
 # mode and routes every signal net again. flow/eco_final.tcl then extracts that route,
-# repairs it in the functional mode and routes the nets that it changes along the kept
-# guides. Its shift mode (ECO_FINAL_MODE=shift) is left out of the stage: the detailed route
-# of each round took about as long as the flow's (30 minutes on twelve threads), which a
-# second round would add. The flow's final report and GDS follow from its 6_1_fill.odb.
+# repairs it in the functional mode, with the shift mode's hold in the same repair, and
+# routes the nets that it changes along the kept guides. The flow's final report and GDS
+# follow from its 6_1_fill.odb.
 ECO_ORFS = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
 ECO_INPUTS = flow/eco.mk flow/eco_repair.tcl flow/eco_finish.tcl flow/eco_final.tcl constraints/shift.sdc \
 	$(wildcard constraints/*.tcl)

@@ -3,20 +3,45 @@
 # The first ECO round repairs on the flow's route and then routes every signal net again,
 # which moves slew and setup by up to 150 ps. This round extracts that last route, repairs
 # what it shows in one mode (ECO_FINAL_MODE, func or shift) and routes the changed nets
-# alone among the kept wires.
+# alone among the kept wires. The functional round also repairs hold in the shift mode.
 
 set mode $::env(ECO_FINAL_MODE)
 set input $::env(ECO_FINAL_INPUT)
 set output $::env(ECO_FINAL_OUTPUT)
 
 # Load the design in the mode's constraints
+# The functional round times the shift mode as well, in scenes of its own at each corner, so
+# that one hold repair covers both. The scenes must exist before the database is read: the
+# wire estimate sizes its tables by the scenes there, and set_layer_rc after a later
+# define_scene stopped on an assertion in EstimateParasitics::setLayerRC. load_design is
+# therefore written out here.
 if {$mode eq "func"} {
   set sdc_file 5_route.sdc
 } else {
   set sdc_file 6_0_eco_shift.sdc
 }
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $input $sdc_file
+source_env_var_if_exists PLATFORM_TCL
+set_mode $mode
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set shift_scenes {}
+if {$mode eq "func"} {
+  set_mode shift
+  foreach corner $::env(CORNERS) {
+    define_scene ${corner}_shift -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+    lappend shift_scenes ${corner}_shift
+  }
+}
+log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/$input
+
+# Read the constraints into the mode's own scenes
+# SDC commands go to the mode of the command scene. set_mode leaves that scene where it is,
+# and set_scene stops on a missing set_scene_cmd in this build, so the scene is chosen with
+# sta::set_cmd_scene.
+set func_scene [lindex $::env(CORNERS) 0]
+sta::set_cmd_scene [sta::find_scene $func_scene]
+log_cmd read_sdc $::env(RESULTS_DIR)/$sdc_file
+log_cmd source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -26,13 +51,40 @@ source [file join [file dirname [file normalize [info script]]] set_rc.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_final_$mode.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_final_$mode.spef
+set scenes [concat $::env(CORNERS) $shift_scenes]
+foreach scene $scenes {
+  read_spef -corner $scene $::env(RESULTS_DIR)/eco_final_$mode.spef
 }
+
+# Read the shift mode with the tree built
+# Its port budgets then count from the registers' mean clock arrival on the extraction, as at
+# sign-off. Read without the tree, as flow/eco_finish.tcl reads it, the AXI outputs are timed
+# against an ideal scan_clk: on the ECO's route of run clean-4, s_axi_bresp[1] read +268 ps of
+# hold slack at FF that way and -15.6 ps this way.
+if {$mode eq "func"} {
+  sta::set_cmd_scene [sta::find_scene [lindex $shift_scenes 0]]
+  set ::clock_tree_built 1
+  log_cmd read_sdc $::env(RESULTS_DIR)/6_0_eco_shift.sdc
+  set_propagated_clock [all_clocks]
+  sta::set_cmd_scene [sta::find_scene $func_scene]
+}
+
+# Report the worst slacks of each scene
+proc ::spg_report_scenes {} {
+  foreach scene [sta::scenes] {
+    puts [format "eco_final: %-11s setup %7s tns %9s  hold %7s tns %9s" $scene \
+      [sta::format_time [sta::worst_slack_scene $scene max] 1] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 1] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 1]]
+  }
+}
+
 puts "eco_final: $mode mode on the extraction of $input"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+::spg_report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Record every net's pins and every cell's master and place
@@ -70,8 +122,8 @@ global_route -start_incremental
 # read again over it. Made ahead of the global route, on the ECO's route of run clean-4, it
 # left a state in which repair_design stopped with EST-0104 (inconsistent parasitics state).
 estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_final_$mode.spef
+foreach scene $scenes {
+  read_spef -corner $scene $::env(RESULTS_DIR)/eco_final_$mode.spef
 }
 
 # Upsize the drivers of the pins over the slew limit
@@ -138,6 +190,7 @@ proc ::spg_upsize_slow_drivers {} {
 # Repair the functional mode: slew and long wires, setup, then hold
 # repair_design buffers the long wires on the placement estimate of the nets that it
 # changes, and the upsizing then takes the drivers whose extracted wires are still slow.
+# The hold repair also covers the shift scenes, and its buffers keep every scene's setup.
 if {$mode eq "func"} {
   repair_design -max_wire_length $::env(ECO_MAX_WIRE_UM) -slew_margin $::env(ECO_SLEW_MARGIN) \
     -cap_margin $::env(ECO_CAP_MARGIN)
@@ -151,6 +204,7 @@ repair_timing -hold -hold_margin $::env(ECO_FINAL_HOLD_MARGIN)
 # Repair the nets that case analysis holds in the functional mode
 # repair_design skips them, the clock mux selects and the scan outputs among them (842 ps at
 # the AXI mux select on the flow route of the current commit), so the test controls are freed.
+# The command scene is a functional one, so the shift mode keeps its case analysis.
 if {$mode eq "func"} {
   unset_case_analysis [get_ports test_mode]
   unset_case_analysis [get_ports scan_en]
@@ -178,6 +232,7 @@ puts "eco_final: $mode mode after the repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+::spg_report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Take out the wires of the nets whose pins changed or moved

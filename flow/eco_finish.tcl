@@ -7,6 +7,11 @@ puts $sdc "set flow_axi_clock ideal"
 puts $sdc "source constraints/shift.sdc"
 close $sdc
 
+# Read the constraints with the tree built
+# The port budgets then count from the registers' mean clock arrival, as at sign-off. Without
+# it the AXI outputs are timed against an ideal scan_clk and get no hold repair here (on the
+# ECO's route of run clean-4, s_axi_bresp[1] read +268 ps of hold at FF so, -15.6 ps with it).
+set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_repair.odb 6_0_eco_shift.sdc
 set_propagated_clock [all_clocks]
