@@ -8,7 +8,7 @@ The picture shows the final database of run clean-4 (standard cells in blue, mac
 
 ## Status
 
-Release 1.0 has not been made, and the mended RTL is not signed off. The RTL changed after run clean-3 for five faults at the ports (RTL freeze, below), and run clean-4 lays it out from a clean checkout (runs/2026-12-26-clean-4.rst): the stages through the route, the ECO's first round, and its last round, which repairs the functional mode on the extraction of the first round's route and needed 22 passes of its detailed route to reach no violation. Its sign-off run (`signoff run --record` on clean-4's final database, started at 00:56) gives **SIGNOFF OPEN** (24 checks passed; open: slack, clocks, electrical, the rows of signoff/pending; the rest have nothing to judge, and runs/signoff.csv holds its recorded figures). OPEN is not a sign-off.
+Release 1.0 has not been made, and the mended RTL is not signed off. The RTL changed after run clean-4 for a sixth fault at the ports (RTL freeze, below). Run clean-5 lays out that RTL from a clean checkout (runs/2026-12-27-clean-5.rst) and was in the detailed route of its ECO's last round when this status was written, so the figures below are still clean-4's, on the RTL before that mend. The RTL changed after run clean-3 for five faults at the ports, and run clean-4 lays it out from a clean checkout (runs/2026-12-26-clean-4.rst): the stages through the route, the ECO's first round, and its last round, which repairs the functional mode on the extraction of the first round's route and needed 22 passes of its detailed route to reach no violation. Its sign-off run (`signoff run --record` on clean-4's final database, started at 00:56) gives **SIGNOFF OPEN** (24 checks passed; open: slack, clocks, electrical, the rows of signoff/pending; the rest have nothing to judge, and runs/signoff.csv holds its recorded figures). OPEN is not a sign-off.
 
 On clean-4's final database setup at SS misses by 46.7 ps at 5 endpoints in func and capture (clean-3: 124.5 ps at 82), hold at FF by 4.7 ps at 2 endpoints in func and capture, and in shift, which only the ECO's first round repairs, by 35.3 ps at 14 endpoints and 19.4 ps at 39 output ports at FF. 8 pins are over the slew limit at SS (worst 258.9 ps; clean-3: 334 pins, 506 ps), 8 clock pins over 60 ps at TT (94.8 ps at `u_reg_file.u_rx_reset_sync.first_stage`; clean-3: 15, 133.2 ps), and the fanout limit holds at every clock leaf. The bench (12 runs, which now also check the five faults), gate-level simulation (24 of 24), equivalence, LVS, crossings with the new waivers, coverage (99.8% of lines and branches), mutants (29 of 30, 19 of 20 in control logic), the DRC deck's sample, power and IR drop pass. The database of the ECO's first round alone (run clean-4-eco1) gave SIGNOFF FAIL with setup -152.0 ps and hold -69.1 ps, the figures that the last round started from.
 
@@ -45,7 +45,7 @@ Run names refer to the records in runs/. What is open, and why, is listed in sig
 
 ## Known weaknesses
 
-- The ECO's last round repairs the functional mode only, on the extraction of the first round's full route, and routes the nets that it changed along the kept guides. The shift mode's hold is repaired in the first round, on the view before that full route, and nothing repairs it on the final route. A shift round was written (`ECO_FINAL_MODE=shift` in flow/eco_final.tcl) but is not in the stage, because each round's detailed route makes a first pass over the whole die and takes about as long as the flow's.
+- The ECO's last round repairs on the extraction of the first round's full route and routes the nets that it changed along the kept guides. It times the shift mode as a second OpenSTA mode, with a scene at each corner, so that one hold repair covers func and shift. The wires of the changed nets are repaired on the placement estimate, so the round's own view is not the sign-off's.
 - The last round repairs setup by resizing alone: the resizer's buffering moves build their trees from the kept routes and stopped with RSZ-0074 on a test design. Its slew repair upsizes drivers by the ratio of the extracted slew to the limit, since `repair_design` does not see the extracted wires of the nets that it leaves alone.
 - The ECO and the route's repairs time both corners in one session. There the generated `axi_clk` carries slow-corner slews up to its source at the fast corner (probe swap-1), so some hold buffers on paths into AXI registers may answer misses that sign-off, one corner at a time, does not see. The ECO put 5,821 hold buffers on 6,241 endpoints under its 20 ps margin on clean-3, where 484.7 ps of negative slack in all was all that missed zero.
 - On clean-3, the clock trees missed the specification's insertion at SS on the core tree (465.6 ps against 350 ps on the final database), in shift on the core and tx domains (448.8 and 470.4 ps), and the skew target on the core and AXI trees at both corners (AXI 124.5 ps at SS). The routed trees are about 80 ps later than the clock-tree stage's estimate (384.3 ps for the core tree on clean-2's clock-tree database, whose stage inputs clean-3 shares). The floor and six attempts are in the clock structure's run record; `scripts/check_physical` therefore failed; it was not run on clean-4.
@@ -57,7 +57,7 @@ Run names refer to the records in runs/. What is open, and why, is listed in sig
 - The hand-off views' Liberty models are nominal (no OCV derates), and their AXI arcs count from `core_clk` edges, since a timing model takes only clocks on ports.
 - The sign-off DRC runs the kit's deck on the command's sample of the die's windows (113 of 561 on clean-3), not on the whole die.
 - Two mutants survive and change nothing at the ports: a flit bank's read enable stuck on (the extra reads land after the wanted data has moved on) and a guard on the core busy flag whose case no input sequence reaches (tb/README.rst argues both). No port check can catch them, and the bench may not reach inside the design.
-- If STREAM_ENABLE is set again at a new RATE while the last flit of the old rate still waits for lane FIFO credit, that flit can come out in the wrong framing: the old framing carries on under the new rate, or up to four of its beats are packed without framing. The Interface specification's order of writes does not forbid it, the bench does not make it (rate32 waits for the stream to drain), and it was found by reading the RTL, not by a run. A counter in the flit source that holds off a change of framing for about seven cycles would close it; it is not in this design.
+- The bench reaches a RATE change while a flit still waits for credit only where `tx_clk` stops just as a flit starts, about one stop point in eight, so rate32 stops after words 56, 57, 58 and 59. Those points were found with a copy of the bench that printed the flit source's state, which is not kept. If earlier parts of rate32 or the credit timing change, the rounds can pass without reaching the case, since the ports do not show whether a flit was under way. For the same reason the check takes the count of framed flits that fits the credit rule, and would accept one framed flit too many if every bit of it were right.
 - In test mode the AXI outputs are offered only in cycles that the AXI domain takes, but `axi_phase` holds its value while the core domain is held. A master that follows a delayed copy of `axi_phase` must therefore have no access under way across a test-mode hold (Integration notes, AXI master on core_clk).
 - The bench's minimum tx reset lasts 1,998 ps rather than 2,000 ps: in a simulation without delays a release exactly on the second edge is never taken at that edge, which is the case that the run must reach.
 - The lanes' restart after an underrun has a bench run at 64 GT/s only, made by stopping `core_clk`, because nothing over AXI empties the FIFO in mid-stream.
@@ -67,6 +67,8 @@ Run names refer to the records in runs/. What is open, and why, is listed in sig
 The RTL was frozen at commit aaadb48 ("Let the AXI clock run at the core rate while the divider is cleared"). One change followed, at commit 60ad3e5, for the reason that run eco-19's sign-off report gave: synthesis had merged the eight slip units' equal phase registers into lane 3's, so six registers drove all 48 `phy_tx_phase` pins along the south edge, and the worst endpoint of that report was `phy_tx_phase[44]`. Both phase registers of each slip unit now carry keep. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 Five faults seen at the ports against the Interface specification followed, each with a bench run that fails on the RTL before its mend (commit 27c6fd3 lists the messages): the tail of the last 128b/130b block lost at a change to 64 GT/s, training going on through an AXI reset, `phy_tx_valid`, `ts_ready` and the AXI ready and valid outputs staying high while test mode holds their domain, a tx reset of the minimum width leaving the tx side at its reset configuration, and an AXI reset changing data held for the tx handshakes. The mends are in commits 49f0f4c and e8bbfb4, and the layout was built again for them. Coverage (90% of lines and branches) and mutants run in CI.
+
+A sixth fault followed, with a case in run rate32 that fails on the RTL before its mend: when STREAM_ENABLE was cleared and set again at a new RATE while the last flit still waited for lane FIFO credit, every later flit kept the old framing and the range carried on instead of starting again at FIRST, and a restart a few cycles after a flit had ended packed that flit's last beats in the new framing. The mend is in commit 6b56408, and the layout was built again for it (run clean-5).
 
 ## Layout of the repository
 
