@@ -61,4 +61,39 @@ Stages
      -
      - on the extraction of the ECO's route: setup -102.4 ps, hold -78.2 ps at FF in func and shift, -27.2 ps at SS; 258 buffers on 348 nets, 11 drivers upsized, 122 cells resized for setup, 171 hold buffers; in its own view setup +10.1 ps, hold +5.0 ps (func) and +6.2 ps (shift) at FF; 971 nets to route again
 
-The last round's detailed route counted 42,833 violations after its first pass, then 11,890, 9,274, 2,011, 945, 677, 472, 382, 281, 163 and 71 after the eleventh (07:23). The final report, the GDS and sign-off follow from the stage's output.
+How the last round ended
+------------------------
+
+The last round's detailed route counted 42,833 violations after its first pass, then 11,890, 9,274, 2,011, 945, 677, 472, 382, 281, 163, 71, 53, 43, 37 and 36 after the fifteenth. From the twelfth pass on, each pass finished 80% of its work within about a minute and then ran on one thread for 17 to 20 minutes on a single region; the twelfth pass's 43 violations were on M2 to M4 (18 metal spacing on M3, 10 shorts, 7 end-of-line keep-outs on M4). The route was stopped at 08:28, after 2 hours 46 minutes in the round, so that the session's results could land. The region was not identified. clean-4's last round had needed 22 passes with the same script and four times as many changed nets (4,401 against 971).
+
+No final database of clean-5 exists, and neither the views, the OCC simulations nor the scan shift simulation were run on it.
+
+Sign-off of the first round's database (clean-5-eco1)
+-----------------------------------------------------
+
+The database of the first round (``6_0_eco_route.odb``, copied to ``6_1_fill.odb`` with ``5_route.sdc`` as ``6_1_fill.sdc``, in a fresh clone of commit 11ef8a5 with clean-5's synthesized netlist) was taken through the flow's final report and GDS on four threads (07:52 to 07:59) and through ``signoff run`` without ``--record`` (07:59 to 08:25). The verdict is SIGNOFF FAIL: 24 passed; open: slack, clocks, electrical; failed: record, since its figures were compared with clean-4's recorded ones; not applicable: lock, frozen, antenna, rebuilt, levels, faults. 70,817 synthesized cells, 12,384 um2 of cells, 920,830 um of wire, 164.95 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - clean-5-eco1
+     - clean-4 (final database)
+   * - slack
+     - setup SS -76.1 ps at 81 endpoints (func, capture; worst ``u_reg_file.staging[41]`` to a flit macro's ``wd_in[41]``); hold FF -78.2 ps at 27 (func, capture) and 10 (shift), TT -57.8 ps, SS -27.2 ps
+     - setup SS -46.7 ps at 5; hold FF -4.7 ps at 2; shift hold FF -35.3 ps at 14 registers, -19.4 ps at 39 outputs
+   * - electrical
+     - 235 pins over 250 ps at SS (597.6 ps at ``place16173/A``), 94 at TT, 68 at FF; fanout met
+     - 8 pins at SS (258.9 ps), 3 at FF
+   * - clocks
+     - 11 clock pins over 60 ps at TT (128.5 ps at ``u_clock_reset.occ_axi_enable``)
+     - 8 pins (94.8 ps)
+   * - size, placement, structure, design, bench, grid, equiv, coverage, mutants, crossings, gatesim, rtl, lvs, parasitics, corners, power, macros, drc, ir, constrained, exceptions, sdc
+     - pass (gate-level 24 of 24; mutants 29 of 30 and 19 of 20)
+     - pass
+
+The worst hold path is from ``u_flit_source.g_bank[1].g_flit_mem[2].u_flit_mem.read_data[39]`` to the scan input of ``u_flit_source.g_script_mem[0].u_script_mem.read_data[248]``, a scan-chain neighbour whose wires the full route changed. The last round's own view had all four scenes repaired (func setup +10.1 ps, hold +5.0 ps at FF; shift hold +6.2 ps at FF) with 971 nets to route again, against clean-4's 4,401, so the slew and hold misses above are those that it was routing.
+
+``scripts/check_physical`` on this database (``make check-physical``): 3 checks passed, 6 failed on the clock-tree targets. At SS in func, core_clk 378.5 to 532.5 ps (mean 419.1, skew 154.0), axi_clk 338.6 to 433.0 (mean 380.1, skew 94.4), tx_clk 275.3 to 312.6 (mean 295.4, skew 37.3), rx_clk 163.6 to 185.7 (mean 172.2, skew 22.1); at FF 267.2 to 404.9, 228.8 to 313.3, 176.9 to 212.0 and 101.8 to 122.4 ps. ``runs/clean-5-eco1.png`` is this database.
+
+Not run on clean-5-eco1: the hand-off views, the OCC simulations on its netlist and with routed delays, and the scan shift simulation. ``runs/signoff.csv`` still holds clean-4's recorded figures, since neither this run nor clean-5 was recorded.

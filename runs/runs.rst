@@ -578,3 +578,25 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - not read
      - not read
      - 2026-12-26-clean-4
+   * - clean-5
+     - 62473e7 (RTL 6b56408), clean checkout, 12 threads
+     - ECO last round, detailed route stopped after 15 passes (36 violations)
+     - +10.1 (last round's own view, SS)
+     - 0.0
+     - +5.0 (own view, FF); shift +6.2
+     - none
+     - 36 (stopped)
+     - 70,817
+     - not read
+     - 2026-12-27-clean-5
+   * - clean-5-eco1
+     - 62473e7 (RTL 6b56408), clean checkout, 12 threads; the ECO's first round, its final report and GDS on 4 threads
+     - sign-off: FAIL (24 passed; open: slack, clocks, electrical; failed: record, run without --record)
+     - -76.1 (sign-off, SS)
+     - -1,386
+     - -78.2 (sign-off, FF); shift -78.2
+     - none
+     - 0
+     - 70,817
+     - not read
+     - 2026-12-27-clean-5

@@ -2,46 +2,48 @@
 
 tamarillo-spg is the x8 PCIe stressed-pattern generator of a protocol-aware BERT ASIC. It streams 256-byte flits from a flit buffer, or ordered sets from a script table, adds CRC and interleaved FEC, stripes the bytes over eight lanes, scrambles each lane and frames it in 128b/130b blocks below 64 GT/s. A two-clock FIFO carries the lanes into the PHY clock, where a slip unit delays each lane by whole UI along a jitter profile and hands the sub-UI rest to the PHY interpolator. A training sequencer plays link partner over a TS link, walking the device under test through equalization presets into loopback. Control is AXI4-Lite. It is one flat ASAP7 block at 1.0625 GHz with 20 SRAM macros, closed in three modes (func, shift, capture).
 
-![Final layout of run clean-4](runs/clean-4-final.png)
+![Layout of run clean-5-eco1](runs/clean-5-eco1.png)
 
-The picture shows the final database of run clean-4 (standard cells in blue, macros in green): the flit buffer's four mirrored macro pairs along the north edge, the two script-table macros stacked against the upper east edge with their pins facing west, the lane FIFO macros in PHY lane order along the south edge, with the jitter profile macro between lanes 3 and 4, and the preset macro in the west strip.
+The picture shows the database of run clean-5-eco1, the mended RTL after the ECO's first round (standard cells in blue, macros in green): the flit buffer's four mirrored macro pairs along the north edge, the two script-table macros stacked against the upper east edge with their pins facing west, the lane FIFO macros in PHY lane order along the south edge, with the jitter profile macro between lanes 3 and 4, and the preset macro in the west strip.
 
 ## Status
 
-Release 1.0 has not been made, and the mended RTL is not signed off. The RTL changed after run clean-4 for a sixth fault at the ports (RTL freeze, below). Run clean-5 lays out that RTL from a clean checkout (runs/2026-12-27-clean-5.rst) and was in the detailed route of its ECO's last round when this status was written, so the figures below are still clean-4's, on the RTL before that mend. The RTL changed after run clean-3 for five faults at the ports, and run clean-4 lays it out from a clean checkout (runs/2026-12-26-clean-4.rst): the stages through the route, the ECO's first round, and its last round, which repairs the functional mode on the extraction of the first round's route and needed 22 passes of its detailed route to reach no violation. Its sign-off run (`signoff run --record` on clean-4's final database, started at 00:56) gives **SIGNOFF OPEN** (24 checks passed; open: slack, clocks, electrical, the rows of signoff/pending; the rest have nothing to judge, and runs/signoff.csv holds its recorded figures). OPEN is not a sign-off.
+Release 1.0 has not been made, and the RTL is not signed off. The RTL changed after run clean-4 for a sixth fault at the ports (RTL freeze, below), and run clean-5 lays out that RTL from a clean checkout (runs/2026-12-27-clean-5.rst). It ran the stages through the route and the ECO's first round. Its last round repaired func and shift in its own view (setup +10.1 ps, hold +5.0 ps) but did not finish: its detailed route still had 36 violations after 15 passes, each of the later passes held for about 20 minutes by one region, and it was stopped at 08:28 so that the session's results could land. No final database of clean-5 exists.
 
-On clean-4's final database setup at SS misses by 46.7 ps at 5 endpoints in func and capture (clean-3: 124.5 ps at 82), hold at FF by 4.7 ps at 2 endpoints in func and capture, and in shift, which only the ECO's first round repairs, by 35.3 ps at 14 endpoints and 19.4 ps at 39 output ports at FF. 8 pins are over the slew limit at SS (worst 258.9 ps; clean-3: 334 pins, 506 ps), 8 clock pins over 60 ps at TT (94.8 ps at `u_reg_file.u_rx_reset_sync.first_stage`; clean-3: 15, 133.2 ps), and the fanout limit holds at every clock leaf. The bench (12 runs, which now also check the five faults), gate-level simulation (24 of 24), equivalence, LVS, crossings with the new waivers, coverage (99.8% of lines and branches), mutants (29 of 30, 19 of 20 in control logic), the DRC deck's sample, power and IR drop pass. The database of the ECO's first round alone (run clean-4-eco1) gave SIGNOFF FAIL with setup -152.0 ps and hold -69.1 ps, the figures that the last round started from.
+The database of clean-5's first ECO round (run clean-5-eco1) was taken through the final report, the GDS and `signoff run` without `--record`. It gives **SIGNOFF FAIL** (24 checks passed; open: slack, clocks, electrical; failed: record, because its figures differ from clean-4's recorded ones in runs/signoff.csv). Setup at SS misses by 76.1 ps at 81 endpoints in func and capture, hold at FF by 78.2 ps at 27 endpoints in func and capture and at 10 in shift, 235 pins are over the slew limit at SS (597.6 ps) and 11 clock pins over 60 ps at TT (128.5 ps). These are the misses that the last round was repairing. The bench (12 runs, with the sixth fault's case in rate32), gate-level simulation (24 of 24), equivalence, LVS, crossings, coverage (99.8% of lines and branches), mutants (29 of 30, 19 of 20 in control logic), the DRC deck's sample, power and IR drop pass on it.
 
-Targets and measured figures. The clean-4 column is the sign-off run of clean-4's final database (mended RTL, commit cd42c2c), and otherwise the run clean-4-eco1 on the first ECO round's database, as each cell says; clean-3's is the build of commit be64508, with the RTL before the mends.
+The last complete layout, clean-4, is of the RTL before the sixth fault's mend. Its sign-off run gave SIGNOFF OPEN (24 passed; open: slack, clocks, electrical), with setup -46.7 ps at 5 endpoints, hold -4.7 ps and shift hold -35.3 ps, and its figures are still those in runs/signoff.csv.
 
-| Target | Specification | clean-4 (commit cd42c2c) | clean-3 (commit be64508) | Source |
+Targets and measured figures. The clean-5-eco1 column is the sign-off run of the database of clean-5's first ECO round (RTL of commit 6b56408, flow of commit 62473e7); clean-4's is the sign-off run of its final database, with the RTL before the sixth fault's mend.
+
+| Target | Specification | clean-5-eco1 (commit 62473e7) | clean-4 (commit cd42c2c) | Source |
 |---|---|---|---|---|
-| Cells | about 50,000 first planned; 70,500 after synthesis (ceiling 100,000) | 70,743 synthesized (size check passes) | 70,585 synthesized; 93,749 in the final database | sign-off size; scripts/check_physical on clean-3 |
+| Cells | about 50,000 first planned; 70,500 after synthesis (ceiling 100,000) | 70,817 synthesized (size check passes) | 70,743 synthesized | sign-off size |
 | Throughput | tx_rate_pct 100 | 100.00 | 100.00 | sign-off bench |
-| Bench | every run passes | 12 of 12, with the five port-fault checks (bench: 18 of 18 items) | 12 of 12 | sign-off bench |
+| Bench | every run passes | 12 of 12, with the sixth fault's case in rate32 (bench: 18 of 18 items) | 12 of 12 | sign-off bench |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the same two survivors) | 29 of 30, 19 of 20 | sign-off mutants |
 | Coverage | 90% of lines and branches | 99.8% and 99.8% | 99.8% and 99.8% | sign-off coverage |
-| Four-state: control outputs known after reset | all | 12 of 12 (CI at cd42c2c) | 12 of 12 | tests/xprop/run.sh |
-| OCC pulses without delays | exact pulse counts, no runt | 922 of 922 on the RTL and the synthesized netlist (CI at cd42c2c); not run on the final netlist | 922 of 922 on every netlist | scripts/occ_pulse_sim |
-| OCC pulses with routed delays, SS and FF | exact pulse counts, no runt | not run | 926 of 926 at SS and at FF | scripts/occ_timing_sim |
-| Setup / hold after the clock tree (placement estimate) | no violation | +0.9 ps / +15.0 ps | +8.1 ps / +15.0 ps | clock-tree stage |
-| Global route overflow | none | none (1,066,676 um) | none (1,061,810 um) | route stage |
-| Setup / hold on the routed extraction before the ECO | within about 30 ps of closure | -63.2 ps / -16.9 ps | -65.8 ps / -15.3 ps | the ECO's first report |
-| Setup, SS (func, capture, shift) | no violation | -46.7 ps (5 endpoints), -46.7 ps, met; first round alone -152.0 ps (74) | -124.5 ps (82 endpoints), -124.5 ps, +143.1 ps | sign-off |
+| Four-state: control outputs known after reset | all | 12 of 12 (CI at 62473e7) | 12 of 12 | tests/xprop/run.sh |
+| OCC pulses without delays | exact pulse counts, no runt | pass on the RTL and the synthesized netlist (CI at 62473e7); not run on the final netlist | 922 of 922 on the RTL and the synthesized netlist | scripts/occ_pulse_sim |
+| OCC pulses with routed delays, SS and FF | exact pulse counts, no runt | not run | not run | scripts/occ_timing_sim |
+| Setup / hold after the clock tree (placement estimate) | no violation | +22.0 ps / +15.0 ps | +0.9 ps / +15.0 ps | clock-tree stage |
+| Global route overflow | none | none (1,061,224 um) | none (1,066,676 um) | route stage |
+| Setup / hold on the routed extraction before the ECO | within about 30 ps of closure | -64.1 ps / -7.8 ps | -63.2 ps / -16.9 ps | the ECO's first report |
+| Setup, SS (func, capture, shift) | no violation | -76.1 ps (81 endpoints), -76.1 ps, met | -46.7 ps (5 endpoints), -46.7 ps, met | sign-off |
 | Setup, TT and FF | no violation | met | met | sign-off |
-| Hold, FF (func, capture, shift) | no violation | -4.7 ps (2 endpoints), -4.7 ps; shift -35.3 ps at 14 registers and -19.4 ps at 39 outputs; first round alone -69.1 ps (624) | +1.3, +1.3 ps; shift -1.2 ps at one output | sign-off |
-| Hold, TT and SS | no violation | met in func and capture; shift at TT -8.7 ps (2 registers) and -8.6 ps (14 outputs) | met | sign-off |
-| Clock slew at TT; signal slew at SS; fanout | 60 ps; 250 ps; 32 | 8 clock pins over (94.8 ps); 8 pins over (258.9 ps), 3 at FF; met | 15 clock pins over (133.2 ps); 334 pins over (506 ps); 2 leaf buffers at 35 and 34 | sign-off |
-| Clock insertion and skew at SS (core, axi, tx, rx) | 350 ps (420 ps axi_clk) / 80 ps | 534.0 / 116.9, 409.0 / 100.1, 339.1 / 77.7, 178.2 / 22.2 ps | 465.6 / 90.6, 406.8 / 124.5, 308.7 / 52.7, 160.4 / 10.2 ps | scripts/check_physical on the final database and extraction |
+| Hold, FF (func, capture, shift) | no violation | -78.2 ps (27 endpoints), -78.2 ps, -78.2 ps (10) | -4.7 ps (2), -4.7 ps; shift -35.3 ps at 14 registers and -19.4 ps at 39 outputs | sign-off |
+| Hold, TT and SS | no violation | TT -57.8 ps (21 in func, 9 in shift), SS -27.2 ps (12 in func) and -20.6 ps (7 in shift) | met in func and capture; shift at TT -8.7 ps | sign-off |
+| Clock slew at TT; signal slew at SS; fanout | 60 ps; 250 ps; 32 | 11 clock pins over (128.5 ps); 235 pins over (597.6 ps), 94 at TT, 68 at FF; met | 8 clock pins over (94.8 ps); 8 pins over (258.9 ps), 3 at FF; met | sign-off |
+| Clock insertion and skew at SS (core, axi, tx, rx) | 350 ps (420 ps axi_clk) / 80 ps | 532.5 / 154.0, 433.0 / 94.4, 312.6 / 37.3, 185.7 / 22.1 ps | 534.0 / 116.9, 409.0 / 100.1, 339.1 / 77.7, 178.2 / 22.2 ps | scripts/check_physical on the database and its extraction |
 | Die area | 50,000 to 54,000 um2 (goal) | 53,542 um2 (326.16 x 164.16 um) | 53,542 um2 | floorplan |
-| Utilization | 54%, 2:1 rectangle | 55% after the flow's route (28,958 um2) | 55% after the flow's route, 56.4% final | route stage |
-| Scan chains | at most 600 flops, one domain each | 32 chains of 11,022 flops, at most 364 | 32 chains of 11,020 flops | scan stitching |
+| Utilization | 54%, 2:1 rectangle | 55% after the flow's route (29,049 um2) | 55% after the flow's route (28,958 um2) | route stage |
+| Scan chains | at most 600 flops, one domain each | 32 chains of 11,025 flops, at most 364 | 32 chains of 11,022 flops, at most 364 | scan stitching |
 | Detailed routing and DRC | no violation | 0 router violations; the DRC deck's sample passes | 0; the sample passes | sign-off |
 | LVS, equivalence, gate-level simulation, crossings | pass | pass (gate-level 24 of 24) | pass | sign-off |
-| Power and static IR drop | 3% per rail | 164.8 mW at TT; IR check passes | 164.0 mW at TT; 0.93% | sign-off |
-| Build time from a clean checkout | well inside one session (about five hours) | not measured: the stages ran across several starts (run record) | 3 h 56 min to GDS, 4 h 41 min to the end of sign-off | clean-3 |
+| Power and static IR drop | 3% per rail | 164.95 mW at TT; IR check passes | 164.8 mW at TT; IR check passes | sign-off |
+| Build time from a clean checkout | well inside one session (about five hours) | not reached: 3 h 11 min to the end of the ECO's first round, then the last round's route was stopped after 2 h 46 min | not measured (several starts) | run records |
 
-Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. `.ci/run` passed in a fresh clone of commit cd42c2c with an empty HOME in 976 s (16.3 minutes, at reduced priority beside clean-4's ECO): model, function checks with coverage and mutants, four-state run, flow through global placement with its checks, OCC pulse simulation on the RTL and the synthesized netlist, early sign-off.
+Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. `.ci/run` passed in a fresh clone of commit 62473e7 with an empty HOME in 936 s (15.6 minutes, at reduced priority beside clean-5's global route): model, function checks with coverage and mutants, four-state run, flow through global placement with its checks, OCC pulse simulation on the RTL and the synthesized netlist, early sign-off.
 
 ## Known weaknesses
 
@@ -50,6 +52,7 @@ Run names refer to the records in runs/. What is open, and why, is listed in sig
 - The ECO and the route's repairs time both corners in one session. There the generated `axi_clk` carries slow-corner slews up to its source at the fast corner (probe swap-1), so some hold buffers on paths into AXI registers may answer misses that sign-off, one corner at a time, does not see. The ECO put 5,821 hold buffers on 6,241 endpoints under its 20 ps margin on clean-3, where 484.7 ps of negative slack in all was all that missed zero.
 - On clean-3, the clock trees missed the specification's insertion at SS on the core tree (465.6 ps against 350 ps on the final database), in shift on the core and tx domains (448.8 and 470.4 ps), and the skew target on the core and AXI trees at both corners (AXI 124.5 ps at SS). The routed trees are about 80 ps later than the clock-tree stage's estimate (384.3 ps for the core tree on clean-2's clock-tree database, whose stage inputs clean-3 shares). The floor and six attempts are in the clock structure's run record; `scripts/check_physical` therefore failed; it was not run on clean-4.
 - Clock pins over 60 ps of slew at TT sit on leaves that span 45 to 135 um. The ECO's first round splits such leaves, which left 8 pins over on clean-4 (94.8 ps). The routed core tree reaches 534.0 ps at SS with 116.9 ps of skew on clean-4, later than clean-3's 465.6 ps: the first round routes the clock nets again with every signal net.
+- The last round's detailed route converges slowly on the kept wires: clean-4's took 22 passes, and clean-5's still had 36 violations after 15 passes, when one region held each later pass for about 20 minutes on a single thread. Its cause was not found, so a build from a clean checkout cannot be relied on to finish within one session.
 - Timing drifts between the stages: on clean-4 setup read +0.9 ps after the clock tree, +1.0 ps after the route's repair on the global route, -63.2 ps on the routed extraction before the ECO, -187.2 ps on the extraction of the ECO's first-round route, +10.2 ps in the last round's own view, and -46.7 ps at sign-off.
 - While both resets are asserted, `axi_clk` runs at the core rate. Paths between AXI registers are not timed at that rate, and every AXI register then loads its reset value whatever they carry.
 - Icarus, which runs the OCC pulse simulation with routed delays, checks no setup, hold or width, drops pulses shorter than their path delay, and leaves the macros' delays out (runs/2026-12-25-occ-timing.rst).
