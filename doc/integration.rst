@@ -44,14 +44,14 @@ IR drop
 
 The specification's limit of 3% static drop per rail covers the chip grid and the block's grid together, because their drops add. The block's grid is designed for at most 1% (7 mV at the typical 0.7 V) measured from its M7 pins (see Power grid in the design plan). The chip grid must therefore keep its drop to those pins within the other 2%.
 
-The last measured figure is from the sign-off of run clean-3, on the second flow's final database: 0.93% on ``VSS`` (6.52 mV) and 0.85% on ``VDD``, with 164.0 mW drawn on the bench workload at TT. The macros' Liberty is typical only, so the power is an estimate. That database fails sign-off on setup, slew and clock slew (see the README's status), and a signed-off database may move these figures.
+The last measured figure is from the sign-off of run clean-5-eco1, the database of the first ECO round of the build of commit 62473e7: 0.93% (6.52 mV) on the worse rail, with 164.95 mW drawn on the bench workload at TT. The macros' Liberty is typical only, so the power is an estimate. That database fails sign-off on setup, hold, slew and clock slew (see the README's status), and a signed-off database may move these figures.
 
 Clocks
 ------
 
 The clock frequencies are given under Clocks in the Interface specification. A latency counts from the clock edge at the block's port, through the OCC or gate and the clock mux at the root, the trunk and the tree, to the clock pins of the registers and macros behind the mux. ``axi_clk`` counts from the ``core_clk`` port through the core OCC, the AXI gate and the AXI mux, and in shift ``scan_clk`` counts from its port through each domain's mux. The OCC control and gate-enable registers ahead of the muxes are left out.
 
-The figures come from the final database of run clean-3 (commit be64508), read by ``scripts/check_physical`` with the flow's final extraction, without OCV derates. The sign-off command's clocks check on the same database gives mean arrivals at the port registers' clocks within 12 ps of these means (core_clk 398.7 ps at SS and 285.9 ps at FF, axi_clk 345.5 and 242.3, tx_clk 266.6 and 177.4, rx_clk 149.1 and 94.6). The database is not signed off, and the core tree (465.6 ps at SS), the tx domain in shift (470.4 ps) and the core and AXI skews are over the specification's targets, so a later database may move these figures.
+The figures come from the database of run clean-5-eco1 (the first ECO round of the build of commit 62473e7), read by ``scripts/check_physical`` with the flow's final extraction, without OCV derates. That database is not signed off. The core tree (532.5 ps at SS), the AXI tree (433.0 ps), the core, AXI and tx domains in shift and the core and AXI skews are over the specification's targets, and the ECO's last round, which did not finish on that build, routes clock leaves again, so a later database may move these figures.
 
 .. list-table::
    :header-rows: 1
@@ -67,68 +67,68 @@ The figures come from the final database of run clean-3 (commit be64508), read b
      - FF max
    * - ``core_clk``
      - ``core_clk``
-     - 375.0
-     - 409.9
-     - 465.6
-     - 263.4
-     - 293.1
-     - 347.0
+     - 378.5
+     - 419.1
+     - 532.5
+     - 267.2
+     - 301.1
+     - 404.9
    * - ``axi_clk``
      - ``core_clk``
-     - 282.3
-     - 356.6
-     - 406.8
-     - 189.0
-     - 249.5
-     - 292.6
+     - 338.6
+     - 380.1
+     - 433.0
+     - 228.8
+     - 270.9
+     - 313.3
    * - ``tx_clk``
      - ``tx_clk``
-     - 256.0
-     - 274.7
-     - 308.7
-     - 163.5
-     - 182.4
-     - 213.0
+     - 275.3
+     - 295.4
+     - 312.6
+     - 176.9
+     - 195.8
+     - 212.0
    * - ``rx_clk``
      - ``rx_clk``
-     - 150.1
-     - 155.2
-     - 160.4
-     - 92.8
-     - 97.9
-     - 103.6
+     - 163.6
+     - 172.2
+     - 185.7
+     - 101.8
+     - 111.1
+     - 122.4
    * - ``scan_clk``, core (shift)
      - ``scan_clk``
-     - 358.2
-     - 393.1
-     - 448.8
-     - 253.1
-     - 282.8
-     - 336.7
+     - 361.7
+     - 402.3
+     - 515.7
+     - 256.8
+     - 290.8
+     - 394.6
    * - ``scan_clk``, AXI (shift)
      - ``scan_clk``
-     - 221.9
-     - 296.2
-     - 346.4
-     - 152.2
-     - 212.6
-     - 255.7
+     - 278.5
+     - 320.0
+     - 372.9
+     - 192.1
+     - 234.2
+     - 276.6
    * - ``scan_clk``, tx (shift)
      - ``scan_clk``
-     - 417.7
-     - 436.4
-     - 470.4
-     - 288.2
-     - 307.1
-     - 337.7
+     - 416.3
+     - 436.3
+     - 453.6
+     - 290.7
+     - 309.6
+     - 325.9
    * - ``scan_clk``, rx (shift)
      - ``scan_clk``
-     - 311.9
-     - 317.0
-     - 322.2
-     - 217.6
-     - 222.7
-     - 228.4
+     - 314.4
+     - 323.0
+     - 336.5
+     - 219.0
+     - 228.2
+     - 239.5
 
 In capture the clocks take the same paths as in func. Balance the clock of every chip register that talks to the block against the mean latency of that clock in the block, because the port budgets below count from it. The PHY outputs are the exception, since their budget counts from the ``tx_clk`` pin.
 
@@ -248,7 +248,7 @@ The Liberty views relate the AXI ports to ``core_clk``, because ``axi_clk`` is g
 Test
 ----
 
-In shift every domain runs on ``scan_clk``. In capture the OCC that ``occ_domain`` selects (0 for core, 1 for tx) gives ``occ_pulses`` pulses of its fast clock at full rate, and every other domain is held (see Modes in the Interface specification). Chain n stays within one domain and runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are from the new flow's scan stitch.
+In shift every domain runs on ``scan_clk``. In capture the OCC that ``occ_domain`` selects (0 for core, 1 for tx) gives ``occ_pulses`` pulses of its fast clock at full rate, and every other domain is held (see Modes in the Interface specification). Chain n stays within one domain and runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are from the scan stitch of run clean-5 (commit 62473e7).
 
 .. list-table::
    :header-rows: 1
@@ -258,11 +258,11 @@ In shift every domain runs on ``scan_clk``. In capture the OCC that ``occ_domain
      - Domain
      - Flip-flops each
      - Note
-   * - 0
+   * - 0 to 4
      - core
      - 347
      - inverting
-   * - 1 to 18
+   * - 5 to 18
      - core
      - 346
      -
@@ -270,11 +270,11 @@ In shift every domain runs on ``scan_clk``. In capture the OCC that ``occ_domain
      - AXI
      - 278
      -
-   * - 22 to 27
+   * - 22 to 28
      - tx
      - 364
      -
-   * - 28 to 30
+   * - 29 and 30
      - tx
      - 363
      - inverting
@@ -283,7 +283,7 @@ In shift every domain runs on ``scan_clk``. In capture the OCC that ``occ_domain
      - 338
      -
 
-The chains hold 11,020 flip-flops. A chain shifts through the flip-flops' inverted outputs, so a chain of odd length inverts its data. The stitch lists every chain in shift order in ``scan_chains.txt`` beside the flow's databases. The first stages of the synchronizers and the OCC control and gate-enable registers are on no chain.
+The chains hold 11,025 flip-flops. A chain shifts through the flip-flops' inverted outputs, so a chain of odd length inverts its data. The stitch lists every chain in shift order in ``scan_chains.txt`` beside the flow's databases. The first stages of the synchronizers and the OCC control and gate-enable registers are on no chain.
 
 A pattern runs as follows:
 
