@@ -96,4 +96,4 @@ The worst hold path is from ``u_flit_source.g_bank[1].g_flit_mem[2].u_flit_mem.r
 
 ``scripts/check_physical`` on this database (``make check-physical``): 3 checks passed, 6 failed on the clock-tree targets. At SS in func, core_clk 378.5 to 532.5 ps (mean 419.1, skew 154.0), axi_clk 338.6 to 433.0 (mean 380.1, skew 94.4), tx_clk 275.3 to 312.6 (mean 295.4, skew 37.3), rx_clk 163.6 to 185.7 (mean 172.2, skew 22.1); at FF 267.2 to 404.9, 228.8 to 313.3, 176.9 to 212.0 and 101.8 to 122.4 ps. ``runs/clean-5-eco1.png`` is this database.
 
-Not run on clean-5-eco1: the hand-off views, the OCC simulations on its netlist and with routed delays, and the scan shift simulation. ``runs/signoff.csv`` still holds clean-4's recorded figures, since neither this run nor clean-5 was recorded.
+On the same database, after the sign-off run: ``make occ-sim`` with its final netlist passed 922 of 922 pulse checks on the RTL and on the netlist, ``make occ-timing`` passed 926 of 926 at SS and at FF with the routed delays, and ``make scan-shift`` passed all 32 chains. The hand-off views were not written for it. ``runs/signoff.csv`` still holds clean-4's recorded figures, since neither this run nor clean-5 was recorded.

@@ -24,8 +24,9 @@ Targets and measured figures. The clean-5-eco1 column is the sign-off run of the
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the same two survivors) | 29 of 30, 19 of 20 | sign-off mutants |
 | Coverage | 90% of lines and branches | 99.8% and 99.8% | 99.8% and 99.8% | sign-off coverage |
 | Four-state: control outputs known after reset | all | 12 of 12 (CI at 62473e7) | 12 of 12 | tests/xprop/run.sh |
-| OCC pulses without delays | exact pulse counts, no runt | pass on the RTL and the synthesized netlist (CI at 62473e7); not run on the final netlist | 922 of 922 on the RTL and the synthesized netlist | scripts/occ_pulse_sim |
-| OCC pulses with routed delays, SS and FF | exact pulse counts, no runt | not run | not run | scripts/occ_timing_sim |
+| OCC pulses without delays | exact pulse counts, no runt | 922 of 922 on the RTL and on clean-5-eco1's netlist; pass on the synthesized netlist (CI at 62473e7) | 922 of 922 on the RTL and the synthesized netlist | scripts/occ_pulse_sim |
+| OCC pulses with routed delays, SS and FF | exact pulse counts, no runt | 926 of 926 at SS and at FF | not run | scripts/occ_timing_sim |
+| Scan shift through every chain | every chain passes | 32 of 32 on clean-5-eco1's netlist | not run | scripts/scan_shift_sim |
 | Setup / hold after the clock tree (placement estimate) | no violation | +22.0 ps / +15.0 ps | +0.9 ps / +15.0 ps | clock-tree stage |
 | Global route overflow | none | none (1,061,224 um) | none (1,066,676 um) | route stage |
 | Setup / hold on the routed extraction before the ECO | within about 30 ps of closure | -64.1 ps / -7.8 ps | -63.2 ps / -16.9 ps | the ECO's first report |
