@@ -64,7 +64,7 @@ Stages
 How the last round ended
 ------------------------
 
-The last round's detailed route counted 42,833 violations after its first pass, then 11,890, 9,274, 2,011, 945, 677, 472, 382, 281, 163, 71, 53, 43, 37 and 36 after the fifteenth. From the twelfth pass on, each pass finished 80% of its work within about a minute and then ran on one thread for 17 to 20 minutes on a single region; the twelfth pass's 43 violations were on M2 to M4 (18 metal spacing on M3, 10 shorts, 7 end-of-line keep-outs on M4). The route was stopped at 08:28, after 2 hours 46 minutes in the round, so that the session's results could land. The region was not identified. clean-4's last round had needed 22 passes with the same script and four times as many changed nets (4,401 against 971).
+The last round's detailed route counted 42,833 violations after its first pass, then 11,890, 9,274, 2,011, 945, 677, 472, 382, 281, 163, 71, 53, 43, 37 and 36 after the fifteenth. From the twelfth pass on, each pass finished 80% of its work within about a minute and then ran on one thread for 17 to 20 minutes on a single region; the twelfth pass's 43 violations were on M2 to M4 (18 metal spacing on M3, 10 shorts, 7 end-of-line keep-outs on M4). The route was stopped at 08:28, after 2 hours 46 minutes in the round, without time left to let it finish. The region was not identified. clean-4's last round had needed 22 passes with the same script and four times as many changed nets (4,401 against 971).
 
 No final database of clean-5 exists, and neither the views, the OCC simulations nor the scan shift simulation were run on it.
 

@@ -8,7 +8,7 @@ The picture shows the database of run clean-5-eco1, the mended RTL after the ECO
 
 ## Status
 
-Release 1.0 has not been made, and the RTL is not signed off. The RTL changed after run clean-4 for a sixth fault at the ports (RTL freeze, below), and run clean-5 lays out that RTL from a clean checkout (runs/2026-12-27-clean-5.rst). It ran the stages through the route and the ECO's first round. Its last round repaired func and shift in its own view (setup +10.1 ps, hold +5.0 ps) but did not finish: its detailed route still had 36 violations after 15 passes, each of the later passes held for about 20 minutes by one region, and it was stopped at 08:28 so that the session's results could land. No final database of clean-5 exists.
+Release 1.0 has not been made, and the RTL is not signed off. The RTL changed after run clean-4 for a sixth fault at the ports (RTL freeze, below), and run clean-5 lays out that RTL from a clean checkout (runs/2026-12-27-clean-5.rst). It ran the stages through the route and the ECO's first round. Its last round repaired func and shift in its own view (setup +10.1 ps, hold +5.0 ps) but did not finish: its detailed route still had 36 violations after 15 passes, each of the later passes held for about 20 minutes by one region, and it was stopped at 08:28. No final database of clean-5 exists.
 
 The database of clean-5's first ECO round (run clean-5-eco1) was taken through the final report, the GDS and `signoff run` without `--record`. It gives **SIGNOFF FAIL** (24 checks passed; open: slack, clocks, electrical; failed: record, because its figures differ from clean-4's recorded ones in runs/signoff.csv). Setup at SS misses by 76.1 ps at 81 endpoints in func and capture, hold at FF by 78.2 ps at 27 endpoints in func and capture and at 10 in shift, 235 pins are over the slew limit at SS (597.6 ps) and 11 clock pins over 60 ps at TT (128.5 ps). These are the misses that the last round was repairing. The bench (12 runs, with the sixth fault's case in rate32), gate-level simulation (24 of 24), equivalence, LVS, crossings, coverage (99.8% of lines and branches), mutants (29 of 30, 19 of 20 in control logic), the DRC deck's sample, power and IR drop pass on it.
 
