@@ -87,7 +87,21 @@ module jitter_sequencer #(
     assign rate = rate_setting;
 
     wire        enable_next = config_capture ? config_data[26] : slip_enable;
-    wire [1:0]  rate_next = config_capture ? config_data[25:24] : rate_setting;
+
+    // RATE of the slot in which the lane FIFO read the word that the slip
+    // units take next. The FIFO's slot register follows the RATE of two
+    // edges before, and a read passes read_enable, data_ready and
+    // read_valid before the slip units take the word with the offset
+    // registered here, so the offset's scale follows rate_setting four
+    // registers late, two bits a stage.
+    reg  [7:0]  slot_rate;
+
+    always @(posedge clock) begin
+        if (tx_reset)
+            slot_rate <= 8'd0;
+        else
+            slot_rate <= {slot_rate[5:0], rate_setting};
+    end
 
     // table port from the AXI side
     wire        table_synced;
@@ -256,7 +270,7 @@ module jitter_sequencer #(
             phase <= 6'd0;
             sample_saturated <= 1'b0;
         end else begin
-            offset <= (rate_next == 2'd0) ? {whole_next, 1'b0} : {1'b0, whole_next};
+            offset <= (slot_rate[7:6] == 2'd0) ? {whole_next, 1'b0} : {1'b0, whole_next};
             phase <= sample_next[5:0];
             sample_saturated <= sample_next[SAMPLE_WIDTH-1];
         end
