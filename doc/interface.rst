@@ -241,7 +241,7 @@ A word slot comes every ``tx_clk`` cycle at 64 GT/s, every 2 cycles at 32 GT/s, 
 Slip and jitter
 ~~~~~~~~~~~~~~~
 
-The jitter profile holds 256 entries of 64 bits. Each entry holds four 16-bit samples, sample 0 in bits 15:0. A sample is a delay in 1/64 UI: bits 15:6 are whole UI and bits 5:0 go to ``phy_tx_phase``. A larger sample means a later signal. With a whole-UI delay k, the word sent in slot n holds the lane's stream bits 64n − kb to 64n − kb + 63, where kb = 2k at 64 GT/s and kb = k below it, and n counts the words read from the FIFO since reset. Stream bits before the first word read are 0. A larger ``phy_tx_phase`` delays the word further by that many 64ths of a UI. Going from 0 UI + 63/64 to 1 UI + 0/64 therefore delays the signal by 1/64 UI more, and repeats one UI of the stream.
+The jitter profile holds 256 entries of 64 bits. Each entry holds four 16-bit samples, sample 0 in bits 15:0. A sample is a delay in 1/64 UI: bits 15:6 are whole UI and bits 5:0 go to ``phy_tx_phase``. A larger sample means a later signal. With a whole-UI delay k, the word sent in slot n holds the lane's stream bits 64n − kb to 64n − kb + 63, where kb = 2k at 64 GT/s and kb = k below it, and n counts the words read from the FIFO since reset. The rate is that of the slot in which the word is sent, so the words that leave in slots of the old rate after a RATE change keep the old rate's kb. Stream bits before the first word read are 0. A larger ``phy_tx_phase`` delays the word further by that many 64ths of a UI. Going from 0 UI + 63/64 to 1 UI + 0/64 therefore delays the signal by 1/64 UI more, and repeats one UI of the stream.
 
 The largest whole-UI delay is SLIP_WINDOW (64 UI in this design). A sample whose whole-UI part (bits 15:6) is above it is sent as exactly SLIP_WINDOW UI with phase 0, and sets ``STATUS.JITTER_SATURATED`` when it is applied to a word. A sample of SLIP_WINDOW UI and a fraction keeps its phase.
 

@@ -14,8 +14,9 @@ export ECO_SLEW_MARGIN  = 20
 export ECO_CAP_MARGIN   = 10
 
 # Hold margin of the round on the ECO's own route (flow/eco_final.tcl), in ps
-# That round routes only the nets that it changes, so the kept wires keep their delays.
-export ECO_FINAL_HOLD_MARGIN = 5
+# That round routes every net again along its kept guides, which moves hold less than the
+# first round's new global route, but not by nothing.
+export ECO_FINAL_HOLD_MARGIN = 15
 
 # Longest wire left unbuffered by the ECO, in um
 # Routed slew grows with the square of the length, and 148 um gave 428 ps at SS against

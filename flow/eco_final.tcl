@@ -2,8 +2,9 @@
 #
 # The first ECO round repairs on the flow's route and then routes every signal net again,
 # which moves slew and setup by up to 150 ps. This round extracts that last route, repairs
-# what it shows in one mode (ECO_FINAL_MODE, func or shift) and routes the changed nets
-# alone among the kept wires. The functional round also repairs hold in the shift mode.
+# what it shows in one mode (ECO_FINAL_MODE, func or shift), gives the changed nets new
+# guides and routes every signal net again along the guides. The functional round also
+# repairs hold in the shift mode.
 
 set mode $::env(ECO_FINAL_MODE)
 set input $::env(ECO_FINAL_INPUT)
@@ -235,7 +236,9 @@ report_tns -digits 1
 ::spg_report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Take out the wires of the nets whose pins changed or moved
+# Mark the nets whose pins changed or moved for the incremental global route
+# Reconnecting one pin puts a net on the global router's list, which gives it new guides.
+# Every other net keeps the guides of the route that was extracted.
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -256,10 +259,6 @@ foreach net [$block getNets] {
     lappend pins [$bterm getName]
   }
   if {$moved || ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    # Reconnect one pin so that the incremental global route takes the net
     set iterm [lindex [$net getITerms] 0]
     if {$iterm ne ""} {
       $iterm disconnect
@@ -268,12 +267,22 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-puts "eco_final: $changed nets to route again"
+puts "eco_final: $changed nets with new guides"
 
-# Route the changed nets among the kept wires
-# Pin access is computed again first, since the resized cells keep their old masters' points.
+# Take out every signal wire and route the design again along the guides
+# Routed among the kept wires of the other nets, the changed nets of run clean-5 (971) had
+# not converged after 15 passes and almost three hours: from the twelfth pass each pass ran
+# for 17 to 30 minutes on one region. A detailed route of every net along kept guides
+# converges as the flow's own route does, and the guides keep each net's path.
 pin_access
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_final_${mode}_congestion.rpt
+set taken 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr taken
+}
+puts "eco_final: wires of $taken nets taken out"
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_${mode}_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_final_${mode}_maze.log -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
