@@ -118,6 +118,16 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Give the far sinks of the slow clock leaves buffers of their own
+# The first round's full route moves the leaves' wires, and on run clean-5 it left 11 clock
+# pins at 70 to 131 ps at SS. The split comes ahead of the placement estimate, so that the
+# repairs below time the new leaves on it. The old leaves' extracted wires, read again
+# below, still reach the sinks that left them, which makes their delays pessimistic.
+if {$mode eq "func"} {
+  source [file join [file dirname [file normalize [info script]]] clock_leaves.tcl]
+  puts "eco_final: [::spg_split_slow_leaves 55 20 _final] clock leaf buffers added"
+}
+
 # Time the changed nets on the placement estimate and the others on the extraction
 # The estimate comes after the incremental global route has started and the extraction is
 # read again over it. Made ahead of the global route, on the ECO's route of run clean-4, it

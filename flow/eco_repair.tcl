@@ -60,64 +60,13 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # The clocks check holds register clock pins to 60 ps at TT. On the routed leaves the wire
 # makes the slew, so SS and TT read alike (111.2 and 107.5 ps at u_reg_file.u_rx_reset_sync.q
 # on the flow route of the current trees), and the slow pins sit on leaves that span 60 to
-# 110 um. A twin of the leaf buffer, driven from the same net, takes the sinks of the far
-# half along the leaf's longer side and stands at their centre. The split reads the slews
-# of the extraction, so it comes ahead of the placement estimate below, which gives the
-# resizer a consistent view again: after the split on the mixed view its next repair
-# stopped with EST-0104. The ECO's last round repairs what the new leaves change.
-proc ::spg_split_slow_leaves {limit} {
-  set block [ord::get_db_block]
-  set leaves [dict create]
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $limit} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match BUFx16f* [[[$driver getInst] getMaster] getName]]} {
-      dict set leaves [$net getName] $net
-    }
-  }
-  dict for {name net} $leaves {
-    set sinks {}
-    set x_min 1e12
-    set x_max -1e12
-    set y_min 1e12
-    set y_max -1e12
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lassign [lrange [$iterm getAvgXY] 1 2] x y
-      lappend sinks [list $x $y $iterm]
-      set x_min [expr {min($x_min, $x)}]
-      set x_max [expr {max($x_max, $x)}]
-      set y_min [expr {min($y_min, $y)}]
-      set y_max [expr {max($y_max, $y)}]
-    }
-    set axis [expr {($x_max - $x_min) >= ($y_max - $y_min) ? 0 : 1}]
-    set sinks [lsort -real -index $axis $sinks]
-    set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-    set leaf [[$net getFirstOutput] getInst]
-    set twin [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_eco]
-    set twin_net [odb::dbNet_create $block ${name}_eco]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$leaf findITerm A] getNet]
-    [$twin findITerm Y] connect $twin_net
-    set x_sum 0
-    set y_sum 0
-    foreach entry $far {
-      lassign $entry x y iterm
-      set x_sum [expr {$x_sum + $x}]
-      set y_sum [expr {$y_sum + $y}]
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
-    $twin setLocation [expr {int($x_sum / [llength $far])}] [expr {int($y_sum / [llength $far])}]
-    $twin setPlacementStatus PLACED
-    puts [format "eco: %s split, %d of %d sinks to %s, %.1f by %.1f um" $name [llength $far] \
-      [llength $sinks] [$twin_net getName] [expr {($x_max - $x_min) / 1000.0}] [expr {($y_max - $y_min) / 1000.0}]]
-  }
-  return [dict size $leaves]
-}
-
-puts "eco: [::spg_split_slow_leaves 55] clock leaves split"
+# 110 um. Twins of the leaf buffer take the sinks over 20 um from it (flow/clock_leaves.tcl).
+# The split reads the slews of the extraction, so it comes ahead of the placement estimate
+# below, which gives the resizer a consistent view again: after the split on the mixed view
+# its next repair stopped with EST-0104. The ECO's last round repairs what the new leaves
+# change.
+source [file join [file dirname [file normalize [info script]]] clock_leaves.tcl]
+puts "eco: [::spg_split_slow_leaves 55 20 _eco] clock leaf buffers added"
 
 # Repair slew, capacitance and long wires on the placement estimate
 # With the extraction read, repair_design finds no parasitics of its own and sees no wire
