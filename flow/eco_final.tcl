@@ -2,9 +2,8 @@
 #
 # The first ECO round repairs on the flow's route and then routes every signal net again,
 # which moves slew and setup by up to 150 ps. This round extracts that last route, repairs
-# what it shows in one mode (ECO_FINAL_MODE, func or shift), gives the changed nets new
-# guides and routes every signal net again along the guides. The functional round also
-# repairs hold in the shift mode.
+# what it shows in one mode (ECO_FINAL_MODE, func or shift) and routes the design again.
+# The functional round also repairs hold in the shift mode.
 
 set mode $::env(ECO_FINAL_MODE)
 set input $::env(ECO_FINAL_INPUT)
@@ -88,26 +87,12 @@ report_tns -digits 1
 ::spg_report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Record every net's pins and every cell's master and place
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  dict set pins_before [$net getName] [lsort $pins]
-}
-set places_before [dict create]
+# Record every cell's width
 set widths [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER"} continue
   dict set widths [$inst getName] [$master getWidth]
-  dict set places_before [$inst getName] [list [$master getName] [$inst getLocation]]
 }
 
 # Start the incremental global route ahead of the repairs
@@ -246,53 +231,15 @@ report_tns -digits 1
 ::spg_report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Mark the nets whose pins changed or moved for the incremental global route
-# Reconnecting one pin puts a net on the global router's list, which gives it new guides.
-# Every other net keeps the guides of the route that was extracted.
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set pins {}
-  set moved 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-    set before {}
-    if {[dict exists $places_before [$inst getName]]} {
-      set before [dict get $places_before [$inst getName]]
-    }
-    if {$before ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      set moved 1
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  if {$moved || ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    incr changed
-  }
-}
-puts "eco_final: $changed nets with new guides"
-
-# Take out every signal wire and route the design again along the guides
-# Routed among the kept wires of the other nets, the changed nets of run clean-5 (971) had
-# not converged after 15 passes and almost three hours: from the twelfth pass each pass ran
-# for 17 to 30 minutes on one region. A detailed route of every net along kept guides
-# converges as the flow's own route does, and the guides keep each net's path.
+# Route the design again from a new global route
+# By the end of the incremental global route no signal net has a wire left (counted on run
+# clean-5's database), so the detailed route starts from the guides alone either way. On
+# the incremental route's guides, clean-5's round had not converged after 15 passes and
+# almost three hours, with each pass from the twelfth running 17 to 30 minutes on one
+# region. On a new global route the first round's full route converged in 31 minutes.
+global_route -end_incremental -allow_congestion
 pin_access
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_final_${mode}_congestion.rpt
-set taken 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr taken
-}
-puts "eco_final: wires of $taken nets taken out"
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_final_${mode}_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_${mode}_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_final_${mode}_maze.log -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
