@@ -813,6 +813,14 @@ module tamarillo_spg_tb;
     int slip_last_entry = 0;
     int slip_previous_delay = -1;
     int slip_crossings = 0;
+    logic [1:0] slot_rate = 2'd0;
+
+    // The slots of a new RATE are taken to start at the first word that
+    // follows a gap, because the words read before the tx side took the
+    // RATE still leave in consecutive cycles.
+    bit rate_watch_on = 1'b0;
+    logic [1:0] rate_watch_rate = 2'd0;
+    longint rate_watch_first = -1;
 
     // Through a capture the port clocks run on while the block's own clocks
     // stop, so the monitor then takes a word only when the data changes
@@ -922,6 +930,11 @@ module tamarillo_spg_tb;
         return int'(sample);
     endfunction
 
+    // bits per UI in the slot of the word under check
+    function automatic int ui_bits();
+        return (slot_rate == 2'd0) ? 2 : 1;
+    endfunction
+
     function automatic logic [63:0] reference_bits(input int lane, input longint start);
         logic [63:0] bits;
         longint position;
@@ -932,11 +945,11 @@ module tamarillo_spg_tb;
         return bits;
     endfunction
 
-    // Whole-UI delay that places this word in the unslipped stream, or -1
-    function automatic int measure_delay(input int lane, input logic [63:0] word, input longint slot);
-        for (int delay = 0; delay <= slip_window; delay++) begin
-            if (reference_bits(lane, 64 * slot - 2 * delay) == word) begin
-                return delay;
+    // Bits by which this word lies back in the unslipped stream, or -1
+    function automatic int measure_shift(input int lane, input logic [63:0] word, input longint slot);
+        for (int shift = 0; shift <= 2 * slip_window; shift++) begin
+            if (reference_bits(lane, 64 * slot - shift) == word) begin
+                return shift;
             end
         end
         return -1;
@@ -948,6 +961,8 @@ module tamarillo_spg_tb;
         longint slot;
         int sample;
         int delay;
+        int found;
+        string found_text;
         slot = words_since_restart;
         if (slot >= reference_count) begin
             return;
@@ -955,9 +970,12 @@ module tamarillo_spg_tb;
         sample = profile_delay(slot);
         delay = sample / 64;
         for (int lane = 0; lane < lane_count; lane++) begin
-            if (reference_bits(lane, 64 * slot - 2 * delay) !== data[64 * lane +: 64]) begin
-                fail($sformatf("slot %0d: lane %0d is delayed by %0d UI, the profile gives %0d UI + %0d/64", slot, lane,
-                    measure_delay(lane, data[64 * lane +: 64], slot), delay, sample % 64));
+            if (reference_bits(lane, 64 * slot - ui_bits() * delay) !== data[64 * lane +: 64]) begin
+                found = measure_shift(lane, data[64 * lane +: 64], slot);
+                found_text = (found < 0) ? $sformatf("is not found up to %0d bits back", 2 * slip_window)
+                    : $sformatf("is %0d bits back", found);
+                fail($sformatf("word %0d in a %0d GT/s slot: lane %0d %s in its stream, the profile's %0d UI + %0d/64 puts it %0d bits back",
+                    slot, 64 >> slot_rate, lane, found_text, delay, sample % 64, ui_bits() * delay));
             end
             if (int'(phase[6 * lane +: 6]) != sample % 64) begin
                 fail($sformatf("slot %0d: lane %0d phase is %0d/64, the profile gives %0d UI + %0d/64", slot, lane,
@@ -1166,6 +1184,14 @@ module tamarillo_spg_tb;
         end
         if (phase_fixed_on && phase !== {8{phase_fixed}}) begin
             fail($sformatf("word %0d: phase is %h, expected %0d/64 on every lane", total_words, phase, phase_fixed));
+        end
+        // open the slots of the new rate after a gap
+        if (rate_watch_on && last_valid_cycle >= 0 && tx_cycle - last_valid_cycle > 1) begin
+            rate_watch_on = 1'b0;
+            rate_watch_first = words_since_restart;
+            slot_rate = rate_watch_rate;
+            spacing_on = 1'b1;
+            spacing_period = 1 << rate_watch_rate;
         end
         if (record_on) begin
             recorded_words.push_back(data);
@@ -2008,6 +2034,12 @@ module tamarillo_spg_tb;
         start_flits(2'd0, 1'b1);
         wait_words(1024, 4000.0, "stream with the full profile");
         note($sformatf("1024 words at the delay and phase of samples 0 to 1023, %0d whole-UI steps", slip_crossings));
+
+        // change RATE with the lane FIFO full
+        derive_encoded_words();
+        scramble_reference(16, 16);
+        slip_rate_change(2'd1);
+        slip_rate_change(2'd3);
     endtask
 
     task automatic run_slip8();
@@ -3242,6 +3274,79 @@ module tamarillo_spg_tb;
         wait_quiet(100, "stop after the change of RATE");
         record_on = 1'b0;
         check_stalled_round(old_rate, stop_words);
+    endtask
+
+    // Scramble flit buffer beats from first_beat on, as the source repeats
+    // them from FIRST after a reset, into the reference words at 64 GT/s
+    function automatic void scramble_reference(input int first_beat, input int beats);
+        logic [22:0] state;
+        logic output_bit;
+        for (int lane = 0; lane < lane_count; lane++) begin
+            state = LANE_SEEDS[lane];
+            for (int word = 0; word < reference_count; word++) begin
+                for (int index = 0; index < word_bits; index++) begin
+                    output_bit = state[22];
+                    reference_data[word][64 * lane + index] = encoded_words[first_beat + word % beats][64 * lane + index]
+                        ^ output_bit;
+                    state = {state[21:0], output_bit} ^ (output_bit ? LFSR_TAPS : 23'h0);
+                end
+            end
+        end
+    endfunction
+
+    // Stream flits 4 to 7 with slip at 64 GT/s until the lane FIFO is full,
+    // then stop and change RATE at once. Every word is checked at the
+    // profile's delay, 2 bits per UI while words leave in consecutive cycles
+    // and 1 bit per UI from the first word after a gap.
+    task automatic slip_rate_change(input logic [1:0] new_rate);
+        longint written_words;
+
+        // restart the count and the stream history with a tx reset
+        write_word(CONTROL_ADDRESS, 32'h0);
+        wait_stream_stop("stop before the change of RATE");
+        pulse_tx_reset();
+        restart_stream();
+        slot_rate = 2'd0;
+        spacing_on = 1'b0;
+        slip_crossings = 0;
+
+        // samples 0 UI + 13/64, 48 UI + 31/64, 0 UI + 44/64 and 49 UI + 62/64
+        jitter_entries[0] = 64'h0C7E002C0C1F000D;
+        table_write_jitter(0, jitter_entries[0]);
+        write_word(JITTER_CONFIG_ADDRESS, 32'h0);
+        slip_last_entry = 0;
+        slip_sample_slots = 0;
+
+        // stream at 64 GT/s
+        write_word(FLIT_RANGE_ADDRESS, 32'h00070004);
+        write_word(CONTROL_ADDRESS, SLIP_ENABLE);
+        write_word(CONTROL_ADDRESS, SLIP_ENABLE | STREAM_ENABLE);
+        note($sformatf("streaming flits 4 to 7 with slip at 64 GT/s before a change to RATE %0d", new_rate));
+        #(500.0);
+
+        // stop the stream and write the new RATE
+        write_word(CONTROL_ADDRESS, SLIP_ENABLE);
+        rate_watch_rate = new_rate;
+        rate_watch_first = -1;
+        rate_watch_on = 1'b1;
+        written_words = words_since_restart;
+        write_word(CONTROL_ADDRESS, SLIP_ENABLE | rate_field(new_rate));
+        wait_quiet(100, "drain after the change of RATE");
+        rate_watch_on = 1'b0;
+        spacing_on = 1'b0;
+
+        // check that both kinds of slot were seen
+        if (rate_watch_first < 0) begin
+            fail($sformatf("RATE %0d: no word came after a gap from the write of RATE %0d on, so no slot of the new rate was checked",
+                new_rate, new_rate));
+        end
+        if (words_since_restart > reference_count) begin
+            fail($sformatf("RATE %0d: %0d words sent, more than the %0d reference words", new_rate, words_since_restart,
+                reference_count));
+        end
+        note($sformatf("RATE 0 to %0d: words %0d to %0d left in consecutive cycles from the write of RATE %0d, words %0d to %0d in %0d GT/s slots, each at the profile's delay and phase",
+            new_rate, written_words, rate_watch_first - 1, new_rate, rate_watch_first, words_since_restart - 1,
+            64 >> new_rate));
     endtask
 
     // Reset the AXI domain alone during equalization
