@@ -5,9 +5,8 @@
 # its buffer. The others are grouped, farthest first, with every sink within the radius of
 # the group's first, and each group gets a twin of the leaf buffer at its centre, driven
 # from the leaf buffer's input net. The twins and their nets take the leaf's names with the
-# tag and the group's number. On run clean-5 a split into halves by position left
-# the three sinks of one leaf 50 to 66 um from their buffer (131 ps at SS), because the
-# half that kept the buffer was the far one.
+# tag and the group's number. A split into halves by position can leave the far half on the
+# buffer, where the buffer stands at one end of the leaf.
 proc ::spg_split_slow_leaves {limit radius tag} {
   set block [ord::get_db_block]
   set radius_dbu [expr {int($radius * [$block getDbUnitsPerMicron])}]

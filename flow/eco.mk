@@ -14,8 +14,7 @@ export ECO_SLEW_MARGIN  = 20
 export ECO_CAP_MARGIN   = 10
 
 # Hold margin of the round on the ECO's own route (flow/eco_final.tcl), in ps
-# That round routes every net again along its kept guides, which moves hold less than the
-# first round's new global route, but not by nothing.
+# That round routes the design again, which moves hold, so it keeps a margin too.
 export ECO_FINAL_HOLD_MARGIN = 15
 
 # Longest wire left unbuffered by the ECO, in um

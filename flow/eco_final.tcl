@@ -104,10 +104,10 @@ remove_fillers
 global_route -start_incremental
 
 # Give the far sinks of the slow clock leaves buffers of their own
-# The first round's full route moves the leaves' wires, and on run clean-5 it left 11 clock
-# pins at 70 to 131 ps at SS. The split comes ahead of the placement estimate, so that the
-# repairs below time the new leaves on it. The old leaves' extracted wires, read again
-# below, still reach the sinks that left them, which makes their delays pessimistic.
+# The first round's full route moves the leaves' wires, so some sinks are slow again. The
+# split comes ahead of the placement estimate, so that the repairs below time the new
+# leaves on it. The old leaves' extracted wires, read again below, still reach the sinks
+# that left them (STA-1651), which makes their delays pessimistic until the route.
 if {$mode eq "func"} {
   source [file join [file dirname [file normalize [info script]]] clock_leaves.tcl]
   puts "eco_final: [::spg_split_slow_leaves 55 20 _final] clock leaf buffers added"
@@ -232,11 +232,9 @@ report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Route the design again from a new global route
-# By the end of the incremental global route no signal net has a wire left (counted on run
-# clean-5's database), so the detailed route starts from the guides alone either way. On
-# the incremental route's guides, clean-5's round had not converged after 15 passes and
-# almost three hours, with each pass from the twelfth running 17 to 30 minutes on one
-# region. On a new global route the first round's full route converged in 31 minutes.
+# No signal wire is left by the end of the incremental global route, so the detailed route
+# starts from guides alone, and on the incremental route's guides it converges far more
+# slowly than on a new global route.
 global_route -end_incremental -allow_congestion
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_final_${mode}_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
