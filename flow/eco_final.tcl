@@ -7,7 +7,6 @@
 
 set mode $::env(ECO_FINAL_MODE)
 set input $::env(ECO_FINAL_INPUT)
-set output $::env(ECO_FINAL_OUTPUT)
 
 # Load the design in the mode's constraints
 # The functional round times the shift mode as well, in scenes of its own at each corner, so
@@ -231,24 +230,9 @@ report_tns -digits 1
 ::spg_report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Route the design again from a new global route
-# No signal wire is left by the end of the incremental global route, so the detailed route
-# starts from guides alone, and on the incremental route's guides it converges far more
-# slowly than on a new global route.
+# Write the repaired database for the route
+# flow/eco_final_route.tcl routes it in a session of its own: in this one, after the
+# incremental global route and the placement estimate, a new global route updated the
+# parasitics of every net that it moved and took minutes for each pass.
 global_route -end_incremental -allow_congestion
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_final_${mode}_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_${mode}_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_final_${mode}_maze.log -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-  error "eco_final: the design has unrouted nets"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Write the database before any extraction
-orfs_write_db $::env(RESULTS_DIR)/$output
-if {[string match 6_1_fill* $output]} {
-  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-}
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_final_$mode.odb

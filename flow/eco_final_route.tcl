@@ -1,0 +1,27 @@
+# ECO route of the last round
+
+set mode $::env(ECO_FINAL_MODE)
+set output $::env(ECO_FINAL_OUTPUT)
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_final_$mode.odb 5_route.sdc
+
+# Route the design again from a new global route
+# No signal wire is left by the end of the repair's incremental global route, so the
+# detailed route starts from guides alone, and on the incremental route's guides it
+# converges far more slowly than on a new global route.
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_final_${mode}_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_${mode}_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_final_${mode}_maze.log -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "eco_final: the design has unrouted nets"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Write the database before any extraction
+orfs_write_db $::env(RESULTS_DIR)/$output
+if {[string match 6_1_fill* $output]} {
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
