@@ -231,8 +231,8 @@ report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Write the repaired database for the route
-# flow/eco_final_route.tcl routes it in a session of its own: in this one, after the
-# incremental global route and the placement estimate, a new global route updated the
-# parasitics of every net that it moved and took minutes for each pass.
+# flow/eco_final_route.tcl routes it in a session of its own, because in this one, after the
+# incremental global route and the placement estimate, a new global route updates the
+# parasitics of every net that it moves and takes minutes for each pass.
 global_route -end_incremental -allow_congestion
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_final_$mode.odb

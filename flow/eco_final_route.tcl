@@ -5,10 +5,17 @@ set output $::env(ECO_FINAL_OUTPUT)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_final_$mode.odb 5_route.sdc
 
-# Route the design again from a new global route
-# No signal wire is left by the end of the repair's incremental global route, so the
-# detailed route starts from guides alone, and on the incremental route's guides it
-# converges far more slowly than on a new global route.
+# Take out every signal wire and route the design again from a new global route
+# Routed among the kept wires, the nets that the repair changed converge far more slowly
+# than a route of the whole design.
+set block [ord::get_db_block]
+set taken 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr taken
+}
+puts "eco_final: wires of $taken nets taken out"
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_final_${mode}_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_${mode}_drc.rpt \
