@@ -91,7 +91,7 @@ ECO_STEPS = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAM
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=6_0_eco_final_func \
 	  ECO_FINAL_MODE=func ECO_FINAL_INPUT=6_0_eco_route.odb && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_final_route.tcl RUN_LOG_NAME_STEM=6_0_eco_final_route \
-	  ECO_FINAL_MODE=func ECO_FINAL_OUTPUT=6_1_fill.odb
+	  ECO_FINAL_MODE=func ECO_FINAL_INPUT=6_0_eco_route.odb ECO_FINAL_OUTPUT=6_1_fill.odb
 
 eco: route
 	$(call run_stage,eco,route,$(ECO_INPUTS),do-6_report do-gds,$(ECO_STEPS),$(ECO_ORFS))

@@ -5,17 +5,43 @@ set output $::env(ECO_FINAL_OUTPUT)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_final_$mode.odb 5_route.sdc
 
-# Take out every signal wire and route the design again from a new global route
+# Take out every signal wire but the clock nets' that the repair left alone
 # Routed among the kept wires, the nets that the repair changed converge far more slowly
-# than a route of the whole design.
+# than a route of the whole design. A clock net keeps its wire where it has the same pins
+# on cells of the same master and place as in the extracted route, because a clock net
+# routed again moves its sinks' latency: on run clean-5 the full routes shifted hold at FF
+# by up to 100 ps. The extracted route's database is read beside this one to compare.
 set block [ord::get_db_block]
+set extracted [odb::dbDatabase_create]
+odb::read_db $extracted $::env(RESULTS_DIR)/$::env(ECO_FINAL_INPUT)
+set extracted_block [[$extracted getChip] getBlock]
+proc ::spg_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
 set taken 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net getSigType] eq "CLOCK"} {
+    set before [$extracted_block findNet [$net getName]]
+    if {$before ne "NULL" && [::spg_net_pins $before] eq [::spg_net_pins $net]} {
+      incr kept
+      continue
+    }
+  }
   odb::dbWire_destroy [$net getWire]
   incr taken
 }
-puts "eco_final: wires of $taken nets taken out"
+odb::dbDatabase_destroy $extracted
+puts "eco_final: wires of $taken nets taken out, $kept clock nets kept"
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_final_${mode}_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_${mode}_drc.rpt \
