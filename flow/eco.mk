@@ -28,3 +28,7 @@ export ECO_MAX_WIRE_UM  = 100
 # flow's run eco-1), so the ECO takes out every signal wire and routes the design again.
 # ECO_ROUTE_CHANGED_ONLY = 1 routes the changed nets alone.
 export ECO_ROUTE_CHANGED_ONLY ?= 0
+
+# Database of the route that the last round extracts and repairs
+# Its route step reads it too, to keep the clock nets that the repair left alone.
+export ECO_FINAL_INPUT ?= 6_0_eco_route.odb
