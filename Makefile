@@ -78,20 +78,16 @@ route: cts
 # ECO on the routed database
 # flow/eco_repair.tcl repairs electrical rules, setup and hold in the functional mode at
 # both corners on the route's extraction; flow/eco_finish.tcl repairs hold in the shift
-# mode and routes every signal net again. flow/eco_final.tcl then extracts that route,
-# repairs it in the functional mode, with the shift mode's hold in the same repair, and
-# flow/eco_final_route.tcl routes the design again in a session of its own. The flow's
-# final report and GDS follow from its 6_1_fill.odb.
+# mode and routes every signal net again. Its 6_0_eco_route.odb is the final database, from
+# which the flow's final report and GDS follow. The last round's scripts
+# (flow/eco_final.tcl, flow/eco_final_route.tcl) are not part of the stage: their route
+# stopped with DRT-0206 on run clean-6 (runs/2026-12-27-clean-6.rst).
 ECO_ORFS = $(subst flow/config.mk,flow/eco.mk,$(ORFS))
-ECO_INPUTS = flow/eco.mk flow/eco_repair.tcl flow/eco_finish.tcl flow/eco_final.tcl flow/eco_final_route.tcl \
-	flow/clock_leaves.tcl constraints/shift.sdc \
+ECO_INPUTS = flow/eco.mk flow/eco_repair.tcl flow/eco_finish.tcl flow/clock_leaves.tcl constraints/shift.sdc \
 	$(wildcard constraints/*.tcl)
 ECO_STEPS = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish && \
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=6_0_eco_final_func \
-	  ECO_FINAL_MODE=func ECO_FINAL_INPUT=6_0_eco_route.odb && \
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_final_route.tcl RUN_LOG_NAME_STEM=6_0_eco_final_route \
-	  ECO_FINAL_MODE=func ECO_FINAL_INPUT=6_0_eco_route.odb ECO_FINAL_OUTPUT=6_1_fill.odb
+	cp $(RESULTS)/6_0_eco_route.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 
 eco: route
 	$(call run_stage,eco,route,$(ECO_INPUTS),do-6_report do-gds,$(ECO_STEPS),$(ECO_ORFS))
