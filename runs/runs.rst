@@ -600,3 +600,14 @@ Every flow run that decided something, in order. Timing is at the SS corner with
      - 70,817
      - not read
      - 2026-12-27-clean-5
+   * - clean-6
+     - 9232361 (RTL b51f84e), clean checkout, 12 threads; the ECO ends at its first round after the last round's route stopped with DRT-0206
+     - sign-off: OPEN (25 passed; open: slack, electrical); a first run failed clocks on a stale pending row
+     - -70.2 (sign-off, SS)
+     - -859.6
+     - -24.3 (sign-off, FF); shift -38.3
+     - none
+     - 0
+     - 70,851
+     - not read
+     - 2026-12-27-clean-6
