@@ -124,7 +124,7 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
    * - The 850 ps stage budget assumes 150 ps of unshared clock branch, but core to core branches are about 195 ps and core to AXI about 260 ps, which the 5% derate turns into 20 to 28 ps more.
      - medium
      - None in the plan's budget, which stays a planning figure. Sign-off times every path with OCV on its real common point.
-     - sign-off slack in every mode: run clean-3 fails setup at SS by 124.5 ps in func and capture (82 endpoints) (``runs/2026-12-25-clean-3.rst``); run clean-4, on the mended RTL, by 46.7 ps (5 endpoints), with hold misses at FF of 4.7 ps in func and capture and 35.3 ps in shift (``runs/2026-12-26-clean-4.rst``); run clean-5 lays out the RTL after the sixth fault's mend, and the database of its ECO's first round (run clean-5-eco1) misses setup at SS by 76.1 ps (81 endpoints) and hold at FF by 78.2 ps in every mode, since its last round, which repairs both modes, did not finish its route; the case stays open (``runs/2026-12-27-clean-5.rst``)
+     - sign-off slack in every mode: run clean-3 fails setup at SS by 124.5 ps in func and capture (82 endpoints) (``runs/2026-12-25-clean-3.rst``); run clean-4, on the mended RTL, by 46.7 ps (5 endpoints), with hold misses at FF of 4.7 ps in func and capture and 35.3 ps in shift (``runs/2026-12-26-clean-4.rst``); run clean-5 lays out the RTL after the sixth fault's mend, and the database of its ECO's first round (run clean-5-eco1) misses setup at SS by 76.1 ps (81 endpoints) and hold at FF by 78.2 ps in every mode (``runs/2026-12-27-clean-5.rst``); run clean-6, on the RTL after the seventh fault's mend, ends its ECO at the first round and misses setup at SS by 70.2 ps (55 endpoints), hold at FF by 24.3 ps in func and capture and by 38.3 ps in shift; the case stays open (``runs/2026-12-27-clean-6.rst``)
    * - Macros hooked up after the tree is built are never balanced again.
      - medium
      - Each far macro's buffer is driven from two levels above its leaf, and the repair after the tree times the macros' inputs with their new latency.
@@ -138,4 +138,4 @@ Bench runs are ``+test=NAME`` runs of ``tb/tamarillo_spg_tb.sv``.
      - None needed. Every bounded crossing also has a hold-only false path with its written reason.
      - sign-off exceptions and constrained checks
 
-All twelve bench runs pass on the RTL and on the synthesized and final netlists of run clean-3 (its sign-off bench check passed 18 of 18 items, and gate-level simulation 24 of 24). The RTL then changed for five faults at the ports (README, RTL freeze), and the twelve runs, which now also check those faults, pass on the mended RTL, as does the four-state run with 12 of 12 control outputs (CI at commit cd42c2c); their gate-level simulation on run clean-4's netlists is part of its sign-off. After the sixth fault's mend, with its case in rate32, the twelve runs pass on the RTL and on run clean-5-eco1's netlists (gate-level simulation 24 of 24 in its sign-off), and the four-state run gives 12 of 12 (CI at commit 62473e7). The early sign-off run on the placed database (clean-4's too) passes the sdc, constrained and exceptions checks in all three modes, which is the constraint side of the capture-mode case; clean-3's full sign-off times capture like func (setup -124.5 ps at SS in both, hold +1.3 ps at FF in both). The clock-structure cases are measured in the run record of the clock structure and on run clean-3's final database, the build of commit be64508 from a clean checkout; the sign-off figures of the first flow are in the records of runs route-7 to eco-19.
+All twelve bench runs pass on the RTL and on the synthesized and final netlists of run clean-3 (its sign-off bench check passed 18 of 18 items, and gate-level simulation 24 of 24). The RTL then changed for five faults at the ports (README, RTL freeze), and the twelve runs, which now also check those faults, pass on the mended RTL, as does the four-state run with 12 of 12 control outputs (CI at commit cd42c2c); their gate-level simulation on run clean-4's netlists is part of its sign-off. After the seventh fault's mend, with its case in slip64, the twelve runs pass on the RTL and on run clean-6's netlists (gate-level simulation 24 of 24 in its sign-off), and the four-state run gives 12 of 12 (CI at commit a6f2461). The early sign-off run on the placed database (clean-4's too) passes the sdc, constrained and exceptions checks in all three modes, which is the constraint side of the capture-mode case; clean-3's full sign-off times capture like func (setup -124.5 ps at SS in both, hold +1.3 ps at FF in both). The clock-structure cases are measured in the run record of the clock structure and on run clean-3's final database, the build of commit be64508 from a clean checkout; the sign-off figures of the first flow are in the records of runs route-7 to eco-19.

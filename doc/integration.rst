@@ -44,14 +44,14 @@ IR drop
 
 The specification's limit of 3% static drop per rail covers the chip grid and the block's grid together, because their drops add. The block's grid is designed for at most 1% (7 mV at the typical 0.7 V) measured from its M7 pins (see Power grid in the design plan). The chip grid must therefore keep its drop to those pins within the other 2%.
 
-The last measured figure is from the sign-off of run clean-5-eco1, the database of the first ECO round of the build of commit 62473e7: 0.93% (6.52 mV) on the worse rail, with 164.95 mW drawn on the bench workload at TT. The macros' Liberty is typical only, so the power is an estimate. That database fails sign-off on setup, hold, slew and clock slew (see the README's status), and a signed-off database may move these figures.
+The last measured figure is from the sign-off of run clean-6, the final database of the build of commit 9232361: 0.93% (6.52 mV) on the worse rail, with 164.9 mW drawn on the bench workload at TT. The macros' Liberty is typical only, so the power is an estimate. That database fails sign-off on setup, hold and slew (see the README's status), and a signed-off database may move these figures.
 
 Clocks
 ------
 
 The clock frequencies are given under Clocks in the Interface specification. A latency counts from the clock edge at the block's port, through the OCC or gate and the clock mux at the root, the trunk and the tree, to the clock pins of the registers and macros behind the mux. ``axi_clk`` counts from the ``core_clk`` port through the core OCC, the AXI gate and the AXI mux, and in shift ``scan_clk`` counts from its port through each domain's mux. The OCC control and gate-enable registers ahead of the muxes are left out.
 
-The figures come from the database of run clean-5-eco1 (the first ECO round of the build of commit 62473e7), read by ``scripts/check_physical`` with the flow's final extraction, without OCV derates. That database is not signed off. The core tree (532.5 ps at SS), the AXI tree (433.0 ps), the core, AXI and tx domains in shift and the core and AXI skews are over the specification's targets, and the ECO's last round, which did not finish on that build, routes clock leaves again, so a later database may move these figures.
+The figures come from the final database of run clean-6 (the build of commit 9232361), read by ``scripts/check_physical`` with the flow's final extraction, without OCV derates. That database is not signed off. The core tree (512.4 ps at SS, 383.9 ps at FF), the core and tx domains in shift and the core and AXI skews (87.1 and 92.2 ps at SS) are over the specification's targets.
 
 .. list-table::
    :header-rows: 1
@@ -67,68 +67,68 @@ The figures come from the database of run clean-5-eco1 (the first ECO round of t
      - FF max
    * - ``core_clk``
      - ``core_clk``
-     - 378.5
-     - 419.1
-     - 532.5
-     - 267.2
-     - 301.1
-     - 404.9
+     - 425.3
+     - 457.1
+     - 512.4
+     - 310.4
+     - 335.9
+     - 383.9
    * - ``axi_clk``
      - ``core_clk``
-     - 338.6
-     - 380.1
-     - 433.0
-     - 228.8
-     - 270.9
-     - 313.3
+     - 309.4
+     - 365.2
+     - 401.6
+     - 208.8
+     - 257.7
+     - 297.0
    * - ``tx_clk``
      - ``tx_clk``
-     - 275.3
-     - 295.4
-     - 312.6
-     - 176.9
-     - 195.8
-     - 212.0
+     - 270.2
+     - 293.6
+     - 323.6
+     - 176.4
+     - 198.2
+     - 231.5
    * - ``rx_clk``
      - ``rx_clk``
-     - 163.6
-     - 172.2
-     - 185.7
-     - 101.8
-     - 111.1
-     - 122.4
+     - 158.1
+     - 163.3
+     - 171.8
+     - 96.8
+     - 101.4
+     - 110.0
    * - ``scan_clk``, core (shift)
      - ``scan_clk``
-     - 361.7
-     - 402.3
-     - 515.7
-     - 256.8
-     - 290.8
-     - 394.6
+     - 408.6
+     - 440.3
+     - 495.7
+     - 300.1
+     - 325.6
+     - 373.6
    * - ``scan_clk``, AXI (shift)
      - ``scan_clk``
-     - 278.5
-     - 320.0
-     - 372.9
-     - 192.1
-     - 234.2
-     - 276.6
+     - 249.3
+     - 305.1
+     - 341.4
+     - 172.2
+     - 221.0
+     - 260.3
    * - ``scan_clk``, tx (shift)
      - ``scan_clk``
-     - 416.3
-     - 436.3
-     - 453.6
-     - 290.7
-     - 309.6
-     - 325.9
+     - 441.3
+     - 464.8
+     - 494.8
+     - 310.4
+     - 332.1
+     - 365.5
    * - ``scan_clk``, rx (shift)
      - ``scan_clk``
-     - 314.4
-     - 323.0
-     - 336.5
-     - 219.0
-     - 228.2
-     - 239.5
+     - 323.6
+     - 328.8
+     - 337.2
+     - 228.6
+     - 233.2
+     - 241.7
 
 In capture the clocks take the same paths as in func. Balance the clock of every chip register that talks to the block against the mean latency of that clock in the block, because the port budgets below count from it. The PHY outputs are the exception, since their budget counts from the ``tx_clk`` pin.
 
@@ -248,7 +248,7 @@ The Liberty views relate the AXI ports to ``core_clk``, because ``axi_clk`` is g
 Test
 ----
 
-In shift every domain runs on ``scan_clk``. In capture the OCC that ``occ_domain`` selects (0 for core, 1 for tx) gives ``occ_pulses`` pulses of its fast clock at full rate, and every other domain is held (see Modes in the Interface specification). Chain n stays within one domain and runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are from the scan stitch of run clean-5 (commit 62473e7).
+In shift every domain runs on ``scan_clk``. In capture the OCC that ``occ_domain`` selects (0 for core, 1 for tx) gives ``occ_pulses`` pulses of its fast clock at full rate, and every other domain is held (see Modes in the Interface specification). Chain n stays within one domain and runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are from the scan stitch of run clean-6 (RTL of commit b51f84e).
 
 .. list-table::
    :header-rows: 1
@@ -270,20 +270,20 @@ In shift every domain runs on ``scan_clk``. In capture the OCC that ``occ_domain
      - AXI
      - 278
      -
-   * - 22 to 28
+   * - 22 to 27
+     - tx
+     - 365
+     - inverting
+   * - 28 to 30
      - tx
      - 364
      -
-   * - 29 and 30
-     - tx
-     - 363
-     - inverting
    * - 31
      - rx
      - 338
      -
 
-The chains hold 11,025 flip-flops. A chain shifts through the flip-flops' inverted outputs, so a chain of odd length inverts its data. The stitch lists every chain in shift order in ``scan_chains.txt`` beside the flow's databases. The first stages of the synchronizers and the OCC control and gate-enable registers are on no chain.
+The chains hold 11,033 flip-flops. A chain shifts through the flip-flops' inverted outputs, so a chain of odd length inverts its data. The stitch lists every chain in shift order in ``scan_chains.txt`` beside the flow's databases. The first stages of the synchronizers and the OCC control and gate-enable registers are on no chain.
 
 A pattern runs as follows:
 

@@ -385,7 +385,7 @@ The lane FIFO has one write pointer, one read pointer and one synchronizer pair 
 Scan
 ----
 
-Every flip-flop is on a scan chain except the first stages of the synchronizers and the OCC control and gate-enable registers, which run on the free port clocks. A chain holds at most 600 flip-flops, all in one domain (core, AXI, tx or rx). Because every chain stays within one tree, no shift path crosses between trees and no lock-up latch is needed. The flow stitches 32 chains by location after global placement, one ``scan_in`` and ``scan_out`` port each: 19 core chains of 346 or 347 flip-flops, 3 AXI chains of 278, 9 tx chains of 363 or 364 and one rx chain of 338, 11,025 flip-flops in all on run clean-5.
+Every flip-flop is on a scan chain except the first stages of the synchronizers and the OCC control and gate-enable registers, which run on the free port clocks. A chain holds at most 600 flip-flops, all in one domain (core, AXI, tx or rx). Because every chain stays within one tree, no shift path crosses between trees and no lock-up latch is needed. The flow stitches 32 chains by location after global placement, one ``scan_in`` and ``scan_out`` port each: 19 core chains of 346 or 347 flip-flops, 3 AXI chains of 278, 9 tx chains of 364 or 365 and one rx chain of 338, 11,033 flip-flops in all on run clean-6.
 
 Power grid
 ----------
