@@ -9,8 +9,8 @@ load_design 6_0_eco_final_$mode.odb 5_route.sdc
 # Routed among the kept wires, the nets that the repair changed converge far more slowly
 # than a route of the whole design. A clock net keeps its wire where it has the same pins
 # on cells of the same master and place as in the extracted route, because a clock net
-# routed again moves its sinks' latency: on run clean-5 the full routes shifted hold at FF
-# by up to 100 ps. The extracted route's database is read beside this one to compare.
+# routed again moves its sinks' latency and with it hold. The extracted route's database is
+# read beside this one to compare.
 set block [ord::get_db_block]
 set extracted [odb::dbDatabase_create]
 odb::read_db $extracted $::env(RESULTS_DIR)/$::env(ECO_FINAL_INPUT)
