@@ -21,8 +21,8 @@ Targets and measured figures. The clean-6 column is the sign-off run of its fina
 | Bench | every run passes | 12 of 12, with the seventh fault's case in slip64 (bench: 18 of 18 items) | 12 of 12 | sign-off bench |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (the same two survivors) | 29 of 30, 19 of 20 | sign-off mutants |
 | Coverage | 90% of lines and branches | 99.8% and 99.8% | 99.8% and 99.8% | sign-off coverage |
-| Four-state: control outputs known after reset | all | 12 of 12 (CI at a6f2461) | 12 of 12 | tests/xprop/run.sh |
-| OCC pulses without delays | exact pulse counts, no runt | 922 of 922 on the RTL and on clean-6's netlist; pass on the synthesized netlist (CI at a6f2461) | 922 of 922 on the RTL and on the netlist | scripts/occ_pulse_sim |
+| Four-state: control outputs known after reset | all | 12 of 12 (CI at 999da51) | 12 of 12 | tests/xprop/run.sh |
+| OCC pulses without delays | exact pulse counts, no runt | 922 of 922 on the RTL and on clean-6's netlist; pass on the synthesized netlist (CI at 999da51) | 922 of 922 on the RTL and on the netlist | scripts/occ_pulse_sim |
 | OCC pulses with routed delays, SS and FF | exact pulse counts, no runt | 926 of 926 at SS and at FF | 926 of 926 at SS and at FF | scripts/occ_timing_sim |
 | Scan shift through every chain | every chain passes | 32 of 32 on clean-6's netlist | 32 of 32 | scripts/scan_shift_sim |
 | Setup / hold after the clock tree (placement estimate) | no violation | +6.3 ps / +12.5 ps | +22.0 ps / +15.0 ps | clock-tree stage |
@@ -43,7 +43,7 @@ Targets and measured figures. The clean-6 column is the sign-off run of its fina
 | Hand-off views | checks pass | 19 of 19 view checks pass (`make views`); not committed, since the database is not signed off | not written | flow/views_check.tcl |
 | Build time from a clean checkout | well inside one session (about five hours) | 4 h 13 min to the final report and GDS (09:42 to 13:55), 32 minutes of it in the last round, which the stage no longer runs | not reached | run records |
 
-Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. `.ci/run` passed in a fresh clone of commit a6f2461 with an empty HOME in 980 s (16.3 minutes, at reduced priority beside clean-6's global route): model, function checks with coverage and mutants, four-state run, flow through global placement with its checks, OCC pulse simulation on the RTL and the synthesized netlist, early sign-off.
+Run names refer to the records in runs/. What is open, and why, is listed in signoff/pending and in runs/. `.ci/run` passed in a fresh clone of commit 999da51 with an empty HOME in 593 s (9.9 minutes, with the machine otherwise idle): model, function checks with coverage and mutants, four-state run, flow through global placement with its checks, OCC pulse simulation on the RTL and the synthesized netlist, early sign-off.
 
 ## Known weaknesses
 
